@@ -1,0 +1,326 @@
+Utrera-CBD interface
+====================
+
+Utrera-CBD takes the compressed weight stream of one matrix tile and returns
+BF16 weights, 16 per ``clk`` cycle. This document gives everything that is
+seen at the ports and through the register ring, fully enough to verify the
+block from it. Sizes are for ``LANES`` = 2, the value the block is built with.
+
+Ports
+-----
+
+Every output comes from a flip-flop. The four handshake outputs named under
+`Resets`_ are also forced low while their domain is in reset.
+
+============================  =========  ========  ============================================
+Port                          Direction  Clock     Function
+============================  =========  ========  ============================================
+``clk``                       in                   core clock, 1.0 GHz
+``rst_n``                     in         async     core reset, active low
+``ring_clk``                  in                   register ring clock, 100 MHz, asynchronous
+``ring_rst_n``                in         async     ring reset, active low
+``scan_en``                   in                   scan shift enable, 0 in functional mode
+``test_mode``                 in                   test mode, 0 in functional mode
+``scan_in[7:0]``              in                   scan chain inputs
+``scan_out[7:0]``             out                  scan chain outputs (0 in functional mode)
+``code_tdata[63:0]``          in         clk       code stream data
+``code_tvalid``               in         clk       code stream valid
+``code_tlast``                in         clk       last beat of a layer
+``code_tready``               out        clk       code stream ready
+``fill_data[255:0]``          in         clk       one library row
+``fill_addr[9:0]``            in         clk       page in [9:8], row in [7:0]
+``fill_valid``                in         clk       fill valid
+``fill_ready``                out        clk       fill ready
+``wt_data[255:0]``            out        clk       16 BF16 weights
+``wt_valid``                  out        clk       weight beat valid
+``wt_last``                   out        clk       last beat of a layer
+``wt_ready``                  in         clk       tile ready
+``ring_in_valid``             in         ring_clk  incoming flit valid
+``ring_in_flit[47:0]``        in         ring_clk  incoming flit
+``ring_out_valid``            out        ring_clk  outgoing flit valid
+``ring_out_flit[47:0]``       out        ring_clk  outgoing flit
+============================  =========  ========  ============================================
+
+The three stream interfaces follow the AXI4-Stream rules: a beat is
+transferred at a rising edge of ``clk`` where valid and ready are both high,
+and a valid beat holds its data until it is transferred. The block never
+waits for ``wt_ready`` before raising ``wt_valid``, and ``code_tready`` and
+``fill_ready`` may be high while the matching valid is low.
+
+Page library and codebooks
+--------------------------
+
+The block holds four pages, numbered 0 to 3. A page holds two codebooks of
+256 vectors, and a vector holds eight BF16 values. Row ``r`` of a page holds
+vector ``r`` of both codebooks:
+
+============  ==========================================
+Row bits      Contents
+============  ==========================================
+``[127:0]``   codebook 0, vector r, value i in [16i+15:16i]
+``[255:128]`` codebook 1, vector r, value i in [16i+143:16i+128]
+============  ==========================================
+
+Pages are written through the fill port, one row per beat, with the page in
+``fill_addr[9:8]`` and the row in ``fill_addr[7:0]``. Library contents are
+not reset and are undefined until written.
+
+Code stream format
+------------------
+
+The stream is a sequence of 64-weight blocks. Each block is one header beat
+followed by two code beats (A, then B). A group is a run of blocks that use
+one page. It starts with a header whose group start bit is set and lasts up
+to the next such header. A layer is a run of groups that ends with a B beat
+whose ``code_tlast`` is high.
+
+Header beat:
+
+=============  =================  =========================================
+Bits           Field              Use
+=============  =================  =========================================
+``[7:0]``      tag                must be 0xC5
+``[23:8]``     scale              BF16 scale of the block
+``[24]``       group start        this block starts a group
+``[26:25]``    page               the group's page (read only with group start)
+``[28:27]``    next page          the next group's page (read only with group start)
+``[29]``       next valid         next page is given (read only with group start)
+``[31:30]``    reserved           ignored
+``[34:32]``    outlier count      reserved for the final revision, ignored
+``[58:35]``    outlier positions  reserved for the final revision, ignored
+``[63:59]``    reserved           ignored
+=============  =================  =========================================
+
+Code beat: byte ``k`` is ``code_tdata[8k+7:8k]``. The beat holds four
+vectors. Vector ``j`` (0 to 3) uses byte ``2j`` as its codebook 0 index and
+byte ``2j+1`` as its codebook 1 index. A block's vectors 0 to 3 come from
+beat A and 4 to 7 from beat B.
+
+``code_tlast`` is read only on a B beat. On a header or an A beat it has no
+effect, except while the block is discarding beats after a malformed header.
+
+Decoded weights
+---------------
+
+Value ``i`` of vector ``v`` of a block is
+
+    w = round(s * a + s * b)
+
+where ``s`` is the block's scale, ``a`` is value ``i`` of codebook 0 vector
+``c0`` and ``b`` is value ``i`` of codebook 1 vector ``c1`` of the group's
+page, and ``c0`` and ``c1`` are the vector's two indexes. Both products and
+their sum are exact, and they are rounded once:
+
+1. A subnormal input (exponent 0, fraction not 0) is taken as zero of its sign.
+2. If ``a``, ``b`` or ``s`` is a NaN, the result is 0x7FC0.
+3. A product of zero and infinity is invalid, and so is the sum of two
+   infinities of opposite sign. The result is then 0x7FC0.
+4. Otherwise, if either product is infinite, the result is that infinity.
+5. Otherwise the exact sum is rounded to an 8-bit significand, to nearest
+   with ties to even, with an unbounded exponent. A rounded magnitude of
+   2^128 or more gives infinity of the sum's sign. A rounded magnitude below
+   2^-126, and an exact zero, give zero.
+6. A zero result is negative only when both products are negative zeros
+   or when a nonzero sum was flushed and was negative. An exact cancellation
+   of nonzero products gives +0.
+
+Examples:
+
+========  ========  ========  ========  =====================================
+a         b         s         result    note
+========  ========  ========  ========  =====================================
+0x3F81    0x3B7F    0x3F80    0x3F81    one rounding (two would give 0x3F82)
+0x7F7F    0x7F7F    0x3F00    0x7F7F    the sum exceeds BF16 before scaling
+0x3F80    0xBF80    0x3F80    0x0000    cancellation gives +0
+0x8000    0x8000    0x3F80    0x8000    negative zeros
+0x0001    0x3F80    0x3F80    0x3F80    subnormal input flushed
+0x7F80    0x3F80    0x0000    0x7FC0    infinity times zero
+0x7F80    0xFF80    0x3F80    0x7FC0    opposite infinities
+0x7F80    0x3F80    0xBF80    0xFF80    infinity keeps its sign
+0x7F7F    0x7F7F    0x4000    0x7F80    overflow
+0x0080    0x0000    0x3F00    0x0000    result below 2^-126 flushed
+========  ========  ========  ========  =====================================
+
+Weight beats
+------------
+
+Every block gives four weight beats, in order. Beat ``k`` (0 to 3) of a
+block carries vectors ``2k`` (lane 0) and ``2k+1`` (lane 1), which are the
+block's weights 16k to 16k+15. Weight ``n`` of a beat is
+``wt_data[16n+15:16n]``, so value ``i`` of the lane 0 vector is weight
+``i`` and value ``i`` of the lane 1 vector is weight ``8+i``.
+
+``wt_last`` is high on beat 3 of a block whose B beat had ``code_tlast``
+high, and low on every other beat.
+
+Malformed headers
+-----------------
+
+A header beat is malformed when its tag is not 0xC5, or when it does not
+start a group although no group is open. No group is open after a reset,
+after a B beat with ``code_tlast``, and after a malformed header. A
+malformed header sets the sticky format error bit. The block then discards
+that beat and every following beat up to and including the next beat with
+``code_tlast`` high, and expects a header after it. Discarded beats give no
+weights. A stream that lost a beat therefore resynchronizes at the next
+layer.
+
+Page sequencing
+---------------
+
+Decoding reads a page from one of two gather halves, each with a tag (page
+and valid bit). The pages are copied into the halves by the block itself,
+256 rows in 256 cycles, and the user sees copies only as stalls and through
+the status register. The rules are:
+
+1. At the first header of a group with page ``p``: if a half holds ``p``,
+   the group reads that half. Otherwise ``p`` is copied into the half that
+   the previous group did not read, and the group's first vector waits for
+   the copy's last row. This also happens for the first group after reset.
+2. At the same header, if the next page ``n`` is given, differs from ``p``
+   and is not held by either half, ``n`` is copied into the half that the
+   group does not read, as soon as the last group that read that half has
+   done so. A copy in progress finishes first.
+3. A group of 64 blocks or more whose next page was given at its first
+   header never delays the following group. A repeated page, or a next page
+   already held by the idle half, needs no copy.
+4. A group shorter than 64 blocks can stall the next group until the copy's
+   last row, but the weights are the same.
+
+Fills
+-----
+
+A fill beat is taken into a holding register when ``fill_ready`` is high,
+and ``fill_ready`` stays low until the row has been written. The row is
+written in the first cycle in which no page copy is due to read its page,
+so a fill never delays a copy. Writing a row of page ``p``:
+
+* clears the valid bit of any half tagged ``p``, so the next group that uses
+  ``p`` copies it again and sees the new row;
+* marks a copy of ``p`` in progress as stale, so that copy ends with its half
+  invalid;
+* leaves a group that is already decoding from a half tagged ``p`` reading
+  that half to its end.
+
+Fills of other pages do not interact with decoding.
+
+Where requests meet
+-------------------
+
+========================================  ======================================================
+Requests                                  Outcome
+========================================  ======================================================
+fill and copy on one page                 the copy reads first, the fill row is written after
+                                          the copy's last read, and the copy ends stale
+fill into a page held by a half           the half's valid bit clears, a group decoding from it
+                                          finishes with the old rows
+fill into a page being copied             the copy ends stale, and the group that needs the page
+                                          copies it again
+group whose page was not looked ahead     it stalls until its page is copied (rule 1)
+next page equal to the group's page       no copy, no swap
+two fills                                 written in order of transfer
+ring access while the core is in reset    see `Resets`_
+two ring writes within one transfer       see `Register ring`_
+========================================  ======================================================
+
+Flow control, throughput and latency
+------------------------------------
+
+With ``wt_ready`` held high and a stream that is never starved, the block
+sustains one weight beat per cycle: 16 weights per cycle, with three input
+beats accepted for every four output beats. ``code_tready`` follows the issue
+schedule, so the block does not collect beats ahead of need.
+
+The latency of a code beat is the number of ``clk`` edges from the edge that
+transfers it to the edge after which its last weights are on ``wt_data``
+with ``wt_valid`` high. A code beat that meets no stall (no copy wait and
+``wt_ready`` high since it was accepted) has a latency of at most 12 cycles.
+After ``wt_ready`` has been low, the latency returns within 16 cycles of
+``wt_ready`` going high for good.
+
+Register ring
+-------------
+
+The register ring carries 48-bit flits on ``ring_clk``, with a valid bit and
+no back-pressure. A flit on ``ring_in`` at a rising edge leaves on
+``ring_out`` after the next rising edge, so the node adds one cycle.
+
+=============  ==========  ============================================
+Bits           Field       Use
+=============  ==========  ============================================
+``[47:46]``    command     0 none, 1 read, 2 write, 3 response
+``[45:40]``    hop count   nodes still to pass
+``[39:32]``    address     register address
+``[31:0]``     data        write data, or response data
+=============  ==========  ============================================
+
+A read or write whose hop count is zero is taken by this node and answered
+in the same slot by a response flit with hop count 0 and the same address.
+A read's response carries the register's value, and a write's response
+echoes the write data. A read or write with a nonzero hop count is forwarded
+with its hop count decremented. Responses and flits with command 0 are
+forwarded unchanged. A cycle with ``ring_in_valid`` low gives a cycle with
+``ring_out_valid`` low.
+
+=======  ===========  ======  ===========  ===============================================
+Address  Register     Access  Reset        Contents
+=======  ===========  ======  ===========  ===============================================
+0x00     ID           RO      0x43424401   identification
+0x01     CONTROL      RW      0x00000001   bit 0 decode enable, bit 1 error clear (reads 0)
+0x02     STATUS       RO      0x00000000   see below
+0x03     OUT_BEATS    RO      0            weight beats transferred
+0x04     OUT_STALLS   RO      0            cycles with ``wt_valid`` high and ``wt_ready`` low
+0x05     MISS_STALLS  RO      0            cycles in which decoding waited for a page copy
+0x06     COPIES       RO      0            page copies finished, stale ones included
+other    none         RO      0            reads 0, writes are ignored
+=======  ===========  ======  ===========  ===============================================
+
+STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
+and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
+busy (a copy in progress or weights in flight) in bit 12 and the core's
+decode enable in bit 13. The counters are 32 bits wide and wrap.
+
+The control register and the counters live in the core domain. A write to
+CONTROL is held in the node and passed to the core by a handshake, and it
+takes effect within 8 ``ring_clk`` cycles. One write can wait while another
+crosses: a newer decode enable replaces the waiting one, and error clear
+requests are merged. A read returns the latest snapshot of the core's
+registers, taken at most 8 ``ring_clk`` cycles earlier, so CONTROL reads
+the value that the core uses. With decode enable at 0, ``code_tready`` stays
+low and the block finishes the beats it holds. Error clear clears the format
+error bit.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released on its own clock after two edges. Both clocks must run during a
+reset. Each reset must stay low for at least 50 ns, which is 50 ``clk``
+cycles and 5 ``ring_clk`` cycles, so that it also clears the handshakes
+with the other domain.
+
+While ``rst_n`` is low, ``code_tready``, ``fill_ready`` and ``wt_valid`` are
+low from the moment it falls, nothing is accepted at the code and fill
+ports, and no weight is offered. A core reset clears the stream position,
+the format error, the counters and both halves' tags, and returns CONTROL to
+its reset value. Library rows are kept, but a fill beat accepted and not yet
+written is lost. After a core reset the stream must restart at the first
+header of a layer, and the first group copies its page. The ring keeps
+working: a read returns the last snapshot taken, and a write waits and is
+passed to the core after its reset. Whether a write that was crossing when
+the reset came takes effect is free.
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low from the moment it
+falls and every incoming flit is dropped. A ring reset clears a waiting
+write and the ring's copy of the snapshot, so a read in the first cycles
+after it may return 0 until a new snapshot arrives. The core keeps decoding
+with its current control values.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both
+are 1, both clocks run at 100 MHz, and the eight chains shift from
+``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 6 hold ``clk`` flip-flops and
+chain 7 holds ``ring_clk`` flip-flops. With ``test_mode`` at 1 the reset
+synchronizers are bypassed, so each reset port acts directly.
