@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. A second review of the plan, also done
+by reading alone, added the cases S1 to S5. Each row gives the failing case,
+its severity, what the design does about it and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A DMA that never starves fills the input FIFO ahead of the issue
+       stage, so a code beat waits there and its latency settles near 18.
+     - serious
+     - ``code_tready`` follows the issue schedule. A code beat is accepted
+       only when its first pair can issue within two edges.
+     - ``workload`` (``latency_cycles`` at most 12)
+   * - R2
+     - Rounding the sum and then the product rounds twice (0x3F81 + 0x3B7F
+       at scale 0x3F80 gives 0x3F82 instead of 0x3F81), and an 8-bit
+       intermediate exponent overflows on 0x7F7F + 0x7F7F at scale 0x3F00.
+     - serious
+     - Both values are multiplied by the scale exactly, the products are
+       added exactly and rounded once. Exponents carry 10 bits.
+     - ``arith``, lane unit test
+   * - R3
+     - In the final revision an outlier beat after the code beats holds
+       their issue and adds a cycle of latency.
+     - serious
+     - The outlier beat follows the header. Its values join the lanes at
+       the round stage.
+     - final revision, not built yet
+   * - R4
+     - A separate group header beat costs one cycle per group, so one-block
+       groups with outliers run at 12.8 weights per cycle.
+     - serious
+     - Group fields ride in the first block header of the group.
+     - ``workload``; final revision not built yet
+   * - R5
+     - With one lane a code beat takes four issue cycles, so latency is
+       exactly 12 and no stage is left for distance.
+     - serious
+     - ``LANES`` is chosen from trial synthesis with this cost in view.
+     - ``workload`` latency figure at the chosen value
+   * - R6
+     - Only the lookahead started a copy, so after reset the first group's
+       page was never copied and issue held forever. A page made stale by a
+       fill hung the same way.
+     - serious
+     - At each group's first header its own page is checked, and a miss
+       copies it and holds issue until the copy's last write.
+     - ``groups`` (cold start), ``fill`` (resident page refilled)
+   * - R7
+     - A fill into page 3 during its copy into half B was written after the
+       copy's reads, and B stayed valid with the old row.
+     - serious
+     - A fill into page p marks a copy of p in progress as stale, so it ends
+       with its half invalid.
+     - ``fill``
+   * - R8
+     - ``rst_n`` falls between edges while ``code_tready`` is high, the
+       registered ready stays high to the next edge, and the DMA counts a
+       beat that the reset drops. The same holds for ``fill_ready``,
+       ``wt_valid`` and ``ring_out_valid``.
+     - serious
+     - These four outputs are gated by the asynchronously asserted output
+       of their domain's reset synchronizer.
+     - ``core_reset``, ``ring_reset``
+   * - R9
+     - With control held in both domains, a core reset alone restores the
+       core's decode enable while the ring still reads the old value.
+     - serious
+     - Control lives in the core domain, and a ring read returns the core's
+       snapshot.
+     - ``core_reset``, ``ring``
+   * - R10
+     - A buffered trunk from the west edge reaches the east taps about
+       230 ps late, so the west port registers lie far from the mean
+       arrival.
+     - serious
+     - An unloaded route carries the clock to mid-strip, and a balanced
+       tree feeds the taps. Port registers are held within 30 ps of the
+       mean.
+     - sign-off clock and port skew items after the clock tree
+   * - R11
+     - A gather macro is 16.72 um wide, so M9 straps at a 20 um pitch can
+       miss it.
+     - serious
+     - M8 straps of both rails cross the macro row and stack down to the
+       macros' M4 strips.
+     - sign-off grid and IR drop checks, floorplan check of macro supply
+       pins
+   * - R12
+     - The credit loop is 11 edges, so twelve credits leave no room and
+       spending a spare stage drops the rate.
+     - serious
+     - The credit count follows the loop length as built (see S1).
+     - ``workload`` throughput, ``stall``
+   * - R13
+     - A fill into the copy's source page just before the copy starts
+       delays the copy by a cycle and stalls the next group.
+     - minor
+     - Fills into that page wait from the copy's trigger to its last read.
+     - ``fill``
+   * - R14
+     - Ring out was registered at the east edge, far from ``ring_clk``'s
+       small tree.
+     - minor
+     - Ring out is registered in the input region and its route is timed
+       against the 4 ns budget.
+     - sign-off timing of the ring ports
+   * - R15
+     - For pages A, B, B, C the rule "the idle half served the previous
+       group" picks the half still in use.
+     - minor
+     - The idle half is the one that the current group does not read.
+     - ``groups``
+   * - R16
+     - M5 and M7 run north-south, so they carry no east-west bus over the
+       macro row.
+     - minor
+     - Only M6 carries east-west buses over the row. Repeaters sit in the
+       band.
+     - global route congestion, see the run records
+   * - R17
+     - The budget table reversed the SRAM derate and left out OCV on the
+       clock insertion.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - S1
+     - With more credits than the loop needs, a stall leaves results queued
+       ahead of every new one, so latency stays at 13 or 14 after any
+       stall.
+     - serious
+     - The credit count equals the unstalled loop length, and the output
+       buffer has that many entries.
+     - ``stall``
+   * - S2
+     - In the final revision, with an outlier beat in every block, a code
+       beat that holds the issue register for two cycles blocks the pop of
+       the next beat, and the rate falls to 12.8 weights per cycle.
+     - serious
+     - The unpacker pops one beat per cycle into a one-beat code register,
+       and holds each block's scale until its last pair has issued. The
+       base revision is built this way.
+     - ``workload``; final revision not built yet
+   * - S3
+     - After a core reset in mid-block the unpacker reads a code beat as a
+       header and stays misaligned by whole blocks.
+     - serious
+     - After a malformed header all beats up to the next ``code_tlast`` are
+       discarded. After a core reset the stream restarts at a layer's first
+       header.
+     - ``malformed``, ``core_reset``
+   * - S4
+     - A second ring write to this node arrives while the first is still
+       crossing, and is lost or corrupts the crossing data.
+     - serious
+     - One write waits in the node. A newer decode enable replaces it and
+       error clear requests are merged.
+     - ``ring``, ring node unit test
+   * - S5
+     - A core reset clears a snapshot while the ring side captures it, so a
+       ring read returns a value that never existed.
+     - serious
+     - Only the handshake's control flops are reset. Payload registers are
+       held until the far synchronizer has cleared the old request, and the
+       minimum reset length covers that.
+     - ``ring_reset`` (the simulator shows only clean values, so the
+       capture window itself rests on the structure)
