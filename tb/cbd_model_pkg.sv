@@ -1,0 +1,554 @@
+// Reference model of the decoder and the bench's stream and library bookkeeping
+
+package cbd_model_pkg;
+
+  // stream format
+  localparam bit [7:0] HEADER_TAG = 8'hC5;
+  localparam bit [15:0] QUIET_NAN = 16'h7FC0;
+
+  // register ring
+  localparam bit [1:0] COMMAND_NONE = 2'd0;
+  localparam bit [1:0] COMMAND_READ = 2'd1;
+  localparam bit [1:0] COMMAND_WRITE = 2'd2;
+  localparam bit [1:0] COMMAND_RESPONSE = 2'd3;
+
+  localparam bit [7:0] ADDRESS_ID = 8'h00;
+  localparam bit [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam bit [7:0] ADDRESS_STATUS = 8'h02;
+  localparam bit [7:0] ADDRESS_OUT_BEATS = 8'h03;
+  localparam bit [7:0] ADDRESS_OUT_STALLS = 8'h04;
+  localparam bit [7:0] ADDRESS_MISS_STALLS = 8'h05;
+  localparam bit [7:0] ADDRESS_COPIES = 8'h06;
+
+  localparam bit [31:0] ID_VALUE = 32'h4342_4401;
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
+  localparam bit [31:0] STATUS_DEFINED_BITS = 32'h0000_3771;
+
+  // Decoded weights, examples table
+  typedef struct packed {
+    bit [15:0] a;
+    bit [15:0] b;
+    bit [15:0] scale;
+    bit [15:0] result;
+  } arith_case_t;
+
+  localparam int EXAMPLE_COUNT = 10;
+  localparam arith_case_t EXAMPLES[EXAMPLE_COUNT] = '{
+    '{16'h3F81, 16'h3B7F, 16'h3F80, 16'h3F81},
+    '{16'h7F7F, 16'h7F7F, 16'h3F00, 16'h7F7F},
+    '{16'h3F80, 16'hBF80, 16'h3F80, 16'h0000},
+    '{16'h8000, 16'h8000, 16'h3F80, 16'h8000},
+    '{16'h0001, 16'h3F80, 16'h3F80, 16'h3F80},
+    '{16'h7F80, 16'h3F80, 16'h0000, 16'h7FC0},
+    '{16'h7F80, 16'hFF80, 16'h3F80, 16'h7FC0},
+    '{16'h7F80, 16'h3F80, 16'hBF80, 16'hFF80},
+    '{16'h7F7F, 16'h7F7F, 16'h4000, 16'h7F80},
+    '{16'h0080, 16'h0000, 16'h3F00, 16'h0000}
+  };
+
+  // Decode arithmetic
+
+  // Products are at most 16 bits and their exponents differ by at most 506.
+  localparam int SUM_WIDTH = 528;
+  typedef bit [SUM_WIDTH-1:0] wide_t;
+
+  function automatic bit is_nan(bit [15:0] value);
+    return value[14:7] == 8'hFF && value[6:0] != 7'd0;
+  endfunction
+
+  function automatic bit is_infinity(bit [15:0] value);
+    return value[14:7] == 8'hFF && value[6:0] == 7'd0;
+  endfunction
+
+  // subnormals count as zero of their sign
+  function automatic bit is_zero(bit [15:0] value);
+    return value[14:7] == 8'h00;
+  endfunction
+
+  function automatic bit [15:0] decode_value(bit [15:0] a, bit [15:0] b, bit [15:0] scale);
+    bit sign_a;
+    bit sign_b;
+    bit sign;
+    bit zero_a;
+    bit zero_b;
+    bit infinite_a;
+    bit infinite_b;
+    bit [15:0] significand_a;
+    bit [15:0] significand_b;
+    int exponent_a;
+    int exponent_b;
+    int base;
+    int top;
+    int msb;
+    int drop;
+    int kept;
+    int biased;
+    wide_t term_a;
+    wide_t term_b;
+    wide_t sum;
+    wide_t rest;
+    wide_t half;
+
+    // invalid operations
+    if (is_nan(a) || is_nan(b) || is_nan(scale))
+      return QUIET_NAN;
+    if (is_zero(scale) && (is_infinity(a) || is_infinity(b)))
+      return QUIET_NAN;
+    if (is_infinity(scale) && (is_zero(a) || is_zero(b)))
+      return QUIET_NAN;
+
+    sign_a = scale[15] ^ a[15];
+    sign_b = scale[15] ^ b[15];
+
+    // infinite products
+    infinite_a = is_infinity(scale) || is_infinity(a);
+    infinite_b = is_infinity(scale) || is_infinity(b);
+    if (infinite_a && infinite_b && sign_a != sign_b)
+      return QUIET_NAN;
+    if (infinite_a)
+      return {sign_a, 15'h7F80};
+    if (infinite_b)
+      return {sign_b, 15'h7F80};
+
+    // zero products
+    zero_a = is_zero(scale) || is_zero(a);
+    zero_b = is_zero(scale) || is_zero(b);
+    if (zero_a && zero_b)
+      return {sign_a & sign_b, 15'h0000};
+
+    // exact products, each worth significand * 2^(exponent - 268)
+    significand_a = zero_a ? 16'd0 : {8'd1, scale[6:0]} * {8'd1, a[6:0]};
+    significand_b = zero_b ? 16'd0 : {8'd1, scale[6:0]} * {8'd1, b[6:0]};
+    exponent_a = int'(scale[14:7]) + int'(a[14:7]);
+    exponent_b = int'(scale[14:7]) + int'(b[14:7]);
+    if (zero_a)
+      base = exponent_b;
+    else if (zero_b)
+      base = exponent_a;
+    else
+      base = exponent_a < exponent_b ? exponent_a : exponent_b;
+    term_a = zero_a ? '0 : wide_t'(significand_a) << (exponent_a - base);
+    term_b = zero_b ? '0 : wide_t'(significand_b) << (exponent_b - base);
+
+    // exact sum
+    if (sign_a == sign_b) begin
+      sum = term_a + term_b;
+      sign = sign_a;
+    end else if (term_a > term_b) begin
+      sum = term_a - term_b;
+      sign = sign_a;
+    end else if (term_b > term_a) begin
+      sum = term_b - term_a;
+      sign = sign_b;
+    end else begin
+      return 16'h0000;
+    end
+
+    // leading one
+    top = (exponent_a > exponent_b ? exponent_a : exponent_b) - base + 16;
+    if (top > SUM_WIDTH - 1)
+      top = SUM_WIDTH - 1;
+    msb = top;
+    while (msb > 0 && !sum[msb])
+      msb--;
+
+    // one rounding to 8 significant bits, nearest even
+    if (msb > 7) begin
+      drop = msb - 7;
+      kept = int'(sum >> drop);
+      rest = sum & ((wide_t'(1) << drop) - wide_t'(1));
+      half = wide_t'(1) << (drop - 1);
+      if (rest > half || (rest == half && kept[0]))
+        kept++;
+      if (kept == 256) begin
+        kept = 128;
+        msb++;
+      end
+    end else begin
+      kept = int'(sum << (7 - msb));
+    end
+
+    // range limits with an unbounded exponent
+    biased = msb + base - 268 + 127;
+    if (biased >= 255)
+      return {sign, 15'h7F80};
+    if (biased <= 0)
+      return {sign, 15'h0000};
+    return {sign, biased[7:0], kept[6:0]};
+  endfunction
+
+  // value i of a codebook vector is bits [16i+15:16i]
+  function automatic bit [127:0] decode_vector(bit [127:0] vector0, bit [127:0] vector1, bit [15:0] scale);
+    bit [127:0] result;
+    for (int i = 0; i < 8; i++)
+      result[16*i +: 16] = decode_value(vector0[16*i +: 16], vector1[16*i +: 16], scale);
+    return result;
+  endfunction
+
+  // Stream beats
+
+  function automatic bit [63:0] make_header(bit [15:0] scale, bit group_start, bit [1:0] page,
+                                            bit [1:0] next_page, bit next_valid,
+                                            bit [7:0] tag = HEADER_TAG, bit [63:30] reserved = '0);
+    bit [63:0] header;
+    header = '0;
+    header[63:30] = reserved;
+    header[29] = next_valid;
+    header[28:27] = next_page;
+    header[26:25] = page;
+    header[24] = group_start;
+    header[23:8] = scale;
+    header[7:0] = tag;
+    return header;
+  endfunction
+
+  // Pseudo-random numbers
+
+  // xorshift64*, so that every simulator draws the same stimulus for a seed
+  class bench_random;
+    bit [63:0] state;
+
+    function new(int unsigned seed);
+      state = {32'h9E37_79B9, seed} ^ 64'h5DEE_CE66_D1CE_4E5B;
+      if (state == 0)
+        state = 64'd1;
+      repeat (4)
+        void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      bit [63:0] product;
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+
+    function bit [63:0] bits64();
+      return {next(), next()};
+    endfunction
+
+    function bit [255:0] bits256();
+      return {bits64(), bits64(), bits64(), bits64()};
+    endfunction
+
+    // mostly moderate normals, sometimes far apart or special
+    function bit [15:0] bf16();
+      int kind;
+      kind = range(0, 99);
+      if (kind < 70)
+        return {next() % 2 == 1, 8'(range(112, 142)), 7'(next())};
+      if (kind < 88)
+        return {next() % 2 == 1, 8'(range(1, 254)), 7'(next())};
+      case (range(0, 5))
+        0: return {next() % 2 == 1, 15'h0000};
+        1: return {next() % 2 == 1, 8'h00, 7'(range(1, 127))};
+        2: return {next() % 2 == 1, 15'h7F80};
+        3: return {next() % 2 == 1, 8'hFF, 7'(range(1, 127))};
+        4: return {next() % 2 == 1, 15'h7F7F};
+        default: return {next() % 2 == 1, 15'h0080};
+      endcase
+    endfunction
+
+    // scales near one keep most results finite
+    function bit [15:0] scale();
+      if (chance(90))
+        return {next() % 2 == 1, 8'(range(118, 136)), 7'(next())};
+      return bf16();
+    endfunction
+  endclass
+
+  // Page library with the history of every row
+
+  typedef struct {
+    int index;
+    bit [255:0] data;
+    bit uncertain;
+  } row_entry_t;
+
+  // Version v of the library holds the fills numbered below v, in order of transfer.
+  class page_library;
+    row_entry_t history[4][256][$];
+    int fill_page[$];
+    int accepted;
+    int confirmed;
+
+    function new();
+      accepted = 0;
+      confirmed = 0;
+    endfunction
+
+    function int accept(bit [1:0] page, bit [7:0] row, bit [255:0] data);
+      row_entry_t entry;
+      entry.index = accepted;
+      entry.data = data;
+      entry.uncertain = 1'b0;
+      history[page][row].push_back(entry);
+      fill_page.push_back(int'(page));
+      accepted++;
+      return accepted - 1;
+    endfunction
+
+    function void confirm();
+      confirmed = accepted;
+    endfunction
+
+    // A fill accepted and not yet written may be lost in a core reset.
+    function void lose_unconfirmed();
+      for (int page = 0; page < 4; page++)
+        for (int row = 0; row < 256; row++)
+          for (int i = 0; i < history[page][row].size(); i++)
+            if (history[page][row][i].index >= confirmed)
+              history[page][row][i].uncertain = 1'b1;
+      confirmed = accepted;
+    endfunction
+
+    function bit row_at(int page, int row, int version, output bit [255:0] data);
+      data = '0;
+      for (int i = history[page][row].size() - 1; i >= 0; i--)
+        if (history[page][row][i].index < version) begin
+          if (history[page][row][i].uncertain)
+            return 1'b0;
+          data = history[page][row][i].data;
+          return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
+    function bit page_ready(int page, int version);
+      bit [255:0] data;
+      for (int row = 0; row < 256; row++)
+        if (!row_at(page, row, version, data))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // versions in [low, accepted] that differ for one page
+    function void versions(int page, int low, ref int list[$]);
+      list.delete();
+      list.push_back(low);
+      for (int index = low; index < accepted; index++)
+        if (fill_page[index] == page)
+          list.push_back(index + 1);
+    endfunction
+  endclass
+
+  // Groups and blocks as the stream defines them
+
+  class group_record;
+    int serial;
+    int ordinal;
+    bit [1:0] page;
+    bit [1:0] next_page;
+    bit next_valid;
+    int min_version;
+    int candidates[$];
+    bit started;
+    longint header_cycle;
+  endclass
+
+  class block_record;
+    group_record group;
+    int serial;
+    bit [15:0] scale;
+    bit [7:0] index0[8];
+    bit [7:0] index1[8];
+    bit last;
+    longint accept_cycle[2];
+
+    // beat k carries vectors 2k (lane 0) and 2k+1 (lane 1)
+    function bit expected_beat(page_library pages, int beat, int version, output bit [255:0] data);
+      bit [255:0] row0;
+      bit [255:0] row1;
+      data = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        int vector;
+        vector = 2 * beat + lane;
+        if (!pages.row_at(int'(group.page), int'(index0[vector]), version, row0))
+          return 1'b0;
+        if (!pages.row_at(int'(group.page), int'(index1[vector]), version, row1))
+          return 1'b0;
+        data[128*lane +: 128] = decode_vector(row0[127:0], row1[255:128], scale);
+      end
+      return 1'b1;
+    endfunction
+  endclass
+
+  typedef enum {EXPECT_HEADER, EXPECT_CODE_A, EXPECT_CODE_B, DISCARD} parse_state_e;
+
+  class stream_parser;
+    parse_state_e state;
+    bit group_open;
+    bit format_error;
+    group_record group;
+    block_record block;
+    int group_serial;
+    int group_ordinal;
+    int block_serial;
+    int malformed_count;
+    int discarded_beats;
+
+    function new();
+      group_serial = 0;
+      block_serial = 0;
+      malformed_count = 0;
+      discarded_beats = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      state = EXPECT_HEADER;
+      group_open = 1'b0;
+      format_error = 1'b0;
+      group = null;
+      block = null;
+      group_ordinal = 0;
+    endfunction
+
+    // returns the block that this beat completes, or null
+    function block_record push(bit [63:0] data, bit last, longint cycle, int version);
+      block_record done;
+      done = null;
+      case (state)
+        EXPECT_HEADER: begin
+          if (data[7:0] != HEADER_TAG || (!data[24] && !group_open)) begin
+            format_error = 1'b1;
+            group_open = 1'b0;
+            malformed_count++;
+            discarded_beats++;
+            state = DISCARD;
+          end else begin
+            if (data[24]) begin
+              group = new();
+              group.serial = group_serial++;
+              group.ordinal = group_ordinal++;
+              group.page = data[26:25];
+              group.next_page = data[28:27];
+              group.next_valid = data[29];
+              group.min_version = version;
+              group.started = 1'b0;
+              group.header_cycle = cycle;
+              group_open = 1'b1;
+            end
+            block = new();
+            block.group = group;
+            block.serial = block_serial++;
+            block.scale = data[23:8];
+            state = EXPECT_CODE_A;
+          end
+        end
+        EXPECT_CODE_A, EXPECT_CODE_B: begin
+          int first;
+          first = state == EXPECT_CODE_A ? 0 : 4;
+          for (int j = 0; j < 4; j++) begin
+            block.index0[first + j] = data[16*j +: 8];
+            block.index1[first + j] = data[16*j + 8 +: 8];
+          end
+          if (state == EXPECT_CODE_A) begin
+            block.accept_cycle[0] = cycle;
+            state = EXPECT_CODE_B;
+          end else begin
+            block.accept_cycle[1] = cycle;
+            block.last = last;
+            if (last)
+              group_open = 1'b0;
+            done = block;
+            state = EXPECT_HEADER;
+          end
+        end
+        default: begin
+          discarded_beats++;
+          if (last)
+            state = EXPECT_HEADER;
+        end
+      endcase
+      return done;
+    endfunction
+  endclass
+
+  // Gather half tags, as the page sequencing rules give them
+
+  class sequencer_model;
+    bit [1:0] tag_page[2];
+    bit tag_valid[2];
+    int active;
+    int copies;
+    int misses;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      tag_valid[0] = 1'b0;
+      tag_valid[1] = 1'b0;
+      tag_page[0] = 2'd0;
+      tag_page[1] = 2'd0;
+      active = 0;
+      copies = 0;
+      misses = 0;
+    endfunction
+
+    function int holder(bit [1:0] page);
+      for (int half = 0; half < 2; half++)
+        if (tag_valid[half] && tag_page[half] == page)
+          return half;
+      return -1;
+    endfunction
+
+    function void group_start(bit [1:0] page, bit [1:0] next_page, bit next_valid);
+      int half;
+      half = holder(page);
+      if (half < 0) begin
+        half = 1 - active;
+        tag_page[half] = page;
+        tag_valid[half] = 1'b1;
+        copies++;
+        misses++;
+      end
+      active = half;
+      if (next_valid && next_page != page && holder(next_page) < 0) begin
+        tag_page[1 - active] = next_page;
+        tag_valid[1 - active] = 1'b1;
+        copies++;
+      end
+    endfunction
+
+    function void fill(bit [1:0] page);
+      for (int half = 0; half < 2; half++)
+        if (tag_page[half] == page)
+          tag_valid[half] = 1'b0;
+    endfunction
+
+    // halves compared as a set, since either half may take the first copy
+    function bit status_matches(bit [31:0] status);
+      bit valid0;
+      bit valid1;
+      bit [1:0] page0;
+      bit [1:0] page1;
+      valid0 = status[4];
+      page0 = status[6:5];
+      valid1 = status[8];
+      page1 = status[10:9];
+      if (int'(valid0) + int'(valid1) != int'(tag_valid[0]) + int'(tag_valid[1]))
+        return 1'b0;
+      if (valid0 && holder(page0) < 0)
+        return 1'b0;
+      if (valid1 && holder(page1) < 0)
+        return 1'b0;
+      if (valid0 && valid1 && page0 == page1)
+        return 1'b0;
+      return 1'b1;
+    endfunction
+  endclass
+
+endpackage
