@@ -25,7 +25,8 @@ if {[llength $unscanned] != 4} {
 }
 
 # Swap
-# The masters differ in their pins, so each flop is rebuilt under its own name.
+# The masters differ in their pins, so each flop is rebuilt under its own name
+# and takes over the old flop's nets, supplies included.
 # SI is tied to the flop's own QN until the chains are stitched after placement.
 foreach swap $swaps {
     lassign $swap old master_name
@@ -36,10 +37,13 @@ foreach swap $swaps {
     }
     $old rename "${name}_swapped"
     set new [odb::dbInst_create $block $master $name]
-    foreach pin {D CLK QN} {
+    foreach pin {D CLK QN VDD VSS} {
         set net [[$old findITerm $pin] getNet]
         if {$net eq "NULL" && $pin eq "QN"} {
             set net [odb::dbNet_create $block "${name}_QN"]
+        }
+        if {$net eq "NULL"} {
+            error "scan swap: $name has no net on $pin"
         }
         [$old findITerm $pin] disconnect
         [$new findITerm $pin] connect $net
