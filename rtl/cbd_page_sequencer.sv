@@ -412,7 +412,7 @@ module cbd_page_sequencer (
       end
     end else begin
       for (int half = 0; half < 2; half++) begin
-        if (fill_write_q && tag_page[half] == fill_page) begin
+        if (fill_pending && tag_page[half] == fill_page) begin
           tag_valid[half] <= 1'b0;
         end
         if (write_issue && write_row == 8'd0 && write_half == 1'(half)) begin

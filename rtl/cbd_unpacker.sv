@@ -95,7 +95,7 @@ module cbd_unpacker #(
             parse_next.next_beat = BEAT_A;
           end else begin
             parse_next.open = 1'b0;
-            parse_next.discard = !last;
+            parse_next.discard = 1'b1;
           end
         end
         BEAT_A: begin
