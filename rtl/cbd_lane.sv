@@ -1,0 +1,87 @@
+// Decode lane that turns one pair of codebook vectors and a block scale into eight BF16 weights.
+// Eight datapaths share the four pipeline stages (scale, add, normalize, round), so a vector
+// sampled at one edge leaves the round stage registers three edges later. The lane never
+// stalls. Each stage's data registers run on a clock gated by the valid bit entering that stage.
+module cbd_lane (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic [15:0]  in_scale,
+  input  logic [127:0] in_a,
+  input  logic [127:0] in_b,
+  output logic         out_valid,
+  output logic [127:0] out_weights
+);
+
+  // Stage valid bits
+  logic scale_valid;
+  logic add_valid;
+  logic normalize_valid;
+  logic round_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+      add_valid <= 1'b0;
+      normalize_valid <= 1'b0;
+      round_valid <= 1'b0;
+    end else begin
+      scale_valid <= in_valid;
+      add_valid <= scale_valid;
+      normalize_valid <= add_valid;
+      round_valid <= normalize_valid;
+    end
+  end
+
+  assign out_valid = round_valid;
+
+  // Stage clock gates
+  logic scale_clk;
+  logic add_clk;
+  logic normalize_clk;
+  logic round_clk;
+
+  cbd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  cbd_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (scale_valid),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  cbd_clock_gate u_normalize_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gated_clk   (normalize_clk)
+  );
+
+  cbd_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (normalize_valid),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  // Datapaths
+  for (genvar i = 0; i < 8; i++) begin : g_datapath
+    cbd_lane_datapath u_datapath (
+      .scale_clk     (scale_clk),
+      .add_clk       (add_clk),
+      .normalize_clk (normalize_clk),
+      .round_clk     (round_clk),
+      .scale         (in_scale),
+      .value_a       (in_a[16*i +: 16]),
+      .value_b       (in_b[16*i +: 16]),
+      .weight        (out_weights[16*i +: 16])
+    );
+  end
+
+endmodule
