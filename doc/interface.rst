@@ -288,7 +288,7 @@ requests are merged. A read returns the latest snapshot of the core's
 registers, taken at most 8 ``ring_clk`` cycles earlier, so CONTROL reads
 the value that the core uses. With decode enable at 0, ``code_tready`` stays
 low and the block finishes the beats it holds. Error clear clears the format
-error bit.
+error bit, and a format error in the same cycle as the clear leaves it set.
 
 Resets
 ------
