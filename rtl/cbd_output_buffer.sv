@@ -89,7 +89,18 @@ module cbd_output_buffer #(
   assign take_entry = load && count_q != '0;
   assign take_result = load && count_q == '0 && result_valid;
   assign taken = take_entry || take_result;
-  assign next_beat = take_entry ? entry[read_pointer_q] : {last_delay_q[LANE_STAGES-1], result_weights};
+  logic [WIDTH-1:0] oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (read_pointer_q == POINTER_WIDTH'(index)) begin
+        oldest = entry[index];
+      end
+    end
+  end
+
+  assign next_beat = take_entry ? oldest : {last_delay_q[LANE_STAGES-1], result_weights};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

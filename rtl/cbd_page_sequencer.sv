@@ -105,6 +105,7 @@ module cbd_page_sequencer (
   logic       data_half_q;
   logic [7:0] data_row_q;
   logic [1:0] data_slot_q;
+  logic       data_last_q;
 
   // Copy register state
   write_state_t write_state_q;
@@ -114,24 +115,16 @@ module cbd_page_sequencer (
   logic copy_done_q;
 
   // Pages that each half will hold once the queue has drained
+  logic [1:0] newest_slot_q [2];
   logic       future_valid [2];
   logic [1:0] future_page [2];
   logic       future_queued [2];
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      future_valid[half] = tag_valid[half];
-      future_page[half] = tag_page[half];
-      future_queued[half] = 1'b0;
-    end
-    for (int age = 0; age < SLOTS; age++) begin
-      logic [1:0] slot;
-      slot = head_q + 2'(age);
-      if (3'(age) < count_q) begin
-        future_valid[slot_half[slot]] = !slot_stale[slot];
-        future_page[slot_half[slot]] = slot_page[slot];
-        future_queued[slot_half[slot]] = 1'b1;
-      end
+      future_queued[half] = slot_valid[newest_slot_q[half]] && slot_half[newest_slot_q[half]] == 1'(half);
+      future_valid[half] = future_queued[half] ? !slot_stale[newest_slot_q[half]] : tag_valid[half];
+      future_page[half] = future_queued[half] ? slot_page[newest_slot_q[half]] : tag_page[half];
     end
   end
 
@@ -145,34 +138,34 @@ module cbd_page_sequencer (
   logic complete_stale;
 
   assign write_load = data_valid_q && write_state_q != WRITE_HELD;
-  assign complete_now = write_load && data_row_q == 8'd255;
+  assign complete_now = write_load && data_last_q;
   assign complete_stale = slot_stale[data_slot_q] || (fill_pending && fill_page == data_page_q);
 
   assign complete = complete_now && !complete_stale;
   assign complete_half = data_half_q;
   assign complete_page = data_page_q;
 
-  function automatic logic completes(input logic half, input logic [1:0] page);
-    completes = complete && complete_half == half && complete_page == page;
-  endfunction
-
   assign group_half = group_half_q;
   assign group_page = group_page_q;
-  assign group_ready = group_ready_q || completes(group_half_q, group_page_q);
+  assign group_ready = group_ready_q || (complete && complete_half == group_half_q && complete_page == group_page_q);
 
   // A half is free for its first copy write once no ready reader of it is
   // left ahead of the SRAM read. A waiting reader does not count, because it
   // reads only after a later copy into that half.
-  function automatic logic released(input logic half);
-    released = !(issue_valid && issue_half == half)
-            && !(held_valid && held_ready && held_half == half)
-            && !(group_ready_q && group_half_q == half);
-  endfunction
+  logic released [2];
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      released[half] = !(issue_valid && issue_half == 1'(half))
+                    && !(held_valid && held_ready && held_half == 1'(half))
+                    && !(group_ready_q && group_half_q == 1'(half));
+    end
+  end
 
   assign write_half = write_load ? data_half_q : write_half_q;
   assign write_row = write_load ? data_row_q : 8'd0;
-  assign write_issue = write_load ? (data_row_q != 8'd0 || released(data_half_q))
-                                  : (write_state_q == WRITE_HELD && released(write_half_q));
+  assign write_issue = write_load ? (data_row_q != 8'd0 || released[data_half_q])
+                                  : (write_state_q == WRITE_HELD && released[write_half_q]);
   assign write_held_next = (write_load || write_state_q == WRITE_HELD) && !write_issue;
 
   assign copy_load = write_load;
@@ -197,7 +190,7 @@ module cbd_page_sequencer (
   assign start_half = hold_previous ? previous_half : !previous_half;
   assign start_miss = !hold_previous && !hold_other;
   assign start_ready = (!start_miss && !future_queued[start_half])
-                    || completes(start_half, start_page);
+                    || (complete && complete_half == start_half && complete_page == start_page);
 
   assign lookahead_half = !start_half;
   assign lookahead_needed = start_next_valid
@@ -205,20 +198,26 @@ module cbd_page_sequencer (
                          && !(future_valid[lookahead_half] && future_page[lookahead_half] == start_next_page);
 
   // Repeat a copy that a fill made stale
-  function automatic logic queued(input logic half, input logic [1:0] page);
-    queued = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (slot_valid[slot] && slot_half[slot] == half && slot_page[slot] == page) begin
-        queued = 1'b1;
-      end
-    end
-  endfunction
-
+  logic queued_held;
+  logic queued_group;
   logic retry_held;
   logic retry_group;
 
-  assign retry_held = held_valid && !held_ready && !queued(held_half, held_page);
-  assign retry_group = group_seen_q && !group_ready_q && !queued(group_half_q, group_page_q);
+  always_comb begin
+    queued_held = 1'b0;
+    queued_group = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_valid[slot] && slot_half[slot] == held_half && slot_page[slot] == held_page) begin
+        queued_held = 1'b1;
+      end
+      if (slot_valid[slot] && slot_half[slot] == group_half_q && slot_page[slot] == group_page_q) begin
+        queued_group = 1'b1;
+      end
+    end
+  end
+
+  assign retry_held = held_valid && !held_ready && !queued_held;
+  assign retry_group = group_seen_q && !group_ready_q && !queued_group;
 
   // New copies for this cycle, oldest first
   logic       first_valid;
@@ -310,6 +309,8 @@ module cbd_page_sequencer (
       head_q <= '0;
       tail_q <= '0;
       count_q <= '0;
+      newest_slot_q[0] <= '0;
+      newest_slot_q[1] <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_valid[slot] && fill_pending && fill_page == slot_page[slot]) begin
@@ -332,6 +333,7 @@ module cbd_page_sequencer (
         slot_half[tail_q] <= first_half;
         slot_stale[tail_q] <= fill_pending && !fill_write_q && fill_page == first_page;
         slot_read_done[tail_q] <= 1'b0;
+        newest_slot_q[first_half] <= tail_q;
       end
 
       if (second_valid) begin
@@ -340,6 +342,7 @@ module cbd_page_sequencer (
         slot_half[tail_q + 2'd1] <= second_half;
         slot_stale[tail_q + 2'd1] <= fill_pending && !fill_write_q && fill_page == second_page;
         slot_read_done[tail_q + 2'd1] <= 1'b0;
+        newest_slot_q[second_half] <= tail_q + 2'd1;
       end
 
       tail_q <= tail_q + created[1:0];
@@ -380,6 +383,7 @@ module cbd_page_sequencer (
       data_half_q <= 1'b0;
       data_row_q <= '0;
       data_slot_q <= '0;
+      data_last_q <= 1'b0;
       write_state_q <= WRITE_EMPTY;
       write_half_q <= 1'b0;
     end else begin
@@ -388,6 +392,7 @@ module cbd_page_sequencer (
       data_half_q <= library_half_q;
       data_row_q <= library_row_q;
       data_slot_q <= library_slot_q;
+      data_last_q <= library_read_q && library_row_q == 8'd255;
 
       if (write_issue) begin
         write_state_q <= WRITE_ISSUED;

@@ -63,6 +63,7 @@ module cbd_unpacker #(
 
   localparam int ISSUES = 4 / LANES;
   localparam int COUNT_WIDTH = $clog2(ISSUES + 1);
+  localparam int PAIR_WIDTH = $clog2(ISSUES);
   localparam int PENDING_WIDTH = COUNT_WIDTH + 3;
 
   typedef enum logic [1:0] {
@@ -175,25 +176,27 @@ module cbd_unpacker #(
   assign held_ready = held_ready_q;
 
   // Pair selection
-  logic [COUNT_WIDTH-1:0] pair_index;
-  logic [63:0]            pair_source;
-  logic                   pair_last;
+  logic [PAIR_WIDTH-1:0] pair_index;
+  logic [63:0]           pair_source;
+  logic                  pair_last;
 
-  assign pair_index = from_held ? COUNT_WIDTH'(ISSUES) - held_count_q : '0;
+  assign pair_index = from_held ? PAIR_WIDTH'(COUNT_WIDTH'(ISSUES) - held_count_q) : '0;
   assign pair_source = from_held ? held_data_q : fifo_data;
   assign pair_last = from_held ? held_last_q : (pop_state_q.next_beat == BEAT_B && fifo_last);
 
   // Next state of the counts
+  logic                     accept_code;
   logic [2:0]               fifo_count_next;
   logic [2:0]               code_count_next;
   logic [COUNT_WIDTH-1:0]   held_count_next;
-  logic [PENDING_WIDTH-1:0] pending_next;
+  logic [PENDING_WIDTH-1:0] pending;
   parse_t                   accept_state_next;
 
   always_comb begin
+    accept_code = code_accept && is_code(accept_state_q.discard, accept_state_q.next_beat);
     accept_state_next = code_accept ? parse_next(accept_state_q, code_tag, code_group_start, code_tlast) : accept_state_q;
     fifo_count_next = fifo_count + 3'(code_accept) - 3'(fifo_pop);
-    code_count_next = fifo_code_count_q + 3'(code_accept && is_code(accept_state_q.discard, accept_state_q.next_beat)) - 3'(take_code);
+    code_count_next = fifo_code_count_q + 3'(accept_code) - 3'(take_code);
     if (take_code) begin
       held_count_next = bypass && fire ? COUNT_WIDTH'(ISSUES - 1) : COUNT_WIDTH'(ISSUES);
     end else if (fire) begin
@@ -201,7 +204,7 @@ module cbd_unpacker #(
     end else begin
       held_count_next = held_count_q;
     end
-    pending_next = PENDING_WIDTH'(held_count_next) + PENDING_WIDTH'(code_count_next) * PENDING_WIDTH'(ISSUES);
+    pending = PENDING_WIDTH'(held_count_q) + PENDING_WIDTH'(fifo_code_count_q) * PENDING_WIDTH'(ISSUES);
   end
 
   // Stream position on both sides of the FIFO
@@ -260,7 +263,7 @@ module cbd_unpacker #(
       issue_valid <= fire;
       if (fire) begin
         issue_half <= from_held ? held_half_q : group_half;
-        issue_last <= pair_last && pair_index == COUNT_WIDTH'(ISSUES - 1);
+        issue_last <= pair_last && pair_index == PAIR_WIDTH'(ISSUES - 1);
       end
     end
   end
@@ -273,6 +276,14 @@ module cbd_unpacker #(
   end
 
   // Ready schedule
+  //
+  // Each issue takes one pending pair and each accepted code beat adds
+  // ISSUES, so a code beat is taken only when at most one pair is left ahead
+  // of it after this edge.
+  logic code_room;
+
+  assign code_room = !accept_code && (pending <= PENDING_WIDTH'(1) || (pending == PENDING_WIDTH'(2) && fire));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       code_ready_q <= 1'b0;
@@ -283,7 +294,7 @@ module cbd_unpacker #(
     end else if (accept_state_next.next_beat == BEAT_HEADER) begin
       code_ready_q <= fifo_count_next <= 3'd1;
     end else begin
-      code_ready_q <= fifo_count_next <= 3'd3 && pending_next <= PENDING_WIDTH'(1);
+      code_ready_q <= fifo_count_next <= 3'd3 && code_room;
     end
   end
 
