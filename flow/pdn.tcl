@@ -1,0 +1,31 @@
+# Power grid: M1 and M2 rails, M9 straps over the core, M8 straps over the macros
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M9 straps are the block's supply pins. A VDD and a VSS strap every
+# 10.8 um cross each 16.72 um gather macro at least once, and the rails reach
+# them by via stacks no wider than two cuts, which keeps the stacks out of most
+# of the M3, M5 and M7 tracks under the straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+
+# Macro grid
+# The macros' supply pins are M4 strips every 0.768 um over their whole
+# height. Over every macro a VDD and a VSS strap on M8 run every 5.376 um,
+# stack down to those strips, and tie to each M9 strap that crosses them.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells $macro_masters -halo $halo -starts_with POWER
+add_pdn_stripe -grid macros -layer M8 -width 1.0 -pitch 5.376 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M8} -max_columns 4
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+
+pdngen -failed_via_report $build/reports/pdn_failed_vias.rpt

@@ -1,0 +1,26 @@
+# Layout picture from a stage's DEF, drawn by openroad without a display
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master {fakeram7_256x256 fakeram_256x128} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only
+# The display controls exist only once the viewer runs, so the drawing is
+# handed to it. Rows, supply straps and wires would hide the placement.
+proc draw_picture {} {
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Rows/*" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  save_image -width 1600 $::env(PICTURE_PNG)
+}
+gui::show draw_picture false

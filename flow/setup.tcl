@@ -1,0 +1,152 @@
+# Session set-up sourced by every stage of the layout
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design utrera_cbd
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [flow_env FLOW_BUILD build/flow]
+set netlist [flow_env FLOW_NETLIST build/synth/$design.v]
+set sdc [flow_env FLOW_SDC constraints/${design}_func.sdc]
+file mkdir $build $build/logs $build/reports
+
+set_thread_count [flow_env THREADS 8]
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_masters {fakeram7_256x256 fakeram_256x128}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# Timing corners
+# SS is the setup corner and FF the hold corner. The macros ship a typical view
+# only, so both corners read it and the constraints derate it by 10%.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+}
+
+# Design
+if {$stage_input eq "netlist"} {
+  read_verilog $netlist
+  link_design $design
+} else {
+  read_db $build/$stage_input.odb
+}
+
+# Constraints
+# Behind the clock tree the port budgets count from the mean register arrival,
+# which the constraints only compute once the tree is marked as built.
+if {![info exists clock_tree_built]} {
+  set clock_tree_built 0
+}
+read_sdc $sdc
+
+# Wire parasitics
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+# Cells kept out of repair
+# DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the lower metals.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# Routing layers
+# Signals stay on M2 to M7. M8 and M9 carry the supplies.
+proc set_flow_routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+if {$stage_input ne "netlist"} {
+  set_flow_routing_layers
+}
+
+proc macro_cells {} {
+  set filter [join [lmap master $::macro_masters {string cat "ref_name == " $master}] " || "]
+  get_cells -filter $filter *
+}
+
+# Clock arrival reports
+# A register's clock arrival is taken midway between its early and late
+# arrival at the setup corner, as the port budgets count it.
+proc clock_arrival {clock pin} {
+  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc register_arrivals {clock} {
+  set macros [lmap cell [macro_cells] {get_full_name $cell}]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if {[get_full_name [$pin instance]] in $macros} continue
+    set arrival [clock_arrival $clock $pin]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Registers that launch to or capture from the given ports
+proc port_registers {inputs outputs} {
+  set pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    lappend pins [get_full_name [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]]
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only] {
+    if {[get_property $pin is_clock]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  lsort -unique $pins
+}
+
+# Port registers and macros against the mean register arrival
+proc report_clock_arrivals {} {
+  foreach {clock inputs outputs} {
+    clk {code_tdata* code_tvalid code_tlast fill_data* fill_addr* fill_valid wt_ready}
+        {code_tready fill_ready wt_data* wt_valid wt_last}
+    ring_clk {ring_in_valid ring_in_flit*} {ring_out_valid ring_out_flit*}
+  } {
+    set arrivals [register_arrivals $clock]
+    set mean_arrival [mean [dict values $arrivals]]
+    set worst 0.0
+    foreach pin [port_registers [get_ports $inputs] [get_ports $outputs]] {
+      if {[dict exists $arrivals $pin]} {
+        set worst [expr {max($worst, abs([dict get $arrivals $pin] - $mean_arrival))}]
+      }
+    }
+    puts [format "%s: %d registers, mean arrival %.1f ps, port registers within %.1f ps of it" \
+      $clock [dict size $arrivals] $mean_arrival $worst]
+    if {$clock eq "clk"} {
+      foreach pin [get_pins -of_objects [macro_cells] -filter "name == clk"] {
+        puts [format "%s clocked %.1f ps before the register mean" [get_full_name $pin] \
+          [expr {$mean_arrival - [clock_arrival clk $pin]}]]
+      }
+    }
+  }
+}
