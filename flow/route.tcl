@@ -1,0 +1,33 @@
+# Detailed route stage: routing, then timing repair on extracted parasitics
+
+set stage_input 4_grt
+set clock_tree_built 1
+source flow/setup.tcl
+read_guides $build/4_grt.guide
+
+# Detailed route
+set_extraction_rules_file $platform/rcx_patterns.rules
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build/reports/5_route_drc.rpt
+
+# Timing repair on extracted wires
+# Each round repairs, routes the changed nets again and extracts anew, and a
+# round that makes timing worse is undone.
+repair_routed_timing -hold_margin 2 \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+
+# Reports
+extract_parasitics -for_timing
+report_clock_arrivals
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -sort_by_slack > $build/reports/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $build/reports/5_route_hold.rpt
+check_antennas -report_file $build/reports/5_route_antennas.rpt
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
