@@ -563,6 +563,32 @@ module tb_core;
     wait_idle();
     finish_case("late release");
 
+    // Core reset in mid-traffic, then a new layer from a cold start
+    start_case();
+    add_group(1, 3, 1'b1, 40, 1'b0);
+    add_group(3, 0, 1'b1, 40, 1'b1);
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    #0.05;
+    require(!code_tready && !fill_ready && !wt_valid, "handshake outputs stay high after the reset falls");
+    stream.delete();
+    expected.delete();
+    parse_position = 0;
+    parse_open = 1'b0;
+    parse_discard = 1'b0;
+    repeat (60) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    start_case();
+    add_group(3, 1, 1'b1, 10, 1'b0);
+    add_group(1, 2, 1'b1, 10, 1'b1);
+    wait_idle();
+    finish_case("after core reset");
+    require(beats == 80 && copies == 3, "the layer after a core reset does not start cold");
+
     // Random groups, fills and back-pressure
     start_case();
     ready_low_percent = 10;
