@@ -13,8 +13,5 @@ PNR_CHECKS = $(PNR) tools/placed_checks.tcl
 # Pictures are drawn by OpenROAD, which reads DEF only
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
-# Simulation
-SIM = poppy sim
-
 # Equivalence of the placed netlist with the RTL, in the folder given
 EQUIV = bash tools/equiv.sh
