@@ -20,12 +20,13 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
 # Macro grid
 # The macros' supply pins are M4 strips every 0.768 um over their whole
-# height. Over every macro a VDD and a VSS strap on M8 run every 5.376 um,
-# stack down to those strips, and tie to each M9 strap that crosses them.
+# height. Over every macro a VDD and a VSS strap on M8 run every 3.84 um,
+# stack down to the strips under them along the macro's whole width, and tie
+# to each M9 strap that crosses them.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells $macro_masters -halo $halo -starts_with POWER
-add_pdn_stripe -grid macros -layer M8 -width 1.0 -pitch 5.376 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M8} -max_columns 4
+add_pdn_stripe -grid macros -layer M8 -width 1.6 -pitch 3.84 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M8}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $build/reports/pdn_failed_vias.rpt

@@ -12,7 +12,8 @@ read_def $::env(PICTURE_DEF)
 
 # Cells and macros only
 # The display controls exist only once the viewer runs, so the drawing is
-# handed to it. Rows, supply straps and wires would hide the placement.
+# handed to it. Rows, tracks, grids, heat maps, straps and wires would hide
+# the placement.
 proc draw_picture {} {
   gui::set_display_controls "*" visible true
   gui::set_display_controls "Nets/*" visible false
@@ -20,6 +21,10 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Rows/*" visible false
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Heat Maps/*" visible false
+  gui::set_display_controls "Misc/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   save_image -width 1600 $::env(PICTURE_PNG)
 }
