@@ -1,0 +1,467 @@
+# Placed design against the floorplan and scan targets; openroad -exit scripts/check_floorplan.tcl
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set placed_def [setting CHECK_DEF build/flow/2_place.def]
+set base_def [setting CHECK_BASE_DEF build/flow/1_floorplan.def]
+set report_file [setting CHECK_REPORT build/flow/check_floorplan.rpt]
+
+set passed 0
+set failed 0
+set lines {}
+
+proc result {ok item text} {
+    global passed failed lines
+    if {$ok} {
+        incr passed
+        lappend lines "PASS  $item: $text"
+    } else {
+        incr failed
+        lappend lines "FAIL  $item: $text"
+    }
+}
+
+proc finish {} {
+    global passed failed lines report_file
+    lappend lines "$passed passed, $failed failed"
+    file mkdir [file dirname $report_file]
+    set channel [open $report_file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+    exit [expr {$failed > 0 ? 1 : 0}]
+}
+
+proc microns {value} { format %.2f [expr {double($value) / $::dbu}] }
+
+# Cell classes
+proc master_info {master} {
+    global master_cache
+    set name [$master getName]
+    if {[info exists master_cache($name)]} { return $master_cache($name) }
+    set inputs {}
+    set outputs {}
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        lappend pins [$mterm getName]
+        switch [$mterm getIoType] {
+            INPUT { lappend inputs [$mterm getName] }
+            OUTPUT { lappend outputs [$mterm getName] }
+        }
+    }
+    set kind logic
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[string match ICG* $name]} {
+        set kind clock_gate
+    } elseif {"CLK" in $pins} {
+        set kind flop
+    } elseif {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        set kind through
+    }
+    set master_cache($name) [dict create kind $kind inputs $inputs outputs $outputs pins $pins \
+        inverting [string match INV* $name]]
+    return $master_cache($name)
+}
+
+proc kind_of {inst} { dict get [master_info [$inst getMaster]] kind }
+
+# Port or cell that drives a net, through buffers, inverters and clock gates
+proc source_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "unconnected" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "undriven" }
+        set inst [$driver getInst]
+        set info [master_info [$inst getMaster]]
+        switch [dict get $info kind] {
+            clock_gate { set net [[$inst findITerm CLK] getNet] }
+            through { set net [[$inst findITerm [lindex [dict get $info inputs] 0]] getNet] }
+            default { return "[$inst getName] ([[$inst getMaster] getName])" }
+        }
+    }
+    return "too deep"
+}
+
+# Scan inputs and scan output ports that a net reaches, through buffers and inverters
+proc scan_loads {net} {
+    set found {}
+    set inversions 0
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net parity
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName] $parity] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set info [master_info [$inst getMaster]]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [dict get $info kind] eq "flop"} {
+                lappend found [list flop $inst $parity]
+            } elseif {[dict get $info kind] eq "through"} {
+                set next [[$inst findITerm [lindex [dict get $info outputs] 0]] getNet]
+                lappend queue [list $next [expr {($parity + [dict get $info inverting]) % 2}]]
+            }
+        }
+    }
+    return $found
+}
+
+if {[catch {
+    # Design
+    set lef_folder $::env(FLOW_HOME)/platforms/asap7/lef
+    foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
+                 asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef} {
+        read_lef $lef_folder/$lef
+    }
+    foreach path [list $placed_def $base_def] {
+        if {![file readable $path]} { error "cannot read $path" }
+    }
+    read_def $placed_def
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    lappend lines "design $placed_def, die [microns [$die dx]] x [microns [$die dy]] um, core [microns [$core dx]] x [microns [$core dy]] um"
+
+    # Outline
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    result [expr {$aspect >= 3.6 && $aspect <= 4.4}] aspect "die width over height [format %.2f $aspect] (3.6 to 4.4)"
+
+    # Utilization of the base scan-inserted netlist
+    set channel [open $base_def]
+    set base_outline ""
+    set base_area 0.0
+    set base_count 0
+    set section ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^DIEAREA ([^;]*);} $line -> outline]} { set base_outline [string trim $outline] }
+        if {[regexp {^COMPONENTS } $line]} { set section components }
+        if {[regexp {^END COMPONENTS} $line]} { set section "" }
+        if {$section eq "components" && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "$base_def uses $master_name, which no LEF defines" }
+            set base_area [expr {$base_area + double([$master getWidth]) * [$master getHeight]}]
+            incr base_count
+        }
+    }
+    close $channel
+    set placed_outline "( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] )"
+    result [expr {$base_outline eq $placed_outline}] outline "base and placed designs share the die ($placed_outline)"
+    if {$base_count == 0} { error "$base_def has no components" }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set utilization [expr {100.0 * $base_area / $core_area}]
+    result [expr {abs($utilization - 51.0) <= 1.0}] utilization \
+        "[format %.2f $utilization]% of the core for $base_count cells and macros of [file tail $base_def] (51 +-1)"
+
+    set placed_area 0.0
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+        if {[$master getType] eq "CORE" || [string match CORE_TIE* [$master getType]]} {
+            incr cells
+            if {[string match *_SL [$master getName]]} { incr slvt }
+        }
+    }
+    lappend lines "note  placed utilization [format %.2f [expr {100.0 * $placed_area / $core_area}]]%"
+
+    # Threshold voltage mix
+    set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+    result [expr {$cells > 0 && $share <= 35.0}] slvt "$slvt of $cells logic cells are SLVT, [format %.1f $share]% (at most 35)"
+
+    # Macro row
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [list [[$inst getBBox] xMin] $inst] }
+    }
+    set macros [lmap entry [lsort -integer -index 0 $macros] { lindex $entry 1 }]
+    set masters [lmap inst $macros { [$inst getMaster] getName }]
+    set expected [concat [lrepeat 4 fakeram7_256x256] [lrepeat 8 fakeram_256x128]]
+    result [expr {$masters eq $expected}] macro_order "west to east: [join $masters {, }]"
+
+    set orientations [lmap inst $macros { $inst getOrient }]
+    result [expr {$orientations eq [concat {*}[lrepeat 6 {MY R0}]]}] macro_orientation \
+        "upright, mirrored and plain in turn from the west: [join $orientations {, }]"
+
+    set gaps {}
+    set gaps_ok 1
+    for {set index 1} {$index < [llength $macros]} {incr index} {
+        set gap [expr {[[[lindex $macros $index] getBBox] xMin] - [[[lindex $macros $index-1] getBBox] xMax]}]
+        lappend gaps [microns $gap]
+        if {$index % 2} {
+            if {$gap < 14 * $dbu} { set gaps_ok 0 }
+        } elseif {$gap != 0} {
+            set gaps_ok 0
+        }
+    }
+    result $gaps_ok macro_channels "gaps [join $gaps {, }] um (pin channels 14 or more, backs abutting)"
+
+    set flush 1
+    foreach inst $macros {
+        if {[[$inst getBBox] yMax] != [$core yMax]} { set flush 0 }
+    }
+    result $flush macro_row "every macro top at the core's north edge ([microns [$core yMax]] um)"
+
+    # Keep-outs
+    set zones {}
+    set halos 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        if {$halo eq "NULL"} {
+            lappend zones [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            incr halos
+            lappend zones [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend zones [list "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        foreach zone $zones {
+            lassign $zone owner x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend intruders "[$inst getName] in $owner"
+            }
+        }
+    }
+    result [expr {[llength $intruders] == 0}] keep_outs \
+        "[llength $intruders] cells inside [llength $zones] macro halos and hard blockages ($halos macros declare a halo)[expr {[llength $intruders] ? ", such as [join [lrange $intruders 0 4] {; }]" : ""}]"
+
+    # Macro supply
+    set unfed {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        foreach net_name {VDD VSS} {
+            set net [$block findNet $net_name]
+            set count 0
+            if {$net ne "NULL"} {
+                foreach swire [$net getSWires] {
+                    foreach shape [$swire getWires] {
+                        if {![$shape isVia]} continue
+                        set via [$shape getTechVia]
+                        if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                        if {[[$via getBottomLayer] getName] ne "M4"} continue
+                        if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] &&
+                            [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} { incr count }
+                    }
+                }
+            }
+            if {$count == 0} { lappend unfed "[$inst getName] $net_name" }
+        }
+    }
+    result [expr {[llength $unfed] == 0}] macro_supply "vias onto the M4 supply strips of every macro, missing on [llength $unfed]: [join $unfed {, }]"
+
+    # Pins
+    set groups {
+        west {{ring_in_*} {code_*} {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in*} {fill_*}}
+        east {{ring_out_*} {wt_*} {scan_out*}}
+    }
+    set misplaced {}
+    set bad_layers {}
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set boxes {}
+        foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+        if {![llength $boxes]} {
+            lappend misplaced "$name (no pin shape)"
+            continue
+        }
+        set box [lindex $boxes 0]
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend bad_layers "$name on $layer" }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] <= [$die xMin]} {
+            set edge west
+        } elseif {[$box xMax] >= [$die xMax]} {
+            set edge east
+        } else {
+            lappend misplaced "$name at [microns $x] [microns $y]"
+            continue
+        }
+        set group ""
+        dict for {side patterns} $groups {
+            for {set index 0} {$index < [llength $patterns]} {incr index} {
+                foreach pattern [lindex $patterns $index] {
+                    if {$group eq "" && [string match $pattern $name]} { set group [list $side $index] }
+                }
+            }
+        }
+        if {$group eq "" || [lindex $group 0] ne $edge} {
+            lappend misplaced "$name on the $edge edge"
+            continue
+        }
+        dict lappend spans $group $y
+    }
+    result [expr {[llength $misplaced] == 0}] pin_edges \
+        "[llength $misplaced] signal pins off their west or east edge[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 7] {, }]" : ""}]"
+    result [expr {[llength $bad_layers] == 0}] pin_layers "[llength $bad_layers] signal pins above M7 [join [lrange $bad_layers 0 7] {, }]"
+    set order_ok 1
+    set order_text {}
+    dict for {side patterns} $groups {
+        set previous ""
+        for {set index 0} {$index < [llength $patterns]} {incr index} {
+            if {![dict exists $spans [list $side $index]]} {
+                set order_ok 0
+                lappend order_text "no [lindex $patterns $index] pins"
+                continue
+            }
+            set ys [dict get $spans [list $side $index]]
+            set top [tcl::mathfunc::max {*}$ys]
+            set bottom [tcl::mathfunc::min {*}$ys]
+            lappend order_text "[lindex [lindex $patterns $index] 0] [microns $top]-[microns $bottom]"
+            if {$previous ne "" && $top >= $previous} { set order_ok 0 }
+            set previous $bottom
+        }
+    }
+    result $order_ok pin_order "north to south: [join $order_text {, }] um"
+
+    # Supply layers
+    set wrong_supply {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} continue
+                set layer [[$shape getTechLayer] getName]
+                set type [$shape getWireShapeType]
+                if {($type eq "FOLLOWPIN" && $layer ni {M1 M2}) || ($type in {STRIPE RING} && $layer ni {M8 M9})} {
+                    dict incr wrong_supply "[$net getName] $type $layer"
+                }
+            }
+        }
+    }
+    result [expr {[dict size $wrong_supply] == 0}] supply_layers "rails on M1 and M2, straps on M8 and M9 only[expr {[dict size $wrong_supply] ? ", found $wrong_supply" : ""}]"
+
+    # Signal routing layers
+    set routed 0
+    set high {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr routed
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+                if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { dict incr high $layer }
+            }
+        }
+    }
+    if {$routed} {
+        result [expr {[dict size $high] == 0}] signal_layers "$routed routed nets on M1 to M7[expr {[dict size $high] ? ", paths above: $high" : ""}]"
+    } else {
+        lappend lines "note  signal_layers: no signal net is routed yet, so only pin layers were held to M1 to M7"
+    }
+
+    # Scan chains
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[kind_of $inst] eq "flop"} { lappend flops $inst }
+    }
+    set on_chain [dict create]
+    set chain_text {}
+    set chains_ok 1
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set expected_clock [expr {$chain == 7 ? "ring_clk" : "clk"}]
+        if {$port eq "NULL"} {
+            set chains_ok 0
+            lappend chain_text "chain $chain: no scan_in port"
+            continue
+        }
+        set net [$port getNet]
+        set length 0
+        set inversions 0
+        set clocks {}
+        set last ""
+        set problem ""
+        while {1} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                set problem "[llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+                break
+            }
+            lassign [lindex $loads 0] type target parity
+            set inversions [expr {$inversions + $parity}]
+            if {$type eq "port"} {
+                if {$target ne "scan_out\[$chain\]"} { set problem "ends on $target" }
+                break
+            }
+            if {[dict exists $on_chain $target]} {
+                set problem "[$target getName] is on chain [dict get $on_chain $target] too"
+                break
+            }
+            if {$last ne "" && [regexp {^(.*)first_stage} [$last getName] -> prefix] && [string first $prefix [$target getName]] != 0} {
+                set problem "synchronizer stage [$last getName] feeds [$target getName]"
+                break
+            }
+            dict set on_chain $target $chain
+            incr length
+            dict incr clocks [source_of [[$target findITerm CLK] getNet]]
+            set enable [source_of [[$target findITerm SE] getNet]]
+            if {$enable ne "scan_en"} {
+                set problem "[$target getName] takes its scan enable from $enable"
+                break
+            }
+            set info [master_info [$target getMaster]]
+            if {"Q" ni [dict get $info outputs]} { incr inversions }
+            set output [expr {"Q" in [dict get $info outputs] ? "Q" : [lindex [dict get $info outputs] 0]}]
+            set net [[$target findITerm $output] getNet]
+            set last $target
+        }
+        if {$problem eq "" && $last ne "" && [string match *first_stage* [$last getName]]} {
+            set problem "ends on synchronizer stage [$last getName]"
+        }
+        if {$problem eq "" && [dict keys $clocks] ne [list $expected_clock]} {
+            set problem "clocked by [dict keys $clocks], not $expected_clock alone"
+        }
+        if {$problem eq "" && $length == 0} { set problem "holds no flop" }
+        if {$problem ne ""} { set chains_ok 0 }
+        lappend chain_text "chain $chain: $length flops on $expected_clock, [expr {$inversions % 2 ? "inverting" : "non-inverting"}][expr {$problem ne "" ? ", $problem" : ""}]"
+    }
+    result $chains_ok scan_chains [join $chain_text {; }]
+
+    set off_chain {}
+    foreach inst $flops {
+        if {![dict exists $on_chain $inst]} { lappend off_chain $inst }
+    }
+    set synchronizers [lmap inst $off_chain {
+        expr {"SETN" in [dict get [master_info [$inst getMaster]] pins] || "RESETN" in [dict get [master_info [$inst getMaster]] pins] ? $inst : [continue]}
+    }]
+    set names [lmap inst [lrange $off_chain 0 7] { $inst getName }]
+    result [expr {[llength $off_chain] == 4 && [llength $synchronizers] == 4}] scan_coverage \
+        "[dict size $on_chain] of [llength $flops] flops on chains, [llength $off_chain] off them ([join $names {, }]), which must be exactly the four reset synchronizer flops"
+} message]} {
+    result 0 run "the check could not run: $message"
+}
+
+finish
