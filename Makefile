@@ -103,13 +103,15 @@ $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.md5
 route: $(FLOW_BUILD)/5_route.odb
 
 # Fill, final database, netlist and GDS
-$(eval $(call stamp,final,$(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/final.tcl))
+$(eval $(call stamp,final,$(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) $(CONSTRAINTS) \
+	flow/final.tcl flow/gds_merge.py))
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final)
 final: $(FLOW_BUILD)/6_final.odb
 
 # Scripted ECO on the routed database
-$(eval $(call stamp,eco,$(FLOW_BUILD)/6_final.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/eco.tcl))
+$(eval $(call stamp,eco,$(FLOW_BUILD)/6_final.odb $(FLOW_SETUP) $(CONSTRAINTS) \
+	flow/eco.tcl flow/gds_merge.py))
 $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,eco)
 eco: $(FLOW_BUILD)/7_eco.odb
