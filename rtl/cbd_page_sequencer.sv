@@ -216,8 +216,12 @@ module cbd_page_sequencer (
     end
   end
 
-  assign retry_held = held_valid && !held_ready && !queued_held;
-  assign retry_group = group_seen_q && !group_ready_q && !queued_group;
+  // A repeat waits while a fill of its page is held, since a copy started
+  // before that row is written would end stale as well.
+  assign retry_held = held_valid && !held_ready && !queued_held
+                   && !(fill_pending && fill_page == held_page);
+  assign retry_group = group_seen_q && !group_ready_q && !queued_group
+                    && !(fill_pending && fill_page == group_page_q);
 
   // New copies for this cycle, oldest first
   logic       first_valid;
