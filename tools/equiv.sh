@@ -40,7 +40,7 @@ gatesyn ref --top $design --remove-port scan_out \
 EQUIV_NETLIST="$folder/inputs/$design.v" laypnr -exit -no_splash -threads "$threads" tools/equiv_netlist.tcl
 
 # Synthesis stages guide the search
-cp -r build/synth/stages "$folder/inputs/stages"
+cp -r "$(dirname "$FLOW_NETLIST")/stages" "$folder/inputs/stages"
 
 # Job
 # Two clocks need control_rule off, so glitches and crossings are left to
