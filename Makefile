@@ -11,7 +11,7 @@ DESIGN := utrera_cbd
 THREADS ?= 8
 export THREADS
 
-BUILD := build
+BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/flow
 LOGS := $(FLOW_BUILD)/logs
@@ -30,7 +30,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
 .PHONY: all synth lanes floorplan place cts grt route final eco views pictures \
-	placed-checks ci-flow equiv signoff clean FORCE
+	placed-checks ci-flow equiv early floorplan-check bench ci signoff clean FORCE
 
 all: final
 
@@ -119,7 +119,12 @@ eco: $(FLOW_BUILD)/7_eco.odb
 # Hand-off views
 $(eval $(call stamp,views,$(FLOW_BUILD)/6_final.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl))
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.md5
-	$(call run_stage,views)
+	@mkdir -p $(LOGS)
+	rm -f $@
+	for corner in FF TT SS; do \
+		VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+	test -s $@
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Pictures
@@ -144,8 +149,22 @@ ci-flow: placed-checks
 equiv: $(FLOW_BUILD)/2_place.odb $(FLOW_NETLIST)
 	$(EQUIV) $(EQUIV_DIR)
 
-# Sign-off from a clean checkout
-signoff: final views pictures
+# Sign-off's early checks of the placed constraints and taps
+early: $(FLOW_BUILD)/2_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/2_place.def
+
+# The project's check of the placed design against the floorplan and scan targets
+floorplan-check: $(FLOW_BUILD)/2_place.odb
+	CHECK_DEF=$(FLOW_BUILD)/2_place.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def \
+		CHECK_REPORT=$(FLOW_BUILD)/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Checks on every landing
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+ci: bench ci-flow equiv early floorplan-check
+
+# Sign-off from a clean checkout, ECO included
+signoff: eco views pictures floorplan-check
 	signoff run signoff/$(DESIGN).toml
 
 clean:
