@@ -1,0 +1,115 @@
+# Clock insertion, skew and port register spread at one corner; run by scripts/clock_skew.sh
+
+set corner $::env(SKEW_CORNER)
+set def $::env(SKEW_DEF)
+set spef $::env(SKEW_SPEF)
+set limit_ps 30.0
+set failed 0
+
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+if {[catch {
+    foreach path [list $def $spef] {
+        if {![file readable $path]} { error "cannot read $path" }
+    }
+
+    # Technology, cells and macros
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    set macro_masters {fakeram7_256x256 fakeram_256x128}
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    foreach flavour {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $platform/lib/NLDM/$master.lib
+    }
+
+    # Routed design
+    read_def $def
+    set ::clock_tree_built 1
+    read_sdc constraints/utrera_cbd_func.sdc
+    read_spef $spef
+    sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found \d+ unannotated drivers} $annotation]} { error "no annotation report" }
+    set unannotated 0
+    foreach {match name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
+    }
+    if {$unannotated > 0} { error "$unannotated loaded nets have no parasitics in $spef" }
+
+    # Port paths of the functional interfaces
+    set inputs [get_ports {code_tdata[*] code_tvalid code_tlast fill_data[*] fill_addr[*] fill_valid wt_ready
+                           ring_in_valid ring_in_flit[*]}]
+    set outputs [get_ports {code_tready fill_ready wt_data[*] wt_valid wt_last ring_out_valid ring_out_flit[*]}]
+    set port_cells {}
+    foreach pin [sta::get_fanout -from $inputs -endpoints_only -flat] {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [sta::get_fanin -to $outputs -startpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+
+    foreach clock {clk ring_clk} {
+        set flops {}
+        set macros {}
+        set ports {}
+        foreach pin [all_registers -rise_clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] in $macro_masters} continue
+            set time [mid_arrival $pin]
+            lappend flops $time
+            if {[dict exists $port_cells [get_full_name $cell]]} {
+                lappend ports [list $time [get_full_name $pin]]
+            }
+        }
+        if {![llength $flops]} { error "no register is clocked by $clock" }
+
+        # Registers
+        set average [mean $flops]
+        set early [tcl::mathfunc::min {*}$flops]
+        set late [tcl::mathfunc::max {*}$flops]
+        puts [format "%s %s: %d registers, insertion %.1f ps (%.1f to %.1f), skew %.1f ps" \
+            $corner $clock [llength $flops] $average $early $late [expr {$late - $early}]]
+
+        # Macro clock pins
+        if {$clock eq "clk"} {
+            foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
+                lappend macros [mid_arrival [get_pins -of_objects $cell -filter "name == clk"]]
+            }
+            if {[llength $macros] != 12} { error "found [llength $macros] macro clock pins, not 12" }
+            set leads [lmap time $macros { expr {$average - $time} }]
+            puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps ahead of the register mean" \
+                $corner $clock [llength $macros] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+        }
+
+        # Port registers
+        if {![llength $ports]} { error "no port register is clocked by $clock" }
+        set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $ports {
+            list [expr {abs([lindex $entry 0] - $average)}] [lindex $entry 1]
+        }]] 0]
+        set verdict [expr {[lindex $worst 0] <= $limit_ps ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { incr failed }
+        puts [format "%s  %s %s: %d port registers, furthest %.1f ps from the mean (%s), limit %.0f ps" \
+            $verdict $corner $clock [llength $ports] {*}$worst $limit_ps]
+    }
+} message]} {
+    puts "FAIL  $corner: the measurement could not run: $message"
+    exit 1
+}
+
+exit [expr {$failed ? 1 : 0}]
