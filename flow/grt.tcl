@@ -12,7 +12,7 @@ global_route -congestion_report_file $build/reports/4_grt_congestion.rpt
 
 # Timing repair
 estimate_parasitics -global_routing
-repair_design
+repair_design_all_nets -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5 -hold_missed_only
 

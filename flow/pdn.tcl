@@ -19,13 +19,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
 # Macro grid
-# The macros' supply pins are M4 strips every 0.768 um over their whole
-# height. Over every macro a VDD and a VSS strap on M8 run every 3.84 um,
-# stack down to the strips under them along the macro's whole width, and tie
-# to each M9 strap that crosses them.
+# The macros' supply pins are M4 strips over their whole height, VSS at
+# multiples of 0.768 um from the macro's bottom edge and VDD 0.384 um above
+# each. Over every macro a VDD and a VSS strap on M8 run every 2.304 um, stack
+# down to the strip under them along the macro's whole width, and tie to each
+# M9 strap that crosses them. The pitch is an odd multiple of 0.768 um and the
+# offset centres each strap on a strip of its own net, so both nets land. The
+# straps stay under 0.5 um wide, where M8 needs only its narrow spacing.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells $macro_masters -halo $halo -starts_with POWER
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -pitch 3.84 -offset 1.0
+add_pdn_stripe -grid macros -layer M8 -width 0.48 -pitch 2.304 -offset 0.96
 add_pdn_connect -grid macros -layers {M4 M8}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 

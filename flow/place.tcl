@@ -13,10 +13,13 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 
-# Electrical and setup repair
-# scan_en is tied by case analysis in the functional constraints, and only
-# -case_ports gives it a buffer tree.
-repair_design -case_ports
+# Port buffers, electrical and setup repair
+# Every port gets a buffer of its own, which sign-off asks for where a port
+# meets logic. The margins leave room for what routing adds to the slews.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+read_sdc $sdc
+repair_design_all_nets -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_last_gasp
 detailed_placement
 improve_placement

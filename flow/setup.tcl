@@ -78,6 +78,16 @@ if {$stage_input ne "netlist"} {
   set_flow_routing_layers
 }
 
+# Electrical repair of every net
+# The mode ports are held by case analysis, which hides the slews on the
+# scan_en tree from the repair although sign-off checks them. They are freed
+# for the repair and the constraints are read again after it.
+proc repair_design_all_nets {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$args
+  read_sdc $::sdc
+}
+
 proc macro_cells {} {
   set filter [join [lmap master $::macro_masters {string cat "ref_name == " $master}] " || "]
   get_cells -filter $filter *
