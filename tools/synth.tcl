@@ -11,9 +11,10 @@ set_thread_count $env(THREADS)
 # The first library sets the units, and LVT comes first because it is the
 # flavour of the flip-flops and clock gates. SLVT and RVT only add logic cells.
 foreach flavour {LVT SLVT RVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-    foreach group {INVBUF_*_220122 SIMPLE_*_211120 AO_*_211120 OA_*_211120} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_[string map [list * ${flavour}_SS_nldm] $group].lib.gz]
+    foreach group {SEQ_%s_SS_nldm_220123.lib INVBUF_%s_SS_nldm_220122.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $flavour]
     }
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
