@@ -1,8 +1,8 @@
 # Scan stitch: eight chains by location after the first global placement
 
 set block [ord::get_db_block]
-set chain_count 8
-set ring_chain 7
+set core_chains 7
+set ring_chain $core_chains
 
 proc is_sequential {master} {
     expr {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
@@ -188,7 +188,7 @@ set taken 0
 foreach unit $core_units {
     lappend band_units $unit
     incr taken [llength [lindex $unit 2]]
-    if {$taken >= round(double($core_total) * ($band + 1) / $ring_chain) && $band < $ring_chain - 1} {
+    if {$taken >= round(double($core_total) * ($band + 1) / $core_chains) && $band < $core_chains - 1} {
         dict set chains $band [order_along $band_units]
         set band_units {}
         incr band
@@ -275,4 +275,4 @@ if {$stitched != [llength $flops]} {
     error "scan stitch: $stitched flops stitched of [llength $flops]"
 }
 puts [format "Scan stitch: %d flops in %d chains, %d synchronizer pairs kept together" \
-    [llength $flops] $chain_count [dict size $follower]]
+    [llength $flops] [dict size $chains] [dict size $follower]]
