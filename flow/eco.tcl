@@ -10,7 +10,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # routes the changed nets again and extracts anew, and a round that makes
 # timing worse is undone.
 remove_fillers
-repair_routed_timing -hold_margin 2 \
+repair_routed_timing -hold_margin 4 -hold_args -hold_missed_only \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 set fillers {}

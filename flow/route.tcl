@@ -15,7 +15,7 @@ detailed_route \
 # Timing repair on extracted wires
 # Each round repairs, routes the changed nets again and extracts anew, and a
 # round that makes timing worse is undone.
-repair_routed_timing -hold_margin 2 \
+repair_routed_timing -hold_margin 4 -hold_args -hold_missed_only \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # Reports
