@@ -1,4 +1,4 @@
-# Placed design against the floorplan and scan targets; openroad -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets of the placed or routed design, run by openroad from the repository root
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -173,13 +173,14 @@ if {[catch {
     set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
         if {[$master getType] eq "CORE" || [string match CORE_TIE* [$master getType]]} {
             incr cells
             if {[string match *_SL [$master getName]]} { incr slvt }
         }
     }
-    lappend lines "note  placed utilization [format %.2f [expr {100.0 * $placed_area / $core_area}]]%"
+    lappend lines "note  utilization of this design without fill [format %.2f [expr {100.0 * $placed_area / $core_area}]]%"
 
     # Threshold voltage mix
     set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]

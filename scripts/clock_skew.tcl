@@ -1,4 +1,4 @@
-# Clock insertion, skew and port register spread at one corner; run by scripts/clock_skew.sh
+# Clock insertion, skew and port register spread at one corner, run by scripts/clock_skew.sh
 
 set corner $::env(SKEW_CORNER)
 set def $::env(SKEW_DEF)
