@@ -6,14 +6,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M9 straps are the block's supply pins. A VDD and a VSS strap every
-# 10.8 um cross each 16.72 um gather macro at least once, and the rails reach
-# them by via stacks no wider than two cuts, which keeps the stacks out of most
-# of the M3, M5 and M7 tracks under the straps.
+# The M9 straps are the block's supply pins. The rails reach them by via
+# stacks no wider than two cuts, which keeps the stacks out of most of the M3,
+# M5 and M7 tracks under the straps. The rails in the 14 um pin channels are
+# fed only by the straps that cross the channel, so a VDD and a VSS strap run
+# every 5.4 um, and at least two of each cross every channel and every macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
