@@ -324,14 +324,6 @@ package cbd_model_pkg;
       return 1'b0;
     endfunction
 
-    function bit page_ready(int page, int version);
-      bit [255:0] data;
-      for (int row = 0; row < 256; row++)
-        if (!row_at(page, row, version, data))
-          return 1'b0;
-      return 1'b1;
-    endfunction
-
     // versions in [low, accepted] that differ for one page
     function void versions(int page, int low, ref int list[$]);
       list.delete();
@@ -347,13 +339,13 @@ package cbd_model_pkg;
   class group_record;
     int serial;
     int ordinal;
+    int first_block;
     bit [1:0] page;
     bit [1:0] next_page;
     bit next_valid;
     int min_version;
     int candidates[$];
     bit started;
-    longint header_cycle;
   endclass
 
   class block_record;
@@ -362,6 +354,7 @@ package cbd_model_pkg;
     bit [15:0] scale;
     bit [7:0] index0[8];
     bit [7:0] index1[8];
+    int code_beats;
     bit last;
     longint accept_cycle[2];
 
@@ -388,7 +381,6 @@ package cbd_model_pkg;
   class stream_parser;
     parse_state_e state;
     bit group_open;
-    bit format_error;
     group_record group;
     block_record block;
     int group_serial;
@@ -408,20 +400,18 @@ package cbd_model_pkg;
     function void reset();
       state = EXPECT_HEADER;
       group_open = 1'b0;
-      format_error = 1'b0;
       group = null;
       block = null;
       group_ordinal = 0;
     endfunction
 
-    // returns the block that this beat completes, or null
+    // returns the block that a valid header opens, or null
     function block_record push(bit [63:0] data, bit last, longint cycle, int version);
-      block_record done;
-      done = null;
+      block_record opened;
+      opened = null;
       case (state)
         EXPECT_HEADER: begin
           if (data[7:0] != HEADER_TAG || (!data[24] && !group_open)) begin
-            format_error = 1'b1;
             group_open = 1'b0;
             malformed_count++;
             discarded_beats++;
@@ -436,13 +426,17 @@ package cbd_model_pkg;
               group.next_valid = data[29];
               group.min_version = version;
               group.started = 1'b0;
-              group.header_cycle = cycle;
               group_open = 1'b1;
             end
             block = new();
             block.group = group;
             block.serial = block_serial++;
+            if (data[24])
+              group.first_block = block.serial;
             block.scale = data[23:8];
+            block.code_beats = 0;
+            block.last = 1'b0;
+            opened = block;
             state = EXPECT_CODE_A;
           end
         end
@@ -453,15 +447,14 @@ package cbd_model_pkg;
             block.index0[first + j] = data[16*j +: 8];
             block.index1[first + j] = data[16*j + 8 +: 8];
           end
+          block.accept_cycle[block.code_beats] = cycle;
+          block.code_beats++;
           if (state == EXPECT_CODE_A) begin
-            block.accept_cycle[0] = cycle;
             state = EXPECT_CODE_B;
           end else begin
-            block.accept_cycle[1] = cycle;
             block.last = last;
             if (last)
               group_open = 1'b0;
-            done = block;
             state = EXPECT_HEADER;
           end
         end
@@ -471,9 +464,29 @@ package cbd_model_pkg;
             state = EXPECT_HEADER;
         end
       endcase
-      return done;
+      return opened;
     endfunction
   endclass
+
+  // Ring flits that a test waits on
+
+  class ring_request;
+    bit [47:0] flit;
+    bit done;
+    bit dropped;
+    bit [47:0] response;
+
+    function new(bit [47:0] value);
+      flit = value;
+      done = 1'b0;
+      dropped = 1'b0;
+      response = '0;
+    endfunction
+  endclass
+
+  function automatic bit [47:0] make_flit(bit [1:0] command, bit [5:0] hops, bit [7:0] address, bit [31:0] data);
+    return {command, hops, address, data};
+  endfunction
 
   // Gather half tags, as the page sequencing rules give them
 

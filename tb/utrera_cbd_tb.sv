@@ -1,0 +1,2235 @@
+`timescale 1ns/1ps
+
+// Top-level self-checking testbench of utrera_cbd
+
+module utrera_cbd_tb;
+
+  import cbd_model_pkg::*;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RESET_MIN_NS = 50.0;
+  localparam real SNAPSHOT_AGE_NS = 8 * RING_PERIOD_NS;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_RECOVERY = 16;
+  localparam int HISTORY = 4096;
+
+  // Run settings
+  real period_ns;
+  int unsigned seed;
+  string test_name;
+  real ring_phase_ns;
+  longint watchdog_cycles;
+
+  // Clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // Design ports
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic [63:0] code_tdata;
+  logic code_tvalid;
+  logic code_tlast;
+  logic code_tready;
+  logic [255:0] fill_data;
+  logic [9:0] fill_addr;
+  logic fill_valid;
+  logic fill_ready;
+  logic [255:0] wt_data;
+  logic wt_valid;
+  logic wt_last;
+  logic wt_ready;
+  logic ring_in_valid;
+  logic [47:0] ring_in_flit;
+  logic ring_out_valid;
+  logic [47:0] ring_out_flit;
+
+  utrera_cbd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .code_tdata(code_tdata),
+    .code_tvalid(code_tvalid),
+    .code_tlast(code_tlast),
+    .code_tready(code_tready),
+    .fill_data(fill_data),
+    .fill_addr(fill_addr),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .wt_data(wt_data),
+    .wt_valid(wt_valid),
+    .wt_last(wt_last),
+    .wt_ready(wt_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_flit(ring_in_flit),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_flit(ring_out_flit)
+  );
+
+  // Bench state
+
+  bench_random random;
+  page_library pages;
+  stream_parser parser;
+  sequencer_model sequencer;
+
+  typedef struct {
+    bit [63:0] data;
+    bit last;
+  } code_beat_t;
+
+  typedef struct {
+    bit [1:0] page;
+    bit [7:0] row;
+    bit [255:0] data;
+  } fill_item_t;
+
+  typedef struct {
+    realtime start;
+    realtime finish;
+    bit value;
+    bit written;
+  } enable_event_t;
+
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_PERIODIC} ready_mode_e;
+
+  // what becomes of a flit taken at a ring edge
+  typedef enum {SLOT_TAKEN, SLOT_MAY_DROP, SLOT_DROPPED} slot_state_e;
+
+  longint cycle;
+  bit checking;
+  bit core_reset_active;
+  realtime core_reset_start;
+  realtime core_reset_finish;
+  longint core_release_cycle;
+  int version_floor;
+  bit forbidden[4][256];
+
+  // code port
+  code_beat_t code_queue[$];
+  bit code_offered;
+  int code_gap_percent;
+  longint code_transfers;
+
+  // fill port
+  fill_item_t fill_queue[$];
+  bit fill_offered;
+  int fill_gap_percent;
+  int last_fill_index;
+
+  // weight port
+  ready_mode_e ready_mode;
+  int ready_percent;
+  int ready_high_cycles;
+  int ready_low_cycles;
+  int ready_phase;
+  block_record expected[$];
+  int expected_beat;
+  bit previous_valid;
+  bit previous_ready;
+  bit [255:0] previous_data;
+  bit previous_last;
+  longint present_cycle;
+  longint out_beats;
+  longint out_stalls;
+  longint last_ready_low;
+  longint valid_while_not_ready;
+
+  // figures
+  longint window_first;
+  longint window_last;
+  longint window_beats;
+  longint latency_from;
+  bit latency_skip_first;
+  int latency_max;
+  int latency_count;
+
+  // counter history for register reads
+  realtime history_time[HISTORY];
+  longint history_beats[HISTORY];
+  longint history_stalls[HISTORY];
+  int history_next;
+  longint history_count;
+
+  // decode enable as the core uses it
+  enable_event_t enable_events[$];
+  bit enable_base;
+  bit enable_ambiguous;
+
+  // ring side
+  longint ring_cycle;
+  bit ring_checking;
+  bit ring_reset_seen;
+  int ring_edges_since_release;
+  realtime ring_zero_until;
+  ring_request ring_queue[$];
+  ring_request driven_request;
+  bit pending_valid;
+  bit [47:0] pending_flit;
+  ring_request pending_request;
+  realtime pending_time;
+  slot_state_e pending_state;
+  int ring_noise_percent;
+  longint last_read_value[8];
+  int last_read_epoch[8];
+  int ring_epoch;
+
+  // stream feeder
+  bit feeder_on;
+  int feeder_pages[$];
+  int feeder_min_blocks;
+  int feeder_max_blocks;
+  int feeder_lookahead_percent;
+  int feeder_layer_groups;
+  int feeder_malformed_percent;
+  int feeder_short_percent;
+  int feeder_next_page;
+  int feeder_group_in_layer;
+  int focus_page;
+  int focus_rows[$];
+  int focus_percent;
+
+  // test tables
+  int ready_patterns[4][2] = '{'{1, 1}, '{3, 1}, '{1, 3}, '{7, 9}};
+  bit [7:0] unused_addresses[5] = '{8'h07, 8'h08, 8'h10, 8'h80, 8'hFF};
+  longint first_latency;
+
+  // Failure
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (test %s, seed %0d, cycle %0d, time %0.3f ns)", message, test_name, seed, cycle, $realtime);
+    $error("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Clocks
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns / 2.0) clk = ~clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    ring_phase_ns = real'((phase_seed * 37) % 100) / 10.0 + 0.013;
+    ring_clk = 1'b0;
+    #(ring_phase_ns);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Core side: sample at the edge, then drive for the next cycle
+
+  always @(posedge clk) begin
+    cycle++;
+    if (checking)
+      check_core_ports();
+    drive_core_ports();
+  end
+
+  function automatic void check_core_ports();
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
+    if (!core_reset_active && cycle > core_release_cycle + 3) begin
+      if ($isunknown({code_tready, fill_ready, wt_valid}))
+        fail("a handshake output is unknown after reset");
+      if (wt_valid === 1'b1 && $isunknown({wt_data, wt_last}))
+        fail("weight beat holds unknown bits");
+    end
+    if (core_reset_active && (code_tready !== 1'b0 || fill_ready !== 1'b0 || wt_valid !== 1'b0))
+      fail($sformatf("code_tready %b, fill_ready %b, wt_valid %b during core reset, %0.3f ns after it began", code_tready,
+                     fill_ready, wt_valid, $realtime - core_reset_start));
+
+    // fill port
+    if (fill_ready === 1'b1)
+      pages.confirm();
+    if (fill_valid && fill_ready === 1'b1) begin
+      last_fill_index = pages.accept(fill_queue[0].page, fill_queue[0].row, fill_queue[0].data);
+      sequencer.fill(fill_queue[0].page);
+      void'(fill_queue.pop_front());
+      fill_offered = 1'b0;
+    end
+
+    // code port
+    if (code_tvalid && code_tready === 1'b1) begin
+      if (enable_definitely_off())
+        fail("code beat accepted while decode enable is 0");
+      accept_code_beat(code_tdata, code_tlast);
+      void'(code_queue.pop_front());
+      code_offered = 1'b0;
+      code_transfers++;
+    end
+
+    check_weight_port();
+    record_history();
+  endfunction
+
+  function automatic void accept_code_beat(bit [63:0] data, bit last);
+    block_record opened;
+    int version;
+    version = pages.confirmed > version_floor ? pages.confirmed : version_floor;
+    opened = parser.push(data, last, cycle, version);
+    if (opened != null) begin
+      expected.push_back(opened);
+      if (data[24])
+        sequencer.group_start(data[26:25], data[28:27], data[29]);
+    end
+  endfunction
+
+  function automatic void check_weight_port();
+    if (wt_valid === 1'b1) begin
+      if (previous_valid && !previous_ready) begin
+        if (wt_data !== previous_data || wt_last !== previous_last)
+          fail("weight beat changed while wt_ready was low");
+      end else begin
+        present_cycle = cycle - 1;
+      end
+      if (wt_ready) begin
+        score_beat(wt_data, wt_last);
+        out_beats++;
+        if (window_first < 0)
+          window_first = cycle;
+        window_last = cycle;
+        window_beats++;
+      end else begin
+        out_stalls++;
+        valid_while_not_ready++;
+      end
+    end else if (previous_valid && !previous_ready && !core_reset_active) begin
+      fail("wt_valid fell before its beat was transferred");
+    end
+    if (!wt_ready)
+      last_ready_low = cycle;
+    previous_valid = wt_valid === 1'b1;
+    previous_ready = wt_ready;
+    previous_data = wt_data;
+    previous_last = wt_last;
+  endfunction
+
+  function automatic void score_beat(bit [255:0] data, bit last);
+    block_record block;
+    group_record group;
+    bit [255:0] want;
+    int matched[$];
+    bit known;
+    if (expected.size() == 0)
+      fail("weight beat with no block outstanding");
+    block = expected[0];
+    group = block.group;
+    if (block.code_beats < (expected_beat < 2 ? 1 : 2))
+      fail($sformatf("weight beat %0d of block %0d left before its code beat was accepted", expected_beat, block.serial));
+    if (!group.started) begin
+      pages.versions(int'(group.page), group.min_version, group.candidates);
+      group.started = 1'b1;
+    end
+    known = 1'b0;
+    foreach (group.candidates[i]) begin
+      if (block.expected_beat(pages, expected_beat, group.candidates[i], want)) begin
+        known = 1'b1;
+        if (want == data)
+          matched.push_back(group.candidates[i]);
+      end
+    end
+    if (!known)
+      fail($sformatf("bench error: block %0d reads a library row that was never written", block.serial));
+    if (matched.size() == 0)
+      report_mismatch(block, data);
+    group.candidates = matched;
+    if (last !== (block.last && expected_beat == 3))
+      fail($sformatf("wt_last is %0b on beat %0d of block %0d, expected %0b", last, expected_beat, block.serial,
+                     block.last && expected_beat == 3));
+    if (expected_beat == 0 && block.serial == group.first_block)
+      first_latency = present_cycle - block.accept_cycle[0];
+    if (expected_beat == 1 || expected_beat == 3)
+      record_latency(block, block.accept_cycle[expected_beat / 2]);
+    expected_beat++;
+    if (expected_beat == 4) begin
+      void'(expected.pop_front());
+      expected_beat = 0;
+    end
+  endfunction
+
+  function automatic void report_mismatch(block_record block, bit [255:0] data);
+    bit [255:0] want;
+    bit [255:0] row0;
+    bit [255:0] row1;
+    int version;
+    int weight;
+    int lane;
+    int vector;
+    int value;
+    version = block.group.candidates[0];
+    void'(block.expected_beat(pages, expected_beat, version, want));
+    weight = 0;
+    while (weight < 15 && want[16*weight +: 16] == data[16*weight +: 16])
+      weight++;
+    lane = weight / 8;
+    value = weight % 8;
+    vector = 2 * expected_beat + lane;
+    void'(pages.row_at(int'(block.group.page), int'(block.index0[vector]), version, row0));
+    void'(pages.row_at(int'(block.group.page), int'(block.index1[vector]), version, row1));
+    $display("  block %0d of group %0d (page %0d), beat %0d, weight %0d: a=%h b=%h s=%h expected %h got %h",
+             block.serial, block.group.serial, block.group.page, expected_beat, weight,
+             row0[16*value +: 16], row1[128 + 16*value +: 16], block.scale,
+             want[16*weight +: 16], data[16*weight +: 16]);
+    $display("  expected %h", want);
+    $display("  got      %h", data);
+    fail("weight beat differs from the model");
+  endfunction
+
+  function automatic void record_latency(block_record block, longint accepted);
+    int latency;
+    latency = int'(present_cycle - accepted);
+    if (last_ready_low >= accepted || accepted < latency_from)
+      return;
+    if (latency_skip_first && block.group.ordinal == 0)
+      return;
+    latency_count++;
+    if (latency > latency_max)
+      latency_max = latency;
+  endfunction
+
+  function automatic void record_history();
+    history_time[history_next] = $realtime;
+    history_beats[history_next] = out_beats;
+    history_stalls[history_next] = out_stalls;
+    history_next = (history_next + 1) % HISTORY;
+    history_count++;
+  endfunction
+
+  function automatic void drive_core_ports();
+    scan_in <= 8'(random.next());
+
+    // code stream
+    if (!code_offered && code_queue.size() > 0 && !random.chance(code_gap_percent))
+      code_offered = 1'b1;
+    code_tvalid <= code_offered;
+    if (code_offered) begin
+      code_tdata <= code_queue[0].data;
+      code_tlast <= code_queue[0].last;
+    end else begin
+      code_tdata <= random.bits64();
+      code_tlast <= random.chance(50);
+    end
+
+    // page fill
+    if (!fill_offered && fill_queue.size() > 0 && !random.chance(fill_gap_percent))
+      fill_offered = 1'b1;
+    fill_valid <= fill_offered;
+    if (fill_offered) begin
+      fill_addr <= {fill_queue[0].page, fill_queue[0].row};
+      fill_data <= fill_queue[0].data;
+    end else begin
+      fill_addr <= 10'(random.next());
+      fill_data <= random.bits256();
+    end
+
+    // weight ready
+    case (ready_mode)
+      READY_HIGH: wt_ready <= 1'b1;
+      READY_LOW: wt_ready <= 1'b0;
+      READY_RANDOM: wt_ready <= random.chance(ready_percent);
+      default: begin
+        wt_ready <= ready_phase < ready_high_cycles;
+        ready_phase = (ready_phase + 1) % (ready_high_cycles + ready_low_cycles);
+      end
+    endcase
+  endfunction
+
+  // Decode enable model
+
+  function automatic void enable_prune();
+    while (enable_events.size() > 32) begin
+      enable_base = enable_events[0].value;
+      void'(enable_events.pop_front());
+    end
+  endfunction
+
+  // a reset may lose a CONTROL write that is still crossing
+  function automatic bit enable_write_open(realtime now);
+    foreach (enable_events[i])
+      if (enable_events[i].written && enable_events[i].finish > now)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void enable_write(bit value, realtime taken);
+    enable_event_t item;
+    item.start = taken;
+    item.finish = taken + SNAPSHOT_AGE_NS + 2 * period_ns;
+    if (taken >= core_reset_start && core_reset_active)
+      item.finish = taken + 1.0e6;
+    else if (taken >= core_reset_start && taken <= core_reset_finish)
+      item.finish = core_reset_finish + SNAPSHOT_AGE_NS + 4 * period_ns;
+    item.value = value;
+    item.written = 1'b1;
+    enable_events.push_back(item);
+    enable_prune();
+  endfunction
+
+  function automatic bit enable_allowed(bit value, realtime at, realtime low);
+    bit possible[2];
+    bit in_force;
+    if (enable_ambiguous)
+      return 1'b1;
+    possible[0] = 1'b0;
+    possible[1] = 1'b0;
+    in_force = enable_base;
+    foreach (enable_events[i]) begin
+      if (enable_events[i].finish < low)
+        in_force = enable_events[i].value;
+      else if (enable_events[i].start <= at)
+        possible[enable_events[i].value] = 1'b1;
+    end
+    possible[in_force] = 1'b1;
+    return possible[value];
+  endfunction
+
+  function automatic bit enable_definitely_off();
+    realtime now;
+    bit value;
+    now = $realtime;
+    if (enable_ambiguous || core_reset_active)
+      return 1'b0;
+    value = enable_base;
+    foreach (enable_events[i]) begin
+      if (enable_events[i].finish >= now)
+        return 1'b0;
+      value = enable_events[i].value;
+    end
+    return !value;
+  endfunction
+
+  function automatic void enable_resolve(bit value);
+    enable_events.delete();
+    enable_base = value;
+    enable_ambiguous = 1'b0;
+  endfunction
+
+  // Resets
+
+  function automatic void core_reset_begin();
+    enable_event_t item;
+    bit [255:0] scratch;
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_start = $realtime;
+    if (enable_write_open($realtime))
+      enable_ambiguous = 1'b1;
+    item.start = $realtime;
+    item.finish = $realtime + 2 * period_ns;
+    item.value = 1'b1;
+    item.written = 1'b0;
+    enable_events.push_back(item);
+    enable_prune();
+
+    code_queue.delete();
+    code_offered = 1'b0;
+    expected.delete();
+    expected_beat = 0;
+    parser.reset();
+    sequencer.reset();
+    pages.lose_unconfirmed();
+    for (int page = 0; page < 4; page++)
+      for (int row = 0; row < 256; row++)
+        if (!pages.row_at(page, row, pages.accepted, scratch) && pages.history[page][row].size() > 0)
+          forbidden[page][row] = 1'b1;
+    out_beats = 0;
+    out_stalls = 0;
+    previous_valid = 1'b0;
+    feeder_group_in_layer = 0;
+    ring_epoch++;
+  endfunction
+
+  function automatic void core_reset_end();
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    core_reset_finish = $realtime;
+    core_release_cycle = cycle;
+    foreach (enable_events[i])
+      if (enable_events[i].start >= core_reset_start && enable_events[i].finish > $realtime)
+        enable_events[i].finish = $realtime + SNAPSHOT_AGE_NS + 4 * period_ns;
+  endfunction
+
+  function automatic void ring_reset_begin();
+    ring_rst_n = 1'b0;
+    ring_reset_seen = 1'b1;
+    ring_edges_since_release = 0;
+    if (enable_write_open($realtime))
+      enable_ambiguous = 1'b1;
+    ring_epoch++;
+  endfunction
+
+  function automatic void ring_reset_end();
+    ring_rst_n = 1'b1;
+    ring_zero_until = $realtime + 2 * RING_PERIOD_NS + SNAPSHOT_AGE_NS + RING_PERIOD_NS;
+  endfunction
+
+  task automatic check_core_gated();
+    #0.001;
+    if (code_tready !== 1'b0 || fill_ready !== 1'b0 || wt_valid !== 1'b0)
+      fail("code_tready, fill_ready or wt_valid did not fall with rst_n");
+  endtask
+
+  task automatic check_ring_gated();
+    #0.001;
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid did not fall with ring_rst_n");
+  endtask
+
+  // core reset between clock edges, length in ns
+  task automatic core_reset_pulse(real length);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    core_reset_begin();
+    check_core_gated();
+    #(length - 0.001);
+    core_reset_end();
+  endtask
+
+  task automatic ring_reset_pulse(real length);
+    @(negedge ring_clk);
+    #(RING_PERIOD_NS * 0.2);
+    ring_reset_begin();
+    check_ring_gated();
+    #(length - 0.001);
+    ring_reset_end();
+  endtask
+
+  task automatic both_reset_pulse(real length);
+    core_reset_begin();
+    ring_reset_begin();
+    checking = 1'b1;
+    ring_checking = 1'b1;
+    check_core_gated();
+    check_ring_gated();
+    #(length - 0.001);
+    core_reset_end();
+    ring_reset_end();
+  endtask
+
+  // Ring side: check the flit taken at the last edge, take the new one, drive the next
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (ring_checking)
+      check_ring_output();
+    sample_ring_input();
+    drive_ring_input();
+  end
+
+  function automatic bit control_write(bit valid, bit [47:0] flit);
+    return valid && flit[47:46] == COMMAND_WRITE && flit[45:40] == 6'd0 && flit[39:32] == ADDRESS_CONTROL;
+  endfunction
+
+  function automatic void mark_dropped();
+    if (pending_state != SLOT_DROPPED && control_write(pending_valid, pending_flit))
+      enable_ambiguous = 1'b1;
+    if (pending_request != null)
+      pending_request.dropped = 1'b1;
+  endfunction
+
+  function automatic void check_ring_output();
+    if (ring_reset_seen || pending_state == SLOT_DROPPED) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid high during ring reset");
+      mark_dropped();
+    end else if (!pending_valid) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid high after a cycle with ring_in_valid low");
+    end else if (pending_state == SLOT_MAY_DROP && ring_out_valid === 1'b0) begin
+      mark_dropped();
+    end else begin
+      if (ring_out_valid !== 1'b1)
+        fail($sformatf("flit %h was not passed on", pending_flit));
+      check_flit(pending_flit, ring_out_flit, pending_time);
+      if (pending_request != null) begin
+        pending_request.done = 1'b1;
+        pending_request.response = ring_out_flit;
+      end
+    end
+    ring_reset_seen = !ring_rst_n;
+  endfunction
+
+  function automatic void sample_ring_input();
+    pending_valid = ring_in_valid;
+    pending_flit = ring_in_flit;
+    pending_request = driven_request;
+    pending_time = $realtime;
+    if (!ring_rst_n) begin
+      ring_edges_since_release = 0;
+      pending_state = SLOT_DROPPED;
+    end else begin
+      if (ring_edges_since_release < 1000)
+        ring_edges_since_release++;
+      pending_state = ring_edges_since_release <= 2 ? SLOT_MAY_DROP : SLOT_TAKEN;
+    end
+
+    // the node may pass a write on before its response is seen
+    if (pending_state != SLOT_DROPPED && control_write(pending_valid, pending_flit))
+      enable_write(pending_flit[0], pending_time);
+  endfunction
+
+  function automatic void drive_ring_input();
+    ring_request next;
+    next = null;
+    if (ring_queue.size() > 0)
+      next = ring_queue.pop_front();
+    else if (ring_noise_percent > 0 && random.chance(ring_noise_percent))
+      next = new(noise_flit());
+    driven_request = next;
+    if (next != null) begin
+      ring_in_valid <= 1'b1;
+      ring_in_flit <= next.flit;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_flit <= random.bits64()[47:0];
+    end
+  endfunction
+
+  // random traffic that leaves the decode enable alone
+  function automatic bit [47:0] noise_flit();
+    bit [7:0] address;
+    address = random.chance(70) ? 8'(random.range(0, 7)) : 8'(random.next());
+    case (random.range(0, 5))
+      0, 1: return make_flit(COMMAND_READ, 6'd0, address, random.next());
+      2: return make_flit(random.chance(50) ? COMMAND_READ : COMMAND_WRITE, 6'(random.range(1, 63)), address, random.next());
+      3: return make_flit(COMMAND_RESPONSE, 6'(random.next()), address, random.next());
+      4: return make_flit(COMMAND_NONE, 6'(random.next()), address, random.next());
+      default: return make_flit(COMMAND_WRITE, 6'd0, address == ADDRESS_CONTROL ? ADDRESS_ID : address, random.next());
+    endcase
+  endfunction
+
+  function automatic void check_flit(bit [47:0] flit, bit [47:0] out, realtime taken);
+    bit [1:0] command;
+    bit [5:0] hops;
+    bit [7:0] address;
+    bit [31:0] data;
+    {command, hops, address, data} = flit;
+    if ((command == COMMAND_READ || command == COMMAND_WRITE) && hops != 0) begin
+      if (out !== make_flit(command, hops - 6'd1, address, data))
+        fail($sformatf("flit %h forwarded as %h", flit, out));
+    end else if (command == COMMAND_READ) begin
+      if (out[47:32] !== {COMMAND_RESPONSE, 6'd0, address})
+        fail($sformatf("read %h answered as %h", flit, out));
+      check_read(address, out[31:0], taken);
+    end else if (command == COMMAND_WRITE) begin
+      if (out !== make_flit(COMMAND_RESPONSE, 6'd0, address, data))
+        fail($sformatf("write %h answered as %h", flit, out));
+    end else if (out !== flit) begin
+      fail($sformatf("flit %h passed on as %h", flit, out));
+    end
+  endfunction
+
+  function automatic realtime read_window_low(realtime at);
+    realtime low;
+    low = at - SNAPSHOT_AGE_NS - 2 * period_ns;
+    if (core_reset_active || core_reset_finish > low - 4 * RING_PERIOD_NS)
+      if (core_reset_start - SNAPSHOT_AGE_NS - 2 * period_ns < low)
+        low = core_reset_start - SNAPSHOT_AGE_NS - 2 * period_ns;
+    return low;
+  endfunction
+
+  function automatic bit counter_allowed(bit stalls, longint value, realtime at, realtime low);
+    longint smallest;
+    longint largest;
+    longint count;
+    int index;
+    bit found;
+    smallest = 0;
+    largest = 0;
+    found = 1'b0;
+    for (int back = 1; back <= HISTORY && back <= history_count; back++) begin
+      index = (history_next - back + HISTORY) % HISTORY;
+      if (history_time[index] > at)
+        continue;
+      count = stalls ? history_stalls[index] : history_beats[index];
+      if (!found || count < smallest)
+        smallest = count;
+      if (!found || count > largest)
+        largest = count;
+      found = 1'b1;
+      if (history_time[index] < low)
+        break;
+    end
+    if (!found)
+      return value == 0;
+    return value >= smallest && value <= largest;
+  endfunction
+
+  function automatic void check_read(bit [7:0] address, bit [31:0] value, realtime at);
+    realtime low;
+    bit zero_allowed;
+    low = read_window_low(at);
+    zero_allowed = at < ring_zero_until && value == 0;
+    case (address)
+      ADDRESS_ID: begin
+        if (value !== ID_VALUE)
+          fail($sformatf("ID reads %h", value));
+      end
+      ADDRESS_CONTROL: begin
+        if (value[31:1] != 0)
+          fail($sformatf("CONTROL reads %h, with bits above the decode enable set", value));
+        if (!zero_allowed && !enable_allowed(value[0], at, low))
+          fail($sformatf("CONTROL reads %h, which the core did not use within the snapshot age", value));
+      end
+      ADDRESS_STATUS: begin
+        if ((value & ~STATUS_DEFINED_BITS) != 0)
+          fail($sformatf("STATUS reads %h, with undefined bits set", value));
+        if (!zero_allowed && !enable_allowed(value[13], at, low))
+          fail($sformatf("STATUS reads %h, whose decode enable the core did not use within the snapshot age", value));
+      end
+      ADDRESS_OUT_BEATS, ADDRESS_OUT_STALLS: begin
+        if (!zero_allowed && !counter_allowed(address == ADDRESS_OUT_STALLS, longint'(value), at, low))
+          fail($sformatf("register %0d reads %0d, which the bench never counted within the snapshot age (now %0d)",
+                         address, value, address == ADDRESS_OUT_STALLS ? out_stalls : out_beats));
+      end
+      ADDRESS_MISS_STALLS, ADDRESS_COPIES: begin
+        if (at < ring_zero_until || low <= core_reset_finish || core_reset_active) begin
+          last_read_epoch[address] = -1;
+        end else begin
+          if (last_read_epoch[address] == ring_epoch && longint'(value) < last_read_value[address])
+            fail($sformatf("register %0d went back from %0d to %0d", address, last_read_value[address], value));
+          last_read_value[address] = longint'(value);
+          last_read_epoch[address] = ring_epoch;
+        end
+      end
+      default: begin
+        if (value != 0)
+          fail($sformatf("unused address %h reads %h", address, value));
+      end
+    endcase
+  endfunction
+
+  // Test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count)
+      @(negedge ring_clk);
+  endtask
+
+  function automatic int pick_row(int page);
+    int row;
+    if (page == focus_page && focus_rows.size() > 0 && random.chance(focus_percent))
+      return focus_rows[random.range(0, focus_rows.size() - 1)];
+    do
+      row = random.range(0, 255);
+    while (forbidden[page][row]);
+    return row;
+  endfunction
+
+  function automatic void push_beat(bit [63:0] data, bit last);
+    code_beat_t beat;
+    beat.data = data;
+    beat.last = last;
+    code_queue.push_back(beat);
+  endfunction
+
+  function automatic bit [63:0] code_beat(int page);
+    bit [63:0] data;
+    for (int k = 0; k < 8; k++)
+      data[8*k +: 8] = 8'(pick_row(page));
+    return data;
+  endfunction
+
+  // header tlast is ignored outside a discard, so we set it now and then
+  function automatic void push_block(int page, bit start, int next_page, bit next_valid, bit last, bit [15:0] scale);
+    push_beat(make_header(scale, start, 2'(page), 2'(next_page), next_valid, HEADER_TAG, 34'(random.bits64())),
+              random.chance(5));
+    push_beat(code_beat(page), random.chance(5));
+    push_beat(code_beat(page), last);
+  endfunction
+
+  // a malformed header carries no tlast, so that its discard ends at a later beat
+  function automatic void push_bad_header(bit [7:0] tag, bit start);
+    push_beat(make_header(random.scale(), start, 2'(random.next()), 2'(random.next()), 1'b1, tag), 1'b0);
+  endfunction
+
+  function automatic void push_group(int page, int next_page, bit next_valid, int blocks, bit end_layer);
+    for (int block = 0; block < blocks; block++)
+      push_block(page, block == 0, next_page, next_valid, end_layer && block == blocks - 1, random.scale());
+  endfunction
+
+  function automatic void push_fill(int page, int row, bit [255:0] data);
+    fill_item_t item;
+    item.page = 2'(page);
+    item.row = 8'(row);
+    item.data = data;
+    fill_queue.push_back(item);
+  endfunction
+
+  function automatic bit [255:0] random_row();
+    bit [255:0] data;
+    for (int i = 0; i < 16; i++)
+      data[16*i +: 16] = random.bf16();
+    return data;
+  endfunction
+
+  task automatic wait_fills(int limit);
+    longint start;
+    start = cycle;
+    while (fill_queue.size() > 0 || fill_offered || pages.confirmed != pages.accepted) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail("fill port stopped taking rows");
+    end
+  endtask
+
+  task automatic fill_pages(bit [3:0] mask);
+    for (int page = 0; page < 4; page++)
+      if (mask[page])
+        for (int row = 0; row < 256; row++)
+          push_fill(page, row, random_row());
+    wait_fills(4000);
+  endtask
+
+  function automatic longint outstanding_beats();
+    longint count;
+    count = 0;
+    foreach (expected[i])
+      count += 2 * expected[i].code_beats;
+    return count - expected_beat;
+  endfunction
+
+  task automatic wait_drained(int limit);
+    longint start;
+    start = cycle;
+    while (code_queue.size() > 0 || code_offered || outstanding_beats() > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("stream did not drain: %0d beats queued, %0d weight beats outstanding",
+                       code_queue.size(), outstanding_beats()));
+    end
+  endtask
+
+  function automatic ring_request ring_post(bit [47:0] flit);
+    ring_request request;
+    request = new(flit);
+    ring_queue.push_back(request);
+    return request;
+  endfunction
+
+  task automatic ring_send(bit [47:0] flit, output ring_request request);
+    longint start;
+    request = new(flit);
+    ring_queue.push_back(request);
+    start = ring_cycle;
+    while (!request.done && !request.dropped) begin
+      @(negedge ring_clk);
+      if (ring_cycle - start > 200)
+        fail("ring request never came back");
+    end
+  endtask
+
+  task automatic ring_read(bit [7:0] address, output bit [31:0] value);
+    ring_request request;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_send(make_flit(COMMAND_READ, 6'd0, address, random.next()), request);
+      if (request.done) begin
+        value = request.response[31:0];
+        return;
+      end
+    end
+    fail("ring reads keep being dropped");
+  endtask
+
+  task automatic ring_write(bit [7:0] address, bit [31:0] data);
+    ring_request request;
+    ring_send(make_flit(COMMAND_WRITE, 6'd0, address, data), request);
+    if (!request.done)
+      fail("ring write dropped outside a ring reset");
+  endtask
+
+  // reads after the snapshot age, so they show the present state
+  task automatic ring_read_settled(bit [7:0] address, output bit [31:0] value);
+    wait_ring_cycles(10);
+    ring_read(address, value);
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] want, string what);
+    bit [31:0] value;
+    ring_read_settled(address, value);
+    if (value !== want)
+      fail($sformatf("%s: register %0d reads %h, expected %h", what, address, value, want));
+  endtask
+
+  // counters, enable and format error at rest
+  task automatic check_idle_registers(bit copies_known, bit tags_known, bit format_error);
+    bit [31:0] value;
+    longint start;
+    wait_drained(5000);
+
+    // lookahead copies may still run after the last weights
+    start = cycle;
+    value = 32'h1000;
+    while (value[12]) begin
+      wait_ring_cycles(4);
+      ring_read(ADDRESS_STATUS, value);
+      if (cycle - start > 2000)
+        fail($sformatf("STATUS stays busy with nothing in flight: %h", value));
+    end
+    wait_ring_cycles(10);
+    ring_read(ADDRESS_OUT_BEATS, value);
+    if (value != 32'(out_beats))
+      fail($sformatf("OUT_BEATS at rest reads %0d, the bench counted %0d", value, out_beats));
+    ring_read(ADDRESS_OUT_STALLS, value);
+    if (value != 32'(out_stalls))
+      fail($sformatf("OUT_STALLS at rest reads %0d, the bench counted %0d", value, out_stalls));
+    if (copies_known) begin
+      ring_read(ADDRESS_COPIES, value);
+      if (value != 32'(sequencer.copies))
+        fail($sformatf("COPIES at rest reads %0d, the page sequencing rules give %0d", value, sequencer.copies));
+    end
+    ring_read(ADDRESS_STATUS, value);
+    if (value[0] !== format_error || value[12] !== 1'b0 || value[13] !== 1'b1)
+      fail($sformatf("STATUS at rest reads %h: format error %0b, busy 0 and enable 1 expected", value, format_error));
+    if (tags_known && !sequencer.status_matches(value))
+      fail($sformatf("STATUS at rest reads %h, but the halves should hold %0b:%0d and %0b:%0d", value,
+                     sequencer.tag_valid[0], sequencer.tag_page[0], sequencer.tag_valid[1], sequencer.tag_page[1]));
+    ring_read(ADDRESS_CONTROL, value);
+    if (value != CONTROL_RESET)
+      fail($sformatf("CONTROL at rest reads %h", value));
+  endtask
+
+  function automatic void open_window();
+    window_first = -1;
+    window_last = -1;
+    window_beats = 0;
+  endfunction
+
+  function automatic longint window_rate();
+    if (window_beats == 0)
+      return 0;
+    return window_beats * 16 * 1000 / (window_last - window_first + 1);
+  endfunction
+
+  task automatic expect_no_bubble(string what);
+    if (window_rate() < 16000)
+      fail($sformatf("%s: %0d weight beats took %0d cycles", what, window_beats, window_last - window_first + 1));
+  endtask
+
+  // Stream feeder: keeps the code queue topped up with whole groups
+
+  always @(negedge clk) begin
+    if (feeder_on && code_queue.size() < 96)
+      feed_group();
+  end
+
+  function automatic void feed_group();
+    int page;
+    int next_page;
+    int blocks;
+    bit end_layer;
+    if (feeder_malformed_percent > 0 && random.chance(feeder_malformed_percent)) begin
+      feed_malformed();
+      return;
+    end
+    page = feeder_next_page;
+    next_page = feeder_pages[random.range(0, feeder_pages.size() - 1)];
+    feeder_next_page = next_page;
+    if (random.chance(feeder_short_percent))
+      blocks = random.range(1, 8);
+    else
+      blocks = random.range(feeder_min_blocks, feeder_max_blocks);
+    feeder_group_in_layer++;
+    end_layer = feeder_group_in_layer >= feeder_layer_groups;
+    if (end_layer)
+      feeder_group_in_layer = 0;
+    if (random.chance(feeder_lookahead_percent))
+      push_group(page, next_page, 1'b1, blocks, end_layer);
+    else
+      push_group(page, random.range(0, 3), random.chance(50) && feeder_lookahead_percent < 100, blocks, end_layer);
+  endfunction
+
+  // a bad header, some beats, and a beat with tlast that ends the discard
+  function automatic void feed_malformed();
+    bit [7:0] tag;
+    if (feeder_group_in_layer == 0 && random.chance(50)) begin
+      push_bad_header(HEADER_TAG, 1'b0);
+    end else begin
+      do
+        tag = 8'(random.next());
+      while (tag == HEADER_TAG);
+      push_bad_header(tag, random.chance(50));
+    end
+    for (int beat = random.range(0, 6); beat > 0; beat--)
+      push_beat(random.bits64(), 1'b0);
+    push_beat(random.bits64(), 1'b1);
+    feeder_group_in_layer = 0;
+  endfunction
+
+  function automatic void feeder_setup(int first_page, int min_blocks, int max_blocks, int lookahead_percent,
+                                       int layer_groups);
+    feeder_next_page = first_page;
+    feeder_min_blocks = min_blocks;
+    feeder_max_blocks = max_blocks;
+    feeder_lookahead_percent = lookahead_percent;
+    feeder_layer_groups = layer_groups;
+    feeder_group_in_layer = 0;
+  endfunction
+
+  // Run start and end
+
+  task automatic announce(string covers);
+    $display("TEST %s: %s", test_name, covers);
+  endtask
+
+  // resets fall after time zero, so that the asynchronous reset has an edge to act on
+  task automatic start_run();
+    #(period_ns * 0.2);
+    core_reset_begin();
+    ring_reset_begin();
+    checking = 1'b1;
+    ring_checking = 1'b1;
+    check_core_gated();
+    check_ring_gated();
+    #(RESET_MIN_NS + 10.0);
+    core_reset_end();
+    @(negedge ring_clk);
+    ring_reset_end();
+    wait_cycles(10);
+  endtask
+
+  task automatic finish_run();
+    wait_drained(20000);
+    wait_cycles(100);
+    if (expected.size() != 0 && outstanding_beats() != 0)
+      fail("blocks left without weights");
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int layer_pages[12] = '{0, 1, 1, 2, 0, 3, 0, 2, 1, 1, 3, 0};
+    longint rate;
+    announce({"never-starved stream, wt_ready high, three layers of 64-block groups that change page by lookahead, ",
+              "repeat a page and return to an earlier page; throughput and latency figures (R1, R4, R5, R12)"});
+    start_run();
+    fill_pages(4'b1111);
+    open_window();
+    latency_skip_first = 1'b1;
+    latency_from = 0;
+    for (int group = 0; group < 12; group++)
+      push_group(layer_pages[group], group < 11 ? layer_pages[group + 1] : 0, group < 11, 64, group % 4 == 3);
+    wait_drained(20000);
+    rate = window_rate();
+    $display("FIGURE weights_per_kcycle %0d", rate);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (window_beats != 12 * 64 * 4)
+      fail($sformatf("%0d weight beats for %0d blocks", window_beats, 12 * 64));
+    if (rate < 16000)
+      fail($sformatf("throughput %0d weights per 1,000 cycles is below 16,000", rate));
+    if (latency_count == 0)
+      fail("no code beat gave a latency sample");
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles is above %0d", latency_max, LATENCY_LIMIT));
+    check_idle_registers(1'b1, 1'b1, 1'b0);
+    finish_run();
+  endtask
+
+  function automatic bit [255:0] pair_row(bit [15:0] a, bit [15:0] b);
+    return {{8{b}}, {8{a}}};
+  endfunction
+
+  // one block a triple, with a in codebook 0 and b in codebook 1 of one row
+  task automatic test_arith();
+    arith_case_t cases[$];
+    bit [15:0] specials[24] = '{16'h0000, 16'h8000, 16'h0001, 16'h807F, 16'h0080, 16'h8080, 16'h7F7F, 16'hFF7F,
+                                 16'h7F80, 16'hFF80, 16'h7FC0, 16'h7F81, 16'hFFFF, 16'h3F80, 16'hBF80, 16'h3F81,
+                                 16'h3B80, 16'h3B7F, 16'h3F00, 16'h4000, 16'h7B00, 16'h0D80, 16'h3280, 16'hAE80};
+    bit [15:0] extra[27][3] = '{
+      '{16'h3F80, 16'h3B80, 16'h3F80}, '{16'h3F81, 16'h3B80, 16'h3F80}, '{16'hBF81, 16'hBB80, 16'h3F80},
+      '{16'h7F7F, 16'h7B00, 16'h3F80}, '{16'h7F7F, 16'h7A80, 16'h3F80}, '{16'hFF7F, 16'hFB00, 16'h3F80},
+      '{16'h3280, 16'hAE00, 16'h0D80}, '{16'h3280, 16'hAE80, 16'h0D80}, '{16'hB280, 16'h2E80, 16'h0D80},
+      '{16'h0000, 16'h3F80, 16'h3F80}, '{16'h3F80, 16'hBF80, 16'h0000}, '{16'hBF80, 16'hBF80, 16'h0000},
+      '{16'h3F80, 16'h3F80, 16'h8000}, '{16'hFF80, 16'h3F80, 16'h3F80}, '{16'h7F80, 16'h7F80, 16'h3F80},
+      '{16'h7F81, 16'h0000, 16'h0000}, '{16'hFFC0, 16'h3F80, 16'h3F80}, '{16'h3F80, 16'h3F80, 16'h7FC1},
+      '{16'h3F80, 16'h3F80, 16'h0001}, '{16'h7F80, 16'h3F80, 16'h0040}, '{16'h3F80, 16'hBF7F, 16'h3F80},
+      '{16'h7F00, 16'hFF00, 16'h4000}, '{16'h7F7F, 16'hFF00, 16'h4000}, '{16'h0080, 16'h8000, 16'h3F80},
+      '{16'h0080, 16'h0080, 16'h3F00}, '{16'h00FF, 16'h0000, 16'h3F00}, '{16'h7F00, 16'h7F00, 16'h3E80}
+    };
+    int row;
+    announce({"review vectors and every example row, special values, range boundaries, ties and random ",
+              "far-apart pairs through codebooks loaded with chosen values (R2)"});
+    start_run();
+
+    // model against the examples
+    for (int i = 0; i < EXAMPLE_COUNT; i++) begin
+      if (decode_value(EXAMPLES[i].a, EXAMPLES[i].b, EXAMPLES[i].scale) != EXAMPLES[i].result)
+        fail($sformatf("model disagrees with example %0d", i));
+      cases.push_back(EXAMPLES[i]);
+    end
+    foreach (extra[i]) begin
+      arith_case_t item;
+      item.a = extra[i][0];
+      item.b = extra[i][1];
+      item.scale = extra[i][2];
+      item.result = decode_value(item.a, item.b, item.scale);
+      cases.push_back(item);
+    end
+
+    // page 0: chosen triples from row 0, specials in rows 64-87 and 96-98
+    foreach (cases[i])
+      push_fill(0, i, pair_row(cases[i].a, cases[i].b));
+    for (int i = 0; i < 24; i++)
+      push_fill(0, 64 + i, pair_row(specials[i], 16'h3F80));
+    for (int group = 0; group < 3; group++) begin
+      bit [255:0] data;
+      data = pair_row(16'h3F80, 16'h3F80);
+      for (int i = 0; i < 8; i++)
+        data[128 + 16*i +: 16] = specials[8*group + i];
+      push_fill(0, 96 + group, data);
+    end
+    for (row = 0; row < 256; row++)
+      if (!(row < cases.size() || (row >= 64 && row < 88) || (row >= 96 && row < 99)))
+        push_fill(0, row, random_row());
+
+    // page 1: far-apart pairs in each row
+    for (row = 0; row < 256; row++) begin
+      bit [255:0] data;
+      for (int i = 0; i < 8; i++) begin
+        int exponent_a;
+        int exponent_b;
+        exponent_a = random.range(1, 254);
+        exponent_b = exponent_a + (random.chance(50) ? 1 : -1) * random.range(0, 40);
+        if (exponent_b < 1)
+          exponent_b = 1;
+        if (exponent_b > 254)
+          exponent_b = 254;
+        data[16*i +: 16] = {random.chance(50), 8'(exponent_a), 7'(random.next())};
+        data[128 + 16*i +: 16] = {random.chance(50), 8'(exponent_b), 7'(random.next())};
+      end
+      push_fill(1, row, data);
+    end
+    wait_fills(2000);
+
+    // chosen triples
+    foreach (cases[i]) begin
+      push_beat(make_header(cases[i].scale, 1'b1, 2'd0, 2'd0, 1'b0), 1'b0);
+      push_beat({8{8'(i)}}, 1'b0);
+      push_beat({8{8'(i)}}, 1'b0);
+    end
+
+    // every special pair under every special scale
+    foreach (specials[scale]) begin
+      int vector;
+      bit [63:0] beat;
+      vector = 0;
+      for (int a = 0; a < 24; a++)
+        for (int group = 0; group < 3; group++) begin
+          beat[16*(vector % 4) +: 16] = {8'(96 + group), 8'(64 + a)};
+          if (vector % 8 == 0)
+            push_beat(make_header(specials[scale], vector == 0, 2'd0, 2'd0, 1'b0), 1'b0);
+          if (vector % 4 == 3)
+            push_beat(beat, 1'b0);
+          vector++;
+        end
+    end
+
+    // random far-apart pairs with random scales
+    for (int block = 0; block < 120; block++) begin
+      bit [63:0] beat;
+      push_beat(make_header(random.chance(80) ? random.scale() : random.bf16(), block == 0, 2'd1, 2'd0, 1'b0),
+                1'b0);
+      for (int half = 0; half < 2; half++) begin
+        for (int vector = 0; vector < 4; vector++) begin
+          row = random.range(0, 255);
+          beat[16*vector +: 16] = {8'(row), 8'(row)};
+        end
+        push_beat(beat, half == 1 && block == 119);
+      end
+    end
+    wait_drained(20000);
+    $display("  %0d chosen triples, %0d special triples, %0d random vectors", cases.size(), 24 * 24 * 24, 120 * 8);
+    finish_run();
+  endtask
+
+  task automatic test_stall();
+    announce({"wt_ready low from the start, in long stretches, randomly and periodically; data held while not ready; ",
+              "latency back to 12 cycles within 16 cycles of wt_ready going high for good (R12)"});
+    start_run();
+    fill_pages(4'b0011);
+    feeder_pages = '{0, 1};
+    feeder_setup(0, 64, 80, 100, 4);
+    latency_skip_first = 1'b1;
+
+    // no ready before the first beat
+    ready_mode = READY_LOW;
+    feeder_on = 1'b1;
+    valid_while_not_ready = 0;
+    for (int wait_count = 0; valid_while_not_ready < 40; wait_count++) begin
+      wait_cycles(1);
+      if (wait_count > 2000)
+        fail("wt_valid did not rise while wt_ready was low");
+    end
+
+    // long stretches
+    ready_mode = READY_HIGH;
+    wait_cycles(60);
+    ready_mode = READY_LOW;
+    wait_cycles(250);
+    ready_mode = READY_HIGH;
+    wait_cycles(30);
+    ready_mode = READY_LOW;
+    wait_cycles(400);
+
+    // random
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_cycles(1200);
+    ready_percent = 15;
+    wait_cycles(600);
+    ready_percent = 85;
+    wait_cycles(600);
+
+    // periodic
+    ready_mode = READY_PERIODIC;
+    foreach (ready_patterns[i]) begin
+      ready_high_cycles = ready_patterns[i][0];
+      ready_low_cycles = ready_patterns[i][1];
+      ready_phase = 0;
+      wait_cycles(400);
+    end
+
+    // high for good
+    ready_mode = READY_HIGH;
+    latency_from = cycle + 1 + LATENCY_RECOVERY;
+    latency_max = 0;
+    latency_count = 0;
+    wait_cycles(1200);
+    feeder_on = 1'b0;
+    wait_drained(5000);
+    $display("  largest latency after recovery %0d cycles over %0d code beats", latency_max, latency_count);
+    if (latency_count < 100)
+      fail("too few code beats after wt_ready went high for good");
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles, %0d cycles after wt_ready went high for good", latency_max,
+                     LATENCY_RECOVERY));
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    finish_run();
+  endtask
+
+  // MISS_STALLS at rest
+  task automatic read_miss_stalls(output longint value);
+    bit [31:0] word;
+    wait_cycles(20);
+    ring_read_settled(ADDRESS_MISS_STALLS, word);
+    value = longint'(word);
+  endtask
+
+  longint scenario_stalls;
+  int scenario_misses;
+
+  task automatic scenario_begin();
+    read_miss_stalls(scenario_stalls);
+    scenario_misses = sequencer.misses;
+    open_window();
+  endtask
+
+  // looked-ahead groups of 64 blocks or more must show no stall
+  task automatic scenario_end(string name, bit hidden);
+    longint after;
+    wait_drained(20000);
+    check_idle_registers(1'b1, 1'b1, 1'b0);
+    read_miss_stalls(after);
+    $display("  %s: %0d copies in all, %0d miss stall cycles", name, sequencer.copies, after - scenario_stalls);
+    if (sequencer.misses != scenario_misses && after == scenario_stalls)
+      fail($sformatf("%s: a group missed its page but MISS_STALLS stayed at %0d", name, after));
+    if (hidden) begin
+      expect_no_bubble(name);
+      if (after != scenario_stalls)
+        fail($sformatf("%s: MISS_STALLS rose from %0d to %0d with every copy looked ahead", name, scenario_stalls,
+                       after));
+    end
+  endtask
+
+  task automatic test_groups();
+    longint misses;
+    int order[7] = '{0, 1, 3, 0, 2, 2, 1};
+    int chosen[4];
+    int first;
+    announce({"cold start of a layer, short groups that miss, pages A,B,B,C with long and short groups, ",
+              "groups not looked ahead, wrong lookahead, next page equal to own page; COPIES and half tags (R6, R15)"});
+    start_run();
+    fill_pages(4'b1111);
+
+    // cold start
+    scenario_begin();
+    push_group(2, 0, 1'b0, 3, 1'b1);
+    scenario_end("cold start", 1'b0);
+    read_miss_stalls(misses);
+    if (misses < 240 || misses > 320)
+      fail($sformatf("a cold page copy gave %0d miss stall cycles", misses));
+
+    // short groups with lookahead
+    scenario_begin();
+    for (int group = 0; group < 7; group++)
+      push_group(order[group], group < 6 ? order[group + 1] : 0, group < 6, random.range(1, 3), group == 6);
+    scenario_end("short groups", 1'b0);
+
+    // A,B,B,C with 64-block groups, A resident
+    first = sequencer.tag_page[sequencer.active];
+    chosen = '{first, (first + 1) % 4, (first + 1) % 4, (first + 2) % 4};
+    scenario_begin();
+    for (int group = 0; group < 4; group++)
+      push_group(chosen[group], group < 3 ? chosen[group + 1] : 0, group < 3, 64, group == 3);
+    scenario_end("A,B,B,C in 64-block groups", 1'b1);
+
+    // A,B,B,C with short groups
+    first = sequencer.tag_page[sequencer.active];
+    chosen = '{first, (first + 3) % 4, (first + 3) % 4, (first + 2) % 4};
+    scenario_begin();
+    for (int group = 0; group < 4; group++)
+      push_group(chosen[group], group < 3 ? chosen[group + 1] : 0, group < 3, 2, group == 3);
+    scenario_end("A,B,B,C in 2-block groups", 1'b0);
+
+    // not looked ahead, then a wrong lookahead
+    first = sequencer.tag_page[sequencer.active];
+    scenario_begin();
+    push_group(first, 0, 1'b0, 4, 1'b0);
+    push_group((first + 2) % 4, (first + 1) % 4, 1'b1, 4, 1'b0);
+    push_group((first + 3) % 4, 0, 1'b0, 4, 1'b1);
+    scenario_end("no lookahead and a wrong one", 1'b0);
+
+    // next page equal to own page
+    first = sequencer.tag_page[sequencer.active];
+    scenario_begin();
+    push_group(first, first, 1'b1, 64, 1'b0);
+    push_group(first, first, 1'b1, 64, 1'b1);
+    scenario_end("next page equal to own page", 1'b1);
+
+    // own page copied over the half that holds the next page, which must then be copied back in time
+    first = sequencer.tag_page[sequencer.active];
+    push_group(first, (first + 1) % 4, 1'b1, 2, 1'b1);
+    wait_drained(2000);
+    wait_cycles(300);
+    scenario_begin();
+    push_group((first + 2) % 4, (first + 1) % 4, 1'b1, 64, 1'b0);
+    push_group((first + 1) % 4, 0, 1'b0, 64, 1'b1);
+    scenario_end("own page over the next page", 1'b0);
+    expect_no_bubble("own page over the next page");
+
+    // a new layer whose first page is not held
+    first = 0;
+    while (sequencer.holder(2'(first)) >= 0)
+      first++;
+    scenario_begin();
+    push_group(first, 0, 1'b0, 5, 1'b1);
+    scenario_end("cold layer", 1'b0);
+    finish_run();
+  endtask
+
+  // offers a fill once a number of code beats has been taken, plus a delay, and returns when it is taken
+  task automatic fill_at(longint beat_count, int delay, int page, int row, output int index);
+    longint start;
+    int previous;
+    start = cycle;
+    while (code_transfers < beat_count) begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        fail("stream stopped before a timed fill");
+    end
+    wait_cycles(delay);
+    previous = pages.accepted;
+    push_fill(page, row, random_row());
+    while (pages.accepted == previous) begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        fail("timed fill not taken");
+    end
+    index = last_fill_index;
+  endtask
+
+  task automatic test_fill();
+    int index;
+    longint base;
+    int chain[7] = '{0, 1, 2, 3, 0, 1, 2};
+    int offsets[6] = '{-3, -2, -1, 0, 2, 5};
+    announce({"fills of other pages during decode, a fill into a resident page then a group using it, a fill into a page ",
+              "while it is copied, fills into the copy source around the copy start in 64-block groups (R6, R7, R13)"});
+    start_run();
+    fill_pages(4'b1111);
+
+    // pages 0 and 1 resident
+    push_group(0, 1, 1'b1, 2, 1'b0);
+    push_group(1, 0, 1'b1, 2, 1'b1);
+    wait_drained(2000);
+
+    // other pages during decode
+    open_window();
+    push_group(0, 0, 1'b1, 64, 1'b1);
+    wait_cycles(20);
+    for (int row = 0; row < 64; row++)
+      push_fill(2 + row % 2, random.range(0, 255), random_row());
+    wait_drained(5000);
+    expect_no_bubble("fills of other pages");
+    wait_fills(1000);
+
+    // resident pages mid-stream: the running group keeps its rows, later groups see the new ones
+    focus_page = 0;
+    focus_rows = '{20};
+    focus_percent = 40;
+    base = code_transfers;
+    push_group(0, 1, 1'b1, 64, 1'b0);
+    fill_at(base + 30, 0, 0, 20, index);
+    push_fill(1, 10, random_row());
+    push_fill(1, 11, random_row());
+    wait_fills(1000);
+    focus_page = 1;
+    focus_rows = '{10, 11};
+    push_group(1, 0, 1'b1, 8, 1'b0);
+    focus_page = 0;
+    focus_rows = '{20};
+    push_group(0, 0, 1'b0, 8, 1'b1);
+    wait_drained(5000);
+
+    // fill into a page while its lookahead copy runs
+    focus_page = -1;
+    base = code_transfers;
+    push_group(0, 3, 1'b1, 64, 1'b0);
+    fill_at(base + 1, 60, 3, 5, index);
+    version_floor = index + 1;
+    focus_page = 3;
+    focus_rows = '{5};
+    push_group(3, 0, 1'b0, 8, 1'b1);
+    wait_drained(5000);
+
+    // fill into a page while the group that needs it waits for its copy
+    focus_page = -1;
+    push_group(0, 0, 1'b0, 1, 1'b0);
+    push_group(1, 0, 1'b0, 1, 1'b1);
+    wait_drained(2000);
+    if (sequencer.holder(2) >= 0)
+      fail("bench error: page 2 still held");
+    focus_page = 2;
+    focus_rows = '{7};
+    base = code_transfers;
+    push_group(2, 0, 1'b0, 6, 1'b1);
+    fill_at(base + 1, 60, 2, 7, index);
+    foreach (expected[i])
+      if (expected[i].group.page == 2 && expected[i].group.min_version <= index) begin
+        if (expected[i].group.started)
+          fail("bench error: group began before the copy could have ended");
+        expected[i].group.min_version = index + 1;
+      end
+    wait_drained(5000);
+
+    // copy source around the copy start, 64-block groups that change page
+    base = code_transfers;
+    for (int group = 0; group < 7; group++) begin
+      focus_page = chain[group];
+      focus_rows = '{40 + group - 1};
+      focus_percent = group == 0 ? 0 : 40;
+      push_group(chain[group], group < 6 ? chain[group + 1] : 0, group < 6, 64, group == 6);
+    end
+    for (int group = 0; group < 6; group++) begin
+      longint header_beat;
+      header_beat = base + 64 * 3 * group + 1;
+      if (offsets[group] < 0)
+        fill_at(header_beat + offsets[group], 0, chain[group + 1], 40 + group, index);
+      else
+        fill_at(header_beat, offsets[group], chain[group + 1], 40 + group, index);
+      version_floor = index + 1;
+    end
+    wait_drained(20000);
+
+    // two fills of one row land in order
+    push_fill(3, 99, random_row());
+    push_fill(3, 99, random_row());
+    wait_fills(100);
+    focus_page = 3;
+    focus_rows = '{99};
+    push_group(3, 0, 1'b0, 4, 1'b1);
+    wait_drained(2000);
+    focus_page = -1;
+    finish_run();
+  endtask
+
+  task automatic expect_format_error(bit want, string what);
+    bit [31:0] value;
+    wait_cycles(20);
+    ring_read_settled(ADDRESS_STATUS, value);
+    if (value[0] !== want)
+      fail($sformatf("%s: STATUS reads %h, format error %0b expected", what, value, want));
+  endtask
+
+  task automatic test_malformed();
+    announce({"wrong tag, header without group start with no group open, discard through the next code_tlast and ",
+              "resynchronization, tlast ignored on headers and A beats, STATUS format error and its clear"});
+    start_run();
+    fill_pages(4'b0011);
+
+    // good layer, tlast on a header and an A beat is ignored
+    push_beat(make_header(random.scale(), 1'b1, 2'd0, 2'd1, 1'b1), 1'b1);
+    push_beat(code_beat(0), 1'b1);
+    push_beat(code_beat(0), 1'b0);
+    push_group(0, 1, 1'b1, 3, 1'b0);
+    push_group(1, 0, 1'b0, 3, 1'b1);
+    wait_drained(3000);
+    expect_format_error(1'b0, "clean stream");
+
+    // wrong tag at a layer start, discard through a B position
+    push_bad_header(8'hC4, 1'b1);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 1'b0);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    push_group(1, 0, 1'b1, 3, 1'b1);
+    wait_drained(3000);
+    if (parser.malformed_count != 1)
+      fail("bench error: wrong tag not counted");
+    expect_format_error(1'b1, "wrong tag");
+
+    // error clear
+    ring_write(ADDRESS_CONTROL, 32'h3);
+    expect_format_error(1'b0, "after error clear");
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after error clear");
+
+    // no group start while no group is open, discard ends on a header position
+    push_bad_header(HEADER_TAG, 1'b0);
+    push_beat(code_beat(1), 1'b0);
+    push_beat(code_beat(1), 1'b0);
+    push_beat(make_header(random.scale(), 1'b1, 2'd1, 2'd0, 1'b0), 1'b1);
+    push_group(0, 1, 1'b1, 2, 1'b0);
+    push_group(1, 0, 1'b0, 2, 1'b1);
+    wait_drained(3000);
+    expect_format_error(1'b1, "header without group start");
+
+    // wrong tag inside an open group, discard ends right after it
+    push_group(0, 0, 1'b0, 2, 1'b0);
+    push_bad_header(8'h5C, 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    push_group(1, 0, 1'b0, 2, 1'b1);
+
+    // discard ends on an A position, then a header without group start is malformed again
+    push_bad_header(8'h00, 1'b1);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(make_header(random.scale(), 1'b1, 2'd0, 2'd0, 1'b0), 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    push_bad_header(HEADER_TAG, 1'b0);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    push_group(0, 0, 1'b0, 3, 1'b1);
+    wait_drained(3000);
+    if (parser.malformed_count != 5)
+      fail($sformatf("bench error: %0d malformed headers counted", parser.malformed_count));
+    expect_format_error(1'b1, "malformed headers in and between groups");
+    ring_write(ADDRESS_CONTROL, 32'h3);
+    expect_format_error(1'b0, "second error clear");
+
+    // random bad headers in a longer stream
+    feeder_pages = '{0, 1};
+    feeder_setup(0, 1, 6, 80, 3);
+    feeder_malformed_percent = 15;
+    feeder_on = 1'b1;
+    wait_cycles(3000);
+    feeder_on = 1'b0;
+    wait_drained(5000);
+    $display("  %0d malformed headers, %0d beats discarded", parser.malformed_count, parser.discarded_beats);
+    check_idle_registers(1'b0, 1'b0, parser.malformed_count > 5);
+    finish_run();
+  endtask
+
+  task automatic expect_accepting(bit want, int cycles, string what);
+    longint previous;
+    previous = code_transfers;
+    for (int count = 0; count < cycles && !(want && code_transfers != previous); count++)
+      wait_cycles(1);
+    if (want && code_transfers == previous)
+      fail($sformatf("%s: no code beat accepted in %0d cycles", what, cycles));
+    if (!want && code_transfers != previous)
+      fail($sformatf("%s: code beats accepted with decode enable at 0", what));
+  endtask
+
+  // waits until every code beat taken has left, with the port closed
+  task automatic wait_drained_partial(int limit);
+    longint start;
+    start = cycle;
+    while (outstanding_beats() > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail("weights of accepted beats did not come out");
+    end
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    ring_request request;
+    longint cold_latency;
+    longint warm_latency;
+    longint misses;
+    announce({"reads of every register, counters against the bench's counts, CONTROL writes that stop and resume ",
+              "decoding, back-to-back writes, forwarding, responses and idle flits passed on, ring_in_valid low"});
+    start_run();
+
+    // every register after reset
+    expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    expect_register(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL after reset");
+    expect_register(ADDRESS_STATUS, 32'h0000_2000, "STATUS after reset");
+    for (int address = ADDRESS_OUT_BEATS; address <= ADDRESS_COPIES; address++)
+      expect_register(8'(address), 32'h0, "counter after reset");
+    foreach (unused_addresses[i])
+      expect_register(unused_addresses[i], 32'h0, "unused address");
+
+    // cold copy against the bench's own measure of the wait
+    fill_pages(4'b0011);
+    push_group(0, 0, 1'b0, 2, 1'b1);
+    wait_drained(2000);
+    cold_latency = first_latency;
+    push_group(0, 0, 1'b0, 2, 1'b1);
+    wait_drained(2000);
+    warm_latency = first_latency;
+    read_miss_stalls(misses);
+    $display("  cold first beat after %0d cycles, warm after %0d, MISS_STALLS %0d", cold_latency, warm_latency, misses);
+    if (misses < cold_latency - warm_latency - 4 || misses > cold_latency - warm_latency + 4)
+      fail($sformatf("MISS_STALLS %0d against a measured wait of %0d cycles", misses, cold_latency - warm_latency));
+    check_idle_registers(1'b1, 1'b1, 1'b0);
+
+    // counters during traffic, read back to back
+    feeder_pages = '{0, 1};
+    feeder_setup(1, 2, 20, 100, 3);
+    feeder_on = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int read = 0; read < 40; read++)
+      ring_read(8'(ADDRESS_OUT_BEATS + read % 4), value);
+    ring_noise_percent = 60;
+    wait_ring_cycles(150);
+    ring_noise_percent = 0;
+
+    // decode enable off, then on
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    wait_ring_cycles(9);
+    expect_accepting(1'b0, 300, "decode enable 0");
+    wait_drained_partial(2000);
+    ring_read_settled(ADDRESS_STATUS, value);
+    if (value[13] !== 1'b0 || value[12] !== 1'b0)
+      fail($sformatf("STATUS reads %h with decode enable 0 and nothing in flight", value));
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after writing 0");
+    ring_write(ADDRESS_CONTROL, 32'hFFFF_FFFD);
+    wait_ring_cycles(9);
+    expect_accepting(1'b1, 100, "decode enable 1");
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after writing 0xFFFFFFFD");
+
+    // writes that must be ignored
+    ring_write(ADDRESS_ID, 32'h0);
+    ring_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    ring_write(ADDRESS_OUT_BEATS, 32'h0);
+    ring_write(8'h37, 32'h1234_5678);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_register(8'h37, 32'h0, "unused address after a write");
+
+    // forwarding leaves this node alone
+    for (int hops = 1; hops < 64; hops += 9) begin
+      ring_send(make_flit(COMMAND_WRITE, 6'(hops), ADDRESS_CONTROL, 32'h0), request);
+      ring_send(make_flit(COMMAND_READ, 6'(hops), 8'(random.next()), random.next()), request);
+    end
+    ring_send(make_flit(COMMAND_RESPONSE, 6'd0, ADDRESS_CONTROL, 32'h0), request);
+    ring_send(make_flit(COMMAND_RESPONSE, 6'd17, ADDRESS_STATUS, random.next()), request);
+    ring_send(make_flit(COMMAND_NONE, 6'd0, ADDRESS_CONTROL, 32'h0), request);
+    ring_send(make_flit(COMMAND_NONE, 6'd63, 8'hFF, random.next()), request);
+    expect_accepting(1'b1, 200, "after forwarded writes");
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after forwarded writes");
+
+    // a format error to clear
+    feeder_on = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_drained(5000);
+    push_bad_header(8'h35, 1'b1);
+    push_beat(code_beat(0), 1'b1);
+    push_group(0, 0, 1'b0, 2, 1'b1);
+    wait_drained(2000);
+    expect_format_error(1'b1, "wrong tag");
+
+    // two writes in consecutive slots: clear with enable 0, then enable 1
+    void'(ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, 32'h2)));
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    expect_format_error(1'b0, "clear then enable");
+    expect_register(ADDRESS_CONTROL, 32'h1, "clear then enable");
+    push_group(1, 0, 1'b0, 3, 1'b1);
+    wait_drained(2000);
+
+    // clear with enable 1, then enable 0
+    push_bad_header(HEADER_TAG, 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    wait_drained(2000);
+    expect_format_error(1'b1, "header without group start");
+    void'(ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, 32'h3)));
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    expect_format_error(1'b0, "clear then disable");
+    expect_register(ADDRESS_CONTROL, 32'h0, "clear then disable");
+    push_group(0, 0, 1'b0, 3, 1'b1);
+    expect_accepting(1'b0, 200, "clear then disable");
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    wait_drained(2000);
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    finish_run();
+  endtask
+
+  // a new layer on the code port and a fill of the spare page, offered right away
+  task automatic restart_traffic(int first_page);
+    feeder_setup(first_page, feeder_min_blocks, feeder_max_blocks, feeder_lookahead_percent, feeder_layer_groups);
+    feed_group();
+    push_fill(3, random.range(0, 255), random_row());
+  endtask
+
+  task automatic wait_handshakes_high();
+    for (int wait_count = 0; !(code_tready === 1'b1 && fill_ready === 1'b1 && wt_valid === 1'b1); wait_count++) begin
+      @(negedge clk);
+      if (wait_count > 3000)
+        fail("code_tready, fill_ready and wt_valid never high together");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    longint code_before;
+    int fills_before;
+    longint released;
+    longint code_taken;
+    longint fill_taken;
+    ring_request during;
+    bit [31:0] value;
+    announce({"rst_n alone between edges with code_tready, fill_ready and wt_valid high, held 50 ns, stream, fill and ",
+              "ring access in the first cycle after; counters, error and tags cleared; ring served during the reset (R8, R9)"});
+    start_run();
+    fill_pages(4'b0111);
+    feeder_pages = '{0, 1, 2};
+    feeder_setup(0, 4, 24, 100, 3);
+    ring_noise_percent = 20;
+
+    for (int round = 0; round < 3; round++) begin
+      // traffic with a format error and fills into the spare page
+      push_bad_header(HEADER_TAG, 1'b0);
+      push_beat(code_beat(0), 1'b1);
+      feeder_on = 1'b1;
+      wait_cycles(400);
+      for (int row = 0; row < 40; row++)
+        push_fill(3, random.range(0, 255), random_row());
+
+      // decode enable 0 before the reset in the second round
+      if (round == 1) begin
+        ring_write(ADDRESS_CONTROL, 32'h0);
+        wait_ring_cycles(12);
+        feeder_on = 1'b0;
+        wait_drained_partial(2000);
+        expect_register(ADDRESS_CONTROL, 32'h0, "decode enable 0 before a core reset");
+        @(negedge clk);
+      end else begin
+        wait_handshakes_high();
+        feeder_on = 1'b0;
+      end
+      #(period_ns * 0.2);
+      core_reset_begin();
+      check_core_gated();
+      restart_traffic(round);
+      code_before = code_transfers;
+      fills_before = pages.accepted;
+
+      // ring keeps working, a write during the reset waits for its end
+      during = ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_ID, 32'h0));
+      if (round == 2)
+        void'(ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, 32'h0)));
+      #(RESET_MIN_NS - 0.001 - ($realtime - core_reset_start));
+      core_reset_end();
+      released = cycle;
+      void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_CONTROL, 32'h0)));
+
+      // first transfers after the reset
+      code_taken = -1;
+      fill_taken = -1;
+      while (fill_taken < 0 || (round != 2 && code_taken < 0)) begin
+        @(negedge clk);
+        if (code_taken < 0 && code_transfers != code_before)
+          code_taken = cycle - released;
+        if (fill_taken < 0 && pages.accepted != fills_before)
+          fill_taken = cycle - released;
+        if (cycle - released > 40)
+          fail("code or fill port did not take its beat within 40 cycles of the reset");
+      end
+      if (!during.done)
+        fail("ring read during the core reset was not answered");
+      $display("  round %0d: code beat taken %0d and fill taken %0d cycles after the reset", round, code_taken,
+               fill_taken);
+
+      if (round == 2) begin
+        wait_ring_cycles(12);
+        wait_drained_partial(2000);
+        expect_accepting(1'b0, 200, "write during core reset");
+        expect_register(ADDRESS_CONTROL, 32'h0, "write during core reset");
+        ring_write(ADDRESS_CONTROL, 32'h1);
+      end
+      expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after a core reset");
+      feeder_on = 1'b1;
+      wait_cycles(500);
+      feeder_on = 1'b0;
+      wait_fills(4000);
+      wait_drained(5000);
+      check_idle_registers(1'b1, 1'b1, 1'b0);
+      ring_read_settled(ADDRESS_MISS_STALLS, value);
+      if (value == 0)
+        fail("the first group after a core reset did not wait for its page copy");
+    end
+    ring_noise_percent = 0;
+    finish_run();
+  endtask
+
+  // settles CONTROL after a reset whose outcome is free, and checks that the core follows it
+  task automatic settle_enable(string what);
+    bit [31:0] value;
+    bit [31:0] again;
+    if (code_queue.size() == 0)
+      push_group(random.range(0, 1), 0, 1'b0, 2, 1'b1);
+    wait_ring_cycles(12);
+    ring_read(ADDRESS_CONTROL, value);
+    ring_read(ADDRESS_CONTROL, again);
+    if (value !== again || value[31:1] != 0)
+      fail($sformatf("%s: CONTROL reads %h then %h", what, value, again));
+    enable_resolve(value[0]);
+    if (!value[0]) begin
+      wait_drained_partial(2000);
+      expect_accepting(1'b0, 100, what);
+    end
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    push_group(random.range(0, 1), 0, 1'b0, 2, 1'b1);
+    expect_accepting(1'b1, 800, what);
+  endtask
+
+  // waits until a posted flit has been taken by the node
+  task automatic wait_taken(ring_request request);
+    while (pending_request != request)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic test_ring_reset();
+    bit [31:0] value;
+    ring_request request;
+    announce({"ring_rst_n alone in mid-traffic at 50 ns with decoding undisturbed and access right after; resets in each ",
+              "cycle of a CONTROL write crossing and of status snapshots, reads never corrupted (R8, R9)"});
+    start_run();
+    fill_pages(4'b0011);
+    feeder_pages = '{0, 1};
+    feeder_setup(0, 64, 64, 100, 4);
+    feeder_on = 1'b1;
+    wait_cycles(400);
+
+    // ring reset alone while weights stream
+    ring_noise_percent = 50;
+    wait_ring_cycles(5);
+    open_window();
+    ring_reset_pulse(RESET_MIN_NS);
+    ring_noise_percent = 0;
+    void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_OUT_BEATS, 32'h0)));
+    void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_CONTROL, 32'h0)));
+    for (int read = 0; read < 12; read++)
+      ring_read(8'(read % 7), value);
+    wait_cycles(100);
+    expect_no_bubble("ring reset alone");
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after a ring reset");
+
+    // ring reset in each ring cycle of a CONTROL write
+    for (int offset = 0; offset < 10; offset++) begin
+      request = ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, {31'd0, offset[0]}));
+      wait_taken(request);
+      #(RING_PERIOD_NS * offset + (offset % 2 == 0 ? 0.3 : 6.1));
+      ring_reset_begin();
+      check_ring_gated();
+      void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_CONTROL, 32'h0)));
+      #(RESET_MIN_NS - 0.001);
+      ring_reset_end();
+      ring_read(8'(random.range(0, 6)), value);
+      settle_enable($sformatf("ring reset %0d ring cycles into a write", offset));
+    end
+
+    // core reset in each clk cycle of a CONTROL write
+    feeder_on = 1'b0;
+    wait_drained(5000);
+    for (int offset = 0; offset < 48; offset += 2) begin
+      request = ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, {31'd0, offset % 4 == 0}));
+      wait_taken(request);
+      @(negedge clk);
+      #(period_ns * offset + 0.3 * period_ns);
+      core_reset_begin();
+      check_core_gated();
+      void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_STATUS, 32'h0)));
+      #(RESET_MIN_NS - 0.001);
+      core_reset_end();
+      settle_enable($sformatf("core reset %0d cycles into a write", offset));
+    end
+
+    // resets across the snapshot period, with traffic and reads
+    feeder_on = 1'b1;
+    ring_noise_percent = 30;
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_cycles(random.range(30, 120));
+      for (int read = 0; read < 2; read++)
+        ring_read(8'(ADDRESS_OUT_BEATS + read), value);
+      if (offset % 2 == 0) begin
+        @(negedge ring_clk);
+        #(RING_PERIOD_NS * offset / 2 + 0.37);
+        ring_reset_begin();
+        check_ring_gated();
+        #(RESET_MIN_NS - 0.001);
+        ring_reset_end();
+      end else begin
+        feeder_on = 1'b0;
+        @(negedge clk);
+        #(period_ns * (offset * 6 + 0.4));
+        core_reset_begin();
+        check_core_gated();
+        restart_traffic(offset % 2);
+        #(RESET_MIN_NS - 0.001);
+        core_reset_end();
+        feeder_on = 1'b1;
+      end
+      for (int read = 0; read < 4; read++)
+        ring_read(8'(random.range(1, 6)), value);
+    end
+    ring_noise_percent = 0;
+    feeder_on = 1'b0;
+    wait_fills(4000);
+    wait_drained(5000);
+    settle_enable("after the snapshot resets");
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    finish_run();
+  endtask
+
+  task automatic test_both_reset();
+    announce({"both resets together at 50 ns, repeatedly at random points, from whatever state the flops and memories ",
+              "start in, then full traffic"});
+
+    // nothing is judged before the first reset
+    wait_cycles(random.range(5, 40));
+    #(period_ns * 0.3);
+    both_reset_pulse(RESET_MIN_NS);
+    core_release_cycle = cycle;
+    wait_cycles(10);
+    fill_pages(4'b1111);
+    feeder_pages = '{0, 1, 2, 3};
+    feeder_setup(0, 1, 40, 70, 3);
+    ring_noise_percent = 20;
+    fill_gap_percent = 80;
+    for (int round = 0; round < 8; round++) begin
+      feeder_on = 1'b1;
+      ready_mode = round % 2 == 0 ? READY_HIGH : READY_RANDOM;
+      ready_percent = 60;
+      for (int row = 0; row < 20 && fill_queue.size() < 8; row++)
+        push_fill(random.range(0, 3), random.range(0, 255), random_row());
+      wait_cycles(random.range(100, 700));
+      feeder_on = 1'b0;
+      @(negedge clk);
+      #(period_ns * (0.05 + 0.1 * random.range(0, 9)));
+      both_reset_pulse(RESET_MIN_NS);
+      restart_traffic(random.range(0, 3));
+      wait_cycles(random.range(0, 3));
+    end
+    ready_mode = READY_HIGH;
+    fill_gap_percent = 0;
+    feeder_on = 1'b1;
+    wait_cycles(1500);
+    feeder_on = 1'b0;
+    ring_noise_percent = 0;
+    wait_fills(4000);
+    wait_drained(5000);
+    settle_enable("after both resets");
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    bit [31:0] value;
+    announce({"random mix of group lengths 1 to 80 blocks, pages, lookahead, malformed headers, fills, stalls, ",
+              "code gaps, ring traffic and CONTROL writes"});
+    start_run();
+    fill_pages(4'b1111);
+    feeder_pages = '{0, 1, 2, 3};
+    feeder_setup(random.range(0, 3), 1, 80, 70, 4);
+    feeder_short_percent = 50;
+    feeder_malformed_percent = 5;
+    feeder_on = 1'b1;
+    ring_noise_percent = 30;
+    for (int phase = 0; phase < 24; phase++) begin
+      ready_mode = random.chance(40) ? READY_HIGH : random.chance(70) ? READY_RANDOM : READY_PERIODIC;
+      ready_percent = random.range(10, 95);
+      ready_high_cycles = random.range(1, 8);
+      ready_low_cycles = random.range(1, 8);
+      ready_phase = 0;
+      code_gap_percent = random.chance(50) ? 0 : random.range(5, 60);
+      fill_gap_percent = random.range(50, 98);
+      for (int row = random.range(0, 12); row > 0 && fill_queue.size() < 8; row--)
+        push_fill(random.range(0, 3), random.range(0, 255), random_row());
+      case (random.range(0, 5))
+        0: begin
+          ring_write(ADDRESS_CONTROL, 32'h0);
+          wait_cycles(random.range(50, 300));
+          ring_write(ADDRESS_CONTROL, 32'h1);
+        end
+        1: ring_write(ADDRESS_CONTROL, random.chance(50) ? 32'h3 : 32'h1);
+        2: begin
+          void'(ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, 32'h2)));
+          ring_write(ADDRESS_CONTROL, 32'h1);
+        end
+        default: ring_read(8'(random.range(0, 7)), value);
+      endcase
+      wait_cycles(random.range(200, 600));
+    end
+    feeder_on = 1'b0;
+    ring_noise_percent = 0;
+    ready_mode = READY_HIGH;
+    code_gap_percent = 0;
+    fill_gap_percent = 0;
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    wait_fills(4000);
+    wait_drained(10000);
+    $display("  %0d blocks, %0d groups, %0d malformed headers, %0d fills", parser.block_serial, parser.group_serial,
+             parser.malformed_count, pages.accepted);
+    ring_write(ADDRESS_CONTROL, 32'h3);
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    finish_run();
+  endtask
+
+  // Watchdog
+
+  initial begin
+    @(posedge clk);
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
+  end
+
+  // Main
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    watchdog_cycles = 40000;
+    random = new(seed);
+    pages = new();
+    parser = new();
+    sequencer = new();
+    cycle = 0;
+    checking = 1'b0;
+    core_reset_start = 0.0;
+    core_reset_finish = 0.0;
+    core_release_cycle = 0;
+    version_floor = 0;
+    foreach (forbidden[page, row])
+      forbidden[page][row] = 1'b0;
+    code_offered = 1'b0;
+    code_gap_percent = 0;
+    code_transfers = 0;
+    fill_offered = 1'b0;
+    fill_gap_percent = 0;
+    last_fill_index = -1;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ready_high_cycles = 1;
+    ready_low_cycles = 1;
+    ready_phase = 0;
+    expected_beat = 0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b1;
+    previous_data = '0;
+    previous_last = 1'b0;
+    present_cycle = 0;
+    out_beats = 0;
+    out_stalls = 0;
+    last_ready_low = -1;
+    valid_while_not_ready = 0;
+    open_window();
+    latency_from = 0;
+    latency_skip_first = 1'b1;
+    latency_max = 0;
+    latency_count = 0;
+    history_next = 0;
+    history_count = 0;
+    enable_base = 1'b1;
+    enable_ambiguous = 1'b0;
+    ring_cycle = 0;
+    ring_checking = 1'b0;
+    ring_reset_seen = 1'b1;
+    ring_edges_since_release = 0;
+    ring_zero_until = 0.0;
+    driven_request = null;
+    pending_valid = 1'b0;
+    pending_flit = '0;
+    pending_request = null;
+    pending_time = 0.0;
+    pending_state = SLOT_DROPPED;
+    ring_noise_percent = 0;
+    foreach (last_read_epoch[i]) begin
+      last_read_epoch[i] = -1;
+      last_read_value[i] = 0;
+    end
+    ring_epoch = 0;
+    feeder_on = 1'b0;
+    feeder_min_blocks = 1;
+    feeder_max_blocks = 1;
+    feeder_lookahead_percent = 100;
+    feeder_layer_groups = 1;
+    feeder_malformed_percent = 0;
+    feeder_short_percent = 0;
+    feeder_next_page = 0;
+    feeder_group_in_layer = 0;
+    focus_page = -1;
+    focus_percent = 0;
+    first_latency = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    code_tvalid = 1'b0;
+    code_tdata = '0;
+    code_tlast = 1'b0;
+    fill_valid = 1'b0;
+    fill_addr = '0;
+    fill_data = '0;
+    wt_ready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_flit = '0;
+
+    case (test_name)
+      "workload": test_workload();
+      "arith": test_arith();
+      "stall": test_stall();
+      "groups": test_groups();
+      "fill": test_fill();
+      "malformed": test_malformed();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_reset": test_both_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
