@@ -160,8 +160,9 @@ A header beat is malformed when its tag is not 0xC5, or when it does not
 start a group although no group is open. No group is open after a reset,
 after a B beat with ``code_tlast``, and after a malformed header. A
 malformed header sets the sticky format error bit. The block then discards
-that beat and every following beat up to and including the next beat with
-``code_tlast`` high, and expects a header after it. Discarded beats give no
+that beat and every following beat up to and including the next later beat
+with ``code_tlast`` high (the malformed header's own ``code_tlast`` does not
+end the discard), and expects a header after it. Discarded beats give no
 weights. A stream that lost a beat therefore resynchronizes at the next
 layer.
 
@@ -202,7 +203,9 @@ so a fill never delays a copy. Writing a row of page ``p``:
 * leaves a group that is already decoding from a half tagged ``p`` reading
   that half to its end.
 
-Fills of other pages do not interact with decoding.
+Fills of other pages do not interact with decoding. Note that a steady run
+of fills into the page that a waiting group needs makes its copy stale again
+and again, so that group waits until the fills of that page stop.
 
 Where requests meet
 -------------------
@@ -267,7 +270,7 @@ Address  Register     Access  Reset        Contents
 =======  ===========  ======  ===========  ===============================================
 0x00     ID           RO      0x43424401   identification
 0x01     CONTROL      RW      0x00000001   bit 0 decode enable, bit 1 error clear (reads 0)
-0x02     STATUS       RO      0x00000000   see below
+0x02     STATUS       RO      0x00002000   see below
 0x03     OUT_BEATS    RO      0            weight beats transferred
 0x04     OUT_STALLS   RO      0            cycles with ``wt_valid`` high and ``wt_ready`` low
 0x05     MISS_STALLS  RO      0            cycles in which decoding waited for a page copy
@@ -294,7 +297,8 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released on its own clock after two edges. Both clocks must run during a
+released on its own clock after two edges. The ports accept transfers
+again within 8 cycles of their clock after the release. Both clocks must run during a
 reset. Each reset must stay low for at least 50 ns, which is 50 ``clk``
 cycles and 5 ``ring_clk`` cycles, so that it also clears the handshakes
 with the other domain.
