@@ -26,6 +26,6 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -width 1600 $::env(PICTURE_PNG)
+  save_image -width 1200 $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
