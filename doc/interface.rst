@@ -297,8 +297,10 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released on its own clock after two edges. The ports accept transfers
-again within 8 cycles of their clock after the release. Both clocks must run during a
+released on its own clock after two edges. A transfer offered at either of
+the first two edges after the reset input rises is not taken (a flit is
+dropped), and the ports accept transfers again within 8 cycles of their
+clock after the release. Both clocks must run during a
 reset. Each reset must stay low for at least 50 ns, which is 50 ``clk``
 cycles and 5 ``ring_clk`` cycles, so that it also clears the handshakes
 with the other domain.
