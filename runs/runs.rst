@@ -1,0 +1,35 @@
+Layout runs
+===========
+
+Each run that decided something has a record of its own. Slacks are the
+flow's own at SS (setup) and FF (hold), on estimated wires up to global
+route and on extracted wires after it. Overflow counts global route edges
+beyond their physical capacity, and DRC counts the router's faults left
+after detailed routing. Area is cell and macro area without fill. All runs
+used two-lane netlists of the RTL as it stood, 27,646 to 28,680 cells
+before scan.
+
+=====================================  ===========  =========  =========  ========  ========  =========  ========
+Run                                    Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area
+                                                                          (ps)                           (um2)
+=====================================  ===========  =========  =========  ========  ========  =========  ========
+Placement without setup repair         place        -135.8     -3,514                                    27,620
+Placement with setup repair            place        +21.6      0                                         27,635
+Macro taps by hand                     cts          met        0          +10.5
+Macro lead by the tree builder         cts          met        0          +10.0
+First grid, to GDS                     final        +23.4      0          +2.0      0         0          28,070
+Denser M8, first sign-off              final        +28.6      0          +9.0      0         516 (M8)   28,070
+Port buffers, scan_en repair           final        +27.5      0          +9.1      0         516 (M8)   28,360
+Narrow M8 on the macro strips          final        +36.7      0          +7.7      0         0          28,140
+Hold padding of missed ends only       final        +36.9      0          +4.2      0         0          27,984
+M9 every 5.4 um                        final        +29.4      0          +4.3      0         0          27,967
+M5 and M8 on the macros, V6 spacing    final        +25.1      0          +4.1      0         0          27,909
+=====================================  ===========  =========  =========  ========  ========  =========  ========
+
+Records:
+
+* ``place_repair.rst``: placement without and with setup repair
+* ``macro_clock.rst``: macro clock pins ahead of the registers
+* ``hold_margin.rst``: hold margin and hold buffers
+* ``power_grid.rst``: power grid and static drop
+* ``first_layouts.rst``: first layouts against sign-off
