@@ -103,7 +103,7 @@ module utrera_cbd_tb;
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_PERIODIC} ready_mode_e;
 
   // what becomes of a flit taken at a ring edge
-  typedef enum {SLOT_TAKEN, SLOT_MAY_DROP, SLOT_DROPPED} slot_state_e;
+  typedef enum {SLOT_TAKEN, SLOT_DROPPED} slot_state_e;
 
   longint cycle;
   bit checking;
@@ -111,6 +111,7 @@ module utrera_cbd_tb;
   realtime core_reset_start;
   realtime core_reset_finish;
   longint core_release_cycle;
+  int core_release_offers;
   int version_floor;
   bit forbidden[4][256];
 
@@ -170,6 +171,7 @@ module utrera_cbd_tb;
   bit ring_checking;
   bit ring_reset_seen;
   int ring_edges_since_release;
+  int ring_release_offers;
   realtime ring_zero_until;
   ring_request ring_queue[$];
   ring_request driven_request;
@@ -253,6 +255,13 @@ module utrera_cbd_tb;
     if (core_reset_active && (code_tready !== 1'b0 || fill_ready !== 1'b0 || wt_valid !== 1'b0))
       fail($sformatf("code_tready %b, fill_ready %b, wt_valid %b during core reset, %0.3f ns after it began", code_tready,
                      fill_ready, wt_valid, $realtime - core_reset_start));
+
+    // the first two edges after rst_n rises take nothing
+    if (!core_reset_active && cycle <= core_release_cycle + 2 && (code_tvalid || fill_valid)) begin
+      core_release_offers++;
+      if ((code_tvalid && code_tready === 1'b1) || (fill_valid && fill_ready === 1'b1))
+        fail($sformatf("code or fill beat taken at edge %0d after rst_n rose", cycle - core_release_cycle));
+    end
 
     // fill port
     if (fill_ready === 1'b1)
@@ -646,13 +655,11 @@ module utrera_cbd_tb;
   function automatic void check_ring_output();
     if (ring_reset_seen || pending_state == SLOT_DROPPED) begin
       if (ring_out_valid !== 1'b0)
-        fail("ring_out_valid high during ring reset");
+        fail("ring_out_valid high after an edge during a ring reset or one of the first two after it");
       mark_dropped();
     end else if (!pending_valid) begin
       if (ring_out_valid !== 1'b0)
         fail("ring_out_valid high after a cycle with ring_in_valid low");
-    end else if (pending_state == SLOT_MAY_DROP && ring_out_valid === 1'b0) begin
-      mark_dropped();
     end else begin
       if (ring_out_valid !== 1'b1)
         fail($sformatf("flit %h was not passed on", pending_flit));
@@ -676,7 +683,9 @@ module utrera_cbd_tb;
     end else begin
       if (ring_edges_since_release < 1000)
         ring_edges_since_release++;
-      pending_state = ring_edges_since_release <= 2 ? SLOT_MAY_DROP : SLOT_TAKEN;
+      pending_state = ring_edges_since_release <= 2 ? SLOT_DROPPED : SLOT_TAKEN;
+      if (pending_state == SLOT_DROPPED && pending_valid)
+        ring_release_offers++;
     end
 
     // the node may pass a write on before its response is seen
@@ -1808,6 +1817,7 @@ module utrera_cbd_tb;
   task automatic test_core_reset();
     longint code_before;
     int fills_before;
+    int offers;
     longint released;
     longint code_taken;
     longint fill_taken;
@@ -1846,6 +1856,7 @@ module utrera_cbd_tb;
       core_reset_begin();
       check_core_gated();
       restart_traffic(round);
+      offers = core_release_offers;
       code_before = code_transfers;
       fills_before = pages.accepted;
 
@@ -1872,6 +1883,8 @@ module utrera_cbd_tb;
       end
       if (!during.done)
         fail("ring read during the core reset was not answered");
+      if (core_release_offers != offers + 2)
+        fail("bench error: no code or fill beat at one of the first two edges after the release");
       $display("  round %0d: code beat taken %0d and fill taken %0d cycles after the reset", round, code_taken,
                fill_taken);
 
@@ -1927,8 +1940,10 @@ module utrera_cbd_tb;
   task automatic test_ring_reset();
     bit [31:0] value;
     ring_request request;
-    announce({"ring_rst_n alone in mid-traffic at 50 ns with decoding undisturbed and access right after; resets in each ",
-              "cycle of a CONTROL write crossing and of status snapshots, reads never corrupted (R8, R9)"});
+    int offers;
+    announce({"ring_rst_n alone in mid-traffic at 50 ns with decoding undisturbed and access right after, no flit taken ",
+              "at the first two edges after the release; resets in each cycle of a CONTROL write crossing and of status ",
+              "snapshots, reads never corrupted (R8, R9)"});
     start_run();
     fill_pages(4'b0011);
     feeder_pages = '{0, 1};
@@ -1949,6 +1964,17 @@ module utrera_cbd_tb;
     wait_cycles(100);
     expect_no_bubble("ring reset alone");
     expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after a ring reset");
+
+    // a flit at every edge around the release, none taken at the first two
+    ring_noise_percent = 100;
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      offers = ring_release_offers;
+      ring_reset_pulse(RESET_MIN_NS + 3.1 * pulse);
+      wait_ring_cycles(4);
+      if (ring_release_offers != offers + 2)
+        fail("bench error: no flit at one of the first two ring edges after the release");
+    end
+    ring_noise_percent = 0;
 
     // ring reset in each ring cycle of a CONTROL write
     for (int offset = 0; offset < 10; offset++) begin
@@ -2134,6 +2160,7 @@ module utrera_cbd_tb;
     core_reset_start = 0.0;
     core_reset_finish = 0.0;
     core_release_cycle = 0;
+    core_release_offers = 0;
     version_floor = 0;
     foreach (forbidden[page, row])
       forbidden[page][row] = 1'b0;
@@ -2171,6 +2198,7 @@ module utrera_cbd_tb;
     ring_checking = 1'b0;
     ring_reset_seen = 1'b1;
     ring_edges_since_release = 0;
+    ring_release_offers = 0;
     ring_zero_until = 0.0;
     driven_request = null;
     pending_valid = 1'b0;
