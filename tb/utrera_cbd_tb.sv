@@ -12,6 +12,7 @@ module utrera_cbd_tb;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_RECOVERY = 16;
   localparam int HISTORY = 4096;
+  localparam int PAGE_ROWS = 256;
 
   // Run settings
   real period_ns;
@@ -126,6 +127,8 @@ module utrera_cbd_tb;
   bit fill_offered;
   int fill_gap_percent;
   int last_fill_index;
+  longint fill_held_until;
+  longint group_start_cycle;
 
   // weight port
   ready_mode_e ready_mode;
@@ -264,6 +267,9 @@ module utrera_cbd_tb;
     end
 
     // fill port
+    if (fill_ready === 1'b1 && cycle < fill_held_until)
+      fail($sformatf("fill_ready rose %0d cycles after the group header, before the copy of its page could end",
+                     cycle - group_start_cycle));
     if (fill_ready === 1'b1)
       pages.confirm();
     if (fill_valid && fill_ready === 1'b1) begin
@@ -294,8 +300,10 @@ module utrera_cbd_tb;
     opened = parser.push(data, last, cycle, version);
     if (opened != null) begin
       expected.push_back(opened);
-      if (data[24])
+      if (data[24]) begin
         sequencer.group_start(data[26:25], data[28:27], data[29]);
+        group_start_cycle = cycle;
+      end
     end
   endfunction
 
@@ -1474,10 +1482,13 @@ module utrera_cbd_tb;
   task automatic test_fill();
     int index;
     longint base;
+    longint misses;
+    longint after;
     int chain[7] = '{0, 1, 2, 3, 0, 1, 2};
     int offsets[6] = '{-3, -2, -1, 0, 2, 5};
     announce({"fills of other pages during decode, a fill into a resident page then a group using it, a fill into a page ",
-              "while it is copied, fills into the copy source around the copy start in 64-block groups (R6, R7, R13)"});
+              "while it is copied with fill_ready low until the copy's end, fills into the copy source around the copy ",
+              "start in 64-block groups, fills of other pages during a lookahead copy (R6, R7, R13)"});
     start_run();
     fill_pages(4'b1111);
 
@@ -1516,9 +1527,12 @@ module utrera_cbd_tb;
 
     // fill into a page while its lookahead copy runs
     focus_page = -1;
+    if (sequencer.holder(3) >= 0)
+      fail("bench error: page 3 already held");
     base = code_transfers;
     push_group(0, 3, 1'b1, 64, 1'b0);
     fill_at(base + 1, 60, 3, 5, index);
+    fill_held_until = group_start_cycle + PAGE_ROWS;
     version_floor = index + 1;
     focus_page = 3;
     focus_rows = '{5};
@@ -1537,6 +1551,7 @@ module utrera_cbd_tb;
     base = code_transfers;
     push_group(2, 0, 1'b0, 6, 1'b1);
     fill_at(base + 1, 60, 2, 7, index);
+    fill_held_until = group_start_cycle + PAGE_ROWS;
     foreach (expected[i])
       if (expected[i].group.page == 2 && expected[i].group.min_version <= index) begin
         if (expected[i].group.started)
@@ -1573,6 +1588,27 @@ module utrera_cbd_tb;
     push_group(3, 0, 1'b0, 4, 1'b1);
     wait_drained(2000);
     focus_page = -1;
+
+    // fills of pages 1 and 2 while page 3 is copied ahead
+    push_group(0, 0, 1'b0, 1, 1'b0);
+    push_group(1, 0, 1'b0, 1, 1'b1);
+    wait_drained(2000);
+    if (sequencer.holder(3) >= 0)
+      fail("bench error: page 3 still held");
+    read_miss_stalls(misses);
+    open_window();
+    base = code_transfers;
+    push_group(0, 3, 1'b1, 64, 1'b0);
+    push_group(3, 0, 1'b0, 64, 1'b1);
+    while (code_transfers == base)
+      @(negedge clk);
+    for (int row = 0; row < 30; row++)
+      push_fill(1 + row % 2, random.range(0, 255), random_row());
+    wait_drained(5000);
+    expect_no_bubble("fills of other pages during a lookahead copy");
+    read_miss_stalls(after);
+    if (after != misses)
+      fail($sformatf("MISS_STALLS rose from %0d to %0d with fills of other pages during the copy", misses, after));
     finish_run();
   endtask
 
@@ -2170,6 +2206,8 @@ module utrera_cbd_tb;
     fill_offered = 1'b0;
     fill_gap_percent = 0;
     last_fill_index = -1;
+    fill_held_until = 0;
+    group_start_cycle = 0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     ready_high_cycles = 1;
