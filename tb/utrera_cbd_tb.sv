@@ -761,6 +761,13 @@ module utrera_cbd_tb;
     return low;
   endfunction
 
+  // a read while rst_n is low returns the last snapshot taken before the reset
+  function automatic realtime snapshot_latest(realtime at);
+    if (at >= core_reset_start && (core_reset_active || at <= core_reset_finish))
+      return core_reset_start;
+    return at;
+  endfunction
+
   function automatic bit counter_allowed(bit stalls, longint value, realtime at, realtime low);
     longint smallest;
     longint largest;
@@ -811,9 +818,10 @@ module utrera_cbd_tb;
           fail($sformatf("STATUS reads %h, whose decode enable the core did not use within the snapshot age", value));
       end
       ADDRESS_OUT_BEATS, ADDRESS_OUT_STALLS: begin
-        if (!zero_allowed && !counter_allowed(address == ADDRESS_OUT_STALLS, longint'(value), at, low))
-          fail($sformatf("register %0d reads %0d, which the bench never counted within the snapshot age (now %0d)",
-                         address, value, address == ADDRESS_OUT_STALLS ? out_stalls : out_beats));
+        if (!zero_allowed && !counter_allowed(address == ADDRESS_OUT_STALLS, longint'(value), snapshot_latest(at), low))
+          fail($sformatf("register %0d reads %0d, which the bench never counted within the snapshot age%s (now %0d)",
+                         address, value, snapshot_latest(at) < at ? " before the core reset" : "",
+                         address == ADDRESS_OUT_STALLS ? out_stalls : out_beats));
       end
       ADDRESS_MISS_STALLS, ADDRESS_COPIES: begin
         if (at < ring_zero_until || low <= core_reset_finish || core_reset_active) begin
@@ -1855,12 +1863,15 @@ module utrera_cbd_tb;
     int fills_before;
     int offers;
     longint released;
+    longint start;
     longint code_taken;
     longint fill_taken;
     ring_request during;
     bit [31:0] value;
     announce({"rst_n alone between edges with code_tready, fill_ready and wt_valid high, held 50 ns, stream, fill and ",
-              "ring access in the first cycle after; counters, error and tags cleared; ring served during the reset (R8, R9)"});
+              "ring access offered from the first cycle after and not taken at the first two edges; counters, error and ",
+              "tags cleared; ring served during the reset, counters read while rst_n is low across the snapshot period ",
+              "(R8, R9)"});
     start_run();
     fill_pages(4'b0111);
     feeder_pages = '{0, 1, 2};
@@ -1943,6 +1954,33 @@ module utrera_cbd_tb;
         fail("the first group after a core reset did not wait for its page copy");
     end
     ring_noise_percent = 0;
+
+    // OUT_BEATS read while rst_n is low. The resets are spread over the snapshot period, so some meet a
+    // snapshot that is still crossing, and that one must still carry the counts from before the reset.
+    for (int pulse = 0; pulse < 10; pulse++) begin
+      feeder_on = 1'b1;
+      start = cycle;
+      while (out_beats == 0) begin
+        @(negedge clk);
+        if (cycle - start > 2000)
+          fail("no weights after a core reset");
+      end
+      wait_cycles(100);
+      feeder_on = 1'b0;
+      @(negedge ring_clk);
+      #(RING_PERIOD_NS * 0.47 * pulse);
+      @(negedge clk);
+      #(period_ns * 0.2);
+      core_reset_begin();
+      check_core_gated();
+      restart_traffic(pulse % 3);
+      repeat (5)
+        void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_OUT_BEATS, 32'h0)));
+      #(RESET_MIN_NS - 0.001);
+      core_reset_end();
+    end
+    wait_fills(4000);
+    wait_drained(5000);
     finish_run();
   endtask
 
