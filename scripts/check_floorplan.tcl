@@ -344,6 +344,23 @@ if {[catch {
     result $order_ok pin_order "north to south: [join $order_text {, }] um"
 
     # Supply layers
+    # Straps below M8 may only stand over a macro, where they stack the grid
+    # down to the macro's own M4 supply strips. They may reach 0.3 um past it
+    # to meet the rail along the core's edge.
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+    }
+    proc over_macro {shape boxes} {
+        foreach box $boxes {
+            set reach 300
+            if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
+                && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+                return 1
+            }
+        }
+        return 0
+    }
     set wrong_supply {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
@@ -352,13 +369,15 @@ if {[catch {
                 if {[$shape isVia]} continue
                 set layer [[$shape getTechLayer] getName]
                 set type [$shape getWireShapeType]
-                if {($type eq "FOLLOWPIN" && $layer ni {M1 M2}) || ($type in {STRIPE RING} && $layer ni {M8 M9})} {
+                set low_strap [expr {$type in {STRIPE RING} && $layer ni {M8 M9}}]
+                if {$low_strap && $layer in {M5 M6 M7} && [over_macro $shape $macro_boxes]} continue
+                if {($type eq "FOLLOWPIN" && $layer ni {M1 M2}) || $low_strap} {
                     dict incr wrong_supply "[$net getName] $type $layer"
                 }
             }
         }
     }
-    result [expr {[dict size $wrong_supply] == 0}] supply_layers "rails on M1 and M2, straps on M8 and M9 only[expr {[dict size $wrong_supply] ? ", found $wrong_supply" : ""}]"
+    result [expr {[dict size $wrong_supply] == 0}] supply_layers "rails on M1 and M2, straps on M8 and M9, lower straps only over macros[expr {[dict size $wrong_supply] ? ", found $wrong_supply" : ""}]"
 
     # Signal routing layers
     set routed 0
