@@ -31,6 +31,7 @@ report_design_area
 report_cell_usage
 report_wns
 report_tns
+report_worst_slack -max
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   > $build/reports/2_place_setup.rpt
 report_failing_paths -format tsv -max_count 200 -file $build/reports/2_place_failing.tsv
