@@ -22,7 +22,7 @@ Port                          Direction  Clock     Function
 ``scan_en``                   in                   scan shift enable, 0 in functional mode
 ``test_mode``                 in                   test mode, 0 in functional mode
 ``scan_in[7:0]``              in                   scan chain inputs
-``scan_out[7:0]``             out                  scan chain outputs (0 in functional mode)
+``scan_out[7:0]``             out                  scan chain outputs (no function in functional mode)
 ``code_tdata[63:0]``          in         clk       code stream data
 ``code_tvalid``               in         clk       code stream valid
 ``code_tlast``                in         clk       last beat of a layer
@@ -325,7 +325,9 @@ with its current control values.
 Test mode
 ---------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both
+In functional mode ``scan_en`` and ``test_mode`` are 0, and ``scan_out``
+shows the last flip-flop of each chain, so it toggles and carries no
+function. In scan shift both
 are 1, both clocks run at 100 MHz, and the eight chains shift from
 ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 6 hold ``clk`` flip-flops and
 chain 7 holds ``ring_clk`` flip-flops. With ``test_mode`` at 1 the reset
