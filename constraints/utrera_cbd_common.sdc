@@ -96,9 +96,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n clears the core reset synchronizer at any time and, through its output, forces
-# code_tready, fill_ready and wt_valid low. One core period from the pin, output budget
-# included, makes them drop before the next edge at which the neighbour could count a beat.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# code_tready, fill_ready and wt_valid low. One core period of the mode from the pin, output
+# budget included, makes them drop before the next edge at which the neighbour could count
+# a beat.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n does the same for ring_out_valid, which leaves at the east edge with the
 # ring's 4 ns output budget, so its bound is half a ring_clk period.
