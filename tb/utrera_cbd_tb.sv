@@ -1493,10 +1493,11 @@ module utrera_cbd_tb;
     longint misses;
     longint after;
     int chain[7] = '{0, 1, 2, 3, 0, 1, 2};
+    int ahead[5] = '{0, 3, 1, 2, 0};
     int offsets[6] = '{-3, -2, -1, 0, 2, 5};
     announce({"fills of other pages during decode, a fill into a resident page then a group using it, a fill into a page ",
               "while it is copied with fill_ready low until the copy's end, fills into the copy source around the copy ",
-              "start in 64-block groups, fills of other pages during a lookahead copy (R6, R7, R13)"});
+              "start in 64-block groups, fills of other pages during four lookahead copies in a row (R6, R7, R13)"});
     start_run();
     fill_pages(4'b1111);
 
@@ -1597,26 +1598,28 @@ module utrera_cbd_tb;
     wait_drained(2000);
     focus_page = -1;
 
-    // fills of pages 1 and 2 while page 3 is copied ahead
+    // fills of the other three pages during four lookahead copies in a row, which pass every place of the copy queue
     push_group(0, 0, 1'b0, 1, 1'b0);
     push_group(1, 0, 1'b0, 1, 1'b1);
     wait_drained(2000);
-    if (sequencer.holder(3) >= 0)
-      fail("bench error: page 3 still held");
+    if (sequencer.holder(2) >= 0 || sequencer.holder(3) >= 0)
+      fail("bench error: page 2 or 3 still held");
     read_miss_stalls(misses);
     open_window();
     base = code_transfers;
-    push_group(0, 3, 1'b1, 64, 1'b0);
-    push_group(3, 0, 1'b0, 64, 1'b1);
-    while (code_transfers == base)
-      @(negedge clk);
-    for (int row = 0; row < 30; row++)
-      push_fill(1 + row % 2, random.range(0, 255), random_row());
+    for (int group = 0; group < 5; group++)
+      push_group(ahead[group], group < 4 ? ahead[group + 1] : 0, group < 4, 64, group == 4);
+    for (int group = 0; group < 4; group++) begin
+      while (code_transfers <= base + 64 * 3 * group)
+        @(negedge clk);
+      for (int row = 0; row < 24; row++)
+        push_fill((ahead[group + 1] + 1 + row % 3) % 4, random.range(0, 255), random_row());
+    end
     wait_drained(5000);
-    expect_no_bubble("fills of other pages during a lookahead copy");
+    expect_no_bubble("fills of other pages during lookahead copies");
     read_miss_stalls(after);
     if (after != misses)
-      fail($sformatf("MISS_STALLS rose from %0d to %0d with fills of other pages during the copy", misses, after));
+      fail($sformatf("MISS_STALLS rose from %0d to %0d with fills of other pages during the copies", misses, after));
     finish_run();
   endtask
 
