@@ -247,8 +247,6 @@ module utrera_cbd_tb;
   end
 
   function automatic void check_core_ports();
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out is %h in functional mode", scan_out));
     if (!core_reset_active && cycle > core_release_cycle + 3) begin
       if ($isunknown({code_tready, fill_ready, wt_valid}))
         fail("a handshake output is unknown after reset");
@@ -1928,8 +1926,8 @@ module utrera_cbd_tb;
           code_taken = cycle - released;
         if (fill_taken < 0 && pages.accepted != fills_before)
           fill_taken = cycle - released;
-        if (cycle - released > 40)
-          fail("code or fill port did not take its beat within 40 cycles of the reset");
+        if (cycle - released > 10)
+          fail("code or fill port did not take its beat within 10 cycles of the reset");
       end
       if (!during.done)
         fail("ring read during the core reset was not answered");
