@@ -199,7 +199,9 @@ so a fill never delays a copy. Writing a row of page ``p``:
 * clears the valid bit of any half tagged ``p``, so the next group that uses
   ``p`` copies it again and sees the new row;
 * marks a copy of ``p`` in progress as stale, so that copy ends with its half
-  invalid;
+  invalid (the copy counts as stale from the edge that transfers the fill
+  beat, so a group whose first header comes while that copy runs finds no half
+  holding the page and has it copied again);
 * leaves a group that is already decoding from a half tagged ``p`` reading
   that half to its end.
 
@@ -312,8 +314,9 @@ the format error, the counters and both halves' tags, and returns CONTROL to
 its reset value. Library rows are kept, but a fill beat accepted and not yet
 written is lost. After a core reset the stream must restart at the first
 header of a layer, and the first group copies its page. The ring keeps
-working: a read returns the last snapshot taken, and a write waits and is
-passed to the core after its reset. Whether a write that was crossing when
+working: no snapshot is taken while ``rst_n`` is low, so a read returns the
+values from before the reset, and a write waits and is passed to the core
+after its reset. Whether a write that was crossing when
 the reset came takes effect is free.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low from the moment it
