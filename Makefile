@@ -30,7 +30,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
 .PHONY: all synth lanes floorplan place cts grt route final eco views pictures \
-	placed-checks ci-flow equiv early floorplan-check bench ci signoff clean FORCE
+	placed-checks ci-flow equiv early floorplan-check xprop scan-shift bench ci final-checks signoff clean FORCE
 
 all: final
 
@@ -158,14 +158,33 @@ floorplan-check: $(FLOW_BUILD)/2_place.odb
 	CHECK_DEF=$(FLOW_BUILD)/2_place.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def \
 		CHECK_REPORT=$(FLOW_BUILD)/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# Four-state reset check and scan shift of the placed, stitched netlist
+xprop: $(FLOW_BUILD)/2_place.odb
+	bash tools/xprop.sh $(FLOW_BUILD)/2_place.v $(BUILD)/xprop
+scan-shift: $(FLOW_BUILD)/2_place.odb
+	bash tools/scan_shift.sh $(FLOW_BUILD)/2_place.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift
+
 # Checks on every landing
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
-ci: bench ci-flow equiv early floorplan-check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+ci: bench ci-flow equiv early floorplan-check xprop scan-shift
 
-# Sign-off from a clean checkout, ECO included
+# The project's own checks of the final layout, after sign-off has extracted it
+final-checks: $(FLOW_BUILD)/6_final.odb
+	status=0; \
+	CHECK_DEF=$(FLOW_BUILD)/6_final.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def \
+		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	bash tools/xprop.sh $(FLOW_BUILD)/6_final.v $(BUILD)/xprop_final || status=1; \
+	bash tools/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
+	bash scripts/clock_skew.sh $(FLOW_BUILD)/6_final.def $(BUILD)/signoff/$(DESIGN)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	exit $$status
+
+# Sign-off from a clean checkout, ECO included, then the project's own checks
 signoff: eco views pictures floorplan-check
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/lanes
