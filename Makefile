@@ -30,7 +30,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
 .PHONY: all synth lanes floorplan place cts grt route final eco views pictures \
-	placed-checks ci-flow equiv early floorplan-check xprop scan-shift bench ci final-checks signoff clean FORCE
+	placed-checks ci-flow equiv early floorplan-check xprop scan-shift bench ci final-checks pin-order signoff clean FORCE
 
 all: final
 
@@ -136,6 +136,11 @@ doc/images/final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
 pictures: doc/images/placed.png doc/images/final.png
 
+# Pin order that the tile integrates against, from the final layout
+doc/pin_order.csv: $(FLOW_BUILD)/6_final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(FLOW_BUILD)/6_final.def $@
+pin-order: doc/pin_order.csv
+
 # CI flow
 # Synthesis through placement, then the placed design must have no
 # unconstrained endpoint, no constraint that matches nothing, no illegal
@@ -180,7 +185,7 @@ final-checks: $(FLOW_BUILD)/6_final.odb
 	exit $$status
 
 # Sign-off from a clean checkout, ECO included, then the project's own checks
-signoff: eco views pictures floorplan-check
+signoff: eco views pictures pin-order floorplan-check
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-checks || status=1; \
