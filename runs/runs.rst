@@ -24,6 +24,7 @@ Narrow M8 on the macro strips          final        +36.7      0          +7.7  
 Hold padding of missed ends only       final        +36.9      0          +4.2      0         0          27,984
 M9 every 5.4 um                        final        +29.4      0          +4.3      0         0          27,967
 M5 and M8 on the macros, V6 spacing    final        +25.1      0          +4.1      0         0          27,909
+Make to GDS, current RTL               eco          +18.0      0          +4.5      0         0          28,002
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 Records:
@@ -33,3 +34,5 @@ Records:
 * ``hold_margin.rst``: hold margin and hold buffers
 * ``power_grid.rst``: power grid and static drop
 * ``first_layouts.rst``: first layouts against sign-off
+* ``make_to_gds.rst``: make from synthesis to GDS with sign-off's layout and
+  timing checks
