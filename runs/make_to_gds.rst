@@ -35,7 +35,8 @@ Port registers from the mean  15.7 ps     13.8 ps     10.8 ps
 The clock slew at the registers is 24.8 ps at TT, against 60 ps. The
 electrical, clocks, sdc and constrained checks pass, and so do placement,
 grid, macros, routing, LVS and the DRC deck, on its sample of 113 of the
-564 windows. The core is 465.264 x 114.480 um inside a die of
+564 windows. The workload draws 103.6 mW at TT, and the static drop is 0.53%
+on VDD and 0.62% on VSS, against 3%. The core is 465.264 x 114.480 um inside a die of
 469.584 x 118.800 um (aspect 3.95), and cells, taps and macros fill 52.6% of
 the core. SLVT cells are 5.0% of the cells.
 
@@ -47,5 +48,4 @@ path takes 434 ps. The fix belongs in the shift constraints.
 
 The hold slack of 3.6 ps at FF is the thinnest figure. It sits on
 ``weight`` registers in lane 1 feeding the output buffer, and the flow keeps
-4 ps where sign-off read 3.6. Not run here: the drop, power and the function
-and logic groups.
+4 ps where sign-off read 3.6. Not run here: the function and logic groups.

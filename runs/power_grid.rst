@@ -70,6 +70,8 @@ M5 and M8 on macros, M9 @ 5.4     0.72%       0.67%       0             pass
 The denser M9 raised the global route's count of gcell edges over the
 adjusted capacity from 6 to about 60 (all with free tracks, so no
 overflow), and the final setup slack went from +36.9 to +25.1 ps. On the
-last grid sign-off's grid, macros, routing and DRC checks pass. The DRC deck
-covered a sample of windows, and sign-off's drop check, which needs the
-workload's power, has not run yet.
+last grid sign-off's grid, macros, routing and DRC checks pass, the DRC deck
+on its sample of windows. Sign-off's own drop, at TT with the workload's
+power of 103.6 mW (90 mW of it in the macros, an estimate), is 0.53% on VDD
+(3.7 mV at a clock buffer at 314, 79 um) and 0.62% on VSS (4.3 mV at
+162, 116 um), against the limit of 3%.
