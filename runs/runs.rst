@@ -25,6 +25,8 @@ Hold padding of missed ends only       final        +36.9      0          +4.2  
 M9 every 5.4 um                        final        +29.4      0          +4.3      0         0          27,967
 M5 and M8 on the macros, V6 spacing    final        +25.1      0          +4.1      0         0          27,909
 Make to GDS, current RTL               eco          +18.0      0          +4.5      0         0          28,002
+Sign-off, first full run               sign-off     +30.3      0          +3.6      0         0          27,806
+Sign-off, second full run (PASS)       sign-off     +30.3      0          +3.6      0         0          27,806
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 Records:
@@ -36,3 +38,6 @@ Records:
 * ``first_layouts.rst``: first layouts against sign-off
 * ``make_to_gds.rst``: make from synthesis to GDS with sign-off's layout and
   timing checks
+* ``signoff_first_pass.rst``: the first two full sign-off runs, from five
+  failed checks to SIGNOFF PASS
+* ``lanes.rst``: trial synthesis at one and two lanes
