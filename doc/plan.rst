@@ -1,0 +1,324 @@
+Utrera-CBD plan
+===============
+
+Utrera-CBD rebuilds the BF16 weights of one matrix tile from a compressed
+stream. A weight vector of eight values is the sum of two codebook vectors,
+one from each codebook of a coarse page, times the BF16 scale of its
+64-weight block. The layer's four resident pages sit in the page library.
+The page of the current group is copied into one half of the gather buffer,
+and two lanes read it with the 8-bit fine codes. The block delivers 16
+weights per cycle at 1.0 GHz in ASAP7, and one copy sits in every tile of
+the chip. What is seen at the ports is specified in the interface document
+(*Utrera-CBD interface*), and this plan covers how the block is built.
+
+The block is one flat level, ``utrera_cbd``. Any partition along the strip
+would cut the 512-bit gather bus or the 256-bit copy bus, which are its
+widest nets.
+
+Units
+-----
+
+=====================  =========================  =============================================================
+Unit                   Module                     Contents
+=====================  =========================  =============================================================
+Input FIFO             ``cbd_input_fifo``         four entries of 65 bits (data and last)
+Code unpacker          ``cbd_unpacker``           header parse, one-beat code register, block scale, issue of one vector pair per cycle
+Page sequencer         ``cbd_page_sequencer``     half tags, lookahead, copy engine, swap and miss control, fill arbitration
+Page library           ``cbd_page_library``       four ``fakeram7_256x256``, fill holding register, 4:1 row select, copy register
+Gather buffer          ``cbd_gather_buffer``      eight ``fakeram_256x128``, address and write select per macro, half select
+Decode lane            ``cbd_lane``               eight BF16 datapaths (scale, add, normalize, round), two instances
+Output buffer          ``cbd_output_buffer``      credits, result entries, output register
+Register ring node     ``cbd_ring_node``          flit decode and forward, handshakes to the core, control and counters
+Wrappers               ``cbd_sram_library``,      kit macros and cells behind project modules
+                       ``cbd_sram_gather``,
+                       ``cbd_clock_gate``,
+                       ``cbd_sync``,
+                       ``cbd_reset_sync``
+=====================  =========================  =============================================================
+
+``LANES`` is the sizing parameter of the top. With one lane the block gives
+8 weights per cycle from four gather macros and a 128-bit weight port, and a
+code beat takes four issue cycles, so its latency is exactly 12 and leaves
+no stage for distance. Trial synthesis counted both values, and the
+value nearer 48,000 cells was kept (see `Trial synthesis`_).
+
+Data flow and pipeline
+----------------------
+
+A block arrives as a header and two code beats and leaves as four weight
+beats, so a quarter of the input bandwidth is spare for the final
+revision's outlier beats. The unpacker pops at most one beat per cycle. A
+popped code beat waits in a one-beat code register while its two vector
+pairs issue, and the block's scale is kept until its last pair has issued.
+The next header can therefore be parsed while the current block's last pair
+is still issuing, which is what lets an outlier beat per block fit later.
+
+Edges are counted from the edge that accepts a code beat:
+
+=====  ==========  ====================  ============================================
+Edge   Stage       Place                 Work
+=====  ==========  ====================  ============================================
+0      accept      west                  beat written into the input FIFO
+1      issue       west                  pair's four codes, scale, half bit registered
+2      address     under the gather row  addresses registered beside the gather pairs
+3      read        gather SRAMs          SRAMs sample the address
+4      capture     lanes                 512 read bits registered after the half select
+5      scale       lanes                 both values times the scale, exponent sums
+6      add         lanes                 exponent compare, swap, align, add with sticky
+7      normalize   lanes                 leading-zero count and shift
+8      round       lanes                 round to nearest even, special values
+9      output      east edge             output register, which drives the port
+=====  ==========  ====================  ============================================
+
+The second pair of a code beat issues one edge later, so its last weights
+are on the port at edge 10. ``code_tready`` follows the issue schedule: a
+code beat is taken only when at most one issue is left ahead of it after
+that edge, and a header only when the FIFO holds at most one beat. A code
+beat whose pairs issue at once therefore has a latency of 9 for its first
+pair and 10 for its second. The second code beat of a block is held one
+cycle at the port rather than in the FIFO, so it also measures 10. The
+workload run reports 10 against the limit of 12.
+
+Nothing between issue and the output buffer stalls. The issue stage holds
+when it has no credit, when its page is not ready, or when no code beat is
+waiting. A result reaches the output register 8 edges after its issue,
+leaves one edge later at the earliest, and its credit is back at the issue
+stage two edges after that through one register. The loop is 11 edges, so
+11 credits sustain one beat per cycle with ``wt_ready`` high. We use exactly
+that many. With more, a stall would leave results queued ahead of every new
+one, and the latency would stay above 12 after the stall for as long as the
+stream stays full. The output buffer has one entry per credit. The tile's
+ready reaches only the output register's load enable and the credit return,
+so no gather macro or lane register sees a stall. As built, the output
+buffer has 10 entries ahead of the output register, 11 results in all.
+
+Page sequencing
+---------------
+
+Each gather half has a tag. At the first header of a group the sequencer
+checks the group's own page against both tags, and on a miss copies the
+page into the half that the previous group did not read and holds issue
+until the copy's last write. At the same header it checks the next page,
+and if neither half holds it, it copies that page into the idle half while
+the group runs. The idle half is always the one the current group does not
+read, and its first write follows the last read of the group that last used
+it.
+
+A copy reads one library row per cycle, registers it after the 4:1 row
+select, and writes it into the four macros of the idle half (codebook 0's
+128 bits into both lanes' codebook 0 macros, codebook 1's likewise). The
+library reads run two cycles ahead of the writes, so the 256 writes follow
+each other from the first free cycle, and a lookahead copy can follow a
+miss copy without a gap.
+
+A group of 64 blocks issues for 4 x 64 = 256 cycles. That is exactly the
+time a copy needs, so the copy hides with no cycle to spare:
+
+========================  ========================================
+Event                     Cycle (t0 = last read of the previous
+                          group from the idle half)
+========================  ========================================
+first library read        t0 - 1
+first write               t0 + 1
+last write                t0 + 256
+first read of next group  t0 + 257
+========================  ========================================
+
+A shorter group stalls the next one until the copy's last write. A fill row
+is written into its library macro in the first cycle in which no copy is due
+to read that macro, counted from the copy's trigger to its last read, so a
+fill never delays a copy. It clears the valid bit of any half that holds its
+page and marks a copy of that page in progress as stale.
+
+Arithmetic
+----------
+
+Because (a + b)s equals as + bs exactly, each datapath multiplies both
+codebook values by the scale first (two exact 8 x 8 significand products
+with 10-bit exponents), adds the two products with guard, round and sticky
+bits, and rounds once. Rounding the sum first and the product again differs
+when the values are far apart, and an 8-bit intermediate exponent would
+overflow where the result does not. The reference model computes the exact
+value with wide integers and rounds it once, and the RTL matches it bit for
+bit.
+
+Memories
+--------
+
+============  ====================  =====  ==============  ====================================
+Group         Macro                 Count  Size (um)       Use
+============  ====================  =====  ==============  ====================================
+Page library  ``fakeram7_256x256``  4      33.25 x 84.0    one page per macro, row r is vector r
+Gather        ``fakeram_256x128``   8      16.72 x 84.0    half x codebook x lane
+============  ====================  =====  ==============  ====================================
+
+Both are single-port, registered on read, and undefined after a cycle
+without ``ce_in``. Their views are typical only, so they carry a 10% derate
+and their timing figures are estimates. Every input needs 50 ps of hold.
+All their pins are on one long edge on M4: read data in the lower 37 um,
+write data above it, and address and controls at the top.
+
+Clocks, resets and test
+-----------------------
+
+============  ============  ======  ======  ===================================
+Clock         Port          func    shift   Reaches
+============  ============  ======  ======  ===================================
+``clk``       ``clk``       1.0 ns  10 ns   everything but the ring node's ring side
+``ring_clk``  ``ring_clk``  10 ns   10 ns   ring side of the ring node
+============  ============  ======  ======  ===================================
+
+The clocks are asynchronous. Control crosses from the ring to the core, and
+status and counter snapshots cross back, each by a four-phase request and
+acknowledge handshake with two-flop synchronizers. There is no other
+crossing. Payload registers have no reset and are held until the far side
+has cleared the old request, so a reset of one domain cannot hand a
+half-cleared value to the other.
+
+Each domain's reset is asserted asynchronously into its reset synchronizer
+and released on its own clock. Every other flip-flop is reset synchronously
+so that it can be a scan flop. The ready and valid outputs of each domain
+are gated by its synchronizer's output, which falls at once, so no port
+accepts or offers a transfer while its logic is in reset. The minimum reset
+length of 50 ns covers two ``clk`` edges of release and the three
+``ring_clk`` edges that the far side of a handshake needs to see the
+request fall.
+
+Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has
+both at 1 and runs both clocks at 100 MHz. Clock gates are ``ICGx1`` cells
+behind ``cbd_clock_gate`` with the test enable on ``scan_en``. They gate the
+lane stages by their valid bits, each output buffer entry, the copy register
+and the fill holding register. Every flip-flop is a scan flop except the
+four reset synchronizer flops. There are eight chains, seven on ``clk`` and
+one on ``ring_clk``.
+
+Floorplan
+---------
+
+The outline follows the data flow along a strip of about 4:1, with the
+twelve macros upright in one row along the north edge and a band for logic
+and repeaters along the south edge. Two rows of upright macros would need
+168 um of height, and twelve macros turned on their side need 1,008 um of
+length, so neither fits the strip. From west to east:
+
+1. Input region: input FIFO, unpacker, fill holding register, sequencer
+   control and the ring node.
+2. Library row: two facing pairs. Each pair is a mirrored macro with its pins
+   east, a 14 um pin channel, and a macro with its pins west. The 4:1 row
+   select sits in the channels and the band below them.
+3. Gather row: four facing pairs, each the two halves of one codebook and
+   lane, so that the half select of their read data sits in the channel
+   between them.
+4. Lanes and output: the lanes fill the east end and the band under the
+   gather row, with the output buffer and register against the east edge.
+
+Pin channels are 14 um wide so that their rows get taps, and back-to-back
+macros abut. West pins are ordered north to south ring in, code stream,
+clocks and test, page fill. East pins are ring out, weights, scan out. The
+north and south edges carry no pins.
+
+Macros obstruct M1 to M4. M5 and M7 run north-south, so M6 alone carries
+east-west buses over the macro row, with 1,312 tracks against about 670
+nets at the worst cut (the gather-to-lane boundary). Signals use M1 to M7,
+and M8 and M9 carry power.
+
+Power grid
+----------
+
+M1 and M2 rails lie under M8 and M9 straps. A gather macro is only 16.72 um
+wide, so M9 straps at a 20 um pitch could miss one. M8 straps of both rails
+therefore cross the macro row and stack down to the macros' M4 supply
+strips every few microns, and every M8 strap is tied to every M9 strap it
+crosses. The block's supply pins are its M9 straps.
+
+The macros draw an estimated 56 mW (4 mW for each gather macro and 6 mW for
+each library macro), and the logic an estimated 50 to 100 mW. The static
+drop must stay within 3% of each rail.
+
+Clock tree
+----------
+
+The core clock enters at mid-height on the west edge. A buffered trunk from
+the west end would reach the east taps about 170 ps late, and since most
+flops sit in the east half, the west port registers would lie far from the
+mean arrival. An unloaded route therefore carries the clock to mid-strip,
+where a balanced tree with equal-length branches feeds taps about 60 um
+apart, each driving a local tree of equal depth, gated branches included.
+Port registers are held within 30 ps of the mean. The macro clock pins hang
+on the tree about 50 ps ahead of the flops, so the skew covers their 50 ps
+hold requirement. ``ring_clk`` drives a small tree in the input region.
+
+As built, the tree builder's own balanced tree stands in for the mid-strip
+trunk and the hand-placed taps. A first layout with taps placed by hand
+clocked the macros 14 to 98 ps ahead of the registers, too unevenly, and the
+tree builder with the macros' lead given as latency held them 35 to 49 ps
+ahead at SS. Its root sits about 79 um from the west edge rather than at
+mid-strip, yet the port registers stay within 16 ps of the mean arrival at
+SS (skew 24 ps, insertion 403 ps), so the case that the trunk was meant to
+solve does not arise at this size. The trunk is kept in mind for a larger
+revision.
+
+Budgets
+-------
+
+======================================  ==================================================
+Path                                    Budget at SS with OCV
+======================================  ==================================================
+``code_*`` in to FIFO                   450 ps outside, about 490 ps inside
+issue register to gather address        about 250 ps of wire and select, 55 ps setup,
+                                        50 ps of early macro clock
+gather read to capture                  218 ps macro (240 ps derated), half select,
+                                        about 200 um of wire
+library read to copy register           218 ps macro (240 ps derated), 4:1 select
+                                        across 160 um
+``wt_ready`` to output register enable  350 ps outside, fanout of 257
+lane stages                             one step each: scale, add, normalize, round
+======================================  ==================================================
+
+Trial synthesis
+---------------
+
+The plan estimated about 48,000 cells. Synthesis of the full RTL at the
+slow corner against the 1,000 ps clock counted 27,815 cells with two lanes
+and 16,587 with one (see the run record *Trial synthesis at one and two
+lanes*). Two lanes lie nearer the estimate, so ``LANES`` is 2, and the
+planned size is corrected to about 28,000 cells rather than padded. Each
+lane holds about 8,200 cells, most of them in the 16 multipliers, and the
+output buffer and the 512-bit capture and copy paths make up most of the
+rest.
+
+Outline
+-------
+
+The outline is derived from the first scan-inserted netlist. Its standard
+cells take 4,762 um2 after the scan swap and the macros 22,408 um2, so 51%
+utilization asks for a core of 53,275 um2. A 4:1 core of that area is
+115.4 um high. The height is rounded to 114.48 um, a multiple of 2.16 um,
+which is the common step of the rows (0.27 um) and of the macros' M4 pin
+tracks (0.048 um), so that the macro row sits flush with the north edge
+with its pins on track. The width follows from the area and is rounded to
+0.432 um, a whole number of sites and of the M3 to M5 track pitches.
+
+==========  ===============================  ==============
+Box         Corners (um)                     Size (um)
+==========  ===============================  ==============
+die         (0, 0) to (469.584, 118.800)     469.584 x 118.800
+core        (2.16, 2.16) to (467.424, 116.64)  465.264 x 114.480
+==========  ===============================  ==============
+
+The die aspect is 3.95. Under the macro row (84 um) the band along the south
+edge is 30.5 um high. The final revision must fit this same outline and pin
+set.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that records the first passing sign-off run
+(see the run record *First full sign-off*). ``LANES`` is 2, the pin set is
+the one in ``doc/pin_order.csv`` (398 pins on the west edge and 316 on the
+east edge, generated from the final layout by ``scripts/pin_order.py``), and
+the outline is the one above. The outline comes from 51% utilization of the
+base scan-inserted netlist, and the floorplan check measured 51.4% on the
+placed database of that run. From here on an RTL change needs a reason from
+a report, a review or a failing test, and the final revision must fit the
+same outline and pin set.
