@@ -90,9 +90,9 @@ Findings
        230 ps late, so the west port registers lie far from the mean
        arrival.
      - serious
-     - An unloaded route carries the clock to mid-strip, and a balanced
-       tree feeds the taps. Port registers are held within 30 ps of the
-       mean.
+     - Port registers are held within 30 ps of the mean. As built, the tree
+       builder's balanced tree stands in for the planned mid-strip trunk and
+       holds them within 16 ps at SS.
      - sign-off clock and port skew items after the clock tree
    * - R11
      - A gather macro is 16.72 um wide, so M9 straps at a 20 um pitch can
