@@ -6,6 +6,15 @@ BF16 weights, 16 per ``clk`` cycle. This document gives everything that is
 seen at the ports and through the register ring, fully enough to verify the
 block from it. Sizes are for ``LANES`` = 2, the value the block is built with.
 
+The block comes in two revisions with the same ports, outline and pins. The
+base revision decodes blocks of codes only. The final revision also carries
+up to four explicit BF16 weights per block, the outliers, which replace
+decoded weights (see `Outliers (final revision)`_). The top-level parameter
+``OUTLIERS`` selects the revision: 0 gives the base revision and 1 the final
+one. Its default is taken from the macro ``CBD_OUTLIERS`` where that is
+defined, and is 0 otherwise. Everything in this document holds for both
+revisions unless a section says otherwise.
+
 Ports
 -----
 
@@ -86,18 +95,24 @@ Bits           Field              Use
 ``[28:27]``    next page          the next group's page (read only with group start)
 ``[29]``       next valid         next page is given (read only with group start)
 ``[31:30]``    reserved           ignored
-``[34:32]``    outlier count      reserved for the final revision, ignored
-``[58:35]``    outlier positions  reserved for the final revision, ignored
+``[34:32]``    outlier count      final revision: outliers in the block (0 to 4)
+``[40:35]``    position 0         final revision: weight replaced by outlier 0
+``[46:41]``    position 1         final revision: weight replaced by outlier 1
+``[52:47]``    position 2         final revision: weight replaced by outlier 2
+``[58:53]``    position 3         final revision: weight replaced by outlier 3
 ``[63:59]``    reserved           ignored
 =============  =================  =========================================
+
+The base revision ignores bits [58:32].
 
 Code beat: byte ``k`` is ``code_tdata[8k+7:8k]``. The beat holds four
 vectors. Vector ``j`` (0 to 3) uses byte ``2j`` as its codebook 0 index and
 byte ``2j+1`` as its codebook 1 index. A block's vectors 0 to 3 come from
 beat A and 4 to 7 from beat B.
 
-``code_tlast`` is read only on a B beat. On a header or an A beat it has no
-effect, except while the block is discarding beats after a malformed header.
+``code_tlast`` is read only on a B beat. On a header, an outlier beat or an
+A beat it has no effect, except while the block is discarding beats after a
+malformed header.
 
 Decoded weights
 ---------------
@@ -157,14 +172,68 @@ Malformed headers
 -----------------
 
 A header beat is malformed when its tag is not 0xC5, or when it does not
-start a group although no group is open. No group is open after a reset,
+start a group although no group is open. In the final revision a header is
+also malformed when its outlier count is above 4. No group is open after a reset,
 after a B beat with ``code_tlast``, and after a malformed header. A
 malformed header sets the sticky format error bit. The block then discards
 that beat and every following beat up to and including the next later beat
 with ``code_tlast`` high (the malformed header's own ``code_tlast`` does not
 end the discard), and expects a header after it. Discarded beats give no
 weights. A stream that lost a beat therefore resynchronizes at the next
-layer.
+layer. No field of a malformed header is used, its outlier count included,
+so the discard is counted in beats up to ``code_tlast`` and an outlier beat
+inside it is discarded like any other beat.
+
+Outliers (final revision)
+-------------------------
+
+In the final revision a header with an outlier count ``n`` from 1 to 4 is
+followed directly by one outlier beat, and then by the block's A and B
+beats. A block with ``n`` = 0 has no outlier beat and is decoded exactly as
+in the base revision.
+
+Outlier beat:
+
+=============  ==========  =======================================
+Bits           Field       Use
+=============  ==========  =======================================
+``[15:0]``     outlier 0   BF16 value for position 0
+``[31:16]``    outlier 1   BF16 value for position 1
+``[47:32]``    outlier 2   BF16 value for position 2
+``[63:48]``    outlier 3   BF16 value for position 3
+=============  ==========  =======================================
+
+Outliers ``0`` to ``n-1`` are used, and the values and positions of the
+others are ignored. Position ``p`` (0 to 63) names weight ``p`` of the block,
+which leaves on weight beat ``p / 16`` of the block as weight ``p mod 16``
+(``wt_data[16m+15:16m]`` with ``m = p mod 16``). That weight is output as the
+outlier's value in place of the decoded value. The rules are:
+
+1. The replacement comes after scaling and rounding. The decoded value of a
+   replaced weight has no effect, and the other weights of the block are
+   decoded as usual.
+2. The value is output bit for bit. A NaN keeps its sign and payload, and an
+   infinity, a subnormal or a negative zero is output as it is given. None
+   of the arithmetic rules under `Decoded weights`_ applies to it.
+3. Where two used outliers give the same position, the one with the higher
+   number is output.
+4. ``code_tlast`` on an outlier beat has no effect (see `Code stream
+   format`_).
+5. A header with ``n`` above 4 is malformed (see `Malformed headers`_).
+
+A block with outliers is four input beats (header, outlier beat, A, B) and
+still gives four weight beats in four cycles, so the block sustains 16
+weights per cycle with an outlier beat in every block. The latency bound of
+a code beat is the same as in the base revision.
+
+A core reset between a header and its outlier beat ends the block like any
+core reset, and the stream must restart at the first header of a layer (see
+`Resets`_). Beats sent after the reset in breach of that rule, the old
+outlier beat among them, are parsed from the start, so the first is taken as
+a header.
+
+The base revision has no outlier beat. A stream with outlier beats given to
+the base revision has its outlier beats decoded as A beats.
 
 Page sequencing
 ---------------
@@ -224,6 +293,9 @@ fill into a page being copied             the copy ends stale, and the group tha
 group whose page was not looked ahead     it stalls until its page is copied (rule 1)
 next page equal to the group's page       no copy, no swap
 two fills                                 written in order of transfer
+two used outliers on one position         the higher-numbered outlier is output
+outlier on a weight whose decoded value   the outlier is output, bit for bit
+is special (NaN, infinity, zero)
 ring access while the core is in reset    see `Resets`_
 two ring writes within one transfer       see `Register ring`_
 ========================================  ======================================================
@@ -233,7 +305,8 @@ Flow control, throughput and latency
 
 With ``wt_ready`` held high and a stream that is never starved, the block
 sustains one weight beat per cycle: 16 weights per cycle, with three input
-beats accepted for every four output beats. ``code_tready`` follows the issue
+beats accepted for every four output beats, or four for four where a block
+carries an outlier beat. ``code_tready`` follows the issue
 schedule, so the block does not collect beats ahead of need.
 
 The latency of a code beat is the number of ``clk`` edges from the edge that
@@ -270,7 +343,7 @@ forwarded unchanged. A cycle with ``ring_in_valid`` low gives a cycle with
 =======  ===========  ======  ===========  ===============================================
 Address  Register     Access  Reset        Contents
 =======  ===========  ======  ===========  ===============================================
-0x00     ID           RO      0x43424401   identification
+0x00     ID           RO      see below    identification
 0x01     CONTROL      RW      0x00000001   bit 0 decode enable, bit 1 error clear (reads 0)
 0x02     STATUS       RO      0x00002000   see below
 0x03     OUT_BEATS    RO      0            weight beats transferred
@@ -280,7 +353,8 @@ Address  Register     Access  Reset        Contents
 other    none         RO      0            reads 0, writes are ignored
 =======  ===========  ======  ===========  ===============================================
 
-STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
+ID reads 0x43424401 in the base revision and 0x43424402 in the final
+revision. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
 and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
 busy (a copy in progress or weights in flight) in bit 12 and the core's
 decode enable in bit 13. The counters are 32 bits wide and wrap.

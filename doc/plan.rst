@@ -310,6 +310,78 @@ The die aspect is 3.95. Under the macro row (84 um) the band along the south
 edge is 30.5 um high. The final revision must fit this same outline and pin
 set.
 
+Final revision
+--------------
+
+The final revision adds outlier patching. Both revisions build from one
+RTL, and the top-level parameter ``OUTLIERS`` selects the final one (see the
+interface document, *Utrera-CBD interface*, section *Outliers (final
+revision)*). Its default comes from the macro ``CBD_OUTLIERS``, because the
+testbench and sign-off read the RTL without overriding parameters, so each
+revision's design description defines the macro. With ``OUTLIERS`` at 0
+every added register and gate is left out by generate conditions, and the
+base revision's netlist is proved equal to the base RTL as frozen.
+
+A block with outliers is a header, an outlier beat and two code beats. The
+unpacker already pops one beat per cycle into a one-beat code register, so
+the header and the outlier beat of the next block are popped while the
+current block's B beat issues its two pairs from the code register, and the
+next A beat issues in the cycle after. Four beats then take four cycles.
+The outlier beat is taken at the port under the same rule as a header, so
+the FIFO never collects beats ahead of a code beat.
+
+=====  ==================================================================
+Cycle  Unpacker, block k+1 with outliers in steady state
+=====  ==================================================================
+0      A of block k issues its first pair from the FIFO head
+1      A's second pair from the code register, B taken into it
+2      B's first pair, header of block k+1 popped
+3      B's second pair, outlier beat of block k+1 popped
+4      A of block k+1 issues its first pair from the FIFO head
+=====  ==================================================================
+
+The values travel on a side path, not through the gather buffer or the
+lanes' arithmetic:
+
+1. At the west the unpacker keeps the header's outlier count and positions
+   and the outlier beat in a block record (91 bits), and copies the record
+   into the code register with the code beat, as it does with the scale.
+2. At issue, the record and the pair's place in the block (A or B, first or
+   second pair) give four outlier slots for that pair's 16 weights, each a
+   valid bit, the weight's 4-bit index in the beat and the 16-bit value (84
+   bits). They are registered in the issue register beside the codes.
+3. A shift register of six stages carries the slots along the strip, in
+   step with the address, read, capture, scale, add and normalize stages.
+   Its registers hold their value between issues, so it toggles only with
+   new pairs.
+4. The slots join the lanes at the round stage. Each of the 16 datapaths
+   compares the four slots with its own index, and where one matches, the
+   value goes into the round register in place of the rounded result. The
+   compare and the priority among slots run in parallel with the rounding,
+   so the rounded value meets only one more 2:1 select.
+
+The code beats issue at the same edges as in the base revision, so the
+latency stays at 10 and the credit loop at 11 edges. The replacement adds
+no stage.
+
+===========================  ==========  =========================================
+Part                         Registers   Other cells (estimate)
+===========================  ==========  =========================================
+block record and its copy    182         parse and count check, about 100
+issue slots                  84          slot selection and 2:1 record select, about 300
+six-stage side path          504         none
+round-stage replacement      0           16 compares and 16-bit 4:1 selects, about 800
+===========================  ==========  =========================================
+
+That is about 770 registers and 1,200 other cells, roughly 2,000 cells or 7%
+over the base revision's 27,745, so about 29,800 at synthesis. The scan
+flops add about 230 um2 of cell area, and the whole drop about 450 um2, which
+takes utilization in the frozen outline from 51.4% to about 52.3%. The side
+path runs along the band under the gather row to the lanes, and the
+replacement sits in the lane region at the east end, which is the crowded
+output end. Both are placed from the base revision's congestion map and the
+final revision's global route rather than by raising density settings.
+
 RTL freeze
 ----------
 

@@ -101,3 +101,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 3.6
 max = 4.4
+
+# the outline: 51% utilization of the base scan-inserted netlist, fixed at RTL freeze
+# (die 469.584 x 118.800 um); the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+min = 55780
+max = 55795
