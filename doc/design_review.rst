@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. A second review of the plan, also done
-by reading alone, added the cases S1 to S5. Each row gives the failing case,
+by reading alone, added the cases S1 to S5. The final revision changed the
+architecture, so its specification and plan were reviewed again in the same
+way, by a reviewer who had no part in them, which added the cases F1 to F5.
+Each row gives the failing case,
 its severity, what the design does about it and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -181,3 +184,48 @@ Findings
        minimum reset length covers that.
      - ``ring_reset`` (the simulator shows only clean values, so the
        capture window itself rests on the structure)
+   * - F1
+     - With outliers in every block and the base revision's ready rule, B is
+       taken at the edge after A's second issue, so the next A waits behind
+       the outlier beat and a block takes 5 cycles (12.8 weights per cycle).
+       Taking B early only in blocks with outliers gives 14.2 on a stream
+       that alternates counts of 0 and 1.
+     - serious
+     - In the final revision a code beat is taken when at most two pairs are
+       left ahead of it, in every block, so the port takes a beat at every
+       edge. B's latency becomes 11. The base rule is kept under a generate
+       condition.
+     - final revision ``workload`` (``weights_per_kcycle`` 16000 and
+       ``latency_cycles`` at most 12), base equivalence with the frozen RTL
+   * - F2
+     - A side path that shifts only when a pair issues falls out of step with
+       the lanes after any gap in issue, so the last block of a layer loses
+       its outlier and takes the previous block's.
+     - serious
+     - The side path shifts at every edge like the lanes' valid bits, and the
+       round register loads only for a valid pair. The plan states this.
+     - final revision ``outliers``, ``stall`` and ``random`` runs
+   * - F3
+     - A beat lost in a layer's last block leaves that layer without
+       ``wt_last`` and makes the next layer's first header malformed, so the
+       claim that the stream resynchronizes at the next layer is false.
+     - minor
+     - The specification now says where resynchronization happens and that
+       the next layer can be lost. No logic change.
+     - ``malformed``
+   * - F4
+     - STATUS busy is unsettled while the block holds a header whose block
+       has issued nothing, so software polling busy after clearing decode
+       enable cannot be checked.
+     - minor
+     - The specification defines busy as a copy in progress or an issued
+       pair's credit out, and says that held beats do not count. No logic
+       change.
+     - ``ring``
+   * - F5
+     - The plan's cell estimate for the round-stage replacement left out 48
+       of the 64 compares and the 256 2:1 selects.
+     - minor
+     - Corrected in the plan, with the trial synthesis count of the final
+       RTL.
+     - trial synthesis of the final revision

@@ -179,8 +179,11 @@ malformed header sets the sticky format error bit. The block then discards
 that beat and every following beat up to and including the next later beat
 with ``code_tlast`` high (the malformed header's own ``code_tlast`` does not
 end the discard), and expects a header after it. Discarded beats give no
-weights. A stream that lost a beat therefore resynchronizes at the next
-layer. No field of a malformed header is used, its outlier count included,
+weights. A stream that lost a beat therefore resynchronizes after the first
+``code_tlast`` that the block reads once the loss has made a header
+malformed. Where the loss falls in a layer's last block, that ``code_tlast``
+is the next layer's, so the damaged layer ends without ``wt_last`` and the
+next layer is discarded too. No field of a malformed header is used, its outlier count included,
 so the discard is counted in beats up to ``code_tlast`` and an outlier beat
 inside it is discarded like any other beat.
 
@@ -356,8 +359,12 @@ other    none         RO      0            reads 0, writes are ignored
 ID reads 0x43424401 in the base revision and 0x43424402 in the final
 revision. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
 and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
-busy (a copy in progress or weights in flight) in bit 12 and the core's
-decode enable in bit 13. The counters are 32 bits wide and wrap.
+busy in bit 12 and the core's
+decode enable in bit 13. Busy is 1 while a page copy is in progress or
+while the credit of an issued vector pair is out, which is from the pair's
+issue to the cycle after its weight beat is transferred. Beats held in the block before their pairs issue (a header, an
+outlier beat, or a code beat waiting for a page or for room) do not count.
+The counters are 32 bits wide and wrap.
 
 The control register and the counters live in the core domain. A write to
 CONTROL is held in the node and passed to the core by a handshake, and it

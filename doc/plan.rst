@@ -51,7 +51,8 @@ revision's outlier beats. The unpacker pops at most one beat per cycle. A
 popped code beat waits in a one-beat code register while its two vector
 pairs issue, and the block's scale is kept until its last pair has issued.
 The next header can therefore be parsed while the current block's last pair
-is still issuing, which is what lets an outlier beat per block fit later.
+is still issuing, which is what lets an outlier beat per block fit in the
+final revision.
 
 Edges are counted from the edge that accepts a code beat:
 
@@ -73,7 +74,8 @@ Edge   Stage       Place                 Work
 The second pair of a code beat issues one edge later, so its last weights
 are on the port at edge 10. ``code_tready`` follows the issue schedule: a
 code beat is taken only when at most one issue is left ahead of it after
-that edge, and a header only when the FIFO holds at most one beat. A code
+that edge and never at the edge right after another code beat, and a header
+only when the FIFO holds at most one beat. A code
 beat whose pairs issue at once therefore has a latency of 9 for its first
 pair and 10 for its second. The second code beat of a block is held one
 cycle at the port rather than in the FIFO, so it also measures 10. The
@@ -326,19 +328,30 @@ A block with outliers is a header, an outlier beat and two code beats. The
 unpacker already pops one beat per cycle into a one-beat code register, so
 the header and the outlier beat of the next block are popped while the
 current block's B beat issues its two pairs from the code register, and the
-next A beat issues in the cycle after. Four beats then take four cycles.
-The outlier beat is taken at the port under the same rule as a header, so
-the FIFO never collects beats ahead of a code beat.
+next A beat issues in the cycle after. Four beats then take four cycles
+only if the port takes a beat at every edge, so the final revision takes a B
+beat at the edge right after its A beat, in every block whatever its
+outlier count. The rule becomes: a code beat is taken when at most two
+pairs are left ahead of it after that edge. B then has A's second pair and
+its own first wait ahead of it, and its latency is 11 instead of 10, within
+the limit of 12. A block that alternates with blocks without outliers keeps
+the same schedule. The outlier beat is taken at the port under the same rule
+as a header. The base revision keeps its own rule, and both rules sit under
+generate conditions of ``OUTLIERS``.
 
-=====  ==================================================================
-Cycle  Unpacker, block k+1 with outliers in steady state
-=====  ==================================================================
-0      A of block k issues its first pair from the FIFO head
-1      A's second pair from the code register, B taken into it
-2      B's first pair, header of block k+1 popped
-3      B's second pair, outlier beat of block k+1 popped
-4      A of block k+1 issues its first pair from the FIFO head
-=====  ==================================================================
+=====  ===============================================  ==========================
+Cycle  Unpacker, outliers in every block                 Port takes at the edge
+                                                         ending the cycle
+=====  ===============================================  ==========================
+0      A of block k issues its first pair from the FIFO  B of block k
+       head
+1      A's second pair from the code register, B taken   header of block k+1
+       into it
+2      B's first pair, header of block k+1 popped        outlier beat of block k+1
+3      B's second pair, outlier beat of block k+1        A of block k+1
+       popped
+4      A of block k+1 issues its first pair              B of block k+1
+=====  ===============================================  ==========================
 
 The values travel on a side path, not through the gather buffer or the
 lanes' arithmetic:
@@ -352,31 +365,41 @@ lanes' arithmetic:
    bits). They are registered in the issue register beside the codes.
 3. A shift register of six stages carries the slots along the strip, in
    step with the address, read, capture, scale, add and normalize stages.
-   Its registers hold their value between issues, so it toggles only with
-   new pairs.
+   Like the lane's valid bits it shifts at every edge, so the slots of a
+   pair issued at edge e are always in the last stage from edge e + 6 to
+   e + 7, however the issues are spaced. It needs no valid bit or enable,
+   and since the issue register keeps its slots between issues, the stages
+   stop toggling when no pair issues.
 4. The slots join the lanes at the round stage. Each of the 16 datapaths
    compares the four slots with its own index, and where one matches, the
    value goes into the round register in place of the rounded result. The
-   compare and the priority among slots run in parallel with the rounding,
-   so the rounded value meets only one more 2:1 select.
+   round register loads only for a valid pair, so stale slots never reach
+   the port. The compare and the priority among slots run in parallel with
+   the rounding, so the rounded value meets only one more 2:1 select.
 
-The code beats issue at the same edges as in the base revision, so the
-latency stays at 10 and the credit loop at 11 edges. The replacement adds
-no stage.
+A code beat still issues at the same edge after its acceptance as in the
+base revision, except that B is accepted one edge earlier and waits that
+edge in the FIFO, so the latency is 10 for A and 11 for B. The credit loop
+stays at 11 edges, and the replacement adds no stage.
 
-===========================  ==========  =========================================
+===========================  ==========  ===================================================
 Part                         Registers   Other cells (estimate)
-===========================  ==========  =========================================
+===========================  ==========  ===================================================
 block record and its copy    182         parse and count check, about 100
 issue slots                  84          slot selection and 2:1 record select, about 300
 six-stage side path          504         none
-round-stage replacement      0           16 compares and 16-bit 4:1 selects, about 800
-===========================  ==========  =========================================
+round-stage replacement      0           64 index compares, 16 priority selects, 256 4:1
+                                         and 256 2:1 bit selects, about 1,000 to 1,250
+===========================  ==========  ===================================================
 
-That is about 770 registers and 1,200 other cells, roughly 2,000 cells or 7%
-over the base revision's 27,745, so about 29,800 at synthesis. The scan
-flops add about 230 um2 of cell area, and the whole drop about 450 um2, which
-takes utilization in the frozen outline from 51.4% to about 52.3%. The side
+That is about 770 registers and 1,400 to 1,650 other cells, roughly 2,200 to
+2,400 cells or 8% over the base revision. Trial synthesis of the final RTL
+at the base revision's settings counted 30,541 cells and 7,898 registers,
+against 27,757 cells and 7,127 registers for the base revision (see the run
+record *Final revision trial*), so the drop is 2,784 cells (10%) and 771
+registers. Its cell area grew by 410 um2, from 4,251 to 4,662 um2, which
+takes utilization in the frozen outline from 51.4% to about 52.2%, and the
+placed trial measured 53.1% after the scan swap and repair. The side
 path runs along the band under the gather row to the lanes, and the
 replacement sits in the lane region at the east end, which is the crowded
 output end. Both are placed from the base revision's congestion map and the
