@@ -13,6 +13,7 @@
     "rtl/cbd_gather_buffer.sv",
     "rtl/cbd_lane_datapath.sv",
     "rtl/cbd_lane.sv",
+    "rtl/cbd_outlier_path.sv",
     "rtl/cbd_output_buffer.sv",
     "rtl/cbd_ring_core_registers.sv",
     "rtl/cbd_ring_node.sv",

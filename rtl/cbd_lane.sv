@@ -2,7 +2,13 @@
 // Eight datapaths share the four pipeline stages (scale, add, normalize, round), so a vector
 // sampled at one edge leaves the round stage registers three edges later. The lane never
 // stalls. Each stage's data registers run on a clock gated by the valid bit entering that stage.
-module cbd_lane (
+// In the final revision the outlier slots that reach the round stage replace matching weights.
+module cbd_lane #(
+  parameter bit OUTLIERS = 1'b0,
+  parameter int LANE = 0,
+  parameter int INDEX_WIDTH = 4,
+  parameter int SLOT_WIDTH = 21
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -10,6 +16,7 @@ module cbd_lane (
   input  logic [15:0]  in_scale,
   input  logic [127:0] in_a,
   input  logic [127:0] in_b,
+  input  logic [4*SLOT_WIDTH-1:0] round_outliers,
   output logic         out_valid,
   output logic [127:0] out_weights
 );
@@ -70,9 +77,32 @@ module cbd_lane (
     .gated_clk   (round_clk)
   );
 
+  // Outlier match
+  // Each weight takes the highest-numbered valid slot whose index names it.
+  // The slots come straight from registers, so the match runs beside the
+  // rounding and adds only the final select to the round stage.
+  logic [7:0]  patch;
+  logic [15:0] patch_value [8];
+
+  always_comb begin
+    for (int weight = 0; weight < 8; weight++) begin
+      patch[weight] = 1'b0;
+      patch_value[weight] = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (OUTLIERS && round_outliers[SLOT_WIDTH * slot + SLOT_WIDTH - 1]
+            && round_outliers[SLOT_WIDTH * slot + 16 +: INDEX_WIDTH] == INDEX_WIDTH'(8 * LANE + weight)) begin
+          patch[weight] = 1'b1;
+          patch_value[weight] = round_outliers[SLOT_WIDTH * slot +: 16];
+        end
+      end
+    end
+  end
+
   // Datapaths
   for (genvar i = 0; i < 8; i++) begin : g_datapath
-    cbd_lane_datapath u_datapath (
+    cbd_lane_datapath #(
+      .OUTLIERS(OUTLIERS)
+    ) u_datapath (
       .scale_clk     (scale_clk),
       .add_clk       (add_clk),
       .normalize_clk (normalize_clk),
@@ -80,6 +110,8 @@ module cbd_lane (
       .scale         (in_scale),
       .value_a       (in_a[16*i +: 16]),
       .value_b       (in_b[16*i +: 16]),
+      .patch         (patch[i]),
+      .patch_value   (patch_value[i]),
       .weight        (out_weights[16*i +: 16])
     );
   end

@@ -3,7 +3,10 @@
 // with the smaller one aligned and its shifted-out bits kept as a sticky bit.
 // The sum is then normalized and rounded once to nearest even, and special inputs
 // travel beside the datapath as flags that override the packed result.
-module cbd_lane_datapath (
+// In the final revision an outlier value can take the place of the result.
+module cbd_lane_datapath #(
+  parameter bit OUTLIERS = 1'b0
+) (
   input  logic        scale_clk,
   input  logic        add_clk,
   input  logic        normalize_clk,
@@ -11,6 +14,8 @@ module cbd_lane_datapath (
   input  logic [15:0] scale,
   input  logic [15:0] value_a,
   input  logic [15:0] value_b,
+  input  logic        patch,
+  input  logic [15:0] patch_value,
   output logic [15:0] weight
 );
 
@@ -257,7 +262,7 @@ module cbd_lane_datapath (
 
   // Round stage registers
   always_ff @(posedge round_clk) begin
-    weight <= result;
+    weight <= OUTLIERS && patch ? patch_value : result;
   end
 
 endmodule

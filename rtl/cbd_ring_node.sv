@@ -2,7 +2,9 @@
 // with hop count zero is answered in its own slot, other requests are forwarded with the count
 // decremented, and responses and empty flits pass unchanged. CONTROL writes cross to the core by
 // one handshake and reads are served from the latest snapshot that the core sends back by another.
-module cbd_ring_node (
+module cbd_ring_node #(
+  parameter bit OUTLIERS = 1'b0
+) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        ring_in_valid,
@@ -37,7 +39,7 @@ module cbd_ring_node (
   localparam logic [7:0] ADDRESS_MISS_STALLS = 8'h05;
   localparam logic [7:0] ADDRESS_COPIES = 8'h06;
 
-  localparam logic [31:0] IDENTIFICATION = 32'h4342_4401;
+  localparam logic [31:0] IDENTIFICATION = OUTLIERS ? 32'h4342_4402 : 32'h4342_4401;
 
   // Crossing signals
   logic         control_request;

@@ -6,10 +6,14 @@
 // pairs issue one per cycle. A code beat that finds the code register empty
 // issues its first pair in the cycle it is popped. The code stream's ready
 // is scheduled from the pairs still waiting, so that a code beat is taken
-// only when its first pair can issue at the next edge.
+// only when its first pair can issue at the next edge. In the final revision
+// a header may announce an outlier beat, whose values travel with the
+// block's scale and leave with each pair as four outlier slots.
 
 module cbd_unpacker #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter bit OUTLIERS = 1'b0,
+  parameter int SLOT_WIDTH = 21
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -21,6 +25,7 @@ module cbd_unpacker #(
   input  logic                  code_tlast,
   input  logic                  decode_enable,
   output logic                  code_ready,
+  input  logic [2:0]            code_outlier_count,
 
   // input FIFO
   input  logic                  fifo_valid,
@@ -55,6 +60,7 @@ module cbd_unpacker #(
   output logic [16*LANES-1:0]   issue_codes,
   output logic [15:0]           issue_scale,
   output logic                  issue_last,
+  output logic [4*SLOT_WIDTH-1:0] issue_outliers,
 
   // events
   output logic                  format_error_event,
@@ -69,7 +75,8 @@ module cbd_unpacker #(
   typedef enum logic [1:0] {
     BEAT_HEADER,
     BEAT_A,
-    BEAT_B
+    BEAT_B,
+    BEAT_OUTLIER
   } beat_t;
 
   typedef struct packed {
@@ -79,9 +86,27 @@ module cbd_unpacker #(
   } parse_t;
 
   localparam logic [7:0] HEADER_TAG = 8'hC5;
+  localparam int MAX_OUTLIERS = 4;
+
+  // Outlier slots, one pair's weights to a slot index
+  localparam int INDEX_WIDTH = $clog2(8 * LANES);
+  localparam int ISSUE_WIDTH = 6 - INDEX_WIDTH;
+
+  // Header checks
+  // Outlier counts and their beats exist only in the final revision, and the
+  // base revision must keep its logic exactly, so every use is qualified by
+  // the parameter.
+  function automatic logic count_good(input logic [2:0] count);
+    count_good = !OUTLIERS || count <= 3'(MAX_OUTLIERS);
+  endfunction
+
+  function automatic beat_t after_header(input logic [2:0] count);
+    after_header = OUTLIERS && count != 3'd0 ? BEAT_OUTLIER : BEAT_A;
+  endfunction
 
   // Stream position after one beat
-  function automatic parse_t parse_next(input parse_t state, input logic [7:0] tag, input logic start, input logic last);
+  function automatic parse_t parse_next(input parse_t state, input logic [7:0] tag, input logic start, input logic last,
+                                        input logic [2:0] count);
     parse_next = state;
     if (state.discard) begin
       if (last) begin
@@ -91,9 +116,9 @@ module cbd_unpacker #(
     end else begin
       case (state.next_beat)
         BEAT_HEADER: begin
-          if (tag == HEADER_TAG && (start || state.open)) begin
+          if (tag == HEADER_TAG && (start || state.open) && count_good(count)) begin
             parse_next.open = 1'b1;
-            parse_next.next_beat = BEAT_A;
+            parse_next.next_beat = after_header(count);
           end else begin
             parse_next.open = 1'b0;
             parse_next.discard = 1'b1;
@@ -103,9 +128,13 @@ module cbd_unpacker #(
           parse_next.next_beat = BEAT_B;
         end
         default: begin
-          parse_next.next_beat = BEAT_HEADER;
-          if (last) begin
-            parse_next.open = 1'b0;
+          if (OUTLIERS && state.next_beat == BEAT_OUTLIER) begin
+            parse_next.next_beat = BEAT_A;
+          end else begin
+            parse_next.next_beat = BEAT_HEADER;
+            if (last) begin
+              parse_next.open = 1'b0;
+            end
           end
         end
       endcase
@@ -113,7 +142,7 @@ module cbd_unpacker #(
   endfunction
 
   function automatic logic is_code(input logic discard, input beat_t next_beat);
-    is_code = !discard && next_beat != BEAT_HEADER;
+    is_code = !discard && next_beat != BEAT_HEADER && !(OUTLIERS && next_beat == BEAT_OUTLIER);
   endfunction
 
   parse_t accept_state_q;
@@ -142,7 +171,7 @@ module cbd_unpacker #(
 
   assign head_header = fifo_valid && !pop_state_q.discard && pop_state_q.next_beat == BEAT_HEADER;
   assign head_code = fifo_valid && is_code(pop_state_q.discard, pop_state_q.next_beat);
-  assign header_good = fifo_data[7:0] == HEADER_TAG && (fifo_data[24] || pop_state_q.open);
+  assign header_good = fifo_data[7:0] == HEADER_TAG && (fifo_data[24] || pop_state_q.open) && count_good(fifo_data[34:32]);
   assign malformed = head_header && !header_good;
 
   assign group_start = head_header && header_good && fifo_data[24];
@@ -194,7 +223,8 @@ module cbd_unpacker #(
 
   always_comb begin
     accept_code = code_accept && is_code(accept_state_q.discard, accept_state_q.next_beat);
-    accept_state_next = code_accept ? parse_next(accept_state_q, code_tag, code_group_start, code_tlast) : accept_state_q;
+    accept_state_next = code_accept ? parse_next(accept_state_q, code_tag, code_group_start, code_tlast, code_outlier_count)
+                                    : accept_state_q;
     fifo_count_next = fifo_count + 3'(code_accept) - 3'(fifo_pop);
     code_count_next = fifo_code_count_q + 3'(accept_code) - 3'(take_code);
     if (take_code) begin
@@ -217,7 +247,7 @@ module cbd_unpacker #(
     end else begin
       accept_state_q <= accept_state_next;
       if (fifo_pop) begin
-        pop_state_q <= parse_next(pop_state_q, fifo_data[7:0], fifo_data[24], fifo_last);
+        pop_state_q <= parse_next(pop_state_q, fifo_data[7:0], fifo_data[24], fifo_last, fifo_data[34:32]);
       end
       if (head_header && header_good) begin
         block_scale_q <= fifo_data[23:8];
@@ -275,14 +305,92 @@ module cbd_unpacker #(
     end
   end
 
+  // Outlier record and slots
+  if (OUTLIERS) begin : g_outliers
+    logic [2:0]  block_outlier_count_q;
+    logic [23:0] block_positions_q;
+    logic [63:0] block_outlier_values_q;
+    logic [2:0]  held_outlier_count_q;
+    logic [23:0] held_positions_q;
+    logic [63:0] held_outlier_values_q;
+    logic        held_second_q;
+    logic        head_outlier;
+
+    assign head_outlier = fifo_valid && !pop_state_q.discard && pop_state_q.next_beat == BEAT_OUTLIER;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block_outlier_count_q <= '0;
+      end else if (head_header && header_good) begin
+        block_outlier_count_q <= fifo_data[34:32];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_header && header_good) begin
+        block_positions_q <= fifo_data[58:35];
+      end
+      if (head_outlier) begin
+        block_outlier_values_q <= fifo_data;
+      end
+      if (take_code) begin
+        held_outlier_count_q <= block_outlier_count_q;
+        held_positions_q <= block_positions_q;
+        held_outlier_values_q <= block_outlier_values_q;
+        held_second_q <= pop_state_q.next_beat == BEAT_B;
+      end
+    end
+
+    // Slots of the pair that issues
+    // A pair covers 8 * LANES weights of the block, so a position's upper
+    // bits name the pair and its lower bits the weight within it.
+    logic [2:0]             count;
+    logic [23:0]            positions;
+    logic [63:0]            values;
+    logic [ISSUE_WIDTH-1:0] issue_number;
+    logic [4*SLOT_WIDTH-1:0] slots;
+
+    assign count = from_held ? held_outlier_count_q : block_outlier_count_q;
+    assign positions = from_held ? held_positions_q : block_positions_q;
+    assign values = from_held ? held_outlier_values_q : block_outlier_values_q;
+    assign issue_number = from_held ? ISSUE_WIDTH'({held_second_q, pair_index})
+                                    : ISSUE_WIDTH'({pop_state_q.next_beat == BEAT_B, pair_index});
+
+    always_comb begin
+      for (int slot = 0; slot < MAX_OUTLIERS; slot++) begin
+        slots[SLOT_WIDTH * slot + SLOT_WIDTH - 1] = 3'(slot) < count
+                                                    && positions[6 * slot + INDEX_WIDTH +: ISSUE_WIDTH] == issue_number;
+        slots[SLOT_WIDTH * slot + 16 +: INDEX_WIDTH] = positions[6 * slot +: INDEX_WIDTH];
+        slots[SLOT_WIDTH * slot +: 16] = values[16 * slot +: 16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fire) begin
+        issue_outliers <= slots;
+      end
+    end
+  end else begin : g_no_outliers
+    assign issue_outliers = '0;
+  end
+
   // Ready schedule
   //
   // Each issue takes one pending pair and each accepted code beat adds
   // ISSUES, so a code beat is taken only when at most one pair is left ahead
-  // of it after this edge.
+  // of it after this edge. A block with an outlier beat has four beats for
+  // four issue cycles, so in the final revision a B beat may follow its A
+  // beat at once, with two pairs ahead of it and a latency of 11.
   logic code_room;
 
-  assign code_room = !accept_code && (pending <= PENDING_WIDTH'(1) || (pending == PENDING_WIDTH'(2) && fire));
+  if (OUTLIERS) begin : g_final_room
+    logic [PENDING_WIDTH-1:0] pending_after;
+
+    assign pending_after = pending + (accept_code ? PENDING_WIDTH'(ISSUES) : '0) - PENDING_WIDTH'(fire);
+    assign code_room = pending_after <= PENDING_WIDTH'(ISSUES == 2 ? 2 : 1);
+  end else begin : g_base_room
+    assign code_room = !accept_code && (pending <= PENDING_WIDTH'(1) || (pending == PENDING_WIDTH'(2) && fire));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +399,7 @@ module cbd_unpacker #(
       code_ready_q <= 1'b0;
     end else if (accept_state_next.discard) begin
       code_ready_q <= fifo_count_next <= 3'd3;
-    end else if (accept_state_next.next_beat == BEAT_HEADER) begin
+    end else if (accept_state_next.next_beat == BEAT_HEADER || (OUTLIERS && accept_state_next.next_beat == BEAT_OUTLIER)) begin
       code_ready_q <= fifo_count_next <= 3'd1;
     end else begin
       code_ready_q <= fifo_count_next <= 3'd3 && code_room;

@@ -1,7 +1,15 @@
 // Utrera-CBD codebook weight decoder
 
+// Revision select
+// The testbench and sign-off read the RTL without parameter overrides, so the
+// final revision is chosen by defining CBD_OUTLIERS as 1.
+`ifndef CBD_OUTLIERS
+`define CBD_OUTLIERS 0
+`endif
+
 module utrera_cbd #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter bit OUTLIERS = 1'(`CBD_OUTLIERS)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -36,6 +44,9 @@ module utrera_cbd #(
   output logic                  ring_out_valid,
   output logic [47:0]           ring_out_flit
 );
+
+  localparam int INDEX_WIDTH = $clog2(8 * LANES);
+  localparam int SLOT_WIDTH = 17 + INDEX_WIDTH;
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;
@@ -113,12 +124,15 @@ module utrera_cbd #(
   logic [16*LANES-1:0] issue_codes;
   logic [15:0]         issue_scale;
   logic                issue_last;
+  logic [4*SLOT_WIDTH-1:0] issue_outliers;
   logic                decode_enable;
   logic                format_error_event;
   logic                miss_stall_event;
 
   cbd_unpacker #(
-    .LANES(LANES)
+    .LANES     (LANES),
+    .OUTLIERS  (OUTLIERS),
+    .SLOT_WIDTH(SLOT_WIDTH)
   ) u_unpacker (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -128,6 +142,7 @@ module utrera_cbd #(
     .code_tlast        (code_tlast),
     .decode_enable     (decode_enable),
     .code_ready        (code_ready),
+    .code_outlier_count(code_tdata[34:32]),
     .fifo_valid        (fifo_valid),
     .fifo_data         (fifo_data),
     .fifo_last         (fifo_last),
@@ -154,6 +169,7 @@ module utrera_cbd #(
     .issue_codes       (issue_codes),
     .issue_scale       (issue_scale),
     .issue_last        (issue_last),
+    .issue_outliers    (issue_outliers),
     .format_error_event(format_error_event),
     .miss_stall_event  (miss_stall_event)
   );
@@ -261,12 +277,32 @@ module utrera_cbd #(
     .capture_b    (capture_b)
   );
 
+  // Outlier side path
+  logic [4*SLOT_WIDTH-1:0] round_outliers;
+
+  if (OUTLIERS) begin : g_outlier_path
+    cbd_outlier_path #(
+      .SLOT_WIDTH(SLOT_WIDTH)
+    ) u_outlier_path (
+      .clk           (clk),
+      .issue_outliers(issue_outliers),
+      .round_outliers(round_outliers)
+    );
+  end else begin : g_no_outlier_path
+    assign round_outliers = '0;
+  end
+
   // Decode lanes
   logic                 lane_valid [LANES];
   logic [128*LANES-1:0] lane_weights;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    cbd_lane u_lane (
+    cbd_lane #(
+      .OUTLIERS   (OUTLIERS),
+      .LANE       (lane),
+      .INDEX_WIDTH(INDEX_WIDTH),
+      .SLOT_WIDTH (SLOT_WIDTH)
+    ) u_lane (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
@@ -274,6 +310,7 @@ module utrera_cbd #(
       .in_scale   (capture_scale),
       .in_a       (capture_a[128 * lane +: 128]),
       .in_b       (capture_b[128 * lane +: 128]),
+      .round_outliers(round_outliers),
       .out_valid  (lane_valid[lane]),
       .out_weights(lane_weights[128 * lane +: 128])
     );
@@ -305,7 +342,9 @@ module utrera_cbd #(
   );
 
   // Register ring node
-  cbd_ring_node u_ring_node (
+  cbd_ring_node #(
+    .OUTLIERS(OUTLIERS)
+  ) u_ring_node (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_sync_rst_n),
     .ring_in_valid     (ring_in_valid),
