@@ -1,0 +1,331 @@
+Utrera-CBD integration notes
+============================
+
+Utrera-CBD turns the compressed weight stream of one matrix tile back into
+BF16 weights, 16 per cycle at 1.0 GHz, and one copy is placed in each of the
+chip's 64 matrix tiles. It is a flat hard block, ``utrera_cbd``, of
+469.584 x 118.800 um in ASAP7, with its twelve SRAM macros in a row along the
+north edge, its signal pins on the west and east edges and its supply on M9.
+The weight DMA and the page fill come in at the west edge, and the weights
+leave at the east edge toward the tile. What each port does is specified in
+*Utrera-CBD interface*, and these notes collect what the tile needs to place,
+connect, time and test the block.
+
+Measured figures are from the base revision's passing sign-off run
+(*Sign-off, second full run* in the run table, recorded in the run record
+*First full sign-off*) and from ``make final-checks`` on the same database,
+unless another run is named.
+
+Revisions
+---------
+
+The block comes in two revisions built from one RTL. Both have the same
+outline, the same LEF footprint and the same pin set, so either one drops
+into the same slot of the tile. The base revision decodes blocks of codes.
+The final revision also carries up to four outliers per 64-weight block,
+explicit BF16 weights that replace decoded ones (see `Final revision
+stream`_).
+
+The top-level parameter ``OUTLIERS`` selects the revision, 0 for the base
+revision and 1 for the final one. Its default comes from the macro
+``CBD_OUTLIERS`` and is 0 where the macro is not defined. A chip-level RTL
+simulation of the final revision therefore defines ``CBD_OUTLIERS`` as 1 or
+overrides the parameter. Software can tell the two apart by the ID register
+(see `Register ring`_).
+
+Ports and budgets
+-----------------
+
+The west edge carries 398 pins and the east edge 316, all on M4. The north
+and south edges carry none, because they face the tile's neighbours. From
+north to south, the west edge holds ring in, the code stream, clocks, resets
+and test, then page fill. The east edge holds ring out, the weights, then scan
+out. ``clk`` sits at mid-height of the west edge (y = 59.388 um). The order
+and position of every pin are listed in ``doc/pin_order.csv``, which is
+generated from the final layout and is the file the tile integrates against.
+
+Every output comes from a flip-flop. The three streams follow the
+AXI4-Stream rules, and ``wt_valid`` does not wait for ``wt_ready``.
+
+The budgets below are the maximum input and output delays that the
+constraints give the tile, in ps. Every minimum delay is 0.
+
+==========================================================  =====  =====  ========  =======  =======
+Ports                                                       Dir    Edge   Clock     func     shift
+==========================================================  =====  =====  ========  =======  =======
+``code_tdata[63:0]``, ``code_tvalid``, ``code_tlast``       in     west   clk       450      4,000
+``code_tready``                                             out    west   clk       450      4,000
+``fill_data[255:0]``, ``fill_addr[9:0]``, ``fill_valid``    in     west   clk       500      4,000
+``fill_ready``                                              out    west   clk       500      4,000
+``wt_data[255:0]``, ``wt_valid``, ``wt_last``               out    east   clk       350      4,000
+``wt_ready``                                                in     east   clk       350      4,000
+``ring_in_valid``, ``ring_in_flit[47:0]``                   in     west   ring_clk  4,000    4,000
+``ring_out_valid``, ``ring_out_flit[47:0]``                 out    east   ring_clk  4,000    4,000
+``scan_en``, ``test_mode``, ``scan_in[6:0]``                in     west   clk       500      4,000
+``scan_out[6:0]``                                           out    east   clk       500      4,000
+``scan_in[7]``                                              in     west   ring_clk  500      4,000
+``scan_out[7]``                                             out    east   ring_clk  500      4,000
+``rst_n``                                                   in     west   async     1,000    10,000
+``ring_rst_n``                                              in     west   async     5,000    5,000
+==========================================================  =====  =====  ========  =======  =======
+
+The reset rows are not port budgets. They bound the path from the reset pin
+to the handshake outputs that the reset forces low, output budget included,
+to one core period of the mode for ``rst_n`` and half a ``ring_clk`` period
+for ``ring_rst_n``. The tile can drive both resets from any source, since the
+block synchronizes their release itself.
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
+with a 5 fF load, in both modes. A weaker driver or a heavier load at the
+tile eats into the budget. ``scan_en`` and ``test_mode`` are static in each
+mode (0 in ``func``, 1 in ``shift``), so their functional budgets matter
+only to the tile's own test logic.
+
+Note that the budgets count from the clock as it arrives at the mean of the
+block's registers, not from the ``clk`` pin. The port registers lie within
+15.7 ps of that mean at SS and 10.8 ps at FF. A tile whose launching and
+capturing registers are balanced to the block's mean arrival gets the budgets
+in the table. For example, a code beat launched by the tile must
+reach ``code_tdata`` within 450 ps at SS with OCV, counted from that edge.
+
+Without stalls a code beat reaches the weight port within 12 cycles in both
+revisions, and the base revision measured 10 on the workload run.
+
+Clocks
+------
+
+============  ========  ========  ===========  ================  ================
+Clock         func      shift     Uncertainty  Insertion at SS   Insertion at FF
+============  ========  ========  ===========  ================  ================
+``clk``       1.0 ns    10 ns     30 ps setup  402.8 ps          249.1 ps
+                                  10 ps hold
+``ring_clk``  10 ns     10 ns     30 ps setup  300.6 ps          186.8 ps
+                                  10 ps hold
+============  ========  ========  ===========  ================  ================
+
+The core clock runs at 1.0 GHz and the register ring clock at 100 MHz. The
+two are asynchronous, and both must run while either reset is asserted.
+The insertion delays are the mean arrival at the registers. In shift mode
+both clocks run at 100 MHz. The timing is signed off with 5% OCV, and
+paths through the SRAMs carry 10% because the macros have typical views
+only.
+
+The only crossings between the clocks are the two four-phase handshakes of
+the ring node, each into a two-flop synchronizer. The block's constraints
+bound every path between the clocks to 1,000 ps with ``set_max_delay`` and
+drop their hold check, rather than cutting them. A false path takes
+precedence over a maximum delay, so when the tile times the block flat from
+its netlist and SPEF, a tile-level clock group or false path between
+``clk`` and ``ring_clk`` must not reach inside the block, or that bound is
+lost.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. It is asserted
+asynchronously and released inside the block on its own clock after two
+edges.
+
+==============  ==========  ===========================  =================================
+Reset           Clock       Minimum low time             Outputs held low while asserted
+==============  ==========  ===========================  =================================
+``rst_n``       clk         50 ns (50 ``clk`` cycles)    ``code_tready``, ``fill_ready``,
+                                                         ``wt_valid``
+``ring_rst_n``  ring_clk    50 ns (5 ``ring_clk``        ``ring_out_valid``
+                            cycles)
+==============  ==========  ===========================  =================================
+
+The 50 ns also lets each reset clear the handshakes with the other domain.
+The outputs drop as soon as the reset falls. After the reset input rises,
+no transfer is taken at the first two clock edges (a flit offered there is
+dropped), and the ports take transfers again within 8 cycles of their
+clock. With ``test_mode`` at 1 the reset synchronizers are bypassed, so each
+reset port then acts directly.
+
+A core reset clears the stream position, so the code stream must restart
+at the first header of a layer. If ``rst_n`` falls in the middle of a layer,
+the DMA rewinds to the start of that layer (or goes on with the next one)
+and does not resume inside a group. The first group after the reset copies
+its page. Library rows are kept, but a fill beat that was accepted and not
+yet written is lost, so a page whose fill was in progress must be loaded
+again. The core reset also clears the format error and the counters and
+sets CONTROL back to 0x00000001, which enables decoding. The ring keeps
+working through a core reset. Reads return the values from before it, and a
+write waits and reaches the core once the reset is over.
+
+A ring reset alone leaves the core decoding with its current control
+values. A read in the first cycles after it may return 0 until the next
+snapshot arrives from the core.
+
+Register ring
+-------------
+
+The ring node sits between ``ring_in`` on the west edge and ``ring_out`` on
+the east edge, and nodes are chained from the ``ring_out`` of one block to
+the ``ring_in`` of the next. A flit carries a valid bit and there is no
+back-pressure. A flit at ``ring_in`` at a rising edge of ``ring_clk`` leaves
+on ``ring_out`` after the next rising edge, so each node adds one
+``ring_clk`` cycle (10 ns), and 64 nodes add 640 ns to a pass around the
+ring.
+
+=============  ==========  ============================================
+Bits           Field       Use
+=============  ==========  ============================================
+``[47:46]``    command     0 none, 1 read, 2 write, 3 response
+``[45:40]``    hop count   nodes still to pass
+``[39:32]``    address     register address
+``[31:0]``     data        write data or response data
+=============  ==========  ============================================
+
+A read or write whose hop count is 0 is taken by the node and answered in
+the same slot with a response. Any other read or write is passed on with
+its hop count decremented, and responses and empty flits are passed on
+unchanged. A request sent with hop count ``k`` is therefore taken by the
+``k``-th node downstream, counting from 0, and the 6-bit field reaches 64
+nodes.
+
+The ID register at address 0x00 reads 0x43424401 in the base revision and
+0x43424402 in the final revision. The other registers (control, status and
+counters) are listed in *Utrera-CBD interface*, section "Register ring".
+
+Supply and static drop
+----------------------
+
+The supply pins are the block's M9 straps, nets ``VDD`` and ``VSS``. The
+straps run north to south over the whole core height, 1.0 um wide. VDD and
+VSS alternate, with a strap of each net every 5.4 um, which gives 86 straps
+per net. The tile's grid connects to these straps. Signals inside the block
+use M1 to M7, and M8 is taken by the block's own straps over the macro row.
+
+Drops add across levels, so the 3% static drop allowed per rail is split
+between the block and the tile's grid. Sign-off computed the block's own drop
+at TT with the workload's 103.6 mW, fed ideally at its M9 straps. The rest of
+the 3% belongs to the tile's grid above the straps:
+
+======  =======  ====================  ====================
+Rail    Limit    Drop in the block     Left for the tile
+======  =======  ====================  ====================
+VDD     3%       0.53% (3.68 mV)       2.47%
+VSS     3%       0.62% (4.34 mV)       2.38%
+======  =======  ====================  ====================
+
+For example, a tile grid that drops 2.0% of VDD at the straps leaves the
+worst cell in the block at 2.53%. The block's figures are estimates, because
+the SRAM power rests on estimates of 6 mW per library macro and 4 mW per
+gather macro and on their typical-only views.
+
+Scan chains
+-----------
+
+The block is full scan, with clock gating, and has eight chains. Chains 0 to
+6 hold ``clk`` flip-flops and chain 7 holds ``ring_clk`` flip-flops. Each
+chain runs from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the
+east edge. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks
+run at 100 MHz. Only the functional and shift modes are constrained and
+signed off.
+
+The lengths below are those of the base revision's layout, read from the
+``scan_chains.txt`` that the flow wrote in the passing sign-off run, and the
+scan shift of ``make final-checks`` shifted every chain on that run's final
+netlist. The flip-flops have an inverted output only, so a chain with an odd
+number of flops inverts the pattern.
+
+=====  ==========  ==========  ===========  =====  ==========
+Chain  Clock       Input       Output       Flops  Inverts
+=====  ==========  ==========  ===========  =====  ==========
+0      clk         scan_in[0]  scan_out[0]  989    yes
+1      clk         scan_in[1]  scan_out[1]  989    yes
+2      clk         scan_in[2]  scan_out[2]  989    yes
+3      clk         scan_in[3]  scan_out[3]  990    no
+4      clk         scan_in[4]  scan_out[4]  989    yes
+5      clk         scan_in[5]  scan_out[5]  989    yes
+6      clk         scan_in[6]  scan_out[6]  989    yes
+7      ring_clk    scan_in[7]  scan_out[7]  199    yes
+=====  ==========  ==========  ===========  =====  ==========
+
+That is 7,123 of the 7,127 flip-flops. The four left off are the reset
+synchronizer flops. The longest chain takes 990 shifts, 9.9 us at 100 MHz.
+The chains are stitched by location after placement, so the lengths belong
+to one layout. The final revision's layout writes its own list to
+``build/final/flow/scan_chains.txt``.
+
+In functional mode ``scan_out`` shows the last flip-flop of each chain. It
+toggles and carries no function, so the tile must not use it there.
+
+Hand-off views
+--------------
+
+``make views REVISION=base`` writes the base revision's views to
+``build/base/views``, and ``make views REVISION=final`` writes the final
+revision's to ``build/final/views``, building the layout first where it is
+missing.
+
+========  ==============================================  ==============================================
+View      File                                            Notes
+========  ==============================================  ==============================================
+GDS       ``utrera_cbd.gds``                              standard cells merged in, SRAM cells empty
+LEF       ``utrera_cbd.lef``                              abstract, signal pins on M4, supply pins on M9
+Liberty   ``utrera_cbd_SS.lib``, ``utrera_cbd_TT.lib``,   functional mode timing model, one per corner
+          ``utrera_cbd_FF.lib``
+Netlist   ``utrera_cbd.v``                                without taps and fillers
+SPEF      ``utrera_cbd.spef``                             one extraction corner, used with all three
+SDC       ``utrera_cbd_func.sdc``,                        both modes, without port drivers
+          ``utrera_cbd_shift.sdc``
+========  ==============================================  ==============================================
+
+The LEF, the outline and the pin order are the same for both revisions.
+``make compare-lef`` checks the two abstracts for equal size and pins, and
+``make pin-order`` writes ``doc/pin_order.csv`` only when both layouts give
+the same pins. The tile can therefore be floorplanned and routed with either
+LEF. Every other view belongs to one revision and must come from the
+revision that is placed. Both revisions use the cell name ``utrera_cbd``,
+so a chip library holds one of them at a time.
+
+The kit has no layout for the SRAM macros, so the twelve cells
+``fakeram7_256x256`` and ``fakeram_256x128`` in the GDS are empty and must
+be filled by the chip's GDS merge. The Liberty models and the view SDC are
+timed without a driving cell on the ports, so the tile's own drivers count.
+Shift mode has no Liberty model and is timed at the tile from the netlist,
+the SPEF and ``utrera_cbd_shift.sdc``.
+
+Final revision stream
+---------------------
+
+In the final revision a header can announce up to four outliers. The count
+and the positions sit in header bits that the base revision ignores:
+
+=============  ===========  ===========================================
+Bits           Field        Use
+=============  ===========  ===========================================
+``[34:32]``    count        outliers in the block, 0 to 4
+``[40:35]``    position 0   weight replaced by outlier 0
+``[46:41]``    position 1   weight replaced by outlier 1
+``[52:47]``    position 2   weight replaced by outlier 2
+``[58:53]``    position 3   weight replaced by outlier 3
+=============  ===========  ===========================================
+
+A header with a count ``n`` from 1 to 4 is followed by one outlier beat and
+then by the A and B code beats. Outlier ``i`` sits in bits
+``[16i+15:16i]`` of that beat, and outliers 0 to ``n-1`` are used. A block
+with count 0 has no outlier beat and is decoded as in the base revision. A
+count above 4 makes the header malformed, which sets the format error and
+discards beats up to and including the next one with ``code_tlast`` high.
+
+Position ``p`` names weight ``p`` of the block, which leaves on weight beat
+``p / 16`` as ``wt_data[16m+15:16m]`` with ``m = p mod 16``. Position 37,
+for example, is ``wt_data[95:80]`` of the block's third weight beat. The
+outlier replaces the decoded weight after scaling and rounding, bit for bit,
+so a NaN, an infinity, a subnormal or a negative zero is output as given.
+Where two used outliers name one position, the higher-numbered one wins.
+
+A block with outliers is four input beats for four weight beats, so the DMA
+must deliver one beat per cycle to keep 16 weights per cycle. Without
+outliers it is three input beats for four.
+
+A final-format stream must not be fed to the base revision. The base
+revision decodes an outlier beat as an A beat, so that block's weights are
+wrong and the following beats are read in the wrong roles. A code beat read
+as a header is caught only when its low byte is not the tag 0xC5, so wrong
+weights can come out without a format error. A base-format stream runs on
+the final revision when its headers carry 0 in bits ``[34:32]``. Software
+should read the ID register before it picks the stream format.
