@@ -1,11 +1,26 @@
 #!/usr/bin/env bash
 # Equivalence of the placed, stitched netlist with the RTL, by eqcheck in the folder given
+# EQUIV_RTL names another RTL folder (a frozen copy), EQUIV_DEFINES the revision's macros
 set -euo pipefail
 
 folder=$1
 design=utrera_cbd
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+rtl_folder=${EQUIV_RTL:-rtl}
 threads=${THREADS:-8}
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# RTL and revision macros
+shopt -s nullglob
+sources=("$rtl_folder"/*.sv)
+shopt -u nullglob
+if ((${#sources[@]} == 0)); then
+    echo "equiv: no RTL in $rtl_folder"
+    exit 1
+fi
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+    defines+=(-D "$define")
+done
 
 rm -rf "$folder"
 mkdir -p "$folder/inputs/lib"
@@ -29,12 +44,12 @@ for macro in fakeram7_256x256 fakeram_256x128; do
 done
 
 # Reference from the RTL, without the scan outputs that the RTL ties low
-gatesyn ref --top $design --remove-port scan_out \
+gatesyn ref --top $design --remove-port scan_out "${defines[@]}" \
     --lib "$folder/inputs/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
     --lib "$folder/inputs/lib/fakeram7_256x256.lib" \
     --lib "$folder/inputs/lib/fakeram_256x128.lib" \
     --findings "$folder/inputs/reference.findings" \
-    -o "$folder/inputs/reference.v" rtl/*.sv
+    -o "$folder/inputs/reference.v" "${sources[@]}"
 
 # Placed netlist, and a copy without the scan outputs
 EQUIV_NETLIST="$folder/inputs/$design.v" laypnr -exit -no_splash -threads "$threads" tools/equiv_netlist.tcl

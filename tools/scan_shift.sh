@@ -2,9 +2,11 @@
 # Scan shift through every chain in Poppy: tools/scan_shift.sh [NETLIST] [CHAIN_LIST] [WORK_FOLDER]
 set -euo pipefail
 
-netlist=${1:-build/flow/6_final.v}
-chain_list=${2:-build/flow/scan_chains.txt}
-work=${3:-build/scan_shift}
+threads=${THREADS:-8}
+
+netlist=${1:-build/base/flow/6_final.v}
+chain_list=${2:-build/base/flow/scan_chains.txt}
+work=${3:-build/base/scan_shift}
 mkdir -p "$work"
 log=$work/scan_shift.log
 
@@ -18,8 +20,8 @@ python3 scripts/cell_models.py "$work/cells.v"
 
 # Run
 status=0
-timeout 900 poppy sim -nospecify tests/scan_tb.sv "$netlist" "$work/cells.v" \
-    tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
+timeout 900 poppy sim --threads "$threads" --build-threads "$threads" -nospecify \
+    tests/scan_tb.sv "$netlist" "$work/cells.v" tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
     --top scan_tb --seed 1 $plusargs >"$log" 2>&1 || status=$?
 grep -E "ERROR|^chain|SCAN" "$log" | head -30 || true
 if [[ $status -ne 0 ]] || ! grep -q "^SCAN PASS" "$log"; then

@@ -39,12 +39,19 @@ set_dont_use {
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Sources
+# The revision comes from macros (NAME=VALUE words in SYNTH_DEFINES), since
+# the testbench and sign-off read the RTL without parameter overrides.
 set rtl_files [lsort [glob rtl/*.sv]]
+set rtl_options [list -top $top]
 if {[info exists env(SYNTH_LANES)] && $env(SYNTH_LANES) ne ""} {
-    read_rtl -top $top -parameter LANES=$env(SYNTH_LANES) $rtl_files
-} else {
-    read_rtl -top $top $rtl_files
+    lappend rtl_options -parameter LANES=$env(SYNTH_LANES)
 }
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach define $env(SYNTH_DEFINES) {
+        lappend rtl_options -define $define
+    }
+}
+read_rtl {*}$rtl_options $rtl_files
 
 # Registers as written
 # Sign-off pairs the netlist's registers with the RTL's by name, so none may be

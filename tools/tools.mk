@@ -1,7 +1,7 @@
 # Tool command lines, included by the Makefile
 
-# Synthesis: $(1) output folder, $(2) LANES override or empty
-SYNTH = SYNTH_DIR=$(1) SYNTH_SDC=$(FLOW_SDC) SYNTH_LANES=$(2) \
+# Synthesis: $(1) output folder, $(2) LANES override or empty, $(3) macros as NAME=VALUE words
+SYNTH = SYNTH_DIR=$(1) SYNTH_SDC=$(FLOW_SDC) SYNTH_LANES=$(2) SYNTH_DEFINES="$(3)" \
 	gatesyn tools/synth.tcl
 
 # Place and route, one stage script a process
@@ -13,5 +13,6 @@ PNR_CHECKS = $(PNR) tools/placed_checks.tcl
 # Pictures are drawn by OpenROAD, which reads DEF only
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
-# Equivalence of the placed netlist with the RTL, in the folder given
-EQUIV = bash tools/equiv.sh
+# Equivalence of the placed netlist with an RTL: $(1) work folder, $(2) RTL folder,
+# $(3) macros as NAME=VALUE words
+EQUIV = EQUIV_RTL=$(2) EQUIV_DEFINES="$(3)" bash tools/equiv.sh $(1)

@@ -2,8 +2,10 @@
 # Four-state reset check in Poppy: tools/xprop.sh NETLIST|rtl [WORK_FOLDER]
 set -euo pipefail
 
+threads=${THREADS:-8}
+
 design=${1:?usage: tools/xprop.sh NETLIST|rtl [WORK_FOLDER]}
-work=${2:-build/xprop}
+work=${2:-build/base/xprop}
 mkdir -p "$work"
 log=$work/xprop.log
 
@@ -20,7 +22,7 @@ fi
 
 # Run
 status=0
-timeout 900 poppy sim "${options[@]}" tests/xprop_tb.sv "${sources[@]}" --top xprop_tb --seed 1 >"$log" 2>&1 || status=$?
+timeout 900 poppy sim --threads "$threads" --build-threads "$threads" "${options[@]}" tests/xprop_tb.sv "${sources[@]}" --top xprop_tb --seed 1 >"$log" 2>&1 || status=$?
 grep -E "ERROR|XPROP" "$log" | head -20 || true
 if [[ $status -ne 0 ]] || ! grep -q "^XPROP PASS" "$log"; then
     echo "xprop: FAIL on $design (exit $status), see $log"
