@@ -2,9 +2,17 @@
 
 package cbd_model_pkg;
 
+  // revision, from the macro that also sets the design's default
+`ifdef CBD_OUTLIERS
+  localparam bit OUTLIERS = (`CBD_OUTLIERS) != 0;
+`else
+  localparam bit OUTLIERS = 1'b0;
+`endif
+
   // stream format
   localparam bit [7:0] HEADER_TAG = 8'hC5;
   localparam bit [15:0] QUIET_NAN = 16'h7FC0;
+  localparam int OUTLIER_SLOTS = 4;
 
   // register ring
   localparam bit [1:0] COMMAND_NONE = 2'd0;
@@ -20,7 +28,7 @@ package cbd_model_pkg;
   localparam bit [7:0] ADDRESS_MISS_STALLS = 8'h05;
   localparam bit [7:0] ADDRESS_COPIES = 8'h06;
 
-  localparam bit [31:0] ID_VALUE = 32'h4342_4401;
+  localparam bit [31:0] ID_VALUE = OUTLIERS ? 32'h4342_4402 : 32'h4342_4401;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
   localparam bit [31:0] STATUS_DEFINED_BITS = 32'h0000_3771;
 
@@ -202,6 +210,17 @@ package cbd_model_pkg;
     return header;
   endfunction
 
+  // outlier count in [34:32], position of slot s in [6s+40:6s+35]
+  function automatic bit [63:0] set_outliers(bit [63:0] header, bit [2:0] count, bit [23:0] positions);
+    header[34:32] = count;
+    header[58:35] = positions;
+    return header;
+  endfunction
+
+  function automatic bit [5:0] slot_position(bit [23:0] positions, int slot);
+    return positions[6*slot +: 6];
+  endfunction
+
   // Pseudo-random numbers
 
   // xorshift64*, so that every simulator draws the same stimulus for a seed
@@ -357,6 +376,20 @@ package cbd_model_pkg;
     int code_beats;
     bit last;
     longint accept_cycle[2];
+    int outlier_count;
+    bit [23:0] positions;
+    bit [63:0] outliers;
+    bit outlier_taken;
+
+    // slot that gives weight p of the block, or -1; the highest used slot wins
+    function int replacing_slot(int weight);
+      int found;
+      found = -1;
+      for (int slot = 0; slot < outlier_count; slot++)
+        if (int'(slot_position(positions, slot)) == weight)
+          found = slot;
+      return found;
+    endfunction
 
     // beat k carries vectors 2k (lane 0) and 2k+1 (lane 1)
     function bit expected_beat(page_library pages, int beat, int version, output bit [255:0] data);
@@ -372,11 +405,23 @@ package cbd_model_pkg;
           return 1'b0;
         data[128*lane +: 128] = decode_vector(row0[127:0], row1[255:128], scale);
       end
+
+      // outliers replace the rounded values
+      for (int weight = 0; weight < 16; weight++) begin
+        int slot;
+        slot = replacing_slot(16 * beat + weight);
+        if (slot >= 0)
+          data[16*weight +: 16] = outliers[16*slot +: 16];
+      end
       return 1'b1;
     endfunction
   endclass
 
-  typedef enum {EXPECT_HEADER, EXPECT_CODE_A, EXPECT_CODE_B, DISCARD} parse_state_e;
+  typedef enum {EXPECT_HEADER, EXPECT_OUTLIER, EXPECT_CODE_A, EXPECT_CODE_B, DISCARD} parse_state_e;
+
+  function automatic bit is_special(bit [15:0] value);
+    return value[14:7] == 8'hFF || value[14:7] == 8'h00;
+  endfunction
 
   class stream_parser;
     parse_state_e state;
@@ -389,12 +434,56 @@ package cbd_model_pkg;
     int malformed_count;
     int discarded_beats;
 
+    // what the outlier stimulus reached
+    int count_seen[8];
+    bit position_seen[OUTLIER_SLOTS][64];
+    int repeated_blocks;
+    int special_values;
+    int payload_nans;
+    int ignored_tlast;
+
     function new();
       group_serial = 0;
       block_serial = 0;
       malformed_count = 0;
       discarded_beats = 0;
+      foreach (count_seen[i])
+        count_seen[i] = 0;
+      foreach (position_seen[slot, position])
+        position_seen[slot][position] = 1'b0;
+      repeated_blocks = 0;
+      special_values = 0;
+      payload_nans = 0;
+      ignored_tlast = 0;
       reset();
+    endfunction
+
+    function int positions_missing();
+      int missing;
+      missing = 0;
+      foreach (position_seen[slot, position])
+        if (!position_seen[slot][position])
+          missing++;
+      return missing;
+    endfunction
+
+    function void tally_outliers(block_record opened);
+      bit repeated;
+      repeated = 1'b0;
+      for (int slot = 0; slot < opened.outlier_count; slot++) begin
+        bit [15:0] value;
+        value = opened.outliers[16*slot +: 16];
+        position_seen[slot][slot_position(opened.positions, slot)] = 1'b1;
+        for (int other = 0; other < slot; other++)
+          if (slot_position(opened.positions, other) == slot_position(opened.positions, slot))
+            repeated = 1'b1;
+        if (is_special(value))
+          special_values++;
+        if (is_nan(value) && value[14:0] != QUIET_NAN[14:0])
+          payload_nans++;
+      end
+      if (repeated)
+        repeated_blocks++;
     endfunction
 
     function void reset();
@@ -411,7 +500,7 @@ package cbd_model_pkg;
       opened = null;
       case (state)
         EXPECT_HEADER: begin
-          if (data[7:0] != HEADER_TAG || (!data[24] && !group_open)) begin
+          if (data[7:0] != HEADER_TAG || (!data[24] && !group_open) || (OUTLIERS && data[34:32] > 3'd4)) begin
             group_open = 1'b0;
             malformed_count++;
             discarded_beats++;
@@ -436,9 +525,22 @@ package cbd_model_pkg;
             block.scale = data[23:8];
             block.code_beats = 0;
             block.last = 1'b0;
+            block.outlier_count = OUTLIERS ? int'(data[34:32]) : 0;
+            block.positions = data[58:35];
+            block.outliers = '0;
+            block.outlier_taken = 1'b0;
+            count_seen[block.outlier_count]++;
             opened = block;
-            state = EXPECT_CODE_A;
+            state = block.outlier_count > 0 ? EXPECT_OUTLIER : EXPECT_CODE_A;
           end
+        end
+        EXPECT_OUTLIER: begin
+          block.outliers = data;
+          block.outlier_taken = 1'b1;
+          tally_outliers(block);
+          if (last)
+            ignored_tlast++;
+          state = EXPECT_CODE_A;
         end
         EXPECT_CODE_A, EXPECT_CODE_B: begin
           int first;

@@ -121,6 +121,9 @@ module utrera_cbd_tb;
   bit code_offered;
   int code_gap_percent;
   longint code_transfers;
+  longint code_stop_at;
+  longint queued_beats;
+  int outlier_percent;
 
   // fill port
   fill_item_t fill_queue[$];
@@ -345,6 +348,8 @@ module utrera_cbd_tb;
       fail("weight beat with no block outstanding");
     block = expected[0];
     group = block.group;
+    if (block.outlier_count > 0 && !block.outlier_taken)
+      fail($sformatf("weight beat %0d of block %0d left before its outlier beat was accepted", expected_beat, block.serial));
     if (block.code_beats < (expected_beat < 2 ? 1 : 2))
       fail($sformatf("weight beat %0d of block %0d left before its code beat was accepted", expected_beat, block.serial));
     if (!group.started) begin
@@ -401,6 +406,9 @@ module utrera_cbd_tb;
              block.serial, block.group.serial, block.group.page, expected_beat, weight,
              row0[16*value +: 16], row1[128 + 16*value +: 16], block.scale,
              want[16*weight +: 16], data[16*weight +: 16]);
+    if (block.outlier_count > 0)
+      $display("  %0d outliers, positions %h, values %h; this weight comes from slot %0d", block.outlier_count,
+               block.positions, block.outliers, block.replacing_slot(16 * expected_beat + weight));
     $display("  expected %h", want);
     $display("  got      %h", data);
     fail("weight beat differs from the model");
@@ -430,7 +438,7 @@ module utrera_cbd_tb;
     scan_in <= 8'(random.next());
 
     // code stream
-    if (!code_offered && code_queue.size() > 0 && !random.chance(code_gap_percent))
+    if (!code_offered && code_queue.size() > 0 && code_transfers < code_stop_at && !random.chance(code_gap_percent))
       code_offered = 1'b1;
     code_tvalid <= code_offered;
     if (code_offered) begin
@@ -865,6 +873,7 @@ module utrera_cbd_tb;
     beat.data = data;
     beat.last = last;
     code_queue.push_back(beat);
+    queued_beats++;
   endfunction
 
   function automatic bit [63:0] code_beat(int page);
@@ -874,17 +883,49 @@ module utrera_cbd_tb;
     return data;
   endfunction
 
-  // header tlast is ignored outside a discard, so we set it now and then
+  function automatic bit [63:0] outlier_beat();
+    bit [63:0] data;
+    for (int slot = 0; slot < OUTLIER_SLOTS; slot++)
+      data[16*slot +: 16] = random.bf16();
+    return data;
+  endfunction
+
+  // Header tlast is ignored outside a discard, so we set it now and then. The random upper header bits
+  // give junk in unused outlier slots and reserved fields.
   function automatic void push_block(int page, bit start, int next_page, bit next_valid, bit last, bit [15:0] scale);
-    push_beat(make_header(scale, start, 2'(page), 2'(next_page), next_valid, HEADER_TAG, 34'(random.bits64())),
-              random.chance(5));
+    bit [63:0] header;
+    int count;
+    header = make_header(scale, start, 2'(page), 2'(next_page), next_valid, HEADER_TAG, 34'(random.bits64()));
+    count = 0;
+    if (OUTLIERS) begin
+      if (random.chance(outlier_percent))
+        count = random.range(1, OUTLIER_SLOTS);
+      header[34:32] = 3'(count);
+    end
+    push_beat(header, random.chance(5));
+    if (count > 0)
+      push_beat(outlier_beat(), random.chance(5));
     push_beat(code_beat(page), random.chance(5));
     push_beat(code_beat(page), last);
   endfunction
 
-  // a malformed header carries no tlast, so that its discard ends at a later beat
-  function automatic void push_bad_header(bit [7:0] tag, bit start);
-    push_beat(make_header(random.scale(), start, 2'(random.next()), 2'(random.next()), 1'b1, tag), 1'b0);
+  // a block with chosen tlast bits and random outliers
+  function automatic void push_fixed_block(int page, bit start, int count, bit outlier_last, bit last);
+    push_beat(set_outliers(make_header(random.scale(), start, 2'(page), 2'd0, 1'b0, HEADER_TAG, 34'(random.bits64())),
+                           3'(count), 24'(random.next())), 1'b0);
+    if (count > 0)
+      push_beat(outlier_beat(), outlier_last);
+    push_beat(code_beat(page), 1'b0);
+    push_beat(code_beat(page), last);
+  endfunction
+
+  // the final revision's malformed headers carry random outlier fields
+  function automatic void push_bad_header(bit [7:0] tag, bit start, bit last = 1'b0);
+    bit [63:30] upper;
+    upper = '0;
+    if (OUTLIERS)
+      upper = 34'(random.bits64());
+    push_beat(make_header(random.scale(), start, 2'(random.next()), 2'(random.next()), 1'b1, tag, upper), last);
   endfunction
 
   function automatic void push_group(int page, int next_page, bit next_valid, int blocks, bit end_layer);
@@ -1086,13 +1127,16 @@ module utrera_cbd_tb;
   // a bad header, some beats, and a beat with tlast that ends the discard
   function automatic void feed_malformed();
     bit [7:0] tag;
-    if (feeder_group_in_layer == 0 && random.chance(50)) begin
-      push_bad_header(HEADER_TAG, 1'b0);
+    if (OUTLIERS && random.chance(30)) begin
+      push_beat(set_outliers(make_header(random.scale(), 1'b1, 2'(random.next()), 2'(random.next()), 1'b1),
+                             3'(random.range(5, 7)), 24'(random.next())), random.chance(30));
+    end else if (feeder_group_in_layer == 0 && random.chance(50)) begin
+      push_bad_header(HEADER_TAG, 1'b0, OUTLIERS && random.chance(30));
     end else begin
       do
         tag = 8'(random.next());
       while (tag == HEADER_TAG);
-      push_bad_header(tag, random.chance(50));
+      push_bad_header(tag, random.chance(50), OUTLIERS && random.chance(30));
     end
     for (int beat = random.range(0, 6); beat > 0; beat--)
       push_beat(random.bits64(), 1'b0);
@@ -1148,9 +1192,12 @@ module utrera_cbd_tb;
     int layer_pages[12] = '{0, 1, 1, 2, 0, 3, 0, 2, 1, 1, 3, 0};
     longint rate;
     announce({"never-starved stream, wt_ready high, three layers of 64-block groups that change page by lookahead, ",
-              "repeat a page and return to an earlier page; throughput and latency figures (R1, R4, R5, R12)"});
+              "repeat a page and return to an earlier page; throughput and latency figures (R1, R4, R5, R12)",
+              OUTLIERS ? "; an outlier beat in every block" : ""});
     start_run();
     fill_pages(4'b1111);
+    if (OUTLIERS)
+      outlier_percent = 100;
     open_window();
     latency_skip_first = 1'b1;
     latency_from = 0;
@@ -1176,6 +1223,89 @@ module utrera_cbd_tb;
     return {{8{b}}, {8{a}}};
   endfunction
 
+  function automatic void push_chosen_block(bit [63:0] header, bit [63:0] values, bit [63:0] code_a, bit [63:0] code_b,
+                                            bit outlier_last, bit last);
+    push_beat(header, 1'b0);
+    if (header[34:32] != 3'd0)
+      push_beat(values, outlier_last);
+    push_beat(code_a, 1'b0);
+    push_beat(code_b, last);
+  endfunction
+
+  function automatic bit [63:0] chosen_header(bit [15:0] scale, bit start, int page, int count, bit [23:0] positions);
+    return set_outliers(make_header(scale, start, 2'(page), 2'd0, 1'b0, HEADER_TAG, 34'(random.bits64())), 3'(count),
+                        positions);
+  endfunction
+
+  // Outliers over the arith pages. Page 0 holds special values in rows 64-87 of codebook 0 and rows 96-98 of
+  // codebook 1, page 1 holds far-apart pairs.
+  function automatic void push_outlier_cases();
+    bit [15:0] special_values[16] = '{16'h7F81, 16'hFF81, 16'h7FFF, 16'hFFFF, 16'h7FA5, 16'hFFC0, 16'h7FC0, 16'h7F80,
+                                      16'hFF80, 16'h0001, 16'h807F, 16'h0040, 16'h8000, 16'h0000, 16'h7F7F, 16'h0080};
+    bit [15:0] special_scales[7] = '{16'h7FC1, 16'h7F80, 16'hFF80, 16'h0000, 16'h8000, 16'h0001, 16'h3F80};
+    int patterns[8][5] = '{'{4, 0, 0, 0, 0}, '{4, 0, 1, 2, 0}, '{3, 0, 1, 1, 1}, '{2, 0, 0, 1, 1},
+                           '{4, 0, 0, 1, 1}, '{4, 0, 1, 1, 1}, '{3, 0, 0, 0, 0}, '{1, 0, 0, 0, 0}};
+    bit [23:0] positions;
+    bit [63:0] values;
+    bit [63:0] code_a;
+    bit [63:0] code_b;
+
+    // every slot at every position
+    for (int block = 0; block < 64; block++) begin
+      for (int slot = 0; slot < OUTLIER_SLOTS; slot++)
+        positions[6*slot +: 6] = 6'(block + 17 * slot);
+      push_chosen_block(chosen_header(random.scale(), block == 0, 1, 4, positions), outlier_beat(), code_beat(1),
+                        code_beat(1), random.chance(10), block == 63);
+    end
+
+    // every count, with unused slots aimed at used positions
+    for (int count = 0; count <= OUTLIER_SLOTS; count++)
+      for (int block = 0; block < 6; block++) begin
+        positions = 24'(random.next());
+        values = outlier_beat();
+        for (int slot = count; slot < OUTLIER_SLOTS; slot++) begin
+          if (count > 0)
+            positions[6*slot +: 6] = positions[6*random.range(0, count - 1) +: 6];
+          values[16*slot +: 16] = {random.chance(50), 8'hFF, 7'(random.range(1, 127))};
+        end
+        push_chosen_block(chosen_header(random.scale(), count == 0 && block == 0, 1, count, positions), values,
+                          code_beat(1), code_beat(1), random.chance(10), count == OUTLIER_SLOTS && block == 5);
+      end
+
+    // repeated positions, used and unused
+    foreach (patterns[pattern])
+      for (int block = 0; block < 3; block++) begin
+        bit [5:0] spot[3];
+        spot[0] = 6'(random.range(0, 63));
+        spot[1] = spot[0] + 6'(random.range(1, 21));
+        spot[2] = spot[1] + 6'(random.range(1, 21));
+        values = outlier_beat();
+        for (int slot = 0; slot < OUTLIER_SLOTS; slot++) begin
+          positions[6*slot +: 6] = spot[patterns[pattern][1 + slot]];
+          for (int other = 0; other < slot; other++)
+            if (values[16*other +: 16] == values[16*slot +: 16])
+              values[16*slot] = ~values[16*slot];
+        end
+        push_chosen_block(chosen_header(random.scale(), pattern == 0 && block == 0, 0, patterns[pattern][0], positions),
+                          values, code_beat(0), code_beat(0), 1'b0, pattern == 7 && block == 2);
+      end
+
+    // special outliers, on weights whose decoded value is special too
+    foreach (special_scales[scale])
+      for (int block = 0; block < 4; block++) begin
+        for (int slot = 0; slot < OUTLIER_SLOTS; slot++) begin
+          positions[6*slot +: 6] = 6'(16 * slot + random.range(0, 15));
+          values[16*slot +: 16] = special_values[4 * block + slot];
+        end
+        for (int vector = 0; vector < 4; vector++) begin
+          code_a[16*vector +: 16] = {8'(96 + random.range(0, 2)), 8'(64 + random.range(0, 23))};
+          code_b[16*vector +: 16] = {8'(96 + random.range(0, 2)), 8'(64 + random.range(0, 23))};
+        end
+        push_chosen_block(chosen_header(special_scales[scale], scale == 0 && block == 0, 0, 4, positions), values,
+                          code_a, code_b, 1'b0, scale == 6 && block == 3);
+      end
+  endfunction
+
   // one block a triple, with a in codebook 0 and b in codebook 1 of one row
   task automatic test_arith();
     arith_case_t cases[$];
@@ -1195,7 +1325,9 @@ module utrera_cbd_tb;
     };
     int row;
     announce({"review vectors and every example row, special values, range boundaries, ties and random ",
-              "far-apart pairs through codebooks loaded with chosen values (R2)"});
+              "far-apart pairs through codebooks loaded with chosen values (R2)",
+              OUTLIERS ? {"; outliers in every slot at every position, every count with junk in unused slots, repeated ",
+                          "positions, NaN payloads, infinities, subnormals and zeros over special decoded weights"} : ""});
     start_run();
 
     // model against the examples
@@ -1284,8 +1416,22 @@ module utrera_cbd_tb;
         push_beat(beat, half == 1 && block == 119);
       end
     end
+    if (OUTLIERS)
+      push_outlier_cases();
     wait_drained(20000);
     $display("  %0d chosen triples, %0d special triples, %0d random vectors", cases.size(), 24 * 24 * 24, 120 * 8);
+    if (OUTLIERS) begin
+      $display("  outlier counts 0 to 4 in %0d, %0d, %0d, %0d and %0d blocks, %0d with repeated positions, %0d special values",
+               parser.count_seen[0], parser.count_seen[1], parser.count_seen[2], parser.count_seen[3],
+               parser.count_seen[4], parser.repeated_blocks, parser.special_values);
+      for (int count = 0; count <= OUTLIER_SLOTS; count++)
+        if (parser.count_seen[count] == 0)
+          fail($sformatf("bench error: no block with %0d outliers", count));
+      if (parser.positions_missing() != 0)
+        fail($sformatf("bench error: %0d slot positions never used", parser.positions_missing()));
+      if (parser.repeated_blocks == 0 || parser.payload_nans == 0 || parser.ignored_tlast == 0)
+        fail("bench error: no repeated position, NaN payload or outlier beat with code_tlast");
+    end
     finish_run();
   endtask
 
@@ -1491,6 +1637,7 @@ module utrera_cbd_tb;
     longint misses;
     longint after;
     int chain[7] = '{0, 1, 2, 3, 0, 1, 2};
+    longint first_beat[7];
     int ahead[5] = '{0, 3, 1, 2, 0};
     int offsets[6] = '{-3, -2, -1, 0, 2, 5};
     announce({"fills of other pages during decode, a fill into a resident page then a group using it, a fill into a page ",
@@ -1568,16 +1715,17 @@ module utrera_cbd_tb;
     wait_drained(5000);
 
     // copy source around the copy start, 64-block groups that change page
-    base = code_transfers;
+    base = code_transfers - queued_beats;
     for (int group = 0; group < 7; group++) begin
       focus_page = chain[group];
       focus_rows = '{40 + group - 1};
       focus_percent = group == 0 ? 0 : 40;
+      first_beat[group] = queued_beats;
       push_group(chain[group], group < 6 ? chain[group + 1] : 0, group < 6, 64, group == 6);
     end
     for (int group = 0; group < 6; group++) begin
       longint header_beat;
-      header_beat = base + 64 * 3 * group + 1;
+      header_beat = base + first_beat[group] + 1;
       if (offsets[group] < 0)
         fill_at(header_beat + offsets[group], 0, chain[group + 1], 40 + group, index);
       else
@@ -1604,11 +1752,13 @@ module utrera_cbd_tb;
       fail("bench error: page 2 or 3 still held");
     read_miss_stalls(misses);
     open_window();
-    base = code_transfers;
-    for (int group = 0; group < 5; group++)
+    base = code_transfers - queued_beats;
+    for (int group = 0; group < 5; group++) begin
+      first_beat[group] = queued_beats;
       push_group(ahead[group], group < 4 ? ahead[group + 1] : 0, group < 4, 64, group == 4);
+    end
     for (int group = 0; group < 4; group++) begin
-      while (code_transfers <= base + 64 * 3 * group)
+      while (code_transfers <= base + first_beat[group])
         @(negedge clk);
       for (int row = 0; row < 24; row++)
         push_fill((ahead[group + 1] + 1 + row % 3) % 4, random.range(0, 255), random_row());
@@ -1629,9 +1779,66 @@ module utrera_cbd_tb;
       fail($sformatf("%s: STATUS reads %h, format error %0b expected", what, value, want));
   endtask
 
+  task automatic malformed_outliers();
+    int counted;
+    counted = parser.malformed_count;
+
+    // counts above 4 at a layer start, each followed by what would be its outlier beat and block
+    for (int count = 5; count <= 7; count++) begin
+      push_beat(set_outliers(make_header(random.scale(), 1'b1, 2'd0, 2'd1, 1'b1), 3'(count), 24'(random.next())),
+                count == 6);
+      push_beat(outlier_beat(), 1'b0);
+      push_beat(code_beat(0), 1'b0);
+      push_beat(code_beat(0), 1'b1);
+      push_group(1, 0, 1'b0, 2, 1'b1);
+    end
+
+    // a count above 4 inside an open group closes it, so the next block must start a group
+    push_group(0, 0, 1'b0, 2, 1'b0);
+    push_beat(set_outliers(make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 3'd5, 24'(random.next())), 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    push_fixed_block(0, 1'b0, 2, 1'b0, 1'b1);
+    push_group(0, 0, 1'b0, 2, 1'b1);
+
+    // No field of a malformed header is used, so the beat after a wrong tag with outliers ends the discard.
+    push_beat(set_outliers(make_header(random.scale(), 1'b1, 2'd0, 2'd0, 1'b0, 8'hC4), 3'd1, 24'(random.next())),
+              1'b0);
+    push_beat(outlier_beat(), 1'b1);
+    push_group(0, 0, 1'b0, 2, 1'b1);
+    push_beat(set_outliers(make_header(random.scale(), 1'b0, 2'd1, 2'd0, 1'b0), 3'd4, 24'(random.next())), 1'b1);
+    push_beat(outlier_beat(), 1'b1);
+    push_group(1, 0, 1'b0, 2, 1'b1);
+
+    // whole outlier blocks inside a discard, inside an open group of outlier blocks
+    push_fixed_block(0, 1'b1, 3, 1'b0, 1'b0);
+    push_bad_header(8'h3A, 1'b1);
+    push_fixed_block(0, 1'b1, 3, 1'b0, 1'b0);
+    push_fixed_block(0, 1'b0, 4, 1'b0, 1'b1);
+    push_fixed_block(0, 1'b1, 1, 1'b0, 1'b1);
+    wait_drained(3000);
+    if (parser.malformed_count != counted + 8)
+      fail($sformatf("bench error: %0d malformed headers with outliers counted", parser.malformed_count - counted));
+    expect_format_error(1'b1, "malformed headers with outliers");
+    ring_write(ADDRESS_CONTROL, 32'h3);
+    expect_format_error(1'b0, "error clear after outlier cases");
+
+    // tlast on outlier beats ends no layer, so the headers without group start that follow continue the group
+    push_fixed_block(1, 1'b1, 2, 1'b1, 1'b0);
+    push_fixed_block(1, 1'b0, 1, 1'b1, 1'b0);
+    push_fixed_block(1, 1'b0, 4, 1'b1, 1'b1);
+    push_fixed_block(0, 1'b1, 3, 1'b1, 1'b0);
+    push_fixed_block(0, 1'b0, 3, 1'b1, 1'b1);
+    wait_drained(3000);
+    expect_format_error(1'b0, "code_tlast on outlier beats");
+  endtask
+
   task automatic test_malformed();
+    int counted;
     announce({"wrong tag, header without group start with no group open, discard through the next code_tlast and ",
-              "resynchronization, tlast ignored on headers and A beats, STATUS format error and its clear"});
+              "resynchronization, tlast ignored on headers and A beats, STATUS format error and its clear, ",
+              "malformed headers with their own code_tlast",
+              OUTLIERS ? {"; outlier counts 5 to 7, malformed headers with outlier fields, outlier beats inside ",
+                          "a discard, code_tlast on outlier beats"} : ""});
     start_run();
     fill_pages(4'b0011);
 
@@ -1694,6 +1901,31 @@ module utrera_cbd_tb;
     expect_format_error(1'b1, "malformed headers in and between groups");
     ring_write(ADDRESS_CONTROL, 32'h3);
     expect_format_error(1'b0, "second error clear");
+
+    // A malformed header's own tlast does not end the discard. A whole block follows each, which a design that
+    // stopped there would decode.
+    counted = parser.malformed_count;
+    push_bad_header(8'hC7, 1'b1, 1'b1);
+    push_beat(make_header(random.scale(), 1'b1, 2'd0, 2'd0, 1'b0), 1'b0);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(code_beat(0), 1'b0);
+    push_beat(code_beat(0), 1'b1);
+    push_group(1, 0, 1'b0, 2, 1'b1);
+    push_bad_header(HEADER_TAG, 1'b0, 1'b1);
+    push_beat(make_header(random.scale(), 1'b1, 2'd1, 2'd0, 1'b0), 1'b0);
+    push_beat(code_beat(1), 1'b0);
+    push_beat(code_beat(1), 1'b1);
+    push_group(0, 1, 1'b1, 2, 1'b0);
+    push_group(1, 0, 1'b0, 1, 1'b1);
+    wait_drained(3000);
+    if (parser.malformed_count != counted + 2)
+      fail("bench error: malformed headers with their own tlast not counted");
+    expect_format_error(1'b1, "malformed headers with their own code_tlast");
+    ring_write(ADDRESS_CONTROL, 32'h3);
+    expect_format_error(1'b0, "third error clear");
+
+    if (OUTLIERS)
+      malformed_outliers();
 
     // random bad headers in a longer stream
     feeder_pages = '{0, 1};
@@ -1859,6 +2091,125 @@ module utrera_cbd_tb;
     end
   endtask
 
+  task automatic wait_stopped(int limit);
+    longint start;
+    start = cycle;
+    while (code_transfers < code_stop_at) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail("code port did not reach its stop point");
+    end
+  endtask
+
+  // rst_n after the header, the outlier beat, the A beat or the B beat of an outlier block, with the code port
+  // stopped there and new traffic offered from the first cycle after the release
+  task automatic outlier_core_resets();
+    int taken[5] = '{1, 1, 2, 3, 4};
+    int idle[5] = '{0, 30, 0, 0, 1};
+    bit [63:0] stale;
+    longint base;
+    longint released;
+    longint code_before;
+    longint code_taken;
+    longint fill_taken;
+    int fills_before;
+    int offers;
+    bit [31:0] value;
+    ring_request during;
+    outlier_percent = 100;
+    for (int round = 0; round < 5; round++) begin
+      wait_drained(5000);
+      base = code_transfers - queued_beats;
+      push_group(round % 3, (round + 1) % 3, 1'b1, 3, 1'b0);
+      code_stop_at = base + queued_beats + taken[round];
+      stale = outlier_beat();
+      stale[7:0] = 8'h81;
+      push_beat(set_outliers(make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 3'(random.range(1, 4)),
+                             24'(random.next())), 1'b0);
+      push_beat(stale, 1'b0);
+      push_beat(code_beat(round % 3), 1'b0);
+      push_beat(code_beat(round % 3), 1'b1);
+      wait_stopped(3000);
+      wait_cycles(idle[round]);
+      #(period_ns * 0.2);
+      core_reset_begin();
+      check_core_gated();
+      code_stop_at = 64'h7FFF_FFFF_FFFF_FFFF;
+
+      // the old outlier beat offered again in breach of the restart rule is parsed as a header
+      if (round == 1) begin
+        push_beat(stale, 1'b0);
+        push_beat(code_beat(0), 1'b1);
+      end
+      restart_traffic(round % 3);
+      offers = core_release_offers;
+      code_before = code_transfers;
+      fills_before = pages.accepted;
+      during = ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_STATUS, 32'h0));
+      #(RESET_MIN_NS - 0.001 - ($realtime - core_reset_start));
+      core_reset_end();
+      released = cycle;
+      void'(ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_OUT_BEATS, 32'h0)));
+
+      code_taken = -1;
+      fill_taken = -1;
+      while (fill_taken < 0 || code_taken < 0) begin
+        @(negedge clk);
+        if (code_taken < 0 && code_transfers != code_before)
+          code_taken = cycle - released;
+        if (fill_taken < 0 && pages.accepted != fills_before)
+          fill_taken = cycle - released;
+        if (cycle - released > 10)
+          fail("code or fill port did not take its beat within 10 cycles of the reset");
+      end
+      if (!during.done)
+        fail("ring read during the core reset was not answered");
+      if (core_release_offers != offers + 2)
+        fail("bench error: no code or fill beat at one of the first two edges after the release");
+      $display("  outlier block cut after %0d beats, %0d cycles later: code beat taken %0d and fill taken %0d cycles after the reset",
+               taken[round], idle[round], code_taken, fill_taken);
+
+      wait_fills(4000);
+      wait_drained(5000);
+      if (round == 1) begin
+        expect_format_error(1'b1, "old outlier beat after a core reset");
+        ring_write(ADDRESS_CONTROL, 32'h3);
+      end
+      check_idle_registers(1'b1, 1'b1, 1'b0);
+      ring_read_settled(ADDRESS_MISS_STALLS, value);
+      if (value == 0)
+        fail("the first group after a core reset did not wait for its page copy");
+    end
+    outlier_percent = 50;
+  endtask
+
+  // ring_rst_n while an outlier block waits after its header, its outlier beat or its A beat; the rest is offered
+  // in the first clk cycle after the release and a flit comes at every ring edge
+  task automatic outlier_ring_resets();
+    longint base;
+    feeder_on = 1'b0;
+    outlier_percent = 100;
+    for (int taken = 1; taken <= 3; taken++) begin
+      wait_drained(5000);
+      base = code_transfers - queued_beats;
+      push_group(0, 1, 1'b1, 2, 1'b0);
+      code_stop_at = base + queued_beats + taken;
+      push_fixed_block(0, 1'b0, taken == 3 ? 4 : taken, 1'b0, 1'b0);
+      push_group(1, 0, 1'b1, 2, 1'b1);
+      wait_stopped(3000);
+      ring_noise_percent = 100;
+      ring_reset_pulse(RESET_MIN_NS);
+      code_stop_at = 64'h7FFF_FFFF_FFFF_FFFF;
+      wait_ring_cycles(4);
+      ring_noise_percent = 0;
+    end
+    wait_drained(5000);
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after ring resets in outlier blocks");
+    expect_format_error(1'b0, "ring resets in outlier blocks");
+    outlier_percent = 50;
+    feeder_on = 1'b1;
+  endtask
+
   task automatic test_core_reset();
     longint code_before;
     int fills_before;
@@ -1872,7 +2223,9 @@ module utrera_cbd_tb;
     announce({"rst_n alone between edges with code_tready, fill_ready and wt_valid high, held 50 ns, stream, fill and ",
               "ring access offered from the first cycle after and not taken at the first two edges; counters, error and ",
               "tags cleared; ring served during the reset, counters read while rst_n is low across the snapshot period ",
-              "(R8, R9)"});
+              "(R8, R9)",
+              OUTLIERS ? {"; rst_n after each beat of an outlier block, between its header and outlier beat among them, ",
+                          "and the old outlier beat offered after the reset"} : ""});
     start_run();
     fill_pages(4'b0111);
     feeder_pages = '{0, 1, 2};
@@ -1955,6 +2308,8 @@ module utrera_cbd_tb;
         fail("the first group after a core reset did not wait for its page copy");
     end
     ring_noise_percent = 0;
+    if (OUTLIERS)
+      outlier_core_resets();
 
     // OUT_BEATS read while rst_n is low. The resets are spread over the snapshot period, so some meet a
     // snapshot that is still crossing, and that one must still carry the counts from before the reset.
@@ -2018,7 +2373,8 @@ module utrera_cbd_tb;
     int offers;
     announce({"ring_rst_n alone in mid-traffic at 50 ns with decoding undisturbed and access right after, no flit taken ",
               "at the first two edges after the release; resets in each cycle of a CONTROL write crossing and of status ",
-              "snapshots, reads never corrupted (R8, R9)"});
+              "snapshots, reads never corrupted (R8, R9)",
+              OUTLIERS ? "; ring_rst_n while an outlier block waits after its header, outlier beat or A beat" : ""});
     start_run();
     fill_pages(4'b0011);
     feeder_pages = '{0, 1};
@@ -2050,6 +2406,8 @@ module utrera_cbd_tb;
         fail("bench error: no flit at one of the first two ring edges after the release");
     end
     ring_noise_percent = 0;
+    if (OUTLIERS)
+      outlier_ring_resets();
 
     // ring reset in each ring cycle of a CONTROL write
     for (int offset = 0; offset < 10; offset++) begin
@@ -2242,6 +2600,9 @@ module utrera_cbd_tb;
     code_offered = 1'b0;
     code_gap_percent = 0;
     code_transfers = 0;
+    code_stop_at = 64'h7FFF_FFFF_FFFF_FFFF;
+    queued_beats = 0;
+    outlier_percent = OUTLIERS ? 50 : 0;
     fill_offered = 1'b0;
     fill_gap_percent = 0;
     last_fill_index = -1;
