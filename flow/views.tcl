@@ -56,7 +56,7 @@ if {$corner eq "SS"} {
 # Timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
-# Layout views, written once from the slow session
+# Layout views and both modes' constraints, written once from the slow session
 # Taps, end caps and fillers have no signal pins and stay out of the netlist.
 if {$corner eq "SS"} {
     set physical {}
@@ -68,6 +68,14 @@ if {$corner eq "SS"} {
     }
     write_abstract_lef $views/$design.lef
     write_verilog -remove_cells $physical $views/$design.v
-    write_sdc $views/$design.sdc
+    write_sdc $views/${design}_func.sdc
     file copy -force $build/6_final.gds $views/$design.gds
+
+    # Shift mode constraints
+    # The first set_mode drops the functional constraints, so it comes after
+    # every view that is timed in functional mode.
+    set_mode shift
+    read_sdc $constraints/${design}_shift.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $views/${design}_shift.sdc
 }
