@@ -1,9 +1,10 @@
-# Utrera-CBD build: synthesis, layout stages, views and sign-off
+# Utrera-CBD build: synthesis, layout stages, views and sign-off of both revisions
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .SUFFIXES:
+MAKEFLAGS += --no-print-directory
 
 DESIGN := utrera_cbd
 
@@ -11,13 +12,40 @@ DESIGN := utrera_cbd
 THREADS ?= 8
 export THREADS
 
-BUILD ?= build
+# Revision
+# base decodes code blocks only and final adds outlier patching. Each has a
+# build folder of its own. The sign-off configurations name these folders, so
+# BUILD always follows REVISION.
+REVISION ?= base
+REVISIONS := base final
+ifeq ($(REVISION),base)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+DESIGN_JSON := design.json
+IMAGES := doc/images
+else ifeq ($(REVISION),final)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_final.toml
+DESIGN_JSON := designs/$(DESIGN)_final.json
+IMAGES := doc/images/final
+else
+$(error REVISION must be base or final, not '$(REVISION)')
+endif
+override BUILD := build/$(REVISION)
+
+# Macros of the revision, as NAME=VALUE words, taken from the design
+# description that sign-off and the testbench read
+DEFINES := $(shell python3 -c 'import json, sys; \
+	defines = json.load(open(sys.argv[1])).get("defines") or {}; \
+	print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON))
+ifneq ($(.SHELLSTATUS),0)
+$(error the macros of $(DESIGN_JSON) cannot be read)
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/flow
 LOGS := $(FLOW_BUILD)/logs
 STAMPS := $(BUILD)/stamps
-EQUIV_DIR := $(BUILD)/equiv
 VIEWS_DIR := $(BUILD)/views
+SIGNOFF_OUT := $(BUILD)/signoff
 
 export FLOW_BUILD
 export FLOW_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -29,8 +57,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
-.PHONY: all synth lanes floorplan place cts grt route final eco views pictures \
-	placed-checks ci-flow equiv early floorplan-check xprop scan-shift bench ci final-checks pin-order signoff clean FORCE
+.PHONY: all synth lanes floorplan place cts grt route final eco views pictures placed-checks ci-flow \
+	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks \
+	base-layout revision-signoff signoff pin-order compare-lef clean FORCE
 
 all: final
 
@@ -41,7 +70,7 @@ all: final
 define stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo "threads $(THREADS)"; } > $$@.new
+	@{ md5sum $(2); echo "threads $(THREADS)"; echo "defines $(DEFINES)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -59,15 +88,15 @@ $(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
 $(FLOW_NETLIST): $(STAMPS)/synth.md5
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
-	$(call SYNTH,$(SYNTH_DIR),) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call SYNTH,$(SYNTH_DIR),,$(DEFINES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 synth: $(FLOW_NETLIST)
 
 # Trial sizes at one and two lanes, outside the flow
 lanes: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 	@mkdir -p $(BUILD)/lanes/1 $(BUILD)/lanes/2
-	$(call SYNTH,$(BUILD)/lanes/1,1) 2>&1 | tee $(BUILD)/lanes/1/synth.log
-	$(call SYNTH,$(BUILD)/lanes/2,2) 2>&1 | tee $(BUILD)/lanes/2/synth.log
+	$(call SYNTH,$(BUILD)/lanes/1,1,$(DEFINES)) 2>&1 | tee $(BUILD)/lanes/1/synth.log
+	$(call SYNTH,$(BUILD)/lanes/2,2,$(DEFINES)) 2>&1 | tee $(BUILD)/lanes/2/synth.log
 	cat $(BUILD)/lanes/1/summary.txt $(BUILD)/lanes/2/summary.txt
 
 # Floorplan, with the scan swap
@@ -117,29 +146,27 @@ $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 eco: $(FLOW_BUILD)/7_eco.odb
 
 # Hand-off views
+# Each corner is written in a session of its own. The slow session, which
+# runs last, also writes the layout views, the SPEF and both modes' SDC.
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
 $(eval $(call stamp,views,$(FLOW_BUILD)/6_final.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl))
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.md5
 	@mkdir -p $(LOGS)
-	rm -f $@
+	rm -f $(VIEWS)
 	for corner in FF TT SS; do \
 		VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
-	test -s $@
+	for view in $(VIEWS); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Pictures
-doc/images/placed.png: $(FLOW_BUILD)/2_place.odb flow/picture.tcl
+$(IMAGES)/placed.png: $(FLOW_BUILD)/2_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FLOW_BUILD)/2_place.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
-doc/images/final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
+$(IMAGES)/final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
-pictures: doc/images/placed.png doc/images/final.png
-
-# Pin order that the tile integrates against, from the final layout
-doc/pin_order.csv: $(FLOW_BUILD)/6_final.odb scripts/pin_order.py
-	python3 scripts/pin_order.py $(FLOW_BUILD)/6_final.def $@
-pin-order: doc/pin_order.csv
+pictures: $(IMAGES)/placed.png $(IMAGES)/final.png
 
 # CI flow
 # Synthesis through placement, then the placed design must have no
@@ -150,13 +177,35 @@ placed-checks: $(FLOW_BUILD)/2_place.odb
 	$(PNR_CHECKS) 2>&1 | tee $(LOGS)/placed_checks.log
 ci-flow: placed-checks
 
-# Equivalence of the placed, stitched netlist with the RTL
+# Equivalence of the placed, stitched netlist with the RTL of this revision
 equiv: $(FLOW_BUILD)/2_place.odb $(FLOW_NETLIST)
-	$(EQUIV) $(EQUIV_DIR)
+	$(call EQUIV,$(BUILD)/equiv,rtl,$(DEFINES))
+
+# Equivalence of the base revision with the RTL as frozen
+# The RTL of the freeze commit is taken from git into the build folder, so the
+# check fails when that commit is missing from the history.
+FROZEN_COMMIT ?= 8503d3b
+FROZEN_DIR := $(BUILD)/frozen_rtl
+ifeq ($(REVISION),base)
+frozen-rtl:
+	@if ! git rev-parse -q --verify '$(FROZEN_COMMIT)^{commit}' >/dev/null; then \
+		echo "frozen-rtl: FAIL, commit $(FROZEN_COMMIT) of the RTL freeze is not in the history of this clone" >&2; \
+		exit 1; \
+	fi
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git archive '$(FROZEN_COMMIT)' rtl | tar -x -C $(FROZEN_DIR)
+	ls $(FROZEN_DIR)/rtl/*.sv
+equiv-frozen: frozen-rtl $(FLOW_BUILD)/2_place.odb $(FLOW_NETLIST)
+	$(call EQUIV,$(BUILD)/equiv_frozen,$(FROZEN_DIR)/rtl,)
+else
+frozen-rtl equiv-frozen:
+	$(MAKE) REVISION=base $@
+endif
 
 # Sign-off's early checks of the placed constraints and taps
 early: $(FLOW_BUILD)/2_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
 # The project's check of the placed design against the floorplan and scan targets
 floorplan-check: $(FLOW_BUILD)/2_place.odb
@@ -169,10 +218,32 @@ xprop: $(FLOW_BUILD)/2_place.odb
 scan-shift: $(FLOW_BUILD)/2_place.odb
 	bash tools/scan_shift.sh $(FLOW_BUILD)/2_place.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift
 
-# Checks on every landing
+# Sign-off's checks of the sources
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-ci: bench ci-flow equiv early floorplan-check xprop scan-shift
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j $(THREADS)
+
+# Checks on every landing
+# All of them on the base revision take about 11 minutes on 8 threads, so the
+# final revision gets only the source checks and the flow through placement,
+# which keeps CI near 18 minutes.
+CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
+	$(addprefix final:,bench ci-flow)
+ci:
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		revision=$${step%%:*}; target=$${step#*:}; start=$$SECONDS; \
+		echo "=== $$revision $$target"; \
+		if $(MAKE) REVISION=$$revision $$target; then \
+			passed=$$((passed + 1)); \
+			echo "=== $$revision $$target: pass ($$((SECONDS - start)) s)"; \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$revision:$$target"; \
+			echo "=== $$revision $$target: FAIL ($$((SECONDS - start)) s)"; \
+		fi; \
+	done; \
+	if [[ -n $$failures ]]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
 
 # The project's own checks of the final layout, after sign-off has extracted it
 final-checks: $(FLOW_BUILD)/6_final.odb
@@ -181,15 +252,46 @@ final-checks: $(FLOW_BUILD)/6_final.odb
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	bash tools/xprop.sh $(FLOW_BUILD)/6_final.v $(BUILD)/xprop_final || status=1; \
 	bash tools/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
-	bash scripts/clock_skew.sh $(FLOW_BUILD)/6_final.def $(BUILD)/signoff/$(DESIGN)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	bash scripts/clock_skew.sh $(FLOW_BUILD)/6_final.def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
 	exit $$status
 
-# Sign-off from a clean checkout, ECO included, then the project's own checks
-signoff: eco views pictures pin-order floorplan-check
+# The final revision is judged against the base revision's final layout, so
+# sign-off of the final revision needs that layout first.
+base-layout:
+	$(MAKE) REVISION=base final
+ifeq ($(REVISION),final)
+revision-signoff: base-layout
+endif
+
+# Sign-off of one revision: layout to GDS with the ECO, views, pictures, the
+# sign-off command, then the project's own checks
+revision-signoff: eco views pictures floorplan-check
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
+# Both revisions from a clean checkout, base first, then the checks that
+# compare them
+signoff:
+	status=0; \
+	for revision in $(REVISIONS); do \
+		$(MAKE) REVISION=$$revision revision-signoff || status=1; \
+	done; \
+	$(MAKE) pin-order || status=1; \
+	$(MAKE) compare-lef || status=1; \
+	exit $$status
+
+# Pin order that the tile integrates against, from both final layouts, which
+# must agree
+pin-order:
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision final; done
+	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/6_final.def) doc/pin_order.csv
+
+# Size and pins of both revisions' abstracts, which must agree
+compare-lef:
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision views; done
+	python3 scripts/compare_lef.py $(foreach revision,$(REVISIONS),build/$(revision)/views/$(DESIGN).lef)
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(EQUIV_DIR) $(VIEWS_DIR) $(BUILD)/lanes
+	rm -rf $(BUILD)

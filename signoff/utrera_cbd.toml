@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/utrera_cbd.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "build/base/synth/utrera_cbd.v"
+def = "build/base/flow/6_final.def"
+gds = "build/base/flow/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
