@@ -223,13 +223,13 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j $(THREADS)
 
 # Checks on every landing
-# All of them on the base revision take about 11 minutes on 8 threads, so the
-# final revision gets only the source checks and the flow through placement,
-# which keeps CI near 18 minutes.
+# Every check on both revisions takes over 20 minutes on 8 threads, so the
+# final revision gets only sign-off's checks of the sources and the flow
+# through placement with its checks.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
 	$(addprefix final:,bench ci-flow)
 ci:
-	passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 		revision=$${step%%:*}; target=$${step#*:}; start=$$SECONDS; \
 		echo "=== $$revision $$target"; \
@@ -265,11 +265,13 @@ endif
 
 # Sign-off of one revision: layout to GDS with the ECO, views, pictures, the
 # sign-off command, then the project's own checks
+# Make runs a line that holds $(MAKE) even under -n, so the sign-off command
+# has a line of its own and 'make -n signoff' starts no sign-off run.
 revision-signoff: eco views pictures floorplan-check
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) final-checks || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_OUT).failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
+	$(MAKE) final-checks
+	@if [[ -e $(SIGNOFF_OUT).failed ]]; then echo "sign-off of the $(REVISION) revision failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
 # Both revisions from a clean checkout, base first, then the checks that
 # compare them
