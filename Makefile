@@ -59,7 +59,7 @@ FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
 .PHONY: all synth lanes floorplan place cts grt route final eco views pictures placed-checks ci-flow \
 	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks \
-	base-layout revision-signoff signoff pin-order compare-lef clean FORCE
+	base-layout base-floorplan revision-signoff signoff pin-order compare-lef clean FORCE
 
 all: final
 
@@ -149,7 +149,7 @@ eco: $(FLOW_BUILD)/7_eco.odb
 # Each corner is written in a session of its own. The slow session, which
 # runs last, also writes the layout views, the SPEF and both modes' SDC.
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
-$(eval $(call stamp,views,$(FLOW_BUILD)/6_final.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl))
+$(eval $(call stamp,views,$(FLOW_BUILD)/7_eco.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl))
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.md5
 	@mkdir -p $(LOGS)
 	rm -f $(VIEWS)
@@ -163,9 +163,9 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 $(IMAGES)/placed.png: $(FLOW_BUILD)/2_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FLOW_BUILD)/2_place.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
-$(IMAGES)/final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
+$(IMAGES)/final.png: $(FLOW_BUILD)/7_eco.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/7_eco.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
 pictures: $(IMAGES)/placed.png $(IMAGES)/final.png
 
 # CI flow
@@ -208,8 +208,17 @@ early: $(FLOW_BUILD)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
 # The project's check of the placed design against the floorplan and scan targets
+# The final revision's netlist must fit the base revision's outline, so its
+# check compares the placed design with the base revision's floorplan.
+ifeq ($(REVISION),final)
+CHECK_FROZEN := CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def
+floorplan-check final-checks: base-floorplan
+endif
+base-floorplan:
+	$(MAKE) REVISION=base floorplan
+
 floorplan-check: $(FLOW_BUILD)/2_place.odb
-	CHECK_DEF=$(FLOW_BUILD)/2_place.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def \
+	CHECK_DEF=$(FLOW_BUILD)/2_place.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
 		CHECK_REPORT=$(FLOW_BUILD)/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # Four-state reset check and scan shift of the placed, stitched netlist
@@ -246,19 +255,19 @@ ci:
 	[[ $$failed -eq 0 ]]
 
 # The project's own checks of the final layout, after sign-off has extracted it
-final-checks: $(FLOW_BUILD)/6_final.odb
+final-checks: $(FLOW_BUILD)/7_eco.odb
 	status=0; \
-	CHECK_DEF=$(FLOW_BUILD)/6_final.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def \
+	CHECK_DEF=$(FLOW_BUILD)/7_eco.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
-	bash tools/xprop.sh $(FLOW_BUILD)/6_final.v $(BUILD)/xprop_final || status=1; \
-	bash tools/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
-	bash scripts/clock_skew.sh $(FLOW_BUILD)/6_final.def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	bash tools/xprop.sh $(FLOW_BUILD)/7_eco.v $(BUILD)/xprop_final || status=1; \
+	bash tools/scan_shift.sh $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
+	bash scripts/clock_skew.sh $(FLOW_BUILD)/7_eco.def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
 	exit $$status
 
 # The final revision is judged against the base revision's final layout, so
 # sign-off of the final revision needs that layout first.
 base-layout:
-	$(MAKE) REVISION=base final
+	$(MAKE) REVISION=base eco
 ifeq ($(REVISION),final)
 revision-signoff: base-layout
 endif
@@ -267,10 +276,11 @@ endif
 # sign-off command, then the project's own checks
 # Make runs a line that holds $(MAKE) even under -n, so the sign-off command
 # has a line of its own and 'make -n signoff' starts no sign-off run.
-revision-signoff: eco views pictures floorplan-check
+revision-signoff: eco views pictures
 	@rm -f $(SIGNOFF_OUT).failed
+	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
-	$(MAKE) final-checks
+	$(MAKE) final-checks || touch $(SIGNOFF_OUT).failed
 	@if [[ -e $(SIGNOFF_OUT).failed ]]; then echo "sign-off of the $(REVISION) revision failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
 # Both revisions from a clean checkout, base first, then the checks that
@@ -287,8 +297,8 @@ signoff:
 # Pin order that the tile integrates against, from both final layouts, which
 # must agree
 pin-order:
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision final; done
-	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/6_final.def) doc/pin_order.csv
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision eco; done
+	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/7_eco.def) doc/pin_order.csv
 
 # Size and pins of both revisions' abstracts, which must agree
 compare-lef:

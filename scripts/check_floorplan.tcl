@@ -165,8 +165,39 @@ if {[catch {
     if {$base_count == 0} { error "$base_def has no components" }
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set utilization [expr {100.0 * $base_area / $core_area}]
-    result [expr {abs($utilization - 51.0) <= 1.0}] utilization \
-        "[format %.2f $utilization]% of the core for $base_count cells and macros of [file tail $base_def] (51 +-1)"
+    set frozen_def [setting CHECK_FROZEN_DEF ""]
+    if {$frozen_def eq ""} {
+        result [expr {abs($utilization - 51.0) <= 1.0}] utilization \
+            "[format %.2f $utilization]% of the core for $base_count cells and macros of [file tail $base_def] (51 +-1)"
+    } else {
+        # The final revision keeps the base revision's outline, so its netlist
+        # only has to fit: same die, and every instance inside the core.
+        set channel [open $frozen_def]
+        set frozen_outline ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^DIEAREA ([^;]*);} $line -> outline]} {
+                set frozen_outline [string trim $outline]
+                break
+            }
+        }
+        close $channel
+        if {$frozen_outline eq ""} { error "$frozen_def has no DIEAREA" }
+        result [expr {$frozen_outline eq $placed_outline}] frozen_outline \
+            "the die of the base revision's floorplan [file tail $frozen_def] is $frozen_outline, this design's $placed_outline"
+        set outside 0
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} {
+                incr outside
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+                incr outside
+            }
+        }
+        result [expr {$utilization < 100.0 && $outside == 0}] utilization \
+            "[format %.2f $utilization]% of the frozen core for $base_count cells and macros of [file tail $base_def], $outside instances unplaced or outside the core"
+    }
 
     set placed_area 0.0
     set cells 0

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/base/synth/utrera_cbd.v"
-def = "build/base/flow/6_final.def"
-gds = "build/base/flow/6_final.gds"
+def = "build/base/flow/7_eco.def"
+gds = "build/base/flow/7_eco.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -59,4 +59,4 @@ reason = "ring reset into its synchronizer, asserted asynchronously and released
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 cycles of its clock, so only the release, which is synchronous, matters"
+reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 ns, which is 50 clk and 5 ring_clk cycles, so only the release, which is synchronous, matters"

@@ -5,12 +5,12 @@ patience = 3
 
 [files]
 synth = "build/final/synth/utrera_cbd.v"
-def = "build/final/flow/6_final.def"
-gds = "build/final/flow/6_final.gds"
+def = "build/final/flow/7_eco.def"
+gds = "build/final/flow/7_eco.gds"
 
 # the outline and pin set of the base revision
 [frozen]
-start = "build/base/flow/6_final.def"
+start = "build/base/flow/7_eco.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the tile integrates against the base revision's outline, pin shapes and pin order, which the RTL freeze fixes for the final revision too"
 
@@ -65,4 +65,4 @@ reason = "ring reset into its synchronizer, asserted asynchronously and released
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 cycles of its clock, so only the release, which is synchronous, matters"
+reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 ns, which is 50 clk and 5 ring_clk cycles, so only the release, which is synchronous, matters"
