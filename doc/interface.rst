@@ -63,12 +63,12 @@ The block holds four pages, numbered 0 to 3. A page holds two codebooks of
 256 vectors, and a vector holds eight BF16 values. Row ``r`` of a page holds
 vector ``r`` of both codebooks:
 
-============  ==========================================
-Row bits      Contents
-============  ==========================================
-``[127:0]``   codebook 0, vector r, value i in [16i+15:16i]
-``[255:128]`` codebook 1, vector r, value i in [16i+143:16i+128]
-============  ==========================================
+=============  ==================================================
+Row bits       Contents
+=============  ==================================================
+``[127:0]``    codebook 0, vector r, value i in [16i+15:16i]
+``[255:128]``  codebook 1, vector r, value i in [16i+143:16i+128]
+=============  ==================================================
 
 Pages are written through the fill port, one row per beat, with the page in
 ``fill_addr[9:8]`` and the row in ``fill_addr[7:0]``. Library contents are
@@ -343,9 +343,9 @@ with its hop count decremented. Responses and flits with command 0 are
 forwarded unchanged. A cycle with ``ring_in_valid`` low gives a cycle with
 ``ring_out_valid`` low.
 
-=======  ===========  ======  ===========  ===============================================
+=======  ===========  ======  ===========  ==================================================
 Address  Register     Access  Reset        Contents
-=======  ===========  ======  ===========  ===============================================
+=======  ===========  ======  ===========  ==================================================
 0x00     ID           RO      see below    identification
 0x01     CONTROL      RW      0x00000001   bit 0 decode enable, bit 1 error clear (reads 0)
 0x02     STATUS       RO      0x00002000   see below
@@ -354,7 +354,7 @@ Address  Register     Access  Reset        Contents
 0x05     MISS_STALLS  RO      0            cycles in which decoding waited for a page copy
 0x06     COPIES       RO      0            page copies finished, stale ones included
 other    none         RO      0            reads 0, writes are ignored
-=======  ===========  ======  ===========  ===============================================
+=======  ===========  ======  ===========  ==================================================
 
 ID reads 0x43424401 in the base revision and 0x43424402 in the final
 revision. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4

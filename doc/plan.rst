@@ -301,12 +301,12 @@ tracks (0.048 um), so that the macro row sits flush with the north edge
 with its pins on track. The width follows from the area and is rounded to
 0.432 um, a whole number of sites and of the M3 to M5 track pitches.
 
-==========  ===============================  ==============
-Box         Corners (um)                     Size (um)
-==========  ===============================  ==============
-die         (0, 0) to (469.584, 118.800)     469.584 x 118.800
+==========  =================================  =================
+Box         Corners (um)                       Size (um)
+==========  =================================  =================
+die         (0, 0) to (469.584, 118.800)       469.584 x 118.800
 core        (2.16, 2.16) to (467.424, 116.64)  465.264 x 114.480
-==========  ===============================  ==============
+==========  =================================  =================
 
 The die aspect is 3.95. Under the macro row (84 um) the band along the south
 edge is 30.5 um high. The final revision must fit this same outline and pin
@@ -339,19 +339,19 @@ the same schedule. The outlier beat is taken at the port under the same rule
 as a header. The base revision keeps its own rule, and both rules sit under
 generate conditions of ``OUTLIERS``.
 
-=====  ===============================================  ==========================
-Cycle  Unpacker, outliers in every block                 Port takes at the edge
-                                                         ending the cycle
-=====  ===============================================  ==========================
-0      A of block k issues its first pair from the FIFO  B of block k
-       head
-1      A's second pair from the code register, B taken   header of block k+1
-       into it
-2      B's first pair, header of block k+1 popped        outlier beat of block k+1
-3      B's second pair, outlier beat of block k+1        A of block k+1
+=====  ==============================================  ==========================
+Cycle  Unpacker, outliers in every block               Port takes at the edge
+                                                       ending the cycle
+=====  ==============================================  ==========================
+0      A of block k issues its first pair from the     B of block k
+       FIFO head
+1      A's second pair from the code register, B       header of block k+1
+       taken into it
+2      B's first pair, header of block k+1 popped      outlier beat of block k+1
+3      B's second pair, outlier beat of block k+1      A of block k+1
        popped
-4      A of block k+1 issues its first pair              B of block k+1
-=====  ===============================================  ==========================
+4      A of block k+1 issues its first pair            B of block k+1
+=====  ==============================================  ==========================
 
 The values travel on a side path, not through the gather buffer or the
 lanes' arithmetic:
