@@ -60,3 +60,34 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 ns, which is 50 clk and 5 ring_clk cycles, so only the release, which is synchronous, matters"
+
+# faults in the project's own checks
+[[fault]]
+name = "pin_on_north_edge"
+build = "python3 tests/faults/pin_to_north.py build/base/flow/2_place.def code_tvalid"
+command = "CHECK_DEF=build/base/flow/2_place.def CHECK_BASE_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/base/faults/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  pin_edges"
+needs = ["build/base/flow/2_place.def", "build/base/flow/1_floorplan.def"]
+
+[[fault]]
+name = "wt_last_without_reset"
+build = "python3 tests/faults/rewire_register.py build/base/flow/2_place.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/base/flow/2_place.v build/base/faults/xprop"
+says = "wt_last x"
+needs = ["build/base/flow/2_place.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/rewire_register.py build/base/flow/2_place.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/base/flow/2_place.v build/base/flow/scan_chains.txt build/base/faults/scan_shift"
+says = "came out as"
+needs = ["build/base/flow/2_place.v"]
+
+# Sign-off leaves its own run folder, parasitics included, out of a fault's
+# copy, so the skew is measured on the hand-off SPEF at both corners here.
+[[fault]]
+name = "late_port_register_clock"
+build = "python3 tests/faults/slow_port_clock.py wt_last build/base/views/utrera_cbd.spef"
+command = "mkdir -p build/base/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/base/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/base/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/base/flow/7_eco.def build/base/faults/parasitics build/base/faults/clock_skew.rpt"
+says = "FAIL  SS clk:"
+needs = ["build/base/flow/7_eco.def", "build/base/views/utrera_cbd.spef"]

@@ -66,3 +66,49 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 ns, which is 50 clk and 5 ring_clk cycles, so only the release, which is synchronous, matters"
+
+# faults in the project's own checks
+[[fault]]
+name = "pin_on_north_edge"
+build = "python3 tests/faults/pin_to_north.py build/final/flow/2_place.def code_tvalid"
+command = "CHECK_DEF=build/final/flow/2_place.def CHECK_BASE_DEF=build/final/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final/faults/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  pin_edges"
+needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
+
+[[fault]]
+name = "wt_last_without_reset"
+build = "python3 tests/faults/rewire_register.py build/final/flow/2_place.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/final/flow/2_place.v build/final/faults/xprop"
+says = "wt_last x"
+needs = ["build/final/flow/2_place.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/rewire_register.py build/final/flow/2_place.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/2_place.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
+says = "came out as"
+needs = ["build/final/flow/2_place.v"]
+
+# Sign-off leaves its own run folder, parasitics included, out of a fault's
+# copy, so the skew is measured on the hand-off SPEF at both corners here.
+[[fault]]
+name = "late_port_register_clock"
+build = "python3 tests/faults/slow_port_clock.py wt_last build/final/views/utrera_cbd.spef"
+command = "mkdir -p build/final/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/final/flow/7_eco.def build/final/faults/parasitics build/final/faults/clock_skew.rpt"
+says = "FAIL  SS clk:"
+needs = ["build/final/flow/7_eco.def", "build/final/views/utrera_cbd.spef"]
+
+# The pin order and the abstract of the final revision against the base's
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/faults/swap_pins.py build/final/flow/7_eco.def code_tvalid code_tlast"
+command = "mkdir -p build/final/faults && python3 scripts/pin_order.py build/base/flow/7_eco.def build/final/flow/7_eco.def build/final/faults/pin_order.csv"
+says = "differences between the layouts"
+needs = ["build/base/flow/7_eco.def", "build/final/flow/7_eco.def"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/shift_lef_pin.py build/final/views/utrera_cbd.lef code_tvalid 1"
+command = "python3 scripts/compare_lef.py build/base/views/utrera_cbd.lef build/final/views/utrera_cbd.lef"
+says = "compare_lef: pin code_tvalid:"
+needs = ["build/base/views/utrera_cbd.lef", "build/final/views/utrera_cbd.lef"]
