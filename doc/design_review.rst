@@ -44,13 +44,15 @@ Findings
      - serious
      - The outlier beat follows the header. Its values join the lanes at
        the round stage.
-     - final revision, not built yet
+     - final revision ``workload``, outliers in every block
+       (``latency_cycles`` 11, limit 12)
    * - R4
      - A separate group header beat costs one cycle per group, so one-block
        groups with outliers run at 12.8 weights per cycle.
      - serious
      - Group fields ride in the first block header of the group.
-     - ``workload``; final revision not built yet
+     - final revision ``workload``, outliers in every block
+       (``weights_per_kcycle`` 16000)
    * - R5
      - With one lane a code beat takes four issue cycles, so latency is
        exactly 12 and no stage is left for distance.
@@ -159,7 +161,7 @@ Findings
      - The unpacker pops one beat per cycle into a one-beat code register,
        and holds each block's scale until its last pair has issued. The
        base revision is built this way.
-     - ``workload``; final revision not built yet
+     - final revision ``workload`` at 16000 with the early B of F1
    * - S3
      - After a core reset in mid-block the unpacker reads a code beat as a
        header and stays misaligned by whole blocks.
