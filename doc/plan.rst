@@ -394,16 +394,23 @@ round-stage replacement      0           64 index compares, 16 priority selects,
 
 That is about 770 registers and 1,400 to 1,650 other cells, roughly 2,200 to
 2,400 cells or 8% over the base revision. Trial synthesis of the final RTL
-at the base revision's settings counted 30,541 cells and 7,898 registers,
-against 27,757 cells and 7,127 registers for the base revision (see the run
-record *Final revision trial*), so the drop is 2,784 cells (10%) and 771
-registers. Its cell area grew by 410 um2, from 4,251 to 4,662 um2, which
-takes utilization in the frozen outline from 51.4% to about 52.2%, and the
-placed trial measured 53.1% after the scan swap and repair. The side
-path runs along the band under the gather row to the lanes, and the
-replacement sits in the lane region at the east end, which is the crowded
-output end. Both are placed from the base revision's congestion map and the
-final revision's global route rather than by raising density settings.
+at the base revision's settings counted 30,541 cells with the twelve macros
+and 7,898 registers, against 27,757 cells and 7,127 registers for the base
+revision (see the run record *Final revision: what the drop cost*), so the
+drop is 2,784 cells (10%) and 771 registers. Its cell area at synthesis grew
+by 410 um2, from 4,251 to 4,662 um2, and the floorplan check measured 52.27%
+for the final revision's scan-inserted netlist in the frozen outline,
+against the base revision's 51.40%.
+
+The final revision is laid out by the base revision's scripts. The placer
+put the block record and the issue slots in the pin channels of the first
+two gather pairs, beside the issue register, and the side path there and in
+the band under the gather row on its way east, while the replacement stays
+with the round registers in the lanes. The final revision's global route
+has no edge over its physical capacity and five more hot spots than the
+base's in the band under the gather row, and its worst setup and hold paths
+do not run through the added logic, so no placement setting was changed for
+it (see the run record *Final revision: what the drop cost*).
 
 RTL freeze
 ----------
