@@ -71,17 +71,17 @@ needs = ["build/base/flow/2_place.def", "build/base/flow/1_floorplan.def"]
 
 [[fault]]
 name = "wt_last_without_reset"
-build = "python3 tests/faults/rewire_register.py build/base/flow/2_place.v wt_last D"
-command = "THREADS=1 bash tools/xprop.sh build/base/flow/2_place.v build/base/faults/xprop"
+build = "python3 tests/faults/rewire_register.py build/base/flow/7_eco.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/base/flow/7_eco.v build/base/faults/xprop"
 says = "wt_last x"
-needs = ["build/base/flow/2_place.v"]
+needs = ["build/base/flow/7_eco.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/rewire_register.py build/base/flow/2_place.v 'scan_out[2]' SE \"1'b0\""
-command = "THREADS=1 bash tools/scan_shift.sh build/base/flow/2_place.v build/base/flow/scan_chains.txt build/base/faults/scan_shift"
+build = "python3 tests/faults/rewire_register.py build/base/flow/7_eco.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/base/flow/7_eco.v build/base/flow/scan_chains.txt build/base/faults/scan_shift"
 says = "came out as"
-needs = ["build/base/flow/2_place.v"]
+needs = ["build/base/flow/7_eco.v"]
 
 # Sign-off leaves its own run folder, parasitics included, out of a fault's
 # copy, so the skew is measured on the hand-off SPEF at both corners here.

@@ -77,17 +77,17 @@ needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "bu
 
 [[fault]]
 name = "wt_last_without_reset"
-build = "python3 tests/faults/rewire_register.py build/final/flow/2_place.v wt_last D"
-command = "THREADS=1 bash tools/xprop.sh build/final/flow/2_place.v build/final/faults/xprop"
+build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/final/flow/7_eco.v build/final/faults/xprop"
 says = "wt_last x"
-needs = ["build/final/flow/2_place.v"]
+needs = ["build/final/flow/7_eco.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/rewire_register.py build/final/flow/2_place.v 'scan_out[2]' SE \"1'b0\""
-command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/2_place.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
+build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/7_eco.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
 says = "came out as"
-needs = ["build/final/flow/2_place.v"]
+needs = ["build/final/flow/7_eco.v"]
 
 # Sign-off leaves its own run folder, parasitics included, out of a fault's
 # copy, so the skew is measured on the hand-off SPEF at both corners here.
