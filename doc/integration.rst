@@ -11,10 +11,9 @@ leave at the east edge toward the tile. What each port does is specified in
 *Utrera-CBD interface*, and these notes collect what the tile needs to place,
 connect, time and test the block.
 
-Measured figures are from the base revision's passing sign-off run
-(*Sign-off, second full run* in the run table, recorded in the run record
-*First full sign-off*) and from ``make final-checks`` on the same database,
-unless another run is named.
+Measured figures are from the release 1.0 sign-off runs of both revisions
+(run record *Release 1.0 sign-off*) and from ``make final-checks`` on the
+same databases, unless another run is named.
 
 Revisions
 ---------
@@ -89,19 +88,22 @@ in the table. For example, a code beat launched by the tile must
 reach ``code_tdata`` within 450 ps at SS with OCV, counted from that edge.
 
 Without stalls a code beat reaches the weight port within 12 cycles in both
-revisions, and the base revision measured 10 on the workload run.
+revisions. On the workload run the base revision measured 10 and the final
+revision 11, since its second code beat of a block is taken one edge
+earlier to leave room for the outlier beat.
 
 Clocks
 ------
 
-============  ========  ========  ===========  ================  ================
-Clock         func      shift     Uncertainty  Insertion at SS   Insertion at FF
-============  ========  ========  ===========  ================  ================
-``clk``       1.0 ns    10 ns     30 ps setup  402.8 ps          249.1 ps
+============  ========  ========  ===========  ===================  ===================
+Clock         func      shift     Uncertainty  Insertion at SS,     Insertion at FF,
+                                               base / final (ps)    base / final (ps)
+============  ========  ========  ===========  ===================  ===================
+``clk``       1.0 ns    10 ns     30 ps setup  402.8 / 364.8        249.1 / 228.1
                                   10 ps hold
-``ring_clk``  10 ns     10 ns     30 ps setup  300.6 ps          186.8 ps
+``ring_clk``  10 ns     10 ns     30 ps setup  300.6 / 196.0        186.8 / 122.3
                                   10 ps hold
-============  ========  ========  ===========  ================  ================
+============  ========  ========  ===========  ===================  ===================
 
 The core clock runs at 1.0 GHz and the register ring clock at 100 MHz. The
 two are asynchronous, and both must run while either reset is asserted.
@@ -199,18 +201,20 @@ use M1 to M7, and M8 is taken by the block's own straps over the macro row.
 
 Drops add across levels, so the 3% static drop allowed per rail is split
 between the block and the tile's grid. Sign-off computed the block's own drop
-at TT with the workload's 103.6 mW, fed ideally at its M9 straps. The rest of
-the 3% belongs to the tile's grid above the straps:
+at TT with the workload's power (103.6 mW in the base revision and 105.1 mW
+in the final one), fed ideally at its M9 straps. The rest of the 3% belongs
+to the tile's grid above the straps. The tile should plan for the larger of
+the two revisions:
 
-======  =======  ====================  ====================
-Rail    Limit    Drop in the block     Left for the tile
-======  =======  ====================  ====================
-VDD     3%       0.53% (3.68 mV)       2.47%
-VSS     3%       0.62% (4.34 mV)       2.38%
-======  =======  ====================  ====================
+======  =======  ====================  ====================  ====================
+Rail    Limit    Drop, base            Drop, final           Left for the tile
+======  =======  ====================  ====================  ====================
+VDD     3%       0.53% (3.68 mV)       0.55% (3.87 mV)       2.45%
+VSS     3%       0.62% (4.34 mV)       0.72% (5.04 mV)       2.28%
+======  =======  ====================  ====================  ====================
 
-For example, a tile grid that drops 2.0% of VDD at the straps leaves the
-worst cell in the block at 2.53%. The block's figures are estimates, because
+For example, a tile grid that drops 2.0% of VSS at the straps leaves the
+worst cell of the final revision at 2.72%. The block's figures are estimates, because
 the SRAM power rests on estimates of 6 mW per library macro and 4 mW per
 gather macro and on their typical-only views.
 
@@ -224,30 +228,33 @@ east edge. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks
 run at 100 MHz. Only the functional and shift modes are constrained and
 signed off.
 
-The lengths below are those of the base revision's layout, read from the
-``scan_chains.txt`` that the flow wrote in the passing sign-off run, and the
-scan shift of ``make final-checks`` shifted every chain on that run's final
+The lengths below are those of the two revisions' layouts, read from the
+``scan_chains.txt`` that the flow wrote in the release runs, and the scan
+shift of ``make final-checks`` shifted every chain on each run's final
 netlist. The flip-flops have an inverted output only, so a chain with an odd
 number of flops inverts the pattern.
 
-=====  ==========  ==========  ===========  =====  ==========
-Chain  Clock       Input       Output       Flops  Inverts
-=====  ==========  ==========  ===========  =====  ==========
-0      clk         scan_in[0]  scan_out[0]  989    yes
-1      clk         scan_in[1]  scan_out[1]  989    yes
-2      clk         scan_in[2]  scan_out[2]  989    yes
-3      clk         scan_in[3]  scan_out[3]  990    no
-4      clk         scan_in[4]  scan_out[4]  989    yes
-5      clk         scan_in[5]  scan_out[5]  989    yes
-6      clk         scan_in[6]  scan_out[6]  989    yes
-7      ring_clk    scan_in[7]  scan_out[7]  199    yes
-=====  ==========  ==========  ===========  =====  ==========
+=====  ==========  ==========  ===========  ==============  ==============
+Chain  Clock       Input       Output       Base: flops,    Final: flops,
+                                            inverts         inverts
+=====  ==========  ==========  ===========  ==============  ==============
+0      clk         scan_in[0]  scan_out[0]  989, yes        1,099, yes
+1      clk         scan_in[1]  scan_out[1]  989, yes        1,100, no
+2      clk         scan_in[2]  scan_out[2]  989, yes        1,099, yes
+3      clk         scan_in[3]  scan_out[3]  990, no         1,099, yes
+4      clk         scan_in[4]  scan_out[4]  989, yes        1,099, yes
+5      clk         scan_in[5]  scan_out[5]  989, yes        1,100, no
+6      clk         scan_in[6]  scan_out[6]  989, yes        1,099, yes
+7      ring_clk    scan_in[7]  scan_out[7]  199, yes        199, yes
+=====  ==========  ==========  ===========  ==============  ==============
 
-That is 7,123 of the 7,127 flip-flops. The four left off are the reset
-synchronizer flops. The longest chain takes 990 shifts, 9.9 us at 100 MHz.
-The chains are stitched by location after placement, so the lengths belong
-to one layout. The final revision's layout writes its own list to
-``build/final/flow/scan_chains.txt``.
+That is 7,123 of the base revision's 7,127 flip-flops and 7,894 of the
+final revision's 7,898. The four left off are the reset synchronizer flops.
+The longest chain takes 990 shifts in the base revision and 1,100 in the
+final one, 11.0 us at 100 MHz. The chains are stitched by location after
+placement, so the lengths belong to one layout, and a test program must use
+the chain list of the revision that is placed
+(``build/REVISION/flow/scan_chains.txt``).
 
 In functional mode ``scan_out`` shows the last flip-flop of each chain. It
 toggles and carries no function, so the tile must not use it there.
@@ -329,3 +336,17 @@ as a header is caught only when its low byte is not the tag 0xC5, so wrong
 weights can come out without a format error. A base-format stream runs on
 the final revision when its headers carry 0 in bits ``[34:32]``. Software
 should read the ID register before it picks the stream format.
+
+What the final revision costs
+-----------------------------
+
+The final revision fits the base revision's outline and pins with 2,784
+more cells (10%) and 771 more registers, at 52.27% utilization of the same
+core against 51.40%. It routed with 7.5% more wire and no global route edge
+over its physical capacity, and its worst setup slack at SS is +59.5 ps
+against the base revision's +30.3 ps. Neither revision's worst path runs
+through the added logic. Hold at FF moved from +3.6 to +3.2 ps, power
+at TT from 103.6 to 105.1 mW and the VSS drop from 0.62% to 0.72%. The code
+stream's second code beat of a block now takes 11 cycles to the port
+instead of 10, inside the bound of 12. The run record *Final revision: what
+the drop cost* has the full comparison and both layout pictures.

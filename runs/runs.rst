@@ -7,7 +7,7 @@ route and on extracted wires after it. Overflow counts global route edges
 beyond their physical capacity, and DRC counts the router's faults left
 after detailed routing. Area is cell and macro area without fill. All runs
 used two-lane netlists of the RTL as it stood, 27,646 to 28,680 cells
-before scan.
+before scan for the base revision and 30,529 for the final revision.
 
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 Run                                    Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area
@@ -27,6 +27,10 @@ M5 and M8 on the macros, V6 spacing    final        +25.1      0          +4.1  
 Make to GDS, current RTL               eco          +18.0      0          +4.5      0         0          28,002
 Sign-off, first full run               sign-off     +30.3      0          +3.6      0         0          27,806
 Sign-off, second full run (PASS)       sign-off     +30.3      0          +3.6      0         0          27,806
+Final revision trial, base scripts     final        +51.0      0          +4.3      0         0          28,487
+Final revision, first sign-off         sign-off     +59.5      0          +3.2      0         0          28,290
+Release 1.0, base revision             sign-off     +30.3      0          +3.6      0         0          27,806
+Release 1.0, final revision            sign-off     +59.5      0          +3.2      0         0          28,290
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 Records:
@@ -41,3 +45,6 @@ Records:
 * ``signoff_first_pass.rst``: the first two full sign-off runs, from five
   failed checks to SIGNOFF PASS
 * ``lanes.rst``: trial synthesis at one and two lanes
+* ``final_revision.rst``: what the final revision's drop cost, base against
+  final
+* ``release.rst``: the release 1.0 sign-off runs of both revisions
