@@ -6,9 +6,11 @@ a coarse page per group and a BF16 scale per 64-weight block) and returns 16
 BF16 weights per cycle at 1.0 GHz, each the scaled sum of two codebook values
 rounded once. The block is one flat level in ASAP7, with four page library
 SRAMs, eight gather SRAMs, two decode lanes and a register ring node on its
-own 100 MHz clock.
+own 100 MHz clock. It comes in two revisions with one outline and pin set:
+the base revision, and the final revision, which also replaces up to four
+weights per block with explicit BF16 outliers carried in the stream.
 
-![Final layout: the macro row along the north edge, logic in the band and at the east end](doc/images/final.png)
+![Final layout of the final revision: the macro row along the north edge, logic in the band and at the east end](doc/images/final/final.png)
 
 The die is 469.6 x 118.8 um. From the west: the input region, the page library
 (four 256x256 SRAMs in two facing pairs), the gather buffer (eight 256x128
@@ -17,41 +19,76 @@ edge.
 
 ## Status
 
-The base revision is signed off. `make signoff` on a fresh clone of commit
-`8503d3b` gave `SIGNOFF PASS` with every check of the sign-off command in both
-modes at SS, TT and FF, and the project's own checks of the final layout passed
-too (see `runs/signoff_first_pass.rst`). The RTL, `LANES` = 2, the pin set and
-the outline are frozen from there (see *Utrera-CBD plan*, section "RTL
-freeze"). The last RTL change is commit `cff5c5b`.
+Release 1.0 is commit `be13f85` (see *Utrera-CBD release notes*).
+Both revisions are signed off. On a clean checkout beside the locked limits,
+`make signoff SIGNOFF_FLAGS=--record` built both revisions to GDS. The final
+revision gave `SIGNOFF PASS` with every check, lock, goals, faults and
+frozen included, and its figures were recorded. The base revision failed only `faults`, because two
+planted faults read a netlist that a sign-off build does not have. Once they
+were moved to the signed-off netlist (commit `bc81c1b`), the base
+revision's sign-off was run again in the same checkout on the same layout
+and gave `SIGNOFF PASS`. `signoff run --release` then passed on both
+configurations at the release commit, and the project's own checks passed
+on both final layouts. Nothing is on the pending list (run record *Release
+1.0 sign-off*).
 
-Not done yet: the final revision with outlier patching is not built. Its
-cases from the design reviews (R3, R4 and S2) are designed into the base
-unpacker but untested.
+Figures below come from the release runs at commit `be13f85`, on the layout
+built from commit `6aa0611`; setup at SS and hold at FF
+with 5% OCV, power and drop at TT on the workload run.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +30.3 ps | sign-off, second full run |
-| Hold at FF | 0 ps or more, 10 ps uncertainty | +3.6 ps | sign-off, second full run |
-| Shift mode, both clocks at 100 MHz | met | +762 ps setup at SS | sign-off, second full run |
-| Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints, from the mean arrival | `sdc` and `constrained` pass | sign-off, second full run |
-| Port registers from the mean clock arrival | 30 ps (plan), 50 ps (sign-off) | 15.7 ps at SS, 10.8 ps at FF | `make final-checks`, sign-off `clocks` |
-| Throughput | 16,000 weights per 1,000 cycles | 16,000 | bench `workload` |
-| Latency, code beat to weights | 12 cycles | 10 | bench `workload` |
-| Outline | about 4:1 (3.6 to 4.4) | 3.95 | sign-off `goals` |
-| Utilization of the base scan-inserted netlist | 51% | 51.4% | floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | met (lower straps only over macros) | sign-off `routing`, floorplan check |
-| SLVT share | 35% of cells at most | 6.8% | floorplan check |
-| Static IR drop, per rail | 3% | 0.53% VDD, 0.62% VSS | sign-off `ir` |
-| Cells | about 48,000 planned, 96,000 at most | 27,745 after synthesis | sign-off `size` |
-| Coverage | 90% of lines and branches | 99.3%, 98.8% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants` |
+| Target | Limit | Base revision | Final revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +30.3 ps | +59.5 ps | sign-off `slack` |
+| Hold at FF | 0 ps or more, 10 ps uncertainty | +3.6 ps | +3.2 ps | sign-off `slack` |
+| Shift mode, setup at SS | 100 MHz | +451.8 ps | +455.5 ps | sign-off `slack` |
+| Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | sign-off `sdc`, `constrained` |
+| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off) | 15.7 ps | 10.5 ps | `make final-checks`, sign-off `clocks` |
+| Throughput | 16,000 weights per 1,000 cycles | 16,000 | 16,000, outliers in every block | bench `workload` |
+| Latency, code beat to weights | 12 cycles | 10 | 11 | bench `workload` |
+| Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 | 3.95, 55,787 um2 | same die | sign-off `goals`, `frozen` |
+| Utilization in the outline | 51% sets it (base), final must fit | 51.40% | 52.27% | floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | met | met | sign-off `routing`, floorplan check |
+| SLVT share | 35% of cells at most | 5.0% | 4.6% | floorplan check |
+| Static IR drop, per rail | 3% | 0.53% VDD, 0.62% VSS | 0.55% VDD, 0.72% VSS | sign-off `ir` |
+| Cells after synthesis | 48,000 / 52,000 planned | 27,745 | 30,529 | sign-off `size` |
+| Coverage, lines and branches | 90% | 99.3%, 98.8% | 99.4%, 98.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 18 | 29, 18 | sign-off `mutants` |
+| Power at TT | none | 103.6 mW | 105.1 mW | sign-off `power` |
 
-The planned 48,000 cells was an estimate. Trial synthesis counted 27,815
-cells with two lanes and 16,587 with one, so two lanes were kept and the size
-is stated as found (see `runs/lanes.rst`). Power on the workload is 103.6 mW
-at TT, and the figures that involve the SRAMs rest on their typical-only views
-with a 10% derate, so they are estimates. The static drop is the block's own,
-fed at its M9 straps.
+The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
+27,815 cells with two lanes and 16,587 with one, so two lanes were kept and
+the size is stated as found (run record *Trial synthesis at one and two
+lanes*). The figures that involve the SRAMs rest on their typical-only views
+with a 10% derate, so power, drop and the macro paths are estimates. The
+static drop is the block's own, fed at its M9 straps, and the tile's grid
+adds its own on top (see *Utrera-CBD integration notes*).
+
+What the drop cost (run record *Final revision: what the drop cost*): 2,784
+cells (10%) and 771 registers, 0.87 points of utilization in the same
+outline, 7.5% more wire (M6 over the macro row +5%), 10 more global-route
+edges over their adjusted capacity and none over the physical one, the same
+number of router iterations to a clean route, 1.5 mW and 0.10 points of VSS
+drop. Setup
+slack did not drop (the worst path is a lane's scale or add stage in both),
+and hold at FF moved from 3.6 to 3.2 ps. The code stream's second code beat
+now measures 11 cycles instead of 10, inside the limit of 12.
+
+Open items and weaknesses:
+
+* Hold slack at FF is thin in both revisions (3.6 and 3.2 ps).
+* Three mutants survive, each with its reason in the testbench notes
+  (*Testbench*, in `tb/`): two control mutants in the page sequencer in both
+  revisions, and in the final revision's draw one inverted bit of a
+  comparison that cannot change the result.
+* Untested cases are listed in the testbench notes: no latency is measured
+  for headers and outlier beats, `code_tready` following the issue schedule
+  is not checked on its own, STATUS busy is checked only at rest, a stale
+  beat that parses as a valid header is never sent after a reset, and both
+  resets together are not placed at a chosen beat of an outlier block.
+* The clock tree is the tree builder's balanced tree, not the plan's
+  mid-strip trunk with hand-placed taps; port registers still lie within
+  10.5 ps of the mean.
+* SRAM timing and power rest on typical-only views, so they are estimates.
 
 ## Running it
 
@@ -59,30 +96,38 @@ The test command that CI runs is
 
     make ci
 
-It runs the sign-off command on the sources (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the flow through global placement with its checks of
-unconstrained endpoints, unmatched constraints, illegal macros and open supply
-pins, the equivalence of the placed netlist with the RTL, the sign-off
-command's early checks on the placed DEF, the floorplan and scan check, the
-four-state reset check and the scan shift. `.ci/run` installs what is missing
-and runs each step.
+It checks the base revision fully: the sign-off command on the sources
+(`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through global
+placement with its checks of unconstrained endpoints, unmatched
+constraints, illegal macros and open supply pins, the equivalence of the
+placed netlist with the RTL and of the synthesized netlist with the RTL as
+frozen at commit `8503d3b`, the sign-off command's early checks on the
+placed DEF, the floorplan and scan check, the four-state reset check and the
+scan shift. The final revision gets the sign-off command on its sources and
+the flow through placement with its checks. `.ci/run` installs what is
+missing and runs `make ci`.
 
-Other targets:
+`REVISION=base` (the default) or `REVISION=final` selects the revision of
+every target below; each has its own build folder, `build/base/` or
+`build/final/`.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/flow/` |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make pictures`, `make pin-order` | layout pictures and `doc/pin_order.csv` |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command, then `make final-checks` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/` |
+| `make views` | hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make pictures` | layout pictures, `doc/images/` (base) and `doc/images/final/` |
+| `make pin-order`, `make compare-lef` | `doc/pin_order.csv` from both final layouts, and the check that both abstracts have one size and pin set |
+| `make equiv-frozen` | the base build against the RTL as frozen |
+| `make signoff` | both revisions from a clean checkout to GDS with the ECO stage, the sign-off command and the project's own checks, then the two comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make lanes` | trial synthesis at one and two lanes |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder. Each stage runs on `THREADS` threads (8 by default).
+A full `make signoff` takes about 80 minutes on 8 threads.
 
 Tools needed: the sign-off command `signoff`, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
-and steps in `tools/README.rst`. OpenROAD draws the pictures, KLayout merges
+and steps in the tool notes in `tools/`. OpenROAD draws the pictures, KLayout merges
 the GDS, and Verilator runs the testbench inside sign-off. The ASAP7 platform
 is read from `$FLOW_HOME/platforms/asap7`.
 
@@ -90,34 +135,40 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design, one module per file |
-| `tb/` | the reference model, the self-checking testbench and our memory and clock-gate models (see `tb/README.rst`) |
-| `tests/` | the unit tests, the four-state reset bench and the scan shift bench |
+| `rtl/` | the design, one module per file; `OUTLIERS` on the top selects the revision |
+| `tb/` | the reference model, the self-checking testbench and our memory and clock-gate models |
+| `tests/` | unit tests, the four-state reset bench, the scan shift bench and the planted faults |
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage |
-| `scripts/` | the project's own checks: floorplan and scan, clock skew, scan chains, pin order |
+| `scripts/` | the project's own checks and record scripts |
 | `tools/` | tool command lines, synthesis script and tool notes |
-| `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | the plan, the interface, the design review, pictures and pin order |
-| `runs/` | the run table (`runs/runs.rst`), a record of each run that decided something, and `runs/signoff.csv` |
+| `signoff/` | a sign-off configuration per revision and the locked limits |
+| `designs/` | the final revision's design description (the base's is `design.json`) |
+| `doc/` | specification, plan, design review, integration notes, release notes, pictures and pin order |
+| `runs/` | the run table, a record of each run that decided something, and `runs/signoff.csv` |
 
 ## Documents
 
-* *Utrera-CBD interface* (`doc/interface.rst`): ports, stream format,
-  arithmetic, page sequencing, register ring and resets, enough to verify the
-  block from.
-* *Utrera-CBD plan* (`doc/plan.rst`): the specification of how the block is
-  built, with its floorplan, clocking, budgets and derived sizes.
-* *Design review* (`doc/design_review.rst`): the findings on the plan and the
-  tests and runs that cover them.
+* *Utrera-CBD interface*: ports, stream format with outliers, arithmetic,
+  page sequencing, register ring and resets, enough to verify the block
+  from.
+* *Utrera-CBD plan*: how the block is built, with its floorplan, clocking,
+  budgets, derived sizes and the final revision's side path.
+* *Design review*: the findings on the plan and the tests and runs that
+  cover them.
+* *Utrera-CBD integration notes*: what the tile needs, by revision.
+* *Utrera-CBD release notes*: what release 1.0 holds and what it does not.
 
-## Integration notes
+## Integration in short
 
 * Pins sit on the west edge (ring in, code stream, clocks and test, page
   fill) and the east edge (ring out, weights, scan out), in the order of
-  `doc/pin_order.csv`. The north and south edges carry none.
-* The supply pins are the M9 straps, every 5.4 um. Signals use M1 to M7.
+  `doc/pin_order.csv`, the same for both revisions. The north and south
+  edges carry none.
+* The supply pins are the M9 straps. Signals use M1 to M7.
 * After a core reset the code stream must restart at the first header of a
   layer, and pages whose fill was in progress must be loaded again.
-* The outline has no hierarchy above it here, so the block's own static drop
-  (0.62% at most) comes on top of whatever the tile's grid adds.
+* A final-format stream must go only to the final revision; the ID register
+  reads 0x43424401 (base) or 0x43424402 (final).
+* The block's own static drop (0.72% at most) comes on top of the tile
+  grid's share of the 3%.
