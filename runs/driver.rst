@@ -1,7 +1,7 @@
 Make driver from a clean build folder
 =====================================
 
-We ran every stage of the Makefile once from an empty build folder, on the
+Every stage of the Makefile ran once from an empty build folder, on the
 RTL and layout scripts of 22 December (RTL commit ``c066899``), with
 ``THREADS=8`` on a machine that other runs shared. Each stage is one make
 target and one process, and each saves its database.

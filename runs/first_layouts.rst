@@ -1,8 +1,8 @@
 First layouts against sign-off
 ==============================
 
-We took the current netlist (27,815 cells) through every stage to GDS and
-ran sign-off's layout, timing and deck checks on the results, a group at a
+The current netlist (27,815 cells) went through every stage to GDS, and
+sign-off's layout, timing and deck checks ran on the results, a group at a
 time. Each run took about 3 minutes for the whole flow on 8 threads.
 
 The first layout passed the placement, grid, macros and routing checks. The

@@ -3,7 +3,7 @@ Hold margin and hold buffers
 
 ``repair_timing -hold -hold_margin M`` pads not only the ends that miss the
 margin but also those that meet it narrowly, up to about twice the margin.
-Behind the clock tree that is what we want, because the scan paths, where
+Behind the clock tree that padding is needed, because the scan paths, where
 each flop's QN drives its neighbour's SI a few microns away, all start out
 near zero hold slack and need a buffer anyway. Later in the flow the same
 habit costs thousands of buffers for a handful of ends that miss by a
@@ -15,8 +15,8 @@ cells to bring every end to 10 ps. The routed repair,
 ``repair_routed_timing -hold_margin 2``, found 21 ends that missed and
 added 2,088 buffers, all of which had to be routed again.
 
-We keep ``-hold_margin 5`` behind the tree, and from global route on we pass
-``-hold_missed_only``, so that only the ends that miss are padded. The routed
+The flow keeps ``-hold_margin 5`` behind the tree, and from global route on
+it passes ``-hold_missed_only``, so that only the ends that miss are padded. The routed
 margin went up from 2 to 4 ps, because sign-off read hold 1 to 3.5 ps worse
 than the flow on the layouts it timed.
 

@@ -2,7 +2,7 @@ Trial synthesis at one and two lanes
 ====================================
 
 The plan sizes the block by ``LANES`` and keeps the value whose synthesis
-lands nearest 48,000 cells. We synthesized the RTL of commit ``c066899``
+lands nearest 48,000 cells. The RTL of commit ``c066899`` was synthesized
 twice with ``make lanes``, which overrides ``LANES`` at synthesis only, at
 the slow corner against the functional constraints with a 1,000 ps clock.
 The settings are those of the flow's own synthesis (``make synth``), so the

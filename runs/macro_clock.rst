@@ -2,7 +2,7 @@ Macro clock pins ahead of the registers
 =======================================
 
 The plan clocks the twelve macros about 50 ps before the mean register
-arrival, so that the skew covers their 50 ps input hold. We tried two ways
+arrival, so that the skew covers their 50 ps input hold. Two ways were tried
 on the netlist of the current RTL, both at SS on estimated wires.
 
 In the first, the macros were taken off the clock net before the tree was
@@ -17,7 +17,7 @@ In the second, the macro clock pins were given a latency of -50 ps before
 real skew, and the latency was removed afterwards.
 
 ==========================  =================  ==================
-Figure                      Taps by hand       ``-latency_as_skew``
+Figure                      Separate taps      ``-latency_as_skew``
 ==========================  =================  ==================
 Macro lead, least           13.8 ps            40.7 ps
 Macro lead, most            97.8 ps            52.6 ps
@@ -26,7 +26,7 @@ Port registers from mean    within 28.6 ps     within 8.5 ps
 Hold buffers after repair   1,207              1,439
 ==========================  =================  ==================
 
-The tree builder's own skew is the one we kept. It costs 30 ps more
+The flow keeps the tree builder's own skew. It costs 30 ps more
 insertion delay, which the port budgets do not see because they count from
 the mean arrival. The hold buffers are almost all on scan paths and fill
 inputs, not into the macros. The leads are estimates, since the macros'

@@ -1,10 +1,10 @@
 Make from synthesis to GDS with sign-off's layout and timing checks
 ===================================================================
 
-We ran the stages through ``make final`` and ``make eco`` on the netlist of
+The stages ran through ``make final`` and ``make eco`` on the netlist of
 the current RTL (27,757 cells before scan, 34,187 placed cells at the end),
-with ``THREADS=8`` on a shared machine, and then sign-off's timing and layout
-groups on ``build/flow/6_final.def`` and its GDS with the project's own
+with ``THREADS=8`` on a shared machine. Sign-off's timing and layout groups
+then ran on ``build/flow/6_final.def`` and its GDS with the project's own
 configuration.
 
 ======  =========  ========  ======  ========  =========================================

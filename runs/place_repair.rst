@@ -24,8 +24,9 @@ The path ``code_tdata`` to ``code_ready_q`` goes through logic before its
 first register, and the placer pulled that register 200 um away from the
 west pins.
 
-We added ``repair_timing -setup`` to the placement stage, between
-``repair_design`` and detailed placement. It resized and swapped flavours of
+The placement stage now runs ``repair_timing -setup`` between
+``repair_design`` and detailed placement. On the same netlist it resized and
+swapped flavours of
 5,302 cells, rebuilt 375 cones and added 143 buffers for 152 removed, and all
 ends met.
 

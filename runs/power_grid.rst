@@ -3,7 +3,7 @@ Power grid and static drop
 
 The grid has M1 and M2 rails, M9 straps over the whole core, which are the
 block's supply pins, and M8 straps over each macro that stack down to the
-macros' M4 supply strips. We estimated the static drop with the router's
+macros' M4 supply strips. The static drop was estimated with the router's
 own analysis at SS (0.63 V), with the default activity of the cells and
 6 mW for each library macro and 4 mW for each gather macro, fed over the M9
 straps. Sign-off computes its drop at TT from the workload's activity, so

@@ -1,9 +1,9 @@
 Release 1.0 sign-off
 ====================
 
-We cloned commit ``6aa0611`` into an empty folder beside the locked limits,
-so that the lock check applied, linked its ``build/`` to an empty cache
-folder, and ran ``make signoff SIGNOFF_FLAGS=--record`` with ``THREADS=8``.
+``make signoff SIGNOFF_FLAGS=--record`` ran with ``THREADS=8`` in a clone of
+commit ``6aa0611``, made in an empty folder beside the locked limits so that
+the lock check applied, with its ``build/`` linked to an empty cache folder.
 It built both revisions from the RTL to GDS with the ECO stage, the views
 and the pictures, ran the sign-off command on each, then the project's own
 checks of each final layout, and compared the two revisions' pin order and
@@ -24,13 +24,22 @@ Two planted faults read the placed netlist ``2_place.v``, which only the
 equivalence step of ``make ci`` writes, so a sign-off build has none, and
 the clean copy failed before any fault was planted. Both faults now damage
 the ECO stage's netlist ``7_eco.v``, which is the netlist that ``make
-final-checks`` simulates. We checked by hand that both commands pass on the
-clean netlist and fail with their text on the damaged one, committed the
-change (``bc81c1b``), pulled it into the same checkout and ran the base
-revision's sign-off again with ``make REVISION=base revision-signoff
-SIGNOFF_FLAGS=--record``. The content stamps kept every layout stage, so only
-the sign-off command and the final checks ran again. The final revision's
-sign-off started after the pull and read the corrected entries too.
+final-checks`` simulates. The change (``bc81c1b``) was pulled into the same
+checkout, and the base revision's sign-off ran again with ``make
+REVISION=base revision-signoff SIGNOFF_FLAGS=--record``. The content stamps
+kept every layout stage, so only the sign-off command and the final checks
+ran again. In that run the faults check passed both entries, which means
+that both commands passed on the clean netlist and failed with their text on
+the damaged one. The run's report lists:
+
+::
+
+    faults  pass, 4 of 4 items, 435.8 s
+            pass wt_last_without_reset: the command exited with 1 and printed 'wt_last x'
+            pass scan_enable_tied_low: the command exited with 1 and printed 'came out as'
+
+The final revision's sign-off started after the pull and read the corrected
+entries too.
 
 Result
 ------
@@ -71,8 +80,8 @@ flow repeats exactly with its pinned thread count.
 Release runs
 ------------
 
-With the figures committed (commit ``be13f85``, the release commit), we
-ran ``signoff run --release`` on each configuration in the same checkout,
+With the figures committed (commit ``be13f85``, the release commit),
+``signoff run --release`` ran on each configuration in the same checkout,
 each into a folder of its own (``--out build/REVISION/signoff_release``,
 ``-j 7``, both at once). Both read the same build, and ``record`` now
 compared every figure with ``runs/signoff.csv``:

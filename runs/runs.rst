@@ -15,7 +15,7 @@ Run                                    Stage        WNS (ps)   TNS (ps)   Hold  
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 Placement without setup repair         place        -135.8     -3,514                                    27,620
 Placement with setup repair            place        +21.6      0                                         27,635
-Macro taps by hand                     cts          met        0          +10.5
+Separate macro taps                    cts          met        0          +10.5
 Macro lead by the tree builder         cts          met        0          +10.0
 First grid, to GDS                     final        +23.4      0          +2.0      0         0          28,070
 Denser M8, first sign-off              final        +28.6      0          +9.0      0         516 (M8)   28,070

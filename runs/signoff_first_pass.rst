@@ -1,7 +1,7 @@
 First full sign-off
 ===================
 
-We ran ``make signoff`` twice on a fresh clone, which rebuilds synthesis,
+``make signoff`` ran twice on a fresh clone. It rebuilds synthesis,
 the layout to GDS, the ECO stage, the views and the pictures, and then runs
 every check of the sign-off command in both modes at SS, TT and FF. The
 first run (layout of commit ``9dbb733``) failed five checks, all for causes

@@ -136,7 +136,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the design, one module per file; `OUTLIERS` on the top selects the revision |
-| `tb/` | the reference model, the self-checking testbench and our memory and clock-gate models |
+| `tb/` | the reference model, the self-checking testbench and the project's own memory and clock-gate models |
 | `tests/` | unit tests, the four-state reset bench, the scan shift bench and the planted faults |
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage |
