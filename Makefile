@@ -108,7 +108,7 @@ floorplan: $(FLOW_BUILD)/1_floorplan.odb
 
 # Placement, with the scan chains stitched
 $(eval $(call stamp,place,$(FLOW_BUILD)/1_floorplan.odb $(FLOW_SETUP) $(CONSTRAINTS) \
-	flow/place.tcl flow/scan_stitch.tcl))
+	flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl))
 $(FLOW_BUILD)/2_place.odb: $(STAMPS)/place.md5
 	$(call run_stage,place)
 place: $(FLOW_BUILD)/2_place.odb

@@ -11,6 +11,11 @@ source flow/scan_stitch.tcl
 
 # Timing-driven placement
 global_placement -timing_driven -density 0.6
+
+# Spare cells
+# They go in once the logic has its places, so that their sites follow the
+# units, and the detailed placer below legalizes them with the rest.
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # Port buffers, electrical and setup repair

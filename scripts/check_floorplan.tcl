@@ -433,6 +433,170 @@ if {[catch {
         lappend lines "note  signal_layers: no signal net is routed yet, so only pin layers were held to M1 to M7"
     }
 
+
+    # Spare cells
+    # Counted by cluster, type and region against the plan. Each cluster must
+    # be whole and compact, its inputs tied low by its own tie cell, its
+    # outputs open and its flops on clk. Lattice clusters must lie in their
+    # region, unit clusters among their unit's registers.
+    source flow/spare_plan.tcl
+    set regions [spare_regions $block]
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(.+)_tie_low$} [$inst getName] -> cluster]} {
+            dict lappend clusters $cluster $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [string match *_tie_low $name]} continue
+        set owner ""
+        dict for {cluster members} $clusters {
+            if {[string first spare_${cluster}_ $name] == 0} { set owner $cluster }
+        }
+        if {$owner eq ""} { set owner "(no tie cell)" }
+        dict lappend clusters $owner $inst
+    }
+
+    set expected_clusters {}
+    dict for {region shape} $spare_lattice {
+        lassign $shape columns rows
+        set count [expr {$columns * $rows * [llength [dict get $regions $region]]}]
+        for {set index 0} {$index < $count} {incr index} { lappend expected_clusters ${region}_$index }
+    }
+    set unit_registers [dict create]
+    dict for {unit entry} $spare_units {
+        lassign $entry pattern count
+        set registers [lmap inst [$block getInsts] {
+            expr {[string match $pattern [$inst getName]] && [kind_of $inst] eq "flop" && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+        }]
+        if {![llength $registers]} continue
+        dict set unit_registers $unit $registers
+        for {set index 0} {$index < $count} {incr index} { lappend expected_clusters ${unit}_$index }
+    }
+
+    set problems {}
+    set by_region [dict create]
+    set centres {}
+    set spare_flops {}
+    foreach cluster [lsort [dict keys $clusters]] {
+        set members [dict get $clusters $cluster]
+        if {$cluster ni $expected_clusters} { lappend problems "cluster $cluster is not in the plan" }
+        set types [dict create]
+        set xs {}
+        set ys {}
+        set tie_net NULL
+        foreach inst $members {
+            set master [[$inst getMaster] getName]
+            if {[string match *_tie_low [$inst getName]]} {
+                set tie_net [[$inst findITerm L] getNet]
+            } else {
+                dict incr types $master
+            }
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            set region [spare_region_of $regions [lindex $xs end] [lindex $ys end]]
+            if {$region eq ""} { set region outside }
+            dict set by_region $region $master [expr {[dict exists $by_region $region $master] ? [dict get $by_region $region $master] + 1 : 1}]
+        }
+        foreach {master count} $spare_cluster {
+            set found [expr {[dict exists $types $master] ? [dict get $types $master] : 0}]
+            if {$found != $count} { lappend problems "cluster $cluster has $found $master, plan $count" }
+        }
+        foreach master [dict keys $types] {
+            if {![dict exists $spare_cluster $master]} { lappend problems "cluster $cluster has [dict get $types $master] $master, which the plan does not list" }
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width > 10 * $dbu || $height > 10 * $dbu} {
+            lappend problems "cluster $cluster spreads over [microns $width] x [microns $height] um"
+        }
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        lappend centres [list $x $y]
+
+        set lattice_region [regsub {_[0-9]+$} $cluster ""]
+        if {[dict exists $spare_lattice $lattice_region]} {
+            if {[spare_region_of $regions $x $y] ne $lattice_region} {
+                lappend problems "cluster $cluster lies at [microns $x] [microns $y] um, outside $lattice_region"
+            }
+        } elseif {[dict exists $unit_registers $lattice_region]} {
+            set registers [dict get $unit_registers $lattice_region]
+            set rxs [lmap inst $registers { [$inst getBBox] xMin }]
+            set rys [lmap inst $registers { [$inst getBBox] yMin }]
+            set margin [expr {5 * $dbu}]
+            if {$x < [tcl::mathfunc::min {*}$rxs] - $margin || $x > [tcl::mathfunc::max {*}$rxs] + $margin ||
+                $y < [tcl::mathfunc::min {*}$rys] - $margin || $y > [tcl::mathfunc::max {*}$rys] + $margin} {
+                lappend problems "cluster $cluster lies at [microns $x] [microns $y] um, away from the registers of $lattice_region"
+            }
+        }
+
+        foreach inst $members {
+            if {[string match *_tie_low [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {$pin eq "CLK"} {
+                        set source [source_of $net]
+                        if {$source ne "clk"} { lappend problems "[$inst getName] CLK comes from $source, not clk" }
+                    } elseif {$tie_net eq "NULL" || $net ne $tie_net} {
+                        lappend problems "[$inst getName] $pin is not on the cluster's tie net"
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend problems "[$inst getName] $pin drives [$net getName]"
+                }
+            }
+            if {[kind_of $inst] eq "flop"} { lappend spare_flops $inst }
+        }
+    }
+    foreach cluster $expected_clusters {
+        if {![dict exists $clusters $cluster]} { lappend problems "planned cluster $cluster is missing" }
+    }
+
+    set region_text {}
+    foreach region {west library_band library_channels gather_band gather_channels east outside} {
+        if {![dict exists $by_region $region]} continue
+        set cells 0
+        set parts {}
+        dict for {master count} [dict get $by_region $region] {
+            incr cells $count
+            lappend parts "$count [lindex [split $master _] 0]"
+        }
+        lappend region_text "$region $cells ([join $parts {, }])"
+    }
+    set spare_cells [tcl::mathop::+ 0 {*}[lmap cluster [dict keys $clusters] { llength [dict get $clusters $cluster] }]]
+    result [expr {[llength $problems] == 0 && [dict size $clusters] > 0}] spares \
+        "[dict size $clusters] clusters of [llength $expected_clusters] planned, $spare_cells cells with their tie cells; by region: [join $region_text {; }][expr {[llength $problems] ? "; [llength $problems] problems: [join [lrange $problems 0 7] {; }]" : ""}]"
+
+    # Reach from any point of the standard-cell area to a whole cluster
+    set step [expr {2 * $dbu}]
+    set worst 0
+    set worst_place ""
+    dict for {region boxes} $regions {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            for {set x $x0} {$x <= $x1} {incr x $step} {
+                for {set y $y0} {$y <= $y1} {incr y $step} {
+                    set nearest ""
+                    foreach centre $centres {
+                        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+                    }
+                    if {$nearest eq ""} { set nearest [expr {1 << 40}] }
+                    if {$nearest > $worst} {
+                        set worst $nearest
+                        set worst_place "[microns $x] [microns $y]"
+                    }
+                }
+            }
+        }
+    }
+    result [expr {[llength $centres] > 0 && $worst <= $spare_reach_um * $dbu}] spare_reach \
+        "every point of the standard-cell area within [microns $worst] um of a whole cluster (worst at $worst_place um; plan [format %.0f $spare_reach_um])"
+
     # Scan chains
     set flops {}
     foreach inst [$block getInsts] {
@@ -508,9 +672,14 @@ if {[catch {
     set synchronizers [lmap inst $off_chain {
         expr {"SETN" in [dict get [master_info [$inst getMaster]] pins] || "RESETN" in [dict get [master_info [$inst getMaster]] pins] ? $inst : [continue]}
     }]
-    set names [lmap inst [lrange $off_chain 0 7] { $inst getName }]
-    result [expr {[llength $off_chain] == 4 && [llength $synchronizers] == 4}] scan_coverage \
-        "[dict size $on_chain] of [llength $flops] flops on chains, [llength $off_chain] off them ([join $names {, }]), which must be exactly the four reset synchronizer flops"
+    # Spare flops stay off the chains, so that a fix which takes one does
+    # not break a chain.
+    set off_spares [lmap inst $off_chain { expr {$inst in $spare_flops ? $inst : [continue]} }]
+    set off_other [lmap inst $off_chain { expr {$inst in $spare_flops ? [continue] : $inst} }]
+    set spares_on [lmap inst $spare_flops { expr {[dict exists $on_chain $inst] ? [$inst getName] : [continue]} }]
+    set names [lmap inst [lrange $off_other 0 7] { $inst getName }]
+    result [expr {[llength $off_other] == 4 && [llength $synchronizers] == 4 && [llength $spares_on] == 0}] scan_coverage \
+        "[dict size $on_chain] of [llength $flops] flops on chains, [llength $off_chain] off them: [llength $off_spares] spare flops (spare_*_SDFHx1_*)[expr {[llength $spares_on] ? " with [llength $spares_on] more on chains ([join [lrange $spares_on 0 3] {, }])" : ""}] and [llength $off_other] others ([join $names {, }]), which must be exactly the four reset synchronizer flops"
 } message]} {
     result 0 run "the check could not run: $message"
 }
