@@ -59,7 +59,7 @@ FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
 .PHONY: all synth lanes floorplan place cts grt route final eco views pictures placed-checks ci-flow \
 	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks \
-	base-layout base-floorplan revision-signoff signoff pin-order compare-lef clean FORCE
+	base-layout base-floorplan revision-signoff signoff pin-order spare-list compare-lef clean FORCE
 
 all: final
 
@@ -291,6 +291,7 @@ signoff:
 		$(MAKE) REVISION=$$revision revision-signoff || status=1; \
 	done; \
 	$(MAKE) pin-order || status=1; \
+	$(MAKE) spare-list || status=1; \
 	$(MAKE) compare-lef || status=1; \
 	exit $$status
 
@@ -299,6 +300,11 @@ signoff:
 pin-order:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision eco; done
 	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/7_eco.def) doc/pin_order.csv
+
+# Spare cells of both final layouts, for a metal-only fix
+spare-list:
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision eco; done
+	python3 scripts/spare_list.py $(foreach revision,$(REVISIONS),$(revision)=build/$(revision)/flow/7_eco.def) doc/spares.csv
 
 # Size and pins of both revisions' abstracts, which must agree
 compare-lef:

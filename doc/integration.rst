@@ -248,8 +248,9 @@ Chain  Clock       Input       Output       Base: flops,    Final: flops,
 7      ring_clk    scan_in[7]  scan_out[7]  199, yes        199, yes
 =====  ==========  ==========  ===========  ==============  ==============
 
-That is 7,123 of the base revision's 7,127 flip-flops and 7,894 of the
-final revision's 7,898. The four left off are the reset synchronizer flops.
+That is 7,123 of the base revision's 7,185 flip-flops and 7,894 of the
+final revision's 7,960. Left off are the four reset synchronizer flops and
+the spare flops (58 in the base revision, 62 in the final one).
 The longest chain takes 990 shifts in the base revision and 1,100 in the
 final one, 11.0 us at 100 MHz. The chains are stitched by location after
 placement, so the lengths belong to one layout, and a test program must use
@@ -258,6 +259,33 @@ the chain list of the revision that is placed
 
 In functional mode ``scan_out`` shows the last flip-flop of each chain. It
 toggles and carries no function, so the tile must not use it there.
+
+Spare cells and metal-only fixes
+-------------------------------
+
+Both layouts carry clusters of spare cells, 29 in the base revision and 31
+in the final one, 19 cells each. The plan gives their types, regions and
+reach. ``doc/spares.csv`` lists every spare cell of both final layouts with
+its revision, cluster, region, cell type, instance name and lower-left
+corner in um. ``make spare-list`` writes it with ``scripts/spare_list.py``
+from the ECO stage's DEF of each revision.
+
+A fix takes its cells from the cluster nearest to the logic that it changes,
+which is never more than 55 um away. For each spare used:
+
+1. Disconnect its inputs from the cluster's tie net (``spare_CLUSTER_zero``)
+   and connect them to the nets of the fix. An input that the fix holds at 0
+   stays on the tie net, and one held at 1 goes to the cluster's ``TIEHIx1``.
+2. Connect its output to the loads of the fix.
+3. A spare flop already has ``clk``. Its ``SE`` and ``SI`` stay tied low, so
+   it is not scanned, and the scan chains do not change.
+4. Destroy the wires of every net whose pins changed, route them again on
+   the routed database, and run sign-off with the fix's own configuration
+   and a ``[frozen]`` table that keeps ``base_layers``.
+
+The cells keep their places, so the base layers do not change. A fix that
+needs more than one cluster holds, or a cell type that no cluster has, needs
+a new placement.
 
 Hand-off views
 --------------

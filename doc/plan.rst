@@ -260,6 +260,75 @@ SS (skew 24 ps, insertion 403 ps), so the case that the trunk was meant to
 solve does not arise at this size. The trunk is kept in mind for a larger
 revision.
 
+Spare cells
+-----------
+
+Both revisions carry clusters of spare cells, so that a late logic fix can
+be made in metal alone, with every cell and base layer kept. A cluster holds
+one set of every type that a small fix is built from:
+
+=====================  =====  ===============================================
+Cell                   Count  Use in a fix
+=====================  =====  ===============================================
+``INVx2``              2      inversion, select of a 2:1 mux
+``BUFx2``              2      buffering a new or longer wire
+``NAND2x1``            2      any two-input function, with the inverters
+``NOR2x1``             2      any two-input function, with the inverters
+``AOI21x1``            1      and-or term, such as a qualified enable
+``OAI21x1``            1      or-and term
+``AOI22x1``            1      two and terms
+``OAI22x1``            1      two or terms
+``XOR2x1``             1      compare, parity, sign
+``XNOR2x1``            1      equality compare
+``AO22x1``             1      2:1 mux, with a spare inverter on the select
+``TIEHIx1``            1      a constant 1
+``SDFHx1``             2      a new pipeline or state bit
+=====================  =====  ===============================================
+
+The library has no mux cell, so the mux is an ``AO22x1`` with one spare
+inverter. All are RVT, like most of the logic, and the flop is the scan flop
+that the design's own registers use. Each cluster also has a ``TIELOx1`` that
+holds every spare input low and serves a fix as a constant 0, so a cluster is
+19 cells. Outputs are left open. The gates are dont_touch, so repair neither
+sizes nor removes them. The flops are not, because a dont_touch flop stops
+the tree builder. Their clocks hang on the ``clk`` root, so that the tree
+gives them a balanced leaf and a fix that takes one does not disturb the
+skew. Spare flops are not on the scan chains: a fix that takes one would
+otherwise break a chain. The floorplan check names them among the flops off
+the chains.
+
+The clusters go in after the timing-driven global placement, and the
+detailed placer legalizes them with the logic. Every logic region of the
+strip, found from the macro row, gets a lattice of clusters, and the units
+where a late fix is likeliest get extra clusters at the middle register of
+equal shares of their registers, taken from west to east:
+
+======================  ========================================  =========
+Region or unit          Where                                     Clusters
+======================  ========================================  =========
+west                    core west of the library row              2
+library band            under the library row                     3
+library channels        the two pin channels of the library row   2
+gather band             under the gather row                      4
+gather channels         the four pin channels of the gather row   4
+east                    core east of the gather row               4
+lanes                   scale to round, both lanes                3
+output buffer           the east end                              3
+unpacker                header and code parsing                   2
+page sequencer          copy control                              2
+outlier path            final revision only                       2
+======================  ========================================  =========
+
+That makes 29 clusters (551 cells) in the base revision and 31 (589 cells) in
+the final, about 2% of the placed cells of each (27,745 and 30,529 without
+spares). With the lattice alone, any point of the standard-cell area lies
+within 55 um (Manhattan) of a whole cluster. The worst points are the north
+ends of the pin channels, 42 um above their cluster and 8 um to the side.
+With the platform's wire values, 55 um of M4 is about 1.1 kohm and 10 fF,
+or 6 ps of wire delay, plus that load on the driving cell. The floorplan check counts the spares by
+cluster, type and region, checks their ties, open outputs and clocks, and
+measures the reach on a 2 um grid.
+
 Budgets
 -------
 

@@ -92,7 +92,7 @@ foreach site $sites {
   set x [expr {min(max($x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
   set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
 
-  set tie_net [odb::dbNet_create $block spare_${cluster}_tie_low]
+  set tie_net [odb::dbNet_create $block spare_${cluster}_zero]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_${cluster}_tie_low]
   [$tie findITerm L] connect $tie_net
   set cells [list $tie]

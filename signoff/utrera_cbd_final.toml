@@ -76,6 +76,13 @@ says = "FAIL  pin_edges"
 needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
 
 [[fault]]
+name = "spare_of_wrong_type"
+build = "python3 tests/faults/swap_spare_type.py build/final/flow/2_place.def spare_east_0_XOR2x1_0 XNOR2x1_ASAP7_75t_R"
+command = "CHECK_DEF=build/final/flow/2_place.def CHECK_BASE_DEF=build/final/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final/faults/check_spares.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  spares"
+needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
+
+[[fault]]
 name = "wt_last_without_reset"
 build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v wt_last D"
 command = "THREADS=1 bash tools/xprop.sh build/final/flow/7_eco.v build/final/faults/xprop"
