@@ -10,6 +10,7 @@ module utrera_cbd_tb;
   localparam real RESET_MIN_NS = 50.0;
   localparam real SNAPSHOT_AGE_NS = 8 * RING_PERIOD_NS;
   localparam int LATENCY_LIMIT = 12;
+  localparam int FIRST_PAIR_LATENCY = 9;
   localparam int LATENCY_RECOVERY = 16;
   localparam int HISTORY = 4096;
   localparam int PAGE_ROWS = 256;
@@ -1631,6 +1632,90 @@ module utrera_cbd_tb;
     index = last_fill_index;
   endtask
 
+  // A fill taken 7 cycles after the header that looks its page ahead. The copy into half 0 is stale from that
+  // edge, so the next group's header finds no half holding the page and queues a second copy, which the held fill
+  // makes stale too. The fill is written after both copies have read the page, and a third copy follows it.
+  task automatic stale_lookahead_copy();
+    bit [31:0] value;
+    bit [1:0] reader;
+    bit [1:0] spare;
+    longint copies_before;
+    longint misses_before;
+    longint misses_after;
+    longint header_cycle;
+    longint fill_cycle;
+    longint rise_cycle;
+    longint weights_cycle;
+    int previous;
+    wait_drained(5000);
+    wait_fills(1000);
+    push_group(0, 1, 1'b1, 1, 1'b0);
+    push_group(1, 0, 1'b0, 1, 1'b1);
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    ring_read_settled(ADDRESS_STATUS, value);
+    if (value[4] !== 1'b1 || value[8] !== 1'b1)
+      fail($sformatf("bench error: STATUS %h, both halves must hold a page", value));
+    reader = value[10:9];
+    spare = 2'd0;
+    while (spare == value[6:5] || spare == value[10:9])
+      spare++;
+    ring_read(ADDRESS_COPIES, value);
+    copies_before = longint'(value);
+    read_miss_stalls(misses_before);
+
+    focus_page = spare;
+    focus_rows = '{61};
+    focus_percent = 40;
+    previous = pages.accepted;
+    header_cycle = group_start_cycle;
+    push_group(reader, spare, 1'b1, 10, 1'b0);
+    push_group(spare, 0, 1'b0, 2, 1'b1);
+    while (group_start_cycle == header_cycle)
+      @(negedge clk);
+    header_cycle = group_start_cycle;
+    while (cycle < header_cycle + 5)
+      @(negedge clk);
+    push_fill(spare, 61, random_row());
+    while (pages.accepted == previous)
+      @(negedge clk);
+    fill_cycle = cycle;
+    version_floor = last_fill_index + 1;
+    rise_cycle = -1;
+    while (rise_cycle < 0) begin
+      @(negedge clk);
+      if (fill_ready === 1'b1)
+        rise_cycle = cycle;
+      if (cycle - header_cycle > 2000)
+        fail("fill_ready stayed low after the stale copy");
+    end
+    while (expected.size() > 0 && expected[0].group.page != spare)
+      @(negedge clk);
+    while (expected.size() > 0 && expected_beat == 0)
+      @(negedge clk);
+    weights_cycle = present_cycle;
+    wait_drained(3000);
+    focus_page = -1;
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    ring_read(ADDRESS_COPIES, value);
+    read_miss_stalls(misses_after);
+    $display("  stale lookahead copy: fill taken %0d cycles and fill_ready high %0d cycles after the header, %0d copies, %0d miss stall cycles",
+             fill_cycle - header_cycle, rise_cycle - header_cycle, longint'(value) - copies_before,
+             misses_after - misses_before);
+    if (fill_cycle != header_cycle + 7)
+      fail("bench error: the fill was not taken 7 cycles after the header");
+    if (longint'(value) - copies_before != 3)
+      fail($sformatf("stale lookahead copy: COPIES rose by %0d, 3 expected", longint'(value) - copies_before));
+    if (rise_cycle - header_cycle != 2 * PAGE_ROWS + 2)
+      fail($sformatf("stale lookahead copy: fill_ready high %0d cycles after the header, %0d expected",
+                     rise_cycle - header_cycle, 2 * PAGE_ROWS + 2));
+    if (weights_cycle < rise_cycle + PAGE_ROWS)
+      fail($sformatf("stale lookahead copy: first weights %0d cycles after fill_ready rose, before a third copy could end",
+                     weights_cycle - rise_cycle));
+    if (misses_after - misses_before != first_latency - FIRST_PAIR_LATENCY)
+      fail($sformatf("stale lookahead copy: MISS_STALLS rose by %0d, the first pair waited %0d cycles",
+                     misses_after - misses_before, first_latency - FIRST_PAIR_LATENCY));
+  endtask
+
   task automatic test_fill();
     int index;
     longint base;
@@ -1768,6 +1853,7 @@ module utrera_cbd_tb;
     read_miss_stalls(after);
     if (after != misses)
       fail($sformatf("MISS_STALLS rose from %0d to %0d with fills of other pages during the copies", misses, after));
+    stale_lookahead_copy();
     finish_run();
   endtask
 
@@ -2220,6 +2306,8 @@ module utrera_cbd_tb;
     longint fill_taken;
     ring_request during;
     bit [31:0] value;
+    bit [63:0] stale_header;
+    int stale_blocks;
     announce({"rst_n alone between edges with code_tready, fill_ready and wt_valid high, held 50 ns, stream, fill and ",
               "ring access offered from the first cycle after and not taken at the first two edges; counters, error and ",
               "tags cleared; ring served during the reset, counters read while rst_n is low across the snapshot period ",
@@ -2256,6 +2344,19 @@ module utrera_cbd_tb;
       #(period_ns * 0.2);
       core_reset_begin();
       check_core_gated();
+
+      // an old block offered again after the reset, whose first beat parses as a valid header
+      if (round == 0) begin
+        stale_header = make_header(random.scale(), 1'b1, 2'd1, 2'd0, 1'b1, HEADER_TAG, 34'(random.bits64()));
+        if (OUTLIERS)
+          stale_header[34:32] = 3'd2;
+        push_beat(stale_header, 1'b0);
+        if (OUTLIERS)
+          push_beat(outlier_beat(), 1'b0);
+        push_beat(code_beat(1), 1'b0);
+        push_beat(code_beat(1), 1'b1);
+        stale_blocks = parser.block_serial;
+      end
       restart_traffic(round);
       offers = core_release_offers;
       code_before = code_transfers;
@@ -2289,6 +2390,11 @@ module utrera_cbd_tb;
       $display("  round %0d: code beat taken %0d and fill taken %0d cycles after the reset", round, code_taken,
                fill_taken);
 
+      if (round == 0) begin
+        wait_drained_partial(2000);
+        if (parser.block_serial == stale_blocks)
+          fail("bench error: the old header after the core reset opened no block");
+      end
       if (round == 2) begin
         wait_ring_cycles(12);
         wait_drained_partial(2000);
@@ -2476,6 +2582,71 @@ module utrera_cbd_tb;
     finish_run();
   endtask
 
+  // both resets after the header, the outlier beat, the A beat or the B beat of an outlier block, with a code beat,
+  // a fill and a flit offered from the first cycle after the release
+  task automatic outlier_both_resets();
+    longint base;
+    longint released;
+    longint code_before;
+    longint code_taken;
+    longint fill_taken;
+    int fills_before;
+    int offers;
+    int ring_offers;
+    outlier_percent = 100;
+    ready_mode = READY_HIGH;
+    for (int taken = 1; taken <= 4; taken++) begin
+      wait_fills(4000);
+      wait_drained(5000);
+      base = code_transfers - queued_beats;
+      push_group(taken % 2, 1 - taken % 2, 1'b1, 2, 1'b0);
+      code_stop_at = base + queued_beats + taken;
+      push_fixed_block(taken % 2, 1'b0, taken, 1'b0, 1'b1);
+      wait_stopped(3000);
+      wait_cycles(taken == 2 ? 20 : 0);
+      @(negedge clk);
+      #(period_ns * 0.3);
+      ring_noise_percent = 100;
+      ring_offers = ring_release_offers;
+      core_reset_begin();
+      ring_reset_begin();
+      check_core_gated();
+      check_ring_gated();
+      code_stop_at = 64'h7FFF_FFFF_FFFF_FFFF;
+      restart_traffic(taken % 3);
+      offers = core_release_offers;
+      code_before = code_transfers;
+      fills_before = pages.accepted;
+      #(RESET_MIN_NS - 0.001);
+      core_reset_end();
+      ring_reset_end();
+      released = cycle;
+      code_taken = -1;
+      fill_taken = -1;
+      while (fill_taken < 0 || code_taken < 0) begin
+        @(negedge clk);
+        if (code_taken < 0 && code_transfers != code_before)
+          code_taken = cycle - released;
+        if (fill_taken < 0 && pages.accepted != fills_before)
+          fill_taken = cycle - released;
+        if (cycle - released > 10)
+          fail("code or fill port did not take its beat within 10 cycles of both resets");
+      end
+      wait_ring_cycles(4);
+      ring_noise_percent = 0;
+      if (core_release_offers != offers + 2 || ring_release_offers != ring_offers + 2)
+        fail("bench error: no beat or flit at one of the first two edges after both resets");
+      $display("  both resets after beat %0d of an outlier block: code beat taken %0d and fill taken %0d cycles after",
+               taken, code_taken, fill_taken);
+      wait_fills(4000);
+      wait_drained(5000);
+      settle_enable($sformatf("both resets after beat %0d of an outlier block", taken));
+      wait_drained(5000);
+      check_idle_registers(1'b0, 1'b1, 1'b0);
+    end
+    outlier_percent = 50;
+  endtask
+
   task automatic test_both_reset();
     announce({"both resets together at 50 ns, repeatedly at random points, from whatever state the flops and memories ",
               "start in, then full traffic"});
@@ -2504,6 +2675,13 @@ module utrera_cbd_tb;
       both_reset_pulse(RESET_MIN_NS);
       restart_traffic(random.range(0, 3));
       wait_cycles(random.range(0, 3));
+    end
+    if (OUTLIERS) begin
+      feeder_on = 1'b0;
+      ring_noise_percent = 0;
+      fill_gap_percent = 0;
+      outlier_both_resets();
+      ring_noise_percent = 20;
     end
     ready_mode = READY_HIGH;
     fill_gap_percent = 0;
