@@ -270,12 +270,24 @@ so a fill never delays a copy. Writing a row of page ``p``:
 
 * clears the valid bit of any half tagged ``p``, so the next group that uses
   ``p`` copies it again and sees the new row;
-* marks a copy of ``p`` in progress as stale, so that copy ends with its half
-  invalid (the copy counts as stale from the edge that transfers the fill
-  beat, so a group whose first header comes while that copy runs finds no half
-  holding the page and has it copied again);
+* marks every copy of ``p`` that is queued or in progress as stale, so that
+  copy ends with its half invalid. The copy counts as stale from the edge that
+  transfers the fill beat, not from the row write, and a copy of ``p`` queued
+  while that fill waits is stale from the start. A group whose first header
+  comes in that time finds no half holding the page, so it has the page copied
+  again, and once the row is written it copies the page once more;
 * leaves a group that is already decoding from a half tagged ``p`` reading
   that half to its end.
+
+For example, half 0 holds page 0 and half 1 holds page 1. A 10-block group
+of page 1 names page 3 as its next page, so page 3 is copied into half 0. A
+fill of page 3 is taken 7 cycles after that header and makes the copy stale.
+The 2-block group of page 3 that follows queues a second copy into half 0,
+which the waiting fill makes stale as well. The fill row is written after the
+second copy's last read, so ``fill_ready`` is high again 514 cycles
+(2 x 256 + 2) after the first header, and a third copy then gives the group
+its page. COPIES rises by 3, and MISS_STALLS by the wait of the group's first
+vector pair.
 
 Fills of other pages do not interact with decoding. Note that a steady run
 of fills into the page that a waiting group needs makes its copy stale again
@@ -310,7 +322,25 @@ With ``wt_ready`` held high and a stream that is never starved, the block
 sustains one weight beat per cycle: 16 weights per cycle, with three input
 beats accepted for every four output beats, or four for four where a block
 carries an outlier beat. ``code_tready`` follows the issue
-schedule, so the block does not collect beats ahead of need.
+schedule, so the block does not collect beats ahead of need. The input FIFO
+holds four beats, and one beat leaves it per cycle: a header, an outlier beat
+or a discarded beat as soon as it is at the head, and a code beat when its
+first vector pair issues. The pending pairs are the two pairs of each
+accepted code beat that have not issued yet. ``code_tready`` is registered,
+and is high in the cycle after an edge exactly when decode enable is 1 and,
+counting the beat transferred and the pair issued at that edge:
+
+==============================  ====================================================
+Next beat of the stream         ``code_tready`` high when
+==============================  ====================================================
+header or outlier beat          the FIFO holds at most one beat
+discarded beat                  the FIFO holds at most three beats
+code beat, base revision        the FIFO holds at most three beats, no code beat was
+                                transferred at that edge, and at most one pair is
+                                pending
+code beat, final revision       the FIFO holds at most three beats and at most two
+                                pairs are pending
+==============================  ====================================================
 
 The latency of a code beat is the number of ``clk`` edges from the edge that
 transfers it to the edge after which its last weights are on ``wt_data``
@@ -318,6 +348,10 @@ with ``wt_valid`` high. A code beat that meets no stall (no copy wait and
 ``wt_ready`` high since it was accepted) has a latency of at most 12 cycles.
 After ``wt_ready`` has been low, the latency returns within 16 cycles of
 ``wt_ready`` going high for good.
+
+Latency is defined for code beats only. A header and an outlier beat give no
+weights of their own, so they have no latency, and the time they spend in
+the block shows in the latency of the code beats that follow them.
 
 Register ring
 -------------
@@ -362,8 +396,12 @@ and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
 busy in bit 12 and the core's
 decode enable in bit 13. Busy is 1 while a page copy is in progress or
 while the credit of an issued vector pair is out, which is from the pair's
-issue to the cycle after its weight beat is transferred. Beats held in the block before their pairs issue (a header, an
-outlier beat, or a code beat waiting for a page or for room) do not count.
+issue to the cycle after its weight beat is transferred. A page copy is in
+progress from the edge at which it is queued (its group's first header
+leaving the input FIFO, or a repeat copy after a stale one) to the edge at
+which its last row reaches the copy register. Beats held in the block before
+their pairs issue (a header, an outlier beat, or a code beat waiting for a
+page or for room) do not count.
 The counters are 32 bits wide and wrap.
 
 The control register and the counters live in the core domain. A write to
