@@ -26,6 +26,9 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+
+  # Spare cells stand out in the first highlight colour
+  select -type Inst -name spare_* -highlight 0
   save_image -width 1200 $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
