@@ -3,7 +3,8 @@
 
 Writes one row per spare cell, with its revision, cluster, region, cell type,
 instance name and lower-left corner in um, for an ECO to pick from. The
-regions are those of the spare cell plan, found from the macro row.
+regions are those of the spare cell plan, found from the macro row, and a
+cell lies in the region of its centre, as the floorplan check counts it.
 """
 import csv
 import os
@@ -23,6 +24,15 @@ def macro_sizes(names):
             raise SystemExit(f"spare_list: no SIZE in {path}")
         sizes[name] = tuple(float(value) for value in found.groups())
     return sizes
+
+
+def cell_widths():
+    path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", "asap7sc7p5t_28_R_1x_220121a.lef")
+    with open(path) as file:
+        found = re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY", file.read(), re.M | re.S)
+    if not found:
+        raise SystemExit(f"spare_list: no cell sizes in {path}")
+    return {name: float(width) for name, width in found}
 
 
 def regions(text, units):
@@ -77,13 +87,18 @@ def spares(revision, path):
     cells = re.findall(r"^\s*- (spare_\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
     if not cells:
         raise SystemExit(f"spare_list: {path} has no spare cells")
+    widths = cell_widths()
     rows = []
     for name, master, x, y in cells:
+        if master not in widths:
+            raise SystemExit(f"spare_list: no size for {master}")
+        centre_x = int(x) + round(widths[master] * units / 2)
+        centre_y = int(y) + ROW_HEIGHT // 2
         found = re.match(r"spare_(.+?)_(tie_low|[A-Za-z0-9]+_\d+)$", name)
         if not found:
             raise SystemExit(f"spare_list: cannot read the cluster of {name}")
         cluster = found.group(1)
-        rows.append([revision, cluster, region_of(boxes, int(x), int(y)), master, name,
+        rows.append([revision, cluster, region_of(boxes, centre_x, centre_y), master, name,
                      f"{int(x) / units:.3f}", f"{int(y) / units:.3f}"])
     return sorted(rows, key=lambda row: (row[0], float(row[5]), row[1], row[4]))
 
