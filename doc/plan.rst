@@ -320,8 +320,9 @@ outlier path            final revision only                       2
 ======================  ========================================  =========
 
 That makes 29 clusters (551 cells) in the base revision and 31 (589 cells) in
-the final, about 2% of the placed cells of each (27,745 and 30,529 without
-spares). With the lattice alone, any point of the standard-cell area lies
+the final. That is 2.0% and 1.9% of the synthesized cells (27,745 and 30,529),
+and 1.7% of the logic cells placed without spares in release 1.0 (31,528 and
+34,524, buffers and scan flops included). With the lattice alone, any point of the standard-cell area lies
 within 55 um (Manhattan) of a whole cluster. The worst points are the north
 ends of the pin channels, 42 um above their cluster and 8 um to the side.
 With the platform's wire values, 55 um of M4 is about 1.1 kohm and 10 fF,
