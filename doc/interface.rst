@@ -323,10 +323,16 @@ sustains one weight beat per cycle: 16 weights per cycle, with three input
 beats accepted for every four output beats, or four for four where a block
 carries an outlier beat. ``code_tready`` follows the issue
 schedule, so the block does not collect beats ahead of need. The input FIFO
-holds four beats, and one beat leaves it per cycle: a header, an outlier beat
-or a discarded beat as soon as it is at the head, and a code beat when its
-first vector pair issues. The pending pairs are the two pairs of each
-accepted code beat that have not issued yet. ``code_tready`` is registered,
+holds four beats, and one beat leaves it per cycle. A header, an outlier beat
+or a discarded beat leaves as soon as it is at the head. A code beat leaves
+for a one-beat code register, from which its two vector pairs issue one per
+cycle. It leaves at once if that register is empty, and then issues its first
+pair at the same edge unless the pair waits for a page copy or for a credit.
+Otherwise it leaves at the edge at which the last pair in the register
+issues, and its own first pair can issue at the next edge. Every issued pair
+holds one of 11 credits until the cycle after its weight beat is transferred,
+and no pair issues while all 11 are out. The pending pairs are the two pairs
+of each accepted code beat that have not issued yet. ``code_tready`` is registered,
 and is high in the cycle after an edge exactly when decode enable is 1 and,
 counting the beat transferred and the pair issued at that edge:
 

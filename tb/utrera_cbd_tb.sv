@@ -14,6 +14,10 @@ module utrera_cbd_tb;
   localparam int LATENCY_RECOVERY = 16;
   localparam int HISTORY = 4096;
   localparam int PAGE_ROWS = 256;
+  localparam int CREDITS = 11;
+  localparam int ISSUE_TO_OUTPUT = 8;
+  localparam int FLOW_LAG = ISSUE_TO_OUTPUT + 1;
+  localparam int FLOW_EDGES = 64;
 
   // Run settings
   real period_ns;
@@ -104,6 +108,22 @@ module utrera_cbd_tb;
 
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_PERIODIC} ready_mode_e;
 
+  typedef enum {NEXT_HEADER, NEXT_DISCARDED, NEXT_CODE} next_beat_e;
+  string NEXT_BEAT_NAMES[3] = '{"header or outlier", "discarded", "code"};
+
+  // ports at one clk edge, as sampled before it
+  typedef struct {
+    bit reset;
+    bit code_ready;
+    bit transfer;
+    bit transfer_code;
+    next_beat_e next_beat;
+    bit weight_valid;
+    bit weight_ready;
+    int enable;
+    realtime stamp;
+  } flow_edge_t;
+
   // what becomes of a flit taken at a ring edge
   typedef enum {SLOT_TAKEN, SLOT_DROPPED} slot_state_e;
 
@@ -167,6 +187,20 @@ module utrera_cbd_tb;
   longint history_stalls[HISTORY];
   int history_next;
   longint history_count;
+
+  // input FIFO, code register and credits as the bench follows them, FLOW_LAG edges behind
+  flow_edge_t flow_edges[FLOW_EDGES];
+  longint flow_edge;
+  bit flow_synced;
+  bit flow_sure;
+  bit flow_fifo[$];
+  int flow_held;
+  int flow_credits;
+  int flow_buffered;
+  longint last_code_transfer;
+  longint last_weight_valid;
+  longint ready_compared;
+  longint ready_compared_disabled;
 
   // decode enable as the core uses it
   enable_event_t enable_events[$];
@@ -251,6 +285,8 @@ module utrera_cbd_tb;
   end
 
   function automatic void check_core_ports();
+    bit transfer;
+    bit transfer_code;
     if (!core_reset_active && cycle > core_release_cycle + 3) begin
       if ($isunknown({code_tready, fill_ready, wt_valid}))
         fail("a handshake output is unknown after reset");
@@ -282,7 +318,9 @@ module utrera_cbd_tb;
     end
 
     // code port
-    if (code_tvalid && code_tready === 1'b1) begin
+    transfer = code_tvalid && code_tready === 1'b1;
+    transfer_code = next_beat_kind() == NEXT_CODE;
+    if (transfer) begin
       if (enable_definitely_off())
         fail("code beat accepted while decode enable is 0");
       accept_code_beat(code_tdata, code_tlast);
@@ -293,6 +331,8 @@ module utrera_cbd_tb;
 
     check_weight_port();
     record_history();
+    flow_record(transfer, transfer && transfer_code);
+    flow_update();
   endfunction
 
   function automatic void accept_code_beat(bit [63:0] data, bit last);
@@ -474,6 +514,146 @@ module utrera_cbd_tb;
     endcase
   endfunction
 
+  // Input FIFO, code register and credits
+  //
+  // Pair issues are not seen at the ports, so the model runs FLOW_LAG edges behind and reads each issue from the
+  // weight port, where a result is shown ISSUE_TO_OUTPUT edges after its issue while the output buffer is empty.
+  // A pair that could issue and does not show is taken as a copy wait. Where the buffer hides the issue, the model
+  // assumes it and stops comparing until the block is empty again.
+
+  function automatic next_beat_e next_beat_kind();
+    case (parser.state)
+      EXPECT_HEADER, EXPECT_OUTLIER: return NEXT_HEADER;
+      DISCARD: return NEXT_DISCARDED;
+      default: return NEXT_CODE;
+    endcase
+  endfunction
+
+  function automatic void flow_record(bit transfer, bit transfer_code);
+    flow_edge_t item;
+    item.reset = core_reset_active || cycle <= core_release_cycle + 3;
+    item.code_ready = code_tready === 1'b1;
+    item.transfer = transfer;
+    item.transfer_code = transfer_code;
+    item.next_beat = next_beat_kind();
+    item.weight_valid = wt_valid === 1'b1;
+    item.weight_ready = wt_ready;
+    item.enable = enable_known();
+    item.stamp = $realtime;
+    flow_edges[cycle % FLOW_EDGES] = item;
+    if (transfer)
+      last_code_transfer = cycle;
+    if (item.weight_valid)
+      last_weight_valid = cycle;
+  endfunction
+
+  // nothing taken for a while and every weight out, so the FIFO, the code register and the output buffer are
+  // empty and every credit is back
+  function automatic bit flow_quiet();
+    return !core_reset_active && cycle > core_release_cycle + 20 && outstanding_beats() == 0
+           && cycle - last_code_transfer > 20 && cycle - last_weight_valid > 12;
+  endfunction
+
+  function automatic void flow_update();
+    while (flow_edge <= cycle - FLOW_LAG) begin
+      flow_step(flow_edge);
+      flow_edge++;
+    end
+    if ((!flow_synced || !flow_sure) && flow_quiet()) begin
+      flow_synced = 1'b1;
+      flow_sure = 1'b1;
+      flow_fifo.delete();
+      flow_held = 0;
+      flow_credits = CREDITS;
+      flow_buffered = 0;
+    end
+  endfunction
+
+  function automatic void flow_step(longint clock_edge);
+    flow_edge_t now;
+    flow_edge_t previous;
+    flow_edge_t after;
+    flow_edge_t loaded;
+    flow_edge_t shown;
+    bit head_code;
+    bit head_other;
+    bit eligible;
+    bit load;
+    bit observable;
+    bit fire;
+    bit taken;
+    bit rule;
+    bit want;
+    int codes;
+    int pending;
+    now = flow_edges[clock_edge % FLOW_EDGES];
+    previous = flow_edges[(clock_edge - 1) % FLOW_EDGES];
+    after = flow_edges[(clock_edge + 1) % FLOW_EDGES];
+    loaded = flow_edges[(clock_edge + ISSUE_TO_OUTPUT) % FLOW_EDGES];
+    shown = flow_edges[(clock_edge + FLOW_LAG) % FLOW_EDGES];
+    if (now.reset || after.reset || loaded.reset || shown.reset)
+      flow_synced = 1'b0;
+
+    // pair issue
+    head_code = flow_fifo.size() > 0 && flow_fifo[0];
+    head_other = flow_fifo.size() > 0 && !flow_fifo[0];
+    eligible = (flow_held > 0 || head_code) && flow_credits > 0;
+    load = !loaded.weight_valid || loaded.weight_ready;
+    observable = flow_buffered == 0 && load;
+    fire = observable ? shown.weight_valid : eligible;
+    if (fire && !eligible)
+      flow_synced = 1'b0;
+    if (!observable && eligible)
+      flow_sure = 1'b0;
+
+    // output register and buffer at the edge the result arrives
+    taken = load && (flow_buffered > 0 || fire);
+    if ((load ? taken : 1'b1) != shown.weight_valid)
+      flow_synced = 1'b0;
+    flow_buffered += int'(fire) - int'(taken);
+    if (!flow_synced)
+      return;
+
+    // code register and FIFO
+    if (flow_held > 0) begin
+      if (fire && flow_held == 1 && head_code) begin
+        void'(flow_fifo.pop_front());
+        flow_held = 2;
+      end else if (fire) begin
+        flow_held--;
+      end
+    end else if (head_code) begin
+      void'(flow_fifo.pop_front());
+      flow_held = fire ? 1 : 2;
+    end
+    if (head_other)
+      void'(flow_fifo.pop_front());
+    if (now.transfer)
+      flow_fifo.push_back(now.transfer_code);
+    flow_credits += int'(previous.weight_valid && previous.weight_ready) - int'(fire);
+
+    // code_tready after the edge
+    codes = 0;
+    foreach (flow_fifo[i])
+      codes += int'(flow_fifo[i]);
+    pending = flow_held + 2 * codes;
+    case (now.next_beat)
+      NEXT_HEADER: rule = flow_fifo.size() <= 1;
+      NEXT_DISCARDED: rule = flow_fifo.size() <= 3;
+      default: rule = flow_fifo.size() <= 3 && (OUTLIERS ? pending <= 2 : !now.transfer_code && pending <= 1);
+    endcase
+    if (flow_sure && (!rule || now.enable != 2)) begin
+      want = rule && now.enable == 1;
+      ready_compared++;
+      if (now.enable == 0)
+        ready_compared_disabled++;
+      if (after.code_ready != want)
+        fail($sformatf("code_tready %0b after edge %0d, the rule gives %0b: next beat %s, FIFO %0d beats, %0d pairs pending, decode enable %0d",
+                       after.code_ready, clock_edge, want, NEXT_BEAT_NAMES[now.next_beat], flow_fifo.size(), pending,
+                       now.enable));
+    end
+  endfunction
+
   // Decode enable model
 
   function automatic void enable_prune();
@@ -536,6 +716,22 @@ module utrera_cbd_tb;
       value = enable_events[i].value;
     end
     return !value;
+  endfunction
+
+  // 0 or 1 where no CONTROL write or reset leaves it open, 2 otherwise
+  function automatic int enable_known();
+    realtime now;
+    bit value;
+    now = $realtime;
+    if (enable_ambiguous || core_reset_active)
+      return 2;
+    value = enable_base;
+    foreach (enable_events[i]) begin
+      if (enable_events[i].finish >= now)
+        return 2;
+      value = enable_events[i].value;
+    end
+    return int'(value);
   endfunction
 
   function automatic void enable_resolve(bit value);
@@ -1182,6 +1378,9 @@ module utrera_cbd_tb;
     wait_cycles(100);
     if (expected.size() != 0 && outstanding_beats() != 0)
       fail("blocks left without weights");
+    $display("  code_tready compared at %0d edges, %0d with decode enable 0", ready_compared, ready_compared_disabled);
+    if (ready_compared == 0)
+      fail("bench error: code_tready never compared with its rule");
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -2102,6 +2301,8 @@ module utrera_cbd_tb;
     if (value[13] !== 1'b0 || value[12] !== 1'b0)
       fail($sformatf("STATUS reads %h with decode enable 0 and nothing in flight", value));
     expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after writing 0");
+    if (ready_compared_disabled == 0)
+      fail("bench error: code_tready not compared with decode enable 0");
     ring_write(ADDRESS_CONTROL, 32'hFFFF_FFFD);
     wait_ring_cycles(9);
     expect_accepting(1'b1, 100, "decode enable 1");
@@ -2840,6 +3041,18 @@ module utrera_cbd_tb;
     focus_page = -1;
     focus_percent = 0;
     first_latency = 0;
+    foreach (flow_edges[i])
+      flow_edges[i].reset = 1'b1;
+    flow_edge = 2;
+    flow_synced = 1'b0;
+    flow_sure = 1'b0;
+    flow_held = 0;
+    flow_credits = CREDITS;
+    flow_buffered = 0;
+    last_code_transfer = -1000;
+    last_weight_valid = -1000;
+    ready_compared = 0;
+    ready_compared_disabled = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
