@@ -18,6 +18,8 @@ module utrera_cbd_tb;
   localparam int ISSUE_TO_OUTPUT = 8;
   localparam int FLOW_LAG = ISSUE_TO_OUTPUT + 1;
   localparam int FLOW_EDGES = 64;
+  localparam int WAIT_TAIL = 8;
+  localparam int COPY_SETTLE = 3 * PAGE_ROWS + 64;
 
   // Run settings
   real period_ns;
@@ -124,6 +126,12 @@ module utrera_cbd_tb;
     realtime stamp;
   } flow_edge_t;
 
+  typedef struct {
+    bit value;
+    realtime low;
+    realtime at;
+  } busy_read_t;
+
   // what becomes of a flit taken at a ring edge
   typedef enum {SLOT_TAKEN, SLOT_DROPPED} slot_state_e;
 
@@ -197,10 +205,19 @@ module utrera_cbd_tb;
   int flow_held;
   int flow_credits;
   int flow_buffered;
+  bit flow_waiting;
   longint last_code_transfer;
   longint last_weight_valid;
   longint ready_compared;
   longint ready_compared_disabled;
+
+  // busy per clk edge: 0 idle, 1 busy, 2 not known
+  int busy_state[HISTORY];
+  realtime busy_time[HISTORY];
+  longint copy_deadline;
+  bit tags_doubtful;
+  busy_read_t busy_reads[$];
+  int busy_compared[2];
 
   // decode enable as the core uses it
   enable_event_t enable_events[$];
@@ -311,6 +328,10 @@ module utrera_cbd_tb;
     if (fill_ready === 1'b1)
       pages.confirm();
     if (fill_valid && fill_ready === 1'b1) begin
+      if (cycle < copy_deadline) begin
+        tags_doubtful = 1'b1;
+        copy_deadline = cycle + COPY_SETTLE;
+      end
       last_fill_index = pages.accept(fill_queue[0].page, fill_queue[0].row, fill_queue[0].data);
       sequencer.fill(fill_queue[0].page);
       void'(fill_queue.pop_front());
@@ -338,13 +359,17 @@ module utrera_cbd_tb;
   function automatic void accept_code_beat(bit [63:0] data, bit last);
     block_record opened;
     int version;
+    int copies;
     version = pages.confirmed > version_floor ? pages.confirmed : version_floor;
     opened = parser.push(data, last, cycle, version);
     if (opened != null) begin
       expected.push_back(opened);
       if (data[24]) begin
+        copies = sequencer.copies;
         sequencer.group_start(data[26:25], data[28:27], data[29]);
         group_start_cycle = cycle;
+        if (sequencer.copies != copies || tags_doubtful)
+          copy_deadline = cycle + COPY_SETTLE;
       end
     end
   endfunction
@@ -566,7 +591,9 @@ module utrera_cbd_tb;
       flow_held = 0;
       flow_credits = CREDITS;
       flow_buffered = 0;
+      flow_waiting = 1'b0;
     end
+    check_busy_reads();
   endfunction
 
   function automatic void flow_step(longint clock_edge);
@@ -611,8 +638,10 @@ module utrera_cbd_tb;
     if ((load ? taken : 1'b1) != shown.weight_valid)
       flow_synced = 1'b0;
     flow_buffered += int'(fire) - int'(taken);
-    if (!flow_synced)
+    if (!flow_synced) begin
+      busy_record(clock_edge, now.stamp, 2);
       return;
+    end
 
     // code register and FIFO
     if (flow_held > 0) begin
@@ -631,6 +660,25 @@ module utrera_cbd_tb;
     if (now.transfer)
       flow_fifo.push_back(now.transfer_code);
     flow_credits += int'(previous.weight_valid && previous.weight_ready) - int'(fire);
+
+    // busy after the edge
+    if (fire && flow_waiting)
+      for (int back = 1; back <= WAIT_TAIL; back++)
+        if (busy_state[(clock_edge - back) % HISTORY] == 1)
+          busy_state[(clock_edge - back) % HISTORY] = 2;
+    flow_waiting = eligible && !fire;
+    if (fire && clock_edge < copy_deadline && clock_edge + COPY_SETTLE > copy_deadline)
+      copy_deadline = clock_edge + COPY_SETTLE;
+    if (!flow_sure)
+      busy_record(clock_edge, now.stamp, 2);
+    else if (flow_credits != CREDITS)
+      busy_record(clock_edge, now.stamp, 1);
+    else if (flow_waiting)
+      busy_record(clock_edge, now.stamp, tags_doubtful ? 2 : 1);
+    else if (clock_edge < copy_deadline)
+      busy_record(clock_edge, now.stamp, 2);
+    else
+      busy_record(clock_edge, now.stamp, 0);
 
     // code_tready after the edge
     codes = 0;
@@ -651,6 +699,36 @@ module utrera_cbd_tb;
         fail($sformatf("code_tready %0b after edge %0d, the rule gives %0b: next beat %s, FIFO %0d beats, %0d pairs pending, decode enable %0d",
                        after.code_ready, clock_edge, want, NEXT_BEAT_NAMES[now.next_beat], flow_fifo.size(), pending,
                        now.enable));
+    end
+  endfunction
+
+  // STATUS busy against the bench's own history
+
+  function automatic void busy_record(longint clock_edge, realtime at, int state);
+    busy_state[clock_edge % HISTORY] = state;
+    busy_time[clock_edge % HISTORY] = at;
+  endfunction
+
+  // a read of 1 needs a busy edge in its snapshot window, a read of 0 an idle one
+  function automatic void check_busy_reads();
+    longint newest;
+    bit seen[3];
+    newest = flow_edge - WAIT_TAIL - 2;
+    while (newest > 0 && busy_reads.size() > 0 && busy_time[newest % HISTORY] >= busy_reads[0].at) begin
+      seen = '{1'b0, 1'b0, 1'b0};
+      for (longint clock_edge = newest; clock_edge > 0 && newest - clock_edge < HISTORY; clock_edge--) begin
+        if (busy_time[clock_edge % HISTORY] > busy_reads[0].at)
+          continue;
+        if (busy_time[clock_edge % HISTORY] < busy_reads[0].low - period_ns)
+          break;
+        seen[busy_state[clock_edge % HISTORY]] = 1'b1;
+      end
+      if (!seen[busy_reads[0].value] && !seen[2])
+        fail($sformatf("STATUS busy reads %0b at %0.3f ns, but the block was %s from %0.3f ns on", busy_reads[0].value,
+                       busy_reads[0].at, busy_reads[0].value ? "idle" : "busy", busy_reads[0].low));
+      if (!seen[2])
+        busy_compared[busy_reads[0].value]++;
+      void'(busy_reads.pop_front());
     end
   endfunction
 
@@ -773,6 +851,7 @@ module utrera_cbd_tb;
     previous_valid = 1'b0;
     feeder_group_in_layer = 0;
     ring_epoch++;
+    tags_doubtful = 1'b0;
   endfunction
 
   function automatic void core_reset_end();
@@ -1001,6 +1080,7 @@ module utrera_cbd_tb;
   function automatic void check_read(bit [7:0] address, bit [31:0] value, realtime at);
     realtime low;
     bit zero_allowed;
+    busy_read_t read;
     low = read_window_low(at);
     zero_allowed = at < ring_zero_until && value == 0;
     case (address)
@@ -1019,6 +1099,12 @@ module utrera_cbd_tb;
           fail($sformatf("STATUS reads %h, with undefined bits set", value));
         if (!zero_allowed && !enable_allowed(value[13], at, low))
           fail($sformatf("STATUS reads %h, whose decode enable the core did not use within the snapshot age", value));
+        if (!zero_allowed) begin
+          read.value = value[12];
+          read.low = low;
+          read.at = at;
+          busy_reads.push_back(read);
+        end
       end
       ADDRESS_OUT_BEATS, ADDRESS_OUT_STALLS: begin
         if (!zero_allowed && !counter_allowed(address == ADDRESS_OUT_STALLS, longint'(value), snapshot_latest(at), low))
@@ -1378,7 +1464,8 @@ module utrera_cbd_tb;
     wait_cycles(100);
     if (expected.size() != 0 && outstanding_beats() != 0)
       fail("blocks left without weights");
-    $display("  code_tready compared at %0d edges, %0d with decode enable 0", ready_compared, ready_compared_disabled);
+    $display("  code_tready compared at %0d edges, %0d with decode enable 0; STATUS busy compared in %0d reads of 1 and %0d of 0",
+             ready_compared, ready_compared_disabled, busy_compared[1], busy_compared[0]);
     if (ready_compared == 0)
       fail("bench error: code_tready never compared with its rule");
     $display("FIGURE cycles %0d", cycle);
@@ -2266,9 +2353,11 @@ module utrera_cbd_tb;
     foreach (unused_addresses[i])
       expect_register(unused_addresses[i], 32'h0, "unused address");
 
-    // cold copy against the bench's own measure of the wait
+    // cold copy against the bench's own measure of the wait, with STATUS read while it runs
     fill_pages(4'b0011);
     push_group(0, 0, 1'b0, 2, 1'b1);
+    for (int read = 0; read < 100 && (code_queue.size() > 0 || code_offered || outstanding_beats() > 0); read++)
+      ring_read(ADDRESS_STATUS, value);
     wait_drained(2000);
     cold_latency = first_latency;
     push_group(0, 0, 1'b0, 2, 1'b1);
@@ -2279,6 +2368,16 @@ module utrera_cbd_tb;
     if (misses < cold_latency - warm_latency - 4 || misses > cold_latency - warm_latency + 4)
       fail($sformatf("MISS_STALLS %0d against a measured wait of %0d cycles", misses, cold_latency - warm_latency));
     check_idle_registers(1'b1, 1'b1, 1'b0);
+
+    // busy during and right after a group that needs no copy, once the copies have settled
+    wait_cycles(COPY_SETTLE);
+    push_group(0, 0, 1'b0, 40, 1'b1);
+    for (int read = 0; read < 16; read++)
+      ring_read(ADDRESS_STATUS, value);
+    wait_drained(2000);
+    if (busy_compared[0] == 0 || busy_compared[1] == 0)
+      fail($sformatf("bench error: STATUS busy compared in %0d reads of 1 and %0d of 0", busy_compared[1],
+                     busy_compared[0]));
 
     // counters during traffic, read back to back
     feeder_pages = '{0, 1};
@@ -3049,10 +3148,18 @@ module utrera_cbd_tb;
     flow_held = 0;
     flow_credits = CREDITS;
     flow_buffered = 0;
+    flow_waiting = 1'b0;
     last_code_transfer = -1000;
     last_weight_valid = -1000;
     ready_compared = 0;
     ready_compared_disabled = 0;
+    foreach (busy_state[i]) begin
+      busy_state[i] = 2;
+      busy_time[i] = 0.0;
+    end
+    copy_deadline = 0;
+    tags_doubtful = 1'b0;
+    busy_compared = '{0, 0};
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
