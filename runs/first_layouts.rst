@@ -44,6 +44,6 @@ lvs                    not run      7 of 7
 routing                6 of 6       6 of 6
 =====================  ===========  ===========
 
-The DRC deck and the grid that passes it are in ``power_grid.rst``. Not yet
+The DRC deck and the grid that passes it are in the run record *Power grid and static drop*. Not yet
 checked: the static drop (it needs the workload run), and everything in the
 function and logic groups, which other runs cover.
