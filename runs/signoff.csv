@@ -2,34 +2,34 @@ name,figure,value
 utrera_cbd,bench_cycles,6973
 utrera_cbd,bench_latency_cycles,10
 utrera_cbd,bench_weights_per_kcycle,16000
-utrera_cbd,cell_area_um2,5398.17
+utrera_cbd,cell_area_um2,5455.47
 utrera_cbd,core_area_um2,53263.4
 utrera_cbd,die_area_um2,55786.6
 utrera_cbd,die_aspect,3.95273
 utrera_cbd,excepted_endpoints,3764
 utrera_cbd,exceptions,9
-utrera_cbd,hold_slack_ns,0.003647
+utrera_cbd,hold_slack_ns,0.004277
 utrera_cbd,max_delays_ns,16
 utrera_cbd,period_ns,1
-utrera_cbd,power_mw,103.598
-utrera_cbd,setup_slack_ns,0.030266
+utrera_cbd,power_mw,103.627
+utrera_cbd,setup_slack_ns,0.02927
 utrera_cbd,synth_cells,27745
 utrera_cbd,timed_endpoints,33518
-utrera_cbd,wire_length_um,455145
+utrera_cbd,wire_length_um,455440
 utrera_cbd_final,bench_cycles,6973
 utrera_cbd_final,bench_latency_cycles,11
 utrera_cbd_final,bench_weights_per_kcycle,16000
-utrera_cbd_final,cell_area_um2,5882.56
+utrera_cbd_final,cell_area_um2,5962.7
 utrera_cbd_final,core_area_um2,53263.4
 utrera_cbd_final,die_area_um2,55786.6
 utrera_cbd_final,die_aspect,3.95273
 utrera_cbd_final,excepted_endpoints,3776
 utrera_cbd_final,exceptions,9
-utrera_cbd_final,hold_slack_ns,0.003181
+utrera_cbd_final,hold_slack_ns,0.003681
 utrera_cbd_final,max_delays_ns,16
 utrera_cbd_final,period_ns,1
-utrera_cbd_final,power_mw,105.073
-utrera_cbd_final,setup_slack_ns,0.059478
+utrera_cbd_final,power_mw,105.076
+utrera_cbd_final,setup_slack_ns,0.025184
 utrera_cbd_final,synth_cells,30529
 utrera_cbd_final,timed_endpoints,36602
-utrera_cbd_final,wire_length_um,489293
+utrera_cbd_final,wire_length_um,493283
