@@ -202,19 +202,19 @@ use M1 to M7, and M8 is taken by the block's own straps over the macro row.
 Drops add across levels, so the 3% static drop allowed per rail is split
 between the block and the tile's grid. Sign-off computed the block's own drop
 at TT with the workload's power (103.6 mW in the base revision and 105.1 mW
-in the final one), fed ideally at its M9 straps. The rest of the 3% belongs
+in the final one), fed ideally at its M9 straps, in the release 1.1 runs. The rest of the 3% belongs
 to the tile's grid above the straps. The tile should plan for the larger of
 the two revisions:
 
 ======  =======  ====================  ====================  ====================
 Rail    Limit    Drop, base            Drop, final           Left for the tile
 ======  =======  ====================  ====================  ====================
-VDD     3%       0.53% (3.68 mV)       0.55% (3.87 mV)       2.45%
-VSS     3%       0.62% (4.34 mV)       0.72% (5.04 mV)       2.28%
+VDD     3%       0.57% (4.00 mV)       0.52% (3.61 mV)       2.43%
+VSS     3%       0.45% (3.13 mV)       0.51% (3.56 mV)       2.49%
 ======  =======  ====================  ====================  ====================
 
 For example, a tile grid that drops 2.0% of VSS at the straps leaves the
-worst cell of the final revision at 2.72%. The block's figures are estimates, because
+worst cell of the final revision at 2.51%. The block's figures are estimates, because
 the SRAM power rests on estimates of 6 mW per library macro and 4 mW per
 gather macro and on their typical-only views.
 
@@ -261,7 +261,7 @@ In functional mode ``scan_out`` shows the last flip-flop of each chain. It
 toggles and carries no function, so the tile must not use it there.
 
 Spare cells and metal-only fixes
--------------------------------
+--------------------------------
 
 Both layouts carry clusters of spare cells, 29 in the base revision and 31
 in the final one, 19 cells each. The plan gives their types, regions and
@@ -368,13 +368,17 @@ should read the ID register before it picks the stream format.
 What the final revision costs
 -----------------------------
 
-The final revision fits the base revision's outline and pins with 2,784
+In release 1.0, before the spares, the final revision fitted the base
+revision's outline and pins with 2,784
 more cells (10%) and 771 more registers, at 52.27% utilization of the same
 core against 51.40%. It routed with 7.5% more wire and no global route edge
-over its physical capacity, and its worst setup slack at SS is +59.5 ps
+over its physical capacity, and its worst setup slack at SS was +59.5 ps
 against the base revision's +30.3 ps. Neither revision's worst path runs
 through the added logic. Hold at FF moved from +3.6 to +3.2 ps, power
 at TT from 103.6 to 105.1 mW and the VSS drop from 0.62% to 0.72%. The code
 stream's second code beat of a block now takes 11 cycles to the port
 instead of 10, inside the bound of 12. The run record *Final revision: what
-the drop cost* has the full comparison and both layout pictures.
+the drop cost* has the full comparison and both layout pictures. With the
+spares of release 1.1, the final revision's worst setup slack at SS is
++25.2 ps against the base revision's +29.3 ps, and hold at FF is +3.7 ps
+against +4.3 ps (run record *Spare cells: what they cost*).
