@@ -1,6 +1,81 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 of Utrera-CBD is commit ``bd31ad4``, made on 23 December 2026.
+It adds spare cells to both revisions, so that a late logic fix can be made
+in metal alone, and closes most of the verification gaps that release 1.0
+listed. The RTL is that of release 1.0. The sign-off runs behind it are
+recorded in the run record *Release 1.1 sign-off*.
+
+How it was signed off:
+
+1. ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+   ``7d78381``, beside the locked limits, built both revisions from the RTL
+   to GDS with their spares, the ECO stage, the views and the pictures. Both
+   gave ``SIGNOFF PASS`` in that one pass, with no part run again, and the
+   project's own checks, the pin order, the spare list and the abstract
+   comparison passed.
+2. The recorded figures were committed (``runs/signoff.csv``), which gives
+   the release commit, and ``signoff run --release`` passed on each
+   configuration on that commit with the same build.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+Part                        Change
+==========================  ===========================================================
+Flow                        a spare cell step after global placement: 29 clusters of 19
+                            cells in the base revision and 31 in the final revision
+                            (551 and 589 cells), every point of the standard-cell area
+                            within 55 um of a whole cluster
+Checks                      the floorplan check counts spares by cluster, type and
+                            region, checks their ties, outputs, clocks and reach, and
+                            names the spare flops off the scan chains; a planted spare
+                            of the wrong type is a sign-off fault in both revisions
+Hand-off                    ``doc/spares.csv``, every spare cell of both final layouts,
+                            from ``make spare-list`` (run by ``make signoff``)
+Testbench                   a fill that makes a looked-ahead copy stale, an old valid
+                            header after a core reset, both resets at each beat of an
+                            outlier block, ``code_tready`` against its rule and STATUS
+                            busy against the bench's own history; mutant 110 is now
+                            caught
+Specification               when ``code_tready`` is high, when busy is 1, that a queued
+                            copy is stale from the fill's transfer, the code register
+                            and the 11 pair credits, and that latency is defined for
+                            code beats only
+Documents                   the spare cell plan, how an ECO picks spares, the records
+                            of the spares' cost and of further DRC seeds
+==========================  ===========================================================
+
+The spares cost 0.11 (base) and 0.15 (final) points of utilization in the
+final layouts. Setup slack at SS fell from +30.3 to +29.3 ps in the base
+revision and from +59.5 to +25.2 ps in the final one, and hold at FF rose
+from +3.6 to +4.3 ps and from +3.2 to +3.7 ps (run record *Spare cells: what
+they cost*).
+
+What is not in it
+~~~~~~~~~~~~~~~~~
+
+* SRAM layouts, as in release 1.0, and every figure that involves the SRAMs
+  is an estimate.
+* A hold margin beyond a few picoseconds: 4.3 ps (base) and 3.7 ps (final)
+  at FF.
+* A metal-only fix made with the spares. The steps in *Utrera-CBD
+  integration notes* have not been run on a real change.
+* DRC on every window. Sign-off's deck samples 113 of the die's 564 windows
+  a run. With further seeds it checked 259 windows of the base revision and
+  242 of the final revision, all clean (run record *DRC windows of further
+  seeds*).
+* Tests of the cases that the testbench notes still list as untested, and
+  of the surviving mutants 96 (both revisions) and 18 (final), which are
+  explained there.
+* The plan's mid-strip clock trunk, and a Liberty model of scan shift mode,
+  as in release 1.0.
+
 Release 1.0
 -----------
 

@@ -31,20 +31,27 @@ Final revision trial, base scripts     final        +51.0      0          +4.3  
 Final revision, first sign-off         sign-off     +59.5      0          +3.2      0         0          28,290
 Release 1.0, base revision             sign-off     +30.3      0          +3.6      0         0          27,806
 Release 1.0, final revision            sign-off     +59.5      0          +3.2      0         0          28,290
+Release 1.1, base revision, spares     sign-off     +29.3      0          +4.3      0         0          27,863
+Release 1.1, final revision, spares    sign-off     +25.2      0          +3.7      0         0          28,371
+DRC seeds 1 to 6, base revision        drc                                                    0
+DRC seeds 1 to 5, final revision       drc                                                    0
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
-Records:
+Records, by title:
 
-* ``place_repair.rst``: placement without and with setup repair
-* ``macro_clock.rst``: macro clock pins ahead of the registers
-* ``hold_margin.rst``: hold margin and hold buffers
-* ``power_grid.rst``: power grid and static drop
-* ``first_layouts.rst``: first layouts against sign-off
-* ``make_to_gds.rst``: make from synthesis to GDS with sign-off's layout and
-  timing checks
-* ``signoff_first_pass.rst``: the first two full sign-off runs, from five
-  failed checks to SIGNOFF PASS
-* ``lanes.rst``: trial synthesis at one and two lanes
-* ``final_revision.rst``: what the final revision's drop cost, base against
-  final
-* ``release.rst``: the release 1.0 sign-off runs of both revisions
+* *Placement without and with setup repair*
+* *Macro clock pins ahead of the registers*
+* *Hold margin and hold buffers*
+* *Power grid and static drop*
+* *First layouts against sign-off*
+* *Make from synthesis to GDS with sign-off's layout and timing checks*
+* *First full sign-off*, the first two full sign-off runs, from five failed
+  checks to SIGNOFF PASS
+* *Make driver from a clean build folder*
+* *Trial synthesis at one and two lanes*
+* *Final revision: what the drop cost*, base against final
+* *Release 1.0 sign-off*, both revisions
+* *Spare cells: what they cost*, both revisions with and without spares
+* *DRC windows of further seeds*, the deck on more of the die than one
+  sign-off run samples
+* *Release 1.1 sign-off*, both revisions with spares

@@ -19,40 +19,38 @@ edge.
 
 ## Status
 
-Release 1.0 is commit `be13f85` (see *Utrera-CBD release notes*).
-Both revisions are signed off. On a clean checkout beside the locked limits,
-`make signoff SIGNOFF_FLAGS=--record` built both revisions to GDS. The final
-revision gave `SIGNOFF PASS` with every check, lock, goals, faults and
-frozen included, and its figures were recorded. The base revision failed only `faults`, because two
-planted faults read a netlist that a sign-off build does not have. Once they
-were moved to the signed-off netlist (commit `bc81c1b`), the base
-revision's sign-off was run again in the same checkout on the same layout
-and gave `SIGNOFF PASS`. `signoff run --release` then passed on both
-configurations at the release commit, and the project's own checks passed
-on both final layouts. Nothing is on the pending list (run record *Release
-1.0 sign-off*).
+Release 1.1 is commit `bd31ad4` (see *Utrera-CBD release notes*). It adds
+spare cells for metal-only fixes to both revisions and keeps the RTL of
+release 1.0. Both revisions are signed off. On a clean checkout of commit
+`7d78381` beside the locked limits, one `make signoff SIGNOFF_FLAGS=--record`
+built both revisions to GDS and gave `SIGNOFF PASS` for each in one pass,
+with lock, goals, faults and frozen included, and the project's own checks
+passed on both final layouts. `signoff run --release` then passed on both
+configurations at the release commit. Nothing is on the pending list (run
+record *Release 1.1 sign-off*).
 
-Figures below come from the release runs at commit `be13f85`, on the layout
-built from commit `6aa0611`; setup at SS and hold at FF
-with 5% OCV, power and drop at TT on the workload run.
+Figures below come from the release 1.1 runs, on the layout built from
+commit `7d78381`; setup at SS and hold at FF with 5% OCV, power and drop at
+TT on the workload run.
 
 | Target | Limit | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +30.3 ps | +59.5 ps | sign-off `slack` |
-| Hold at FF | 0 ps or more, 10 ps uncertainty | +3.6 ps | +3.2 ps | sign-off `slack` |
-| Shift mode, setup at SS | 100 MHz | +451.8 ps | +455.5 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +29.3 ps | +25.2 ps | sign-off `slack` |
+| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.7 ps | sign-off `slack` |
+| Shift mode, setup at SS | 100 MHz | +381.1 ps | +483.3 ps | sign-off `slack` |
 | Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | sign-off `sdc`, `constrained` |
-| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off) | 15.7 ps | 10.5 ps | `make final-checks`, sign-off `clocks` |
+| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off) | 15.6 ps | 14.2 ps | `make final-checks`, sign-off `clocks` |
 | Throughput | 16,000 weights per 1,000 cycles | 16,000 | 16,000, outliers in every block | bench `workload` |
 | Latency, code beat to weights | 12 cycles | 10 | 11 | bench `workload` |
 | Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 | 3.95, 55,787 um2 | same die | sign-off `goals`, `frozen` |
-| Utilization in the outline | 51% sets it (base), final must fit | 51.40% | 52.27% | floorplan check |
+| Utilization in the outline | 51% sets it (base), final must fit | 51.40% | 52.27% | floorplan check, scan netlist before spares |
+| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | met | met | sign-off `routing`, floorplan check |
-| SLVT share | 35% of cells at most | 5.0% | 4.6% | floorplan check |
-| Static IR drop, per rail | 3% | 0.53% VDD, 0.62% VSS | 0.55% VDD, 0.72% VSS | sign-off `ir` |
+| SLVT share | 35% of cells at most | 4.5% | 5.4% | floorplan check, final layout |
+| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.52% VDD, 0.51% VSS | sign-off `ir` |
 | Cells after synthesis | 48,000 / 52,000 planned | 27,745 | 30,529 | sign-off `size` |
 | Coverage, lines and branches | 90% | 99.3%, 98.8% | 99.4%, 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30, 18 | 29, 18 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | sign-off `mutants` |
 | Power at TT | none | 103.6 mW | 105.1 mW | sign-off `power` |
 
 The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
@@ -63,31 +61,44 @@ with a 10% derate, so power, drop and the macro paths are estimates. The
 static drop is the block's own, fed at its M9 straps, and the tile's grid
 adds its own on top (see *Utrera-CBD integration notes*).
 
-What the drop cost (run record *Final revision: what the drop cost*): 2,784
-cells (10%) and 771 registers, 0.87 points of utilization in the same
-outline, 7.5% more wire (M6 over the macro row +5%), 10 more global-route
-edges over their adjusted capacity and none over the physical one, the same
-number of router iterations to a clean route, 1.5 mW and 0.10 points of VSS
-drop. Setup
-slack did not drop (the worst path is a lane's scale or add stage in both),
-and hold at FF moved from 3.6 to 3.2 ps. The code stream's second code beat
-now measures 11 cycles instead of 10, inside the limit of 12.
+What the drop cost, in release 1.0 before the spares (run record *Final
+revision: what the drop cost*): 2,784 cells (10%) and 771 registers, 0.87
+points of utilization in the same outline, 7.5% more wire (M6 over the macro
+row +5%), 10 more global-route edges over their adjusted capacity and none
+over the physical one, the same number of router iterations to a clean
+route, 1.5 mW and 0.10 points of VSS drop. Setup slack did not drop (the
+worst path is a lane's scale or add stage in both), and hold at FF moved
+from 3.6 to 3.2 ps. The code stream's second code beat now measures 11
+cycles instead of 10, inside the limit of 12.
+
+What the spares cost (run record *Spare cells: what they cost*): 0.11 and
+0.15 points of utilization in the final layouts, 0.06% and 0.8% more wire,
+and in the base revision twice as many global-route edges over their
+adjusted capacity (100 against 50, none over the physical capacity). Setup
+slack at SS went from +30.3 to +29.3 ps (base) and from +59.5 to +25.2 ps
+(final), where the capture clock of a lane's add stage now arrives 53 ps
+before its launch clock. Hold at FF, power and drop moved by under 1 ps,
+0.05 mW and 0.21 points.
 
 Open items and weaknesses:
 
-* Hold slack at FF is thin in both revisions (3.6 and 3.2 ps).
+* Hold slack at FF is thin in both revisions (4.3 and 3.7 ps).
 * Three mutants survive, each with its reason in the testbench notes
-  (*Testbench*, in `tb/`): two control mutants in the page sequencer in both
+  (*Testbench*, in `tb/`): one control mutant in the page sequencer in both
   revisions, and in the final revision's draw one inverted bit of a
   comparison that cannot change the result.
-* Untested cases are listed in the testbench notes: no latency is measured
-  for headers and outlier beats, `code_tready` following the issue schedule
-  is not checked on its own, STATUS busy is checked only at rest, a stale
-  beat that parses as a valid header is never sent after a reset, and both
-  resets together are not placed at a chosen beat of an outlier block.
+* Untested cases are listed in the testbench notes: `code_tready` is not
+  compared while results wait in the output buffer after a stall or after a
+  reset, a pair held back for no reason would pass as a copy wait, the fall
+  of STATUS busy at the end of a copy is not seen at the ports, and the base
+  revision is never given outlier beats.
+* The sign-off DRC deck samples 113 of the die's 564 windows in a run.
+  With further seeds it checked 259 windows of the base layout and 242 of
+  the final one, all clean (run record *DRC windows of further seeds*).
+* No metal-only fix has yet been made with the spares.
 * The clock tree is the tree builder's balanced tree, not the plan's
   mid-strip trunk with hand-placed taps; port registers still lie within
-  10.5 ps of the mean.
+  15.6 ps of the mean.
 * SRAM timing and power rest on typical-only views, so they are estimates.
 
 ## Running it
@@ -117,13 +128,14 @@ every target below; each has its own build folder, `build/base/` or
 | `make views` | hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make pictures` | layout pictures, `doc/images/` (base) and `doc/images/final/` |
 | `make pin-order`, `make compare-lef` | `doc/pin_order.csv` from both final layouts, and the check that both abstracts have one size and pin set |
+| `make spare-list` | `doc/spares.csv`, every spare cell of both final layouts for a metal-only fix |
 | `make equiv-frozen` | the base build against the RTL as frozen |
 | `make signoff` | both revisions from a clean checkout to GDS with the ECO stage, the sign-off command and the project's own checks, then the two comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make lanes` | trial synthesis at one and two lanes |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder. Each stage runs on `THREADS` threads (8 by default).
-A full `make signoff` takes about 80 minutes on 8 threads.
+A full `make signoff` took 145 minutes on 8 threads in the release 1.1 run.
 
 Tools needed: the sign-off command `signoff`, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
@@ -157,7 +169,8 @@ is read from `$FLOW_HOME/platforms/asap7`.
 * *Design review*: the findings on the plan and the tests and runs that
   cover them.
 * *Utrera-CBD integration notes*: what the tile needs, by revision.
-* *Utrera-CBD release notes*: what release 1.0 holds and what it does not.
+* *Utrera-CBD release notes*: what releases 1.0 and 1.1 hold and what they
+  do not.
 
 ## Integration in short
 
@@ -170,5 +183,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
   layer, and pages whose fill was in progress must be loaded again.
 * A final-format stream must go only to the final revision; the ID register
   reads 0x43424401 (base) or 0x43424402 (final).
-* The block's own static drop (0.72% at most) comes on top of the tile
-  grid's share of the 3%.
+* The block's own static drop (0.57% at most in release 1.1) comes on top of
+  the tile grid's share of the 3%.
+* A late logic fix takes spare cells from `doc/spares.csv`, in metal alone
+  (see *Utrera-CBD integration notes*).
