@@ -39,7 +39,7 @@ module cbd_ring_node #(
   localparam logic [7:0] ADDRESS_MISS_STALLS = 8'h05;
   localparam logic [7:0] ADDRESS_COPIES = 8'h06;
 
-  localparam logic [31:0] IDENTIFICATION = OUTLIERS ? 32'h4342_4402 : 32'h4342_4401;
+  localparam logic [31:0] IDENTIFICATION = OUTLIERS ? 32'h4342_4403 : 32'h4342_4401;
 
   // Crossing signals
   logic         control_request;

@@ -26,6 +26,7 @@ module cbd_unpacker #(
   input  logic                  decode_enable,
   output logic                  code_ready,
   input  logic [2:0]            code_outlier_count,
+  output logic                  accept_header,
 
   // input FIFO
   input  logic                  fifo_valid,
@@ -236,6 +237,8 @@ module cbd_unpacker #(
     end
     pending = PENDING_WIDTH'(held_count_q) + PENDING_WIDTH'(fifo_code_count_q) * PENDING_WIDTH'(ISSUES);
   end
+
+  assign accept_header = !accept_state_q.discard && accept_state_q.next_beat == BEAT_HEADER;
 
   // Stream position on both sides of the FIFO
   always_ff @(posedge clk) begin

@@ -82,6 +82,19 @@ module utrera_cbd #(
   assign code_accept = code_tvalid && code_tready;
   assign fill_accept = fill_valid && fill_ready;
 
+  // Header screen
+  // In the final revision bits 31:30 and 63:59 of a header are reserved and
+  // must be 0. A header with one of them set enters the FIFO and the accept
+  // side's parse with bit 0 of its tag cleared, so both parse states take it
+  // as malformed. Only a beat in the accept side's header slot is screened,
+  // so code and outlier beats pass unchanged.
+  logic        accept_header;
+  logic        code_reserved;
+  logic [63:0] code_data;
+
+  assign code_reserved = OUTLIERS && (code_tdata[31:30] != 2'b00 || code_tdata[63:59] != 5'b00000);
+  assign code_data = {code_tdata[63:1], code_tdata[0] && !(code_reserved && accept_header)};
+
   // Input FIFO
   logic        fifo_valid;
   logic [63:0] fifo_data;
@@ -93,7 +106,7 @@ module utrera_cbd #(
     .clk       (clk),
     .rst_n     (core_rst_n),
     .push      (code_accept),
-    .push_data (code_tdata),
+    .push_data (code_data),
     .push_last (code_tlast),
     .pop       (fifo_pop),
     .head_valid(fifo_valid),
@@ -137,12 +150,13 @@ module utrera_cbd #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .code_accept       (code_accept),
-    .code_tag          (code_tdata[7:0]),
-    .code_group_start  (code_tdata[24]),
+    .code_tag          (code_data[7:0]),
+    .code_group_start  (code_data[24]),
     .code_tlast        (code_tlast),
     .decode_enable     (decode_enable),
     .code_ready        (code_ready),
-    .code_outlier_count(code_tdata[34:32]),
+    .code_outlier_count(code_data[34:32]),
+    .accept_header     (accept_header),
     .fifo_valid        (fifo_valid),
     .fifo_data         (fifo_data),
     .fifo_last         (fifo_last),
