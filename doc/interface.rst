@@ -94,16 +94,17 @@ Bits           Field              Use
 ``[26:25]``    page               the group's page (read only with group start)
 ``[28:27]``    next page          the next group's page (read only with group start)
 ``[29]``       next valid         next page is given (read only with group start)
-``[31:30]``    reserved           ignored
+``[31:30]``    reserved           final revision: must be 0
 ``[34:32]``    outlier count      final revision: outliers in the block (0 to 4)
 ``[40:35]``    position 0         final revision: weight replaced by outlier 0
 ``[46:41]``    position 1         final revision: weight replaced by outlier 1
 ``[52:47]``    position 2         final revision: weight replaced by outlier 2
 ``[58:53]``    position 3         final revision: weight replaced by outlier 3
-``[63:59]``    reserved           ignored
+``[63:59]``    reserved           final revision: must be 0
 =============  =================  =========================================
 
-The base revision ignores bits [58:32].
+The base revision ignores bits [63:30], the reserved bits included. The final
+revision keeps the reserved bits for a later stream format.
 
 Code beat: byte ``k`` is ``code_tdata[8k+7:8k]``. The beat holds four
 vectors. Vector ``j`` (0 to 3) uses byte ``2j`` as its codebook 0 index and
@@ -173,19 +174,26 @@ Malformed headers
 
 A header beat is malformed when its tag is not 0xC5, or when it does not
 start a group although no group is open. In the final revision a header is
-also malformed when its outlier count is above 4. No group is open after a reset,
-after a B beat with ``code_tlast``, and after a malformed header. A
-malformed header sets the sticky format error bit. The block then discards
-that beat and every following beat up to and including the next later beat
-with ``code_tlast`` high (the malformed header's own ``code_tlast`` does not
-end the discard), and expects a header after it. Discarded beats give no
+also malformed when its outlier count is above 4 or when any of its reserved
+bits ([31:30] and [63:59]) is set. No group is open after a reset, after a B
+beat with ``code_tlast``, and after a malformed header. A malformed header
+sets the sticky format error bit. The block then discards that beat and
+every following beat up to and including the next later beat with
+``code_tlast`` high (the malformed header's own ``code_tlast`` does not end
+the discard), and expects a header after it. Discarded beats give no
 weights. A stream that lost a beat therefore resynchronizes after the first
 ``code_tlast`` that the block reads once the loss has made a header
 malformed. Where the loss falls in a layer's last block, that ``code_tlast``
 is the next layer's, so the damaged layer ends without ``wt_last`` and the
-next layer is discarded too. No field of a malformed header is used, its outlier count included,
-so the discard is counted in beats up to ``code_tlast`` and an outlier beat
-inside it is discarded like any other beat.
+next layer is discarded too. No field of a malformed header is used, its
+outlier count included, so the discard is counted in beats up to
+``code_tlast`` and an outlier beat inside it is discarded like any other beat.
+
+The reserved bits are checked only on a beat that the block takes as a
+header. A code beat or an outlier beat can carry any value in those bit
+positions. For example, in the final revision a layer whose first header
+has bit 59 set and whose only ``code_tlast`` is on its last B beat gives no
+weights at all, and the next layer is decoded as usual.
 
 Outliers (final revision)
 -------------------------
@@ -396,7 +404,7 @@ Address  Register     Access  Reset        Contents
 other    none         RO      0            reads 0, writes are ignored
 =======  ===========  ======  ===========  ==================================================
 
-ID reads 0x43424401 in the base revision and 0x43424402 in the final
+ID reads 0x43424401 in the base revision and 0x43424403 in the final
 revision. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
 and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
 busy in bit 12 and the core's
