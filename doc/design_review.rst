@@ -7,9 +7,12 @@ reported faults that they could show. A second review of the plan, also done
 by reading alone, added the cases S1 to S5. The final revision changed the
 architecture, so its specification and plan were reviewed again in the same
 way, by a reviewer who had no part in them, which added the cases F1 to F5.
-Each row gives the failing case,
-its severity, what the design does about it and the test or run that covers
-it. Test names are runs of the top-level testbench (``+test=NAME``).
+Release 1.2 makes the final revision take a header with a reserved bit set
+as malformed. That change was worked through in the same way against its
+RTL. None of the cases failed, and C1 records the cases worked. Each row
+gives the failing case, its severity, what the design does about it and the
+test or run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``).
 
 Findings
 --------
@@ -231,3 +234,26 @@ Findings
      - Corrected in the plan, with the trial synthesis count of the final
        RTL.
      - trial synthesis of the final revision
+   * - C1
+     - In the final revision a beat taken in the header slot with any of
+       bits [31:30] and [63:59] set enters the FIFO with bit 0 of its tag
+       cleared, so both parse states see it as malformed. A group's first
+       header with bit 59 set raises the format error and is discarded with
+       every beat up to the next later ``code_tlast``, and one that carries
+       its own ``code_tlast`` goes on discarding past it. Code and outlier
+       beats with every reserved position set reach the FIFO unchanged,
+       because the accept side is not in its header slot then. A reserved
+       bit on a layer's last block discards through that block's B beat, so
+       the layer ends without ``wt_last``, as with any malformed header
+       there, and the next layer decodes.
+     - none
+     - None needed. The screen is a few gates ahead of the FIFO and adds no
+       register, so latency, throughput and the ready rule are unchanged.
+       It lengthens the paths from ``code_tdata`` to the FIFO and to the
+       ready register, which the changed layout must meet within the
+       450 ps input budget.
+     - final revision runs with each reserved bit set (in a header, a code
+       beat and an outlier beat, with the header's own ``code_tlast``, on a
+       layer's last block),
+       final revision ``workload`` (16000, at most 12), sign-off timing of
+       the changed layout, base equivalence with release 1.1
