@@ -32,6 +32,13 @@ simulation of the final revision therefore defines ``CBD_OUTLIERS`` as 1 or
 overrides the parameter. Software can tell the two apart by the ID register
 (see `Register ring`_).
 
+Release 1.2 changes only the final revision. Its headers must keep two
+reserved fields at 0, and it has a new ID. The change is made on the release
+1.1 layout with its spare cells, and only the wiring changes, so the
+placement, outline and pins stay as they were. Ports, budgets, latency and
+throughput are those of release 1.1. Until the changed layout is signed off,
+the final revision's measured figures in these notes are those of release 1.1.
+
 Ports and budgets
 -----------------
 
@@ -187,8 +194,10 @@ unchanged. A request sent with hop count ``k`` is therefore taken by the
 nodes.
 
 The ID register at address 0x00 reads 0x43424401 in the base revision and
-0x43424402 in the final revision. The other registers (control, status and
-counters) are listed in *Utrera-CBD interface*, section "Register ring".
+0x43424403 in the final revision. A final revision of release 1.1 reads
+0x43424402 and does not check the reserved header bits. The other registers
+(control, status and counters) are listed in *Utrera-CBD interface*, section
+"Register ring".
 
 Supply and static drop
 ----------------------
@@ -332,19 +341,25 @@ and the positions sit in header bits that the base revision ignores:
 =============  ===========  ===========================================
 Bits           Field        Use
 =============  ===========  ===========================================
+``[31:30]``    reserved     must be 0
 ``[34:32]``    count        outliers in the block, 0 to 4
 ``[40:35]``    position 0   weight replaced by outlier 0
 ``[46:41]``    position 1   weight replaced by outlier 1
 ``[52:47]``    position 2   weight replaced by outlier 2
 ``[58:53]``    position 3   weight replaced by outlier 3
+``[63:59]``    reserved     must be 0
 =============  ===========  ===========================================
 
 A header with a count ``n`` from 1 to 4 is followed by one outlier beat and
 then by the A and B code beats. Outlier ``i`` sits in bits
 ``[16i+15:16i]`` of that beat, and outliers 0 to ``n-1`` are used. A block
 with count 0 has no outlier beat and is decoded as in the base revision. A
-count above 4 makes the header malformed, which sets the format error and
-discards beats up to and including the next one with ``code_tlast`` high.
+count above 4 or a reserved bit set makes the header malformed, which sets
+the format error and discards beats up to and including the next one with
+``code_tlast`` high. The reserved bits are kept for a later stream format,
+so a stream in that format is dropped and flagged rather than decoded
+wrongly. Only headers are checked, and code and outlier beats can use all
+64 bits.
 
 Position ``p`` names weight ``p`` of the block, which leaves on weight beat
 ``p / 16`` as ``wt_data[16m+15:16m]`` with ``m = p mod 16``. Position 37,
@@ -362,8 +377,9 @@ revision decodes an outlier beat as an A beat, so that block's weights are
 wrong and the following beats are read in the wrong roles. A code beat read
 as a header is caught only when its low byte is not the tag 0xC5, so wrong
 weights can come out without a format error. A base-format stream runs on
-the final revision when its headers carry 0 in bits ``[34:32]``. Software
-should read the ID register before it picks the stream format.
+the final revision when its headers carry 0 in bits ``[34:32]`` and in the
+reserved bits. Software should read the ID register before it picks the
+stream format.
 
 What the final revision costs
 -----------------------------
