@@ -11,6 +11,8 @@ package cbd_model_pkg;
 
   // stream format
   localparam bit [7:0] HEADER_TAG = 8'hC5;
+  localparam bit [63:0] RESERVED_BITS = 64'hF800_0000_C000_0000;
+  localparam int RESERVED_COUNT = $countones(RESERVED_BITS);
   localparam bit [15:0] QUIET_NAN = 16'h7FC0;
   localparam int OUTLIER_SLOTS = 4;
 
@@ -28,7 +30,7 @@ package cbd_model_pkg;
   localparam bit [7:0] ADDRESS_MISS_STALLS = 8'h05;
   localparam bit [7:0] ADDRESS_COPIES = 8'h06;
 
-  localparam bit [31:0] ID_VALUE = OUTLIERS ? 32'h4342_4402 : 32'h4342_4401;
+  localparam bit [31:0] ID_VALUE = OUTLIERS ? 32'h4342_4403 : 32'h4342_4401;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
   localparam bit [31:0] STATUS_DEFINED_BITS = 32'h0000_3771;
 
@@ -197,10 +199,10 @@ package cbd_model_pkg;
 
   function automatic bit [63:0] make_header(bit [15:0] scale, bit group_start, bit [1:0] page,
                                             bit [1:0] next_page, bit next_valid,
-                                            bit [7:0] tag = HEADER_TAG, bit [63:30] reserved = '0);
+                                            bit [7:0] tag = HEADER_TAG, bit [63:30] upper = '0);
     bit [63:0] header;
     header = '0;
-    header[63:30] = reserved;
+    header[63:30] = upper;
     header[29] = next_valid;
     header[28:27] = next_page;
     header[26:25] = page;
@@ -215,6 +217,17 @@ package cbd_model_pkg;
     header[34:32] = count;
     header[58:35] = positions;
     return header;
+  endfunction
+
+  // header bit of reserved bit n, counted from bit 0
+  function automatic int reserved_position(int n);
+    for (int position = 0; position < 64; position++)
+      if (RESERVED_BITS[position]) begin
+        if (n == 0)
+          return position;
+        n--;
+      end
+    return -1;
   endfunction
 
   function automatic bit [5:0] slot_position(bit [23:0] positions, int slot);
@@ -500,7 +513,8 @@ package cbd_model_pkg;
       opened = null;
       case (state)
         EXPECT_HEADER: begin
-          if (data[7:0] != HEADER_TAG || (!data[24] && !group_open) || (OUTLIERS && data[34:32] > 3'd4)) begin
+          if (data[7:0] != HEADER_TAG || (!data[24] && !group_open) ||
+              (OUTLIERS && (data[34:32] > 3'd4 || (data & RESERVED_BITS) != 0))) begin
             group_open = 1'b0;
             malformed_count++;
             discarded_beats++;

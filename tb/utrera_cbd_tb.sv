@@ -1086,7 +1086,7 @@ module utrera_cbd_tb;
     case (address)
       ADDRESS_ID: begin
         if (value !== ID_VALUE)
-          fail($sformatf("ID reads %h", value));
+          fail($sformatf("ID reads %h, %h expected", value, ID_VALUE));
       end
       ADDRESS_CONTROL: begin
         if (value[31:1] != 0)
@@ -1173,12 +1173,21 @@ module utrera_cbd_tb;
     return data;
   endfunction
 
-  // Header tlast is ignored outside a discard, so we set it now and then. The random upper header bits
-  // give junk in unused outlier slots and reserved fields.
+  // Random junk above bit 29 for valid headers. The final revision requires its reserved bits to be 0, so only
+  // the unused outlier slots keep junk there, while the base revision gets junk in every bit it ignores.
+  function automatic bit [63:30] upper_junk();
+    bit [63:0] junk;
+    junk = random.bits64();
+    if (OUTLIERS)
+      junk &= ~RESERVED_BITS;
+    return junk[63:30];
+  endfunction
+
+  // Header tlast is ignored outside a discard, so we set it now and then.
   function automatic void push_block(int page, bit start, int next_page, bit next_valid, bit last, bit [15:0] scale);
     bit [63:0] header;
     int count;
-    header = make_header(scale, start, 2'(page), 2'(next_page), next_valid, HEADER_TAG, 34'(random.bits64()));
+    header = make_header(scale, start, 2'(page), 2'(next_page), next_valid, HEADER_TAG, upper_junk());
     count = 0;
     if (OUTLIERS) begin
       if (random.chance(outlier_percent))
@@ -1194,7 +1203,7 @@ module utrera_cbd_tb;
 
   // a block with chosen tlast bits and random outliers
   function automatic void push_fixed_block(int page, bit start, int count, bit outlier_last, bit last);
-    push_beat(set_outliers(make_header(random.scale(), start, 2'(page), 2'd0, 1'b0, HEADER_TAG, 34'(random.bits64())),
+    push_beat(set_outliers(make_header(random.scale(), start, 2'(page), 2'd0, 1'b0, HEADER_TAG, upper_junk()),
                            3'(count), 24'(random.next())), 1'b0);
     if (count > 0)
       push_beat(outlier_beat(), outlier_last);
@@ -1410,9 +1419,16 @@ module utrera_cbd_tb;
   // a bad header, some beats, and a beat with tlast that ends the discard
   function automatic void feed_malformed();
     bit [7:0] tag;
+    bit [63:0] header;
     if (OUTLIERS && random.chance(30)) begin
-      push_beat(set_outliers(make_header(random.scale(), 1'b1, 2'(random.next()), 2'(random.next()), 1'b1),
-                             3'(random.range(5, 7)), 24'(random.next())), random.chance(30));
+      header = make_header(random.scale(), 1'b1, 2'(random.next()), 2'(random.next()), 1'b1);
+      if (random.chance(50)) begin
+        header = set_outliers(header, 3'(random.range(5, 7)), 24'(random.next()));
+      end else begin
+        header = set_outliers(header, 3'(random.range(0, 4)), 24'(random.next()));
+        header[reserved_position(random.range(0, RESERVED_COUNT - 1))] = 1'b1;
+      end
+      push_beat(header, random.chance(30));
     end else if (feeder_group_in_layer == 0 && random.chance(50)) begin
       push_bad_header(HEADER_TAG, 1'b0, OUTLIERS && random.chance(30));
     end else begin
@@ -1520,7 +1536,7 @@ module utrera_cbd_tb;
   endfunction
 
   function automatic bit [63:0] chosen_header(bit [15:0] scale, bit start, int page, int count, bit [23:0] positions);
-    return set_outliers(make_header(scale, start, 2'(page), 2'd0, 1'b0, HEADER_TAG, 34'(random.bits64())), 3'(count),
+    return set_outliers(make_header(scale, start, 2'(page), 2'd0, 1'b0, HEADER_TAG, upper_junk()), 3'(count),
                         positions);
   endfunction
 
@@ -2647,7 +2663,7 @@ module utrera_cbd_tb;
 
       // an old block offered again after the reset, whose first beat parses as a valid header
       if (round == 0) begin
-        stale_header = make_header(random.scale(), 1'b1, 2'd1, 2'd0, 1'b1, HEADER_TAG, 34'(random.bits64()));
+        stale_header = make_header(random.scale(), 1'b1, 2'd1, 2'd0, 1'b1, HEADER_TAG, upper_junk());
         if (OUTLIERS)
           stale_header[34:32] = 3'd2;
         push_beat(stale_header, 1'b0);
