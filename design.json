@@ -60,6 +60,10 @@
       "+test=groups",
       "+test=fill",
       "+test=malformed",
+      "+test=reserved_first",
+      "+test=reserved_later",
+      "+test=identity",
+      "+test=outlier_beats",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
