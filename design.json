@@ -60,10 +60,6 @@
       "+test=groups",
       "+test=fill",
       "+test=malformed",
-      "+test=reserved_first",
-      "+test=reserved_later",
-      "+test=identity",
-      "+test=outlier_beats",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

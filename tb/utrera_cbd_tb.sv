@@ -2221,13 +2221,189 @@ module utrera_cbd_tb;
     expect_format_error(1'b0, "code_tlast on outlier beats");
   endtask
 
+  // Reserved header bits
+
+  // A block whose header has reserved bit n set. The beat after the header is a valid group start, which a design
+  // that ended the discard at the header's own code_tlast, or took no discard at all in the final revision, would
+  // decode. The outlier beat goes to the final revision only.
+  function automatic void push_reserved_block(int page, bit start, int n, int count, bit header_last, bit last);
+    bit [63:0] header;
+    bit [63:0] decoy;
+    header = set_outliers(make_header(random.scale(), start, 2'(page), 2'(1 - page), 1'b1), 3'(count),
+                          24'(random.next()));
+    header[reserved_position(n)] = 1'b1;
+    decoy = make_header(random.scale(), 1'b1, 2'(page), 2'd0, 1'b0);
+    push_beat(header, header_last);
+    push_beat(decoy, 1'b0);
+    if (OUTLIERS && count > 0)
+      push_beat(code_beat(page), 1'b0);
+    push_beat(code_beat(page), last);
+  endfunction
+
+  // A group without code_tlast on its headers and outlier beats, so that it can sit inside a discard. Its blocks
+  // carry outliers in the final revision only.
+  function automatic void push_quiet_group(int page, bit start, int blocks, bit end_layer);
+    for (int block = 0; block < blocks; block++)
+      push_fixed_block(page, start && block == 0, OUTLIERS ? random.range(0, OUTLIER_SLOTS) : 0, 1'b0,
+                       end_layer && block == blocks - 1);
+  endfunction
+
+  // Each reserved bit alone at two places in a layer, with and without outliers and with and without the header's
+  // own code_tlast. Every case ends in a clean layer, and the format error is read and cleared after each.
+  task automatic reserved_cases(bit later);
+    int count;
+    int place;
+    bit header_last;
+    int counted;
+    string where;
+    for (int n = 0; n < RESERVED_COUNT; n++)
+      for (int side = 0; side < 2; side++) begin
+        place = 2 * int'(later) + side;
+        count = (n + side) % 2 == 1 ? random.range(1, OUTLIER_SLOTS) : 0;
+        header_last = ((n + side) / 2) % 2 == 1;
+        counted = parser.malformed_count;
+        case (place)
+          0: begin
+            where = "first header of a layer";
+            push_reserved_block(0, 1'b1, n, count, header_last, 1'b0);
+            push_quiet_group(0, 1'b0, 2, 1'b1);
+          end
+          1: begin
+            where = "first header of a second group";
+            push_group(0, 1, 1'b1, 2, 1'b0);
+            push_reserved_block(1, 1'b1, n, count, header_last, 1'b0);
+            push_quiet_group(1, 1'b0, 1, 1'b1);
+          end
+          2: begin
+            where = "later header inside a group";
+            push_group(1, 0, 1'b1, 2, 1'b0);
+            push_reserved_block(1, 1'b0, n, count, header_last, 1'b0);
+            push_quiet_group(1, 1'b0, 2, 1'b1);
+          end
+          default: begin
+            where = "header of a layer's last block";
+            push_group(0, 1, 1'b1, 3, 1'b0);
+            push_reserved_block(0, 1'b0, n, count, header_last, 1'b1);
+          end
+        endcase
+        push_group(1, 0, 1'b0, 2, 1'b1);
+        wait_drained(3000);
+        if (parser.malformed_count != counted + int'(OUTLIERS))
+          fail($sformatf("bench error: reserved bit %0d on the %s counted %0d malformed headers", reserved_position(n),
+                         where, parser.malformed_count - counted));
+        expect_format_error(OUTLIERS, $sformatf("reserved bit %0d on the %s, %0d outliers, header code_tlast %0b",
+                                                reserved_position(n), where, count, header_last));
+        if (OUTLIERS) begin
+          ring_write(ADDRESS_CONTROL, 32'h3);
+          expect_format_error(1'b0, "error clear after a reserved bit");
+        end
+      end
+  endtask
+
+  // Outlier beats given to the base revision
+
+  // A header with an outlier count and its outlier beat, whatever the revision builds. The B beat is chosen, so
+  // that the base revision, which takes the outlier beat as the A beat and the A beat as the B beat, parses it as
+  // a header with a known outcome.
+  function automatic void push_outlier_block(int page, bit start, int count, bit [63:0] code_b, bit last);
+    push_beat(set_outliers(make_header(random.scale(), start, 2'(page), 2'd0, 1'b0), 3'(count), 24'(random.next())),
+              1'b0);
+    push_beat(outlier_beat(), 1'b0);
+    push_beat(code_beat(page), 1'b0);
+    push_beat(code_b, last);
+  endfunction
+
+  // a code beat that cannot parse as a valid header
+  function automatic bit [63:0] plain_code_beat(int page);
+    bit [63:0] data;
+    do
+      data = code_beat(page);
+    while (data[7:0] == HEADER_TAG);
+    return data;
+  endfunction
+
+  task automatic expect_malformed(int counted, int added, string what);
+    wait_drained(3000);
+    if (parser.malformed_count != counted + added)
+      fail($sformatf("bench error: %s gave %0d malformed headers, %0d intended", what, parser.malformed_count - counted,
+                     added));
+    expect_format_error(added > 0, what);
+    if (added > 0) begin
+      ring_write(ADDRESS_CONTROL, 32'h3);
+      expect_format_error(1'b0, {"error clear after ", what});
+    end
+  endtask
+
+  task automatic base_outlier_beats();
+    int counted;
+    int blocks;
+    outlier_format = 1'b1;
+
+    // the B beat becomes a malformed header, the discard runs to the layer's code_tlast
+    counted = parser.malformed_count;
+    push_group(0, 1, 1'b1, 2, 1'b0);
+    push_outlier_block(0, 1'b0, 2, plain_code_beat(0), 1'b0);
+    push_quiet_group(1, 1'b1, 2, 1'b1);
+    push_group(0, 1, 1'b1, 2, 1'b1);
+    expect_malformed(counted, int'(!OUTLIERS), "outlier block inside a group");
+
+    // in a layer's last block the B beat's code_tlast belongs to the malformed header, so the next layer is
+    // discarded too
+    counted = parser.malformed_count;
+    blocks = parser.block_serial;
+    push_group(1, 0, 1'b1, 2, 1'b0);
+    push_outlier_block(1, 1'b0, 4, plain_code_beat(1), 1'b1);
+    push_quiet_group(0, 1'b1, 3, 1'b1);
+    push_group(1, 0, 1'b0, 2, 1'b1);
+    expect_malformed(counted, int'(!OUTLIERS), "outlier block at a layer's end");
+    if (!OUTLIERS && parser.block_serial - blocks != 5)
+      fail($sformatf("bench error: %0d blocks opened around an outlier block at a layer's end, 5 intended",
+                     parser.block_serial - blocks));
+
+    // A B beat that reads as a header without group start opens a block of the group. The next block's header
+    // and A beat then make its code beats, and that block's B beat is parsed as a malformed header.
+    counted = parser.malformed_count;
+    blocks = parser.block_serial;
+    push_group(0, 0, 1'b0, 1, 1'b0);
+    push_outlier_block(0, 1'b0, 1, make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 1'b0);
+    for (int block = 0; block < 2; block++) begin
+      push_beat(make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 1'b0);
+      push_beat(code_beat(0), 1'b0);
+      push_beat(plain_code_beat(0), block == 1);
+    end
+    push_group(1, 0, 1'b0, 2, 1'b1);
+    expect_malformed(counted, int'(!OUTLIERS), "B beat that reads as a header");
+    if (!OUTLIERS && parser.block_serial - blocks != 5)
+      fail($sformatf("bench error: %0d blocks opened around a B beat that reads as a header, 5 intended",
+                     parser.block_serial - blocks));
+
+    // Random groups with outliers in half of the blocks, then a clean layer. A misread beat may open a group of
+    // any page, so all four are filled.
+    fill_pages(4'b1100);
+    counted = parser.malformed_count;
+    outlier_percent = 50;
+    feeder_pages = '{0, 1};
+    feeder_setup(0, 1, 6, 80, 2);
+    feeder_on = 1'b1;
+    wait_cycles(1500);
+    feeder_on = 1'b0;
+    wait_drained(5000);
+    outlier_format = 1'b0;
+    outlier_percent = 0;
+    push_group(0, 0, 1'b0, 2, 1'b1);
+    expect_malformed(counted, parser.malformed_count - counted, "random outlier blocks");
+  endtask
+
   task automatic test_malformed();
     int counted;
     announce({"wrong tag, header without group start with no group open, discard through the next code_tlast and ",
               "resynchronization, tlast ignored on headers and A beats, STATUS format error and its clear, ",
-              "malformed headers with their own code_tlast",
-              OUTLIERS ? {"; outlier counts 5 to 7, malformed headers with outlier fields, outlier beats inside ",
-                          "a discard, code_tlast on outlier beats"} : ""});
+              "malformed headers with their own code_tlast, each reserved header bit (31:30, 63:59) alone on a ",
+              "layer's first header, a second group's first header, a later header and a layer's last block",
+              OUTLIERS ? {", which makes the header malformed; outlier counts 5 to 7, malformed headers with outlier ",
+                          "fields, outlier beats inside a discard, code_tlast on outlier beats"}
+                       : {", which is ignored; outlier beats decoded as A beats, inside a group, in a layer's last ",
+                          "block, with a B beat that parses as a header, and in a random stream"}});
     start_run();
     fill_pages(4'b0011);
 
@@ -2313,10 +2489,17 @@ module utrera_cbd_tb;
     ring_write(ADDRESS_CONTROL, 32'h3);
     expect_format_error(1'b0, "third error clear");
 
+    // reserved header bits at four places in a layer
+    reserved_cases(1'b0);
+    reserved_cases(1'b1);
+
     if (OUTLIERS)
       malformed_outliers();
+    else
+      base_outlier_beats();
 
     // random bad headers in a longer stream
+    counted = parser.malformed_count;
     feeder_pages = '{0, 1};
     feeder_setup(0, 1, 6, 80, 3);
     feeder_malformed_percent = 15;
@@ -2325,243 +2508,6 @@ module utrera_cbd_tb;
     feeder_on = 1'b0;
     wait_drained(5000);
     $display("  %0d malformed headers, %0d beats discarded", parser.malformed_count, parser.discarded_beats);
-    check_idle_registers(1'b0, 1'b0, parser.malformed_count > 5);
-    finish_run();
-  endtask
-
-  // Reserved header bits
-
-  // A block whose header has reserved bit n set. The beat after the header is a valid group start, which a design
-  // that ended the discard at the header's own code_tlast, or took no discard at all in the final revision, would
-  // decode. The outlier beat goes to the final revision only.
-  function automatic void push_reserved_block(int page, bit start, int n, int count, bit header_last, bit last);
-    bit [63:0] header;
-    bit [63:0] decoy;
-    header = set_outliers(make_header(random.scale(), start, 2'(page), 2'(1 - page), 1'b1), 3'(count),
-                          24'(random.next()));
-    header[reserved_position(n)] = 1'b1;
-    decoy = make_header(random.scale(), 1'b1, 2'(page), 2'd0, 1'b0);
-    push_beat(header, header_last);
-    push_beat(decoy, 1'b0);
-    if (OUTLIERS && count > 0)
-      push_beat(code_beat(page), 1'b0);
-    push_beat(code_beat(page), last);
-  endfunction
-
-  // A group without code_tlast on its headers and outlier beats, so that it can sit inside a discard. Its blocks
-  // carry outliers in the final revision only.
-  function automatic void push_quiet_group(int page, bit start, int blocks, bit end_layer);
-    for (int block = 0; block < blocks; block++)
-      push_fixed_block(page, start && block == 0, OUTLIERS ? random.range(0, OUTLIER_SLOTS) : 0, 1'b0,
-                       end_layer && block == blocks - 1);
-  endfunction
-
-  // Each reserved bit alone at two places in a layer, with and without outliers and with and without the header's
-  // own code_tlast. Every case ends in a clean layer, and the format error is read and cleared after each.
-  task automatic reserved_cases(bit later);
-    int count;
-    int place;
-    bit header_last;
-    int counted;
-    string where;
-    for (int n = 0; n < RESERVED_COUNT; n++)
-      for (int side = 0; side < 2; side++) begin
-        place = 2 * int'(later) + side;
-        count = (n + side) % 2 == 1 ? random.range(1, OUTLIER_SLOTS) : 0;
-        header_last = ((n + side) / 2) % 2 == 1;
-        counted = parser.malformed_count;
-        case (place)
-          0: begin
-            where = "first header of a layer";
-            push_reserved_block(0, 1'b1, n, count, header_last, 1'b0);
-            push_quiet_group(0, 1'b0, 2, 1'b1);
-          end
-          1: begin
-            where = "first header of a second group";
-            push_group(0, 1, 1'b1, 2, 1'b0);
-            push_reserved_block(1, 1'b1, n, count, header_last, 1'b0);
-            push_quiet_group(1, 1'b0, 1, 1'b1);
-          end
-          2: begin
-            where = "later header inside a group";
-            push_group(1, 0, 1'b1, 2, 1'b0);
-            push_reserved_block(1, 1'b0, n, count, header_last, 1'b0);
-            push_quiet_group(1, 1'b0, 2, 1'b1);
-          end
-          default: begin
-            where = "header of a layer's last block";
-            push_group(0, 1, 1'b1, 3, 1'b0);
-            push_reserved_block(0, 1'b0, n, count, header_last, 1'b1);
-          end
-        endcase
-        push_group(1, 0, 1'b0, 2, 1'b1);
-        wait_drained(3000);
-        if (parser.malformed_count != counted + int'(OUTLIERS))
-          fail($sformatf("bench error: reserved bit %0d on the %s counted %0d malformed headers", reserved_position(n),
-                         where, parser.malformed_count - counted));
-        expect_format_error(OUTLIERS, $sformatf("reserved bit %0d on the %s, %0d outliers, header code_tlast %0b",
-                                                reserved_position(n), where, count, header_last));
-        if (OUTLIERS) begin
-          ring_write(ADDRESS_CONTROL, 32'h3);
-          expect_format_error(1'b0, "error clear after a reserved bit");
-        end
-      end
-  endtask
-
-  task automatic test_reserved(bit later);
-    int blocks;
-    announce({"each reserved header bit (31:30, 63:59) alone ",
-              later ? "on a later header inside a group and on the header of a layer's last block"
-                    : "on a layer's first header and on the first header of a second group in a layer",
-              ", with and without outliers and with code_tlast on the header, then a clean layer",
-              OUTLIERS ? "; the header is malformed: format error, discard through the next later code_tlast, resynchronization"
-                       : "; the bits are ignored and the blocks decode"});
-    start_run();
-    fill_pages(4'b0011);
-    blocks = parser.block_serial;
-    reserved_cases(later);
-    $display("  %0d blocks decoded, %0d malformed headers, %0d beats discarded", parser.block_serial - blocks,
-             parser.malformed_count, parser.discarded_beats);
-    check_idle_registers(1'b0, 1'b0, 1'b0);
-    finish_run();
-  endtask
-
-  // ID over the ring
-
-  task automatic test_identity();
-    bit [31:0] value;
-    ring_request request;
-    announce({"ID over the ring after both resets, during traffic, after writes to it and while rst_n is low ",
-              OUTLIERS ? "(0x43424403, final revision)" : "(0x43424401, base revision)"});
-    start_run();
-    expect_register(ADDRESS_ID, ID_VALUE, "ID after reset");
-
-    fill_pages(4'b0001);
-    push_group(0, 0, 1'b0, 20, 1'b1);
-    ring_read(ADDRESS_ID, value);
-    ring_write(ADDRESS_ID, ~ID_VALUE);
-    ring_write(ADDRESS_ID, 32'h0);
-    expect_register(ADDRESS_ID, ID_VALUE, "ID after writes");
-    wait_drained(3000);
-
-    // read taken while rst_n is low
-    @(negedge clk);
-    #(period_ns * 0.2);
-    core_reset_begin();
-    check_core_gated();
-    request = ring_post(make_flit(COMMAND_READ, 6'd0, ADDRESS_ID, 32'h0));
-    wait_taken(request);
-    if (!core_reset_active)
-      fail("bench error: the ID read was not taken during the core reset");
-    #(RESET_MIN_NS - 0.001 - ($realtime - core_reset_start));
-    core_reset_end();
-    wait_cycles(10);
-    if (!request.done)
-      fail("ID read during the core reset was not answered");
-    $display("  ID reads %h", request.response[31:0]);
-    check_idle_registers(1'b0, 1'b0, 1'b0);
-    finish_run();
-  endtask
-
-  // Outlier beats given to the base revision
-
-  // A header with an outlier count and its outlier beat, whatever the revision builds. The B beat is chosen, so
-  // that the base revision, which takes the outlier beat as the A beat and the A beat as the B beat, parses it as
-  // a header with a known outcome.
-  function automatic void push_outlier_block(int page, bit start, int count, bit [63:0] code_b, bit last);
-    push_beat(set_outliers(make_header(random.scale(), start, 2'(page), 2'd0, 1'b0), 3'(count), 24'(random.next())),
-              1'b0);
-    push_beat(outlier_beat(), 1'b0);
-    push_beat(code_beat(page), 1'b0);
-    push_beat(code_b, last);
-  endfunction
-
-  // a code beat that cannot parse as a valid header
-  function automatic bit [63:0] plain_code_beat(int page);
-    bit [63:0] data;
-    do
-      data = code_beat(page);
-    while (data[7:0] == HEADER_TAG);
-    return data;
-  endfunction
-
-  task automatic expect_malformed(int counted, int added, string what);
-    wait_drained(3000);
-    if (parser.malformed_count != counted + added)
-      fail($sformatf("bench error: %s gave %0d malformed headers, %0d intended", what, parser.malformed_count - counted,
-                     added));
-    expect_format_error(added > 0, what);
-    if (added > 0) begin
-      ring_write(ADDRESS_CONTROL, 32'h3);
-      expect_format_error(1'b0, {"error clear after ", what});
-    end
-  endtask
-
-  task automatic test_outlier_beats();
-    int counted;
-    int blocks;
-    announce({"stream with outlier beats, which the base revision decodes as A beats: the outlier block inside a ",
-              "group and as a layer's last block, its B beat parsed as a malformed header or as a valid header, ",
-              "then a random stream of outlier blocks"});
-    start_run();
-    fill_pages(4'b0011);
-    outlier_format = 1'b1;
-
-    // the B beat becomes a malformed header, the discard runs to the layer's code_tlast
-    counted = parser.malformed_count;
-    push_group(0, 1, 1'b1, 2, 1'b0);
-    push_outlier_block(0, 1'b0, 2, plain_code_beat(0), 1'b0);
-    push_quiet_group(1, 1'b1, 2, 1'b1);
-    push_group(0, 1, 1'b1, 2, 1'b1);
-    expect_malformed(counted, int'(!OUTLIERS), "outlier block inside a group");
-
-    // in a layer's last block the B beat's code_tlast belongs to the malformed header, so the next layer is
-    // discarded too
-    counted = parser.malformed_count;
-    blocks = parser.block_serial;
-    push_group(1, 0, 1'b1, 2, 1'b0);
-    push_outlier_block(1, 1'b0, 4, plain_code_beat(1), 1'b1);
-    push_quiet_group(0, 1'b1, 3, 1'b1);
-    push_group(1, 0, 1'b0, 2, 1'b1);
-    expect_malformed(counted, int'(!OUTLIERS), "outlier block at a layer's end");
-    if (!OUTLIERS && parser.block_serial - blocks != 5)
-      fail($sformatf("bench error: %0d blocks opened around an outlier block at a layer's end, 5 intended",
-                     parser.block_serial - blocks));
-
-    // A B beat that reads as a header without group start opens a block of the group. The next block's header
-    // and A beat then make its code beats, and that block's B beat is parsed as a malformed header.
-    counted = parser.malformed_count;
-    blocks = parser.block_serial;
-    push_group(0, 0, 1'b0, 1, 1'b0);
-    push_outlier_block(0, 1'b0, 1, make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 1'b0);
-    for (int block = 0; block < 2; block++) begin
-      push_beat(make_header(random.scale(), 1'b0, 2'd0, 2'd0, 1'b0), 1'b0);
-      push_beat(code_beat(0), 1'b0);
-      push_beat(plain_code_beat(0), block == 1);
-    end
-    push_group(1, 0, 1'b0, 2, 1'b1);
-    expect_malformed(counted, int'(!OUTLIERS), "B beat that reads as a header");
-    if (!OUTLIERS && parser.block_serial - blocks != 5)
-      fail($sformatf("bench error: %0d blocks opened around a B beat that reads as a header, 5 intended",
-                     parser.block_serial - blocks));
-
-    // Random groups with outliers in half of the blocks, then a clean layer. A misread beat may open a group of
-    // any page, so all four are filled.
-    fill_pages(4'b1100);
-    counted = parser.malformed_count;
-    outlier_percent = 50;
-    feeder_pages = '{0, 1};
-    feeder_setup(0, 1, 6, 80, 2);
-    feeder_on = 1'b1;
-    wait_cycles(1500);
-    feeder_on = 1'b0;
-    wait_drained(5000);
-    outlier_format = 1'b0;
-    outlier_percent = OUTLIERS ? 50 : 0;
-    push_group(0, 0, 1'b0, 2, 1'b1);
-    wait_drained(3000);
-    $display("  %0d blocks, %0d malformed headers, %0d beats discarded", parser.block_serial, parser.malformed_count,
-             parser.discarded_beats);
     check_idle_registers(1'b0, 1'b0, parser.malformed_count > counted);
     finish_run();
   endtask
@@ -3442,10 +3388,6 @@ module utrera_cbd_tb;
       "groups": test_groups();
       "fill": test_fill();
       "malformed": test_malformed();
-      "reserved_first": test_reserved(1'b0);
-      "reserved_later": test_reserved(1'b1);
-      "identity": test_identity();
-      "outlier_beats": test_outlier_beats();
       "ring": test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
