@@ -31,6 +31,12 @@ $(error REVISION must be base or final, not '$(REVISION)')
 endif
 override BUILD := build/$(REVISION)
 
+# The revision's final layout: the base revision's ECO stage, and the final
+# revision's patch of the release 1.1 layout
+LAYOUT_base := 7_eco
+LAYOUT_final := 8_patch
+LAYOUT := $(LAYOUT_$(REVISION))
+
 # Macros of the revision, as NAME=VALUE words, taken from the design
 # description that sign-off and the testbench read
 DEFINES := $(shell python3 -c 'import json, sys; \
@@ -57,7 +63,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
-.PHONY: all synth lanes floorplan place cts grt route final eco views pictures placed-checks ci-flow \
+.PHONY: all synth lanes floorplan place cts grt route final eco patch layout views pictures placed-checks ci-flow \
 	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks \
 	base-layout base-floorplan revision-signoff signoff pin-order spare-list compare-lef clean FORCE
 
@@ -99,6 +105,7 @@ lanes: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 	$(call SYNTH,$(BUILD)/lanes/2,2,$(DEFINES)) 2>&1 | tee $(BUILD)/lanes/2/synth.log
 	cat $(BUILD)/lanes/1/summary.txt $(BUILD)/lanes/2/summary.txt
 
+ifeq ($(REVISION),base)
 # Floorplan, with the scan swap
 $(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SETUP) $(CONSTRAINTS) \
 	flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
@@ -145,16 +152,61 @@ $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,eco)
 eco: $(FLOW_BUILD)/7_eco.odb
 
+else
+# Release 1.1 layout of the final revision
+# Release 1.2 changes the final revision by a patch on the signed-off layout
+# of release 1.1. That layout is rebuilt by make from release 1.1's own
+# sources, taken from this repository's history, and its DEF must match the
+# checksum recorded from release 1.1. The rebuild runs on 8 threads, as the
+# checksum did, and its floorplan, placement and final layout stand in for
+# this revision's stages.
+RELEASE_1_1_COMMIT ?= bd31ad4
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_1_FILES := 1_floorplan.odb 1_floorplan.def 2_place.odb 2_place.def scan_chains.txt \
+	7_eco.odb 7_eco.def 7_eco.v 7_eco.gds
+.PHONY: release-1-1
+release-1-1:
+	@if ! git rev-parse -q --verify '$(RELEASE_1_1_COMMIT)^{commit}' >/dev/null; then \
+		echo "release-1-1: FAIL, commit $(RELEASE_1_1_COMMIT) of release 1.1 is not in the history of this clone" >&2; \
+		exit 1; \
+	fi
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive '$(RELEASE_1_1_COMMIT)' | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) -C $(RELEASE_1_1_DIR) REVISION=final THREADS=8 eco
+	cd $(RELEASE_1_1_DIR) && md5sum -c $(abspath flow/release_1_1_final.md5)
+	@mkdir -p $(FLOW_BUILD)
+	for file in $(RELEASE_1_1_FILES); do \
+		cmp -s $(RELEASE_1_1_DIR)/build/final/flow/$$file $(FLOW_BUILD)/$$file || \
+			cp $(RELEASE_1_1_DIR)/build/final/flow/$$file $(FLOW_BUILD)/$$file; \
+	done
+
+$(addprefix $(FLOW_BUILD)/,$(RELEASE_1_1_FILES)): release-1-1
+	@test -s $@
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+place: $(FLOW_BUILD)/2_place.odb
+eco: $(FLOW_BUILD)/7_eco.odb
+
+# Patch of the release 1.1 layout
+$(eval $(call stamp,patch,$(FLOW_BUILD)/7_eco.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/patch.tcl flow/gds_merge.py))
+$(FLOW_BUILD)/8_patch.odb: $(STAMPS)/patch.md5
+	$(call run_stage,patch)
+patch: $(FLOW_BUILD)/8_patch.odb
+
+endif
+
 # Hand-off views
 # Each corner is written in a session of its own. The slow session, which
 # runs last, also writes the layout views, the SPEF and both modes' SDC.
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
-$(eval $(call stamp,views,$(FLOW_BUILD)/7_eco.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl))
+# The revision's final layout
+layout: $(FLOW_BUILD)/$(LAYOUT).odb
+
+$(eval $(call stamp,views,$(FLOW_BUILD)/$(LAYOUT).odb $(FLOW_SETUP) $(CONSTRAINTS) flow/views.tcl))
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.md5
 	@mkdir -p $(LOGS)
 	rm -f $(VIEWS)
 	for corner in FF TT SS; do \
-		VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+		VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_LAYOUT=$(LAYOUT) $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 	for view in $(VIEWS); do test -s $$view || { echo "views: $$view is missing"; exit 1; }; done
 views: $(VIEWS_DIR)/$(DESIGN).lef
@@ -163,9 +215,9 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 $(IMAGES)/placed.png: $(FLOW_BUILD)/2_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FLOW_BUILD)/2_place.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
-$(IMAGES)/final.png: $(FLOW_BUILD)/7_eco.odb flow/picture.tcl
+$(IMAGES)/final.png: $(FLOW_BUILD)/$(LAYOUT).odb flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_BUILD)/7_eco.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/$(LAYOUT).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
 pictures: $(IMAGES)/placed.png $(IMAGES)/final.png
 
 # CI flow
@@ -233,10 +285,11 @@ bench:
 
 # Checks on every landing
 # Every check on both revisions takes over 20 minutes on 8 threads, so the
-# final revision gets only sign-off's checks of the sources and the flow
-# through placement with its checks.
+# final revision gets only sign-off's checks of the sources, the placement
+# checks on the release 1.1 layout and the patch, which rebuilds that layout
+# and compares its checksum.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
-	$(addprefix final:,bench ci-flow)
+	$(addprefix final:,bench ci-flow layout)
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -255,19 +308,19 @@ ci:
 	[[ $$failed -eq 0 ]]
 
 # The project's own checks of the final layout, after sign-off has extracted it
-final-checks: $(FLOW_BUILD)/7_eco.odb
+final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 	status=0; \
-	CHECK_DEF=$(FLOW_BUILD)/7_eco.def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
+	CHECK_DEF=$(FLOW_BUILD)/$(LAYOUT).def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
-	bash tools/xprop.sh $(FLOW_BUILD)/7_eco.v $(BUILD)/xprop_final || status=1; \
-	bash tools/scan_shift.sh $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
-	bash scripts/clock_skew.sh $(FLOW_BUILD)/7_eco.def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	bash tools/xprop.sh $(FLOW_BUILD)/$(LAYOUT).v $(BUILD)/xprop_final || status=1; \
+	bash tools/scan_shift.sh $(FLOW_BUILD)/$(LAYOUT).v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
+	bash scripts/clock_skew.sh $(FLOW_BUILD)/$(LAYOUT).def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
 	exit $$status
 
 # The final revision is judged against the base revision's final layout, so
 # sign-off of the final revision needs that layout first.
 base-layout:
-	$(MAKE) REVISION=base eco
+	$(MAKE) REVISION=base layout
 ifeq ($(REVISION),final)
 revision-signoff: base-layout
 endif
@@ -276,7 +329,7 @@ endif
 # sign-off command, then the project's own checks
 # Make runs a line that holds $(MAKE) even under -n, so the sign-off command
 # has a line of its own and 'make -n signoff' starts no sign-off run.
-revision-signoff: eco views pictures
+revision-signoff: layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
@@ -298,13 +351,13 @@ signoff:
 # Pin order that the tile integrates against, from both final layouts, which
 # must agree
 pin-order:
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision eco; done
-	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/7_eco.def) doc/pin_order.csv
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
+	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/pin_order.csv
 
 # Spare cells of both final layouts, for a metal-only fix
 spare-list:
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision eco; done
-	python3 scripts/spare_list.py $(foreach revision,$(REVISIONS),$(revision)=build/$(revision)/flow/7_eco.def) doc/spares.csv
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
+	python3 scripts/spare_list.py $(foreach revision,$(REVISIONS),$(revision)=build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/spares.csv
 
 # Size and pins of both revisions' abstracts, which must agree
 compare-lef:

@@ -20,7 +20,8 @@ foreach flavour {LVT RVT SLVT} {
 foreach master {fakeram7_256x256 fakeram_256x128} {
     read_liberty $platform/lib/NLDM/$master.lib
 }
-read_db $build/7_eco.odb
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "7_eco"}]
+read_db $build/$layout.odb
 
 # Constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the
@@ -69,7 +70,7 @@ if {$corner eq "SS"} {
     write_abstract_lef $views/$design.lef
     write_verilog -remove_cells $physical $views/$design.v
     write_sdc $views/${design}_func.sdc
-    file copy -force $build/7_eco.gds $views/$design.gds
+    file copy -force $build/$layout.gds $views/$design.gds
 
     # Shift mode constraints
     # The first set_mode drops the functional constraints, so it comes after

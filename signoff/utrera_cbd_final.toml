@@ -5,14 +5,17 @@ patience = 3
 
 [files]
 synth = "build/final/synth/utrera_cbd.v"
-def = "build/final/flow/7_eco.def"
-gds = "build/final/flow/7_eco.gds"
+def = "build/final/flow/8_patch.def"
+gds = "build/final/flow/8_patch.gds"
 
-# the outline and pin set of the base revision
+# Release 1.2 is a patch of the release 1.1 layout, whose outline and pins
+# are the base revision's
 [frozen]
-start = "build/base/flow/7_eco.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the tile integrates against the base revision's outline, pin shapes and pin order, which the RTL freeze fixes for the final revision too"
+start = "build/final/flow/7_eco.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+except = ["FILLER*"]
+reason = "the tile integrates against the outline, pin shapes and pin order of release 1.1, which are the base revision's; the patch adds five cells and takes out the fill where they go, and the supply straps stay as they are"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -84,34 +87,34 @@ needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "bu
 
 [[fault]]
 name = "wt_last_without_reset"
-build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v wt_last D"
-command = "THREADS=1 bash tools/xprop.sh build/final/flow/7_eco.v build/final/faults/xprop"
+build = "python3 tests/faults/rewire_register.py build/final/flow/8_patch.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/final/flow/8_patch.v build/final/faults/xprop"
 says = "wt_last x"
-needs = ["build/final/flow/7_eco.v"]
+needs = ["build/final/flow/8_patch.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v 'scan_out[2]' SE \"1'b0\""
-command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/7_eco.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
+build = "python3 tests/faults/rewire_register.py build/final/flow/8_patch.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/8_patch.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
 says = "came out as"
-needs = ["build/final/flow/7_eco.v"]
+needs = ["build/final/flow/8_patch.v"]
 
 # Sign-off leaves its own run folder, parasitics included, out of a fault's
 # copy, so the skew is measured on the hand-off SPEF at both corners here.
 [[fault]]
 name = "late_port_register_clock"
 build = "python3 tests/faults/slow_port_clock.py wt_last build/final/views/utrera_cbd.spef"
-command = "mkdir -p build/final/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/final/flow/7_eco.def build/final/faults/parasitics build/final/faults/clock_skew.rpt"
+command = "mkdir -p build/final/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/final/flow/8_patch.def build/final/faults/parasitics build/final/faults/clock_skew.rpt"
 says = "FAIL  SS clk:"
-needs = ["build/final/flow/7_eco.def", "build/final/views/utrera_cbd.spef"]
+needs = ["build/final/flow/8_patch.def", "build/final/views/utrera_cbd.spef"]
 
 # The pin order and the abstract of the final revision against the base's
 [[fault]]
 name = "pin_order_swapped"
-build = "python3 tests/faults/swap_pins.py build/final/flow/7_eco.def code_tvalid code_tlast"
-command = "mkdir -p build/final/faults && python3 scripts/pin_order.py build/base/flow/7_eco.def build/final/flow/7_eco.def build/final/faults/pin_order.csv"
+build = "python3 tests/faults/swap_pins.py build/final/flow/8_patch.def code_tvalid code_tlast"
+command = "mkdir -p build/final/faults && python3 scripts/pin_order.py build/base/flow/7_eco.def build/final/flow/8_patch.def build/final/faults/pin_order.csv"
 says = "differences between the layouts"
-needs = ["build/base/flow/7_eco.def", "build/final/flow/7_eco.def"]
+needs = ["build/base/flow/7_eco.def", "build/final/flow/8_patch.def"]
 
 [[fault]]
 name = "lef_pin_moved"
