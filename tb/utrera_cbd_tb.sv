@@ -2391,7 +2391,10 @@ module utrera_cbd_tb;
     outlier_format = 1'b0;
     outlier_percent = 0;
     push_group(0, 0, 1'b0, 2, 1'b1);
-    expect_malformed(counted, parser.malformed_count - counted, "random outlier blocks");
+    wait_drained(3000);
+    expect_format_error(parser.malformed_count > counted, "random outlier blocks");
+    ring_write(ADDRESS_CONTROL, 32'h3);
+    expect_format_error(1'b0, "error clear after random outlier blocks");
   endtask
 
   task automatic test_malformed();
