@@ -219,6 +219,13 @@ $(IMAGES)/final.png: $(FLOW_BUILD)/$(LAYOUT).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FLOW_BUILD)/$(LAYOUT).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
 pictures: $(IMAGES)/placed.png $(IMAGES)/final.png
+ifeq ($(REVISION),final)
+$(IMAGES)/patch.png: $(FLOW_BUILD)/8_patch.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW_BUILD)/8_patch.def PICTURE_PATCH=$(FLOW_BUILD)/reports/8_patch_nets.txt PICTURE_PNG=$@ \
+		$(PICTURE) flow/picture.tcl
+pictures: $(IMAGES)/patch.png
+endif
 
 # CI flow
 # Synthesis through placement, then the placed design must have no
@@ -264,7 +271,9 @@ early: $(FLOW_BUILD)/2_place.odb
 # check compares the placed design with the base revision's floorplan.
 ifeq ($(REVISION),final)
 CHECK_FROZEN := CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def
+ifeq ($(BASE_READY),)
 floorplan-check final-checks: base-floorplan
+endif
 endif
 base-floorplan:
 	$(MAKE) REVISION=base floorplan
@@ -321,8 +330,11 @@ final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 # sign-off of the final revision needs that layout first.
 base-layout:
 	$(MAKE) REVISION=base layout
+# BASE_READY=1 says that the caller has built it.
 ifeq ($(REVISION),final)
+ifeq ($(BASE_READY),)
 revision-signoff: base-layout
+endif
 endif
 
 # Sign-off of one revision: layout to GDS with the ECO, views, pictures, the
@@ -332,16 +344,29 @@ endif
 revision-signoff: layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
 	$(MAKE) final-checks || touch $(SIGNOFF_OUT).failed
 	@if [[ -e $(SIGNOFF_OUT).failed ]]; then echo "sign-off of the $(REVISION) revision failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
-# Both revisions from a clean checkout, base first, then the checks that
-# compare them
+# Both revisions from a clean checkout, then the checks that compare them
+# Both layouts and their views are built first, and the two sign-off runs
+# then go side by side, each with its own log and about half the threads.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	status=0; \
 	for revision in $(REVISIONS); do \
-		$(MAKE) REVISION=$$revision revision-signoff || status=1; \
+		$(MAKE) REVISION=$$revision layout views pictures || status=1; \
+	done; \
+	$(MAKE) REVISION=base floorplan || status=1; \
+	for revision in $(REVISIONS); do \
+		$(MAKE) REVISION=$$revision BASE_READY=1 SIGNOFF_JOBS=$$(( ($(THREADS) + 1) / 2 + 1 )) revision-signoff \
+			> build/$$revision/signoff.log 2>&1 & \
+	done; \
+	for revision in $(REVISIONS); do \
+		wait -n || status=1; \
+	done; \
+	for revision in $(REVISIONS); do \
+		tail -n 40 build/$$revision/signoff.log; \
 	done; \
 	$(MAKE) pin-order || status=1; \
 	$(MAKE) spare-list || status=1; \

@@ -29,6 +29,20 @@ proc draw_picture {} {
 
   # Spare cells stand out in the first highlight colour
   select -type Inst -name spare_* -highlight 0
+
+  # A patch's nets and new cells in two more, with the wires shown
+  if {[info exists ::env(PICTURE_PATCH)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    set file [open $::env(PICTURE_PATCH)]
+    foreach name [split [read $file] "\n"] {
+      if {$name ne "" && ![string match "#*" $name]} {
+        select -type Net -name $name -highlight 1
+      }
+    }
+    close $file
+    select -type Inst -name patch_* -highlight 2
+  }
   save_image -width 1200 $::env(PICTURE_PNG)
 }
 gui::show draw_picture false

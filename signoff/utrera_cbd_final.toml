@@ -13,9 +13,8 @@ gds = "build/final/flow/8_patch.gds"
 [frozen]
 start = "build/final/flow/7_eco.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-except = ["FILLER*"]
-reason = "the tile integrates against the outline, pin shapes and pin order of release 1.1, which are the base revision's; the patch adds five cells and takes out the fill where they go, and the supply straps stay as they are"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the tile integrates against the outline, pin shapes and pin order of release 1.1, which are the base revision's; the patch adds four cells where fill was and routes its nets on M2 to M7, so the vias to M8 and the supply straps on M8 and M9 stay as they are"
 
 [[macro]]
 name = "fakeram7_256x256"
