@@ -33,11 +33,16 @@ overrides the parameter. Software can tell the two apart by the ID register
 (see `Register ring`_).
 
 Release 1.2 changes only the final revision. Its headers must keep two
-reserved fields at 0, and it has a new ID. The change is made on the release
-1.1 layout with its spare cells, and only the wiring changes, so the
-placement, outline and pins stay as they were. Ports, budgets, latency and
-throughput are those of release 1.1. Until the changed layout is signed off,
-the final revision's measured figures in these notes are those of release 1.1.
+reserved fields at 0, and it has a new ID. The change is a patch on the
+release 1.1 layout: six spare cells and four new cells placed where fill was,
+with 28 nets routed again. Every other cell keeps its place and every other
+net its wires, and the outline, pins and pin order do not change. It is not
+a metal-only change. All base layers change at the four new cells, the metal
+and via masks M1 to M7 and V1 to V6 change along the patch's nets, and V7,
+M8, V8 and M9 stay as in release 1.1 (see the plan, *Reserved header bits*).
+Ports, budgets, latency and throughput are those of release 1.1. The final
+revision's measured figures in these notes are those of release 1.1 unless a
+table names release 1.2.
 
 Ports and budgets
 -----------------

@@ -494,3 +494,76 @@ base scan-inserted netlist, and the floorplan check measured 51.4% on the
 placed database of that run. From here on an RTL change needs a reason from
 a report, a review or a failing test, and the final revision must fit the
 same outline and pin set.
+
+Reserved header bits
+--------------------
+
+Release 1.2 reserves header bits 31:30 and 63:59 in the final revision, and
+a header with one of them set is malformed (see the interface, *Malformed
+headers*). The base revision does not change. The final revision of release
+1.1 was already placed, routed and signed off, so the change is made as a
+patch on that layout rather than by a new placement. make rebuilds the
+release 1.1 layout from release 1.1's own commit, checks its DEF against a
+recorded checksum, and ``flow/patch.tcl`` edits it.
+
+In the RTL the check sits at the input. While the accept side waits for a
+header, a beat with a reserved bit set enters the FIFO and the accept side's
+parse with bit 0 of its tag cleared. Both parse states then see a tag other
+than 0xC5 and treat the beat as a malformed header, with the sticky format
+error, the discard to the next later ``code_tlast`` and the resynchronization
+that any malformed header gets. A code or outlier beat is never screened, so
+its fine codes and values pass unchanged. We wrote the check this way because
+it touches only two points of the release 1.1 netlist and keeps every
+register of it, so the equivalence check can prove the patch register by
+register against the resynthesized RTL.
+
+The patch has three parts:
+
+=============================  ==========================================  =============================================
+Part                           Logic                                       Cells
+=============================  ==========================================  =============================================
+Accept side header check       ``header_good`` of the accept side ANDed    new: two ``NAND3x2``, one ``NOR3x2`` and one
+                               with the NOR of the seven reserved bits     ``AND2x4``, all SLVT
+FIFO tag bit 0                 bit 0 cleared when the accept side is in    spares of cluster ``gather_channels_0``:
+                               its header slot and a reserved bit is set   ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``AOI21x1``
+ID bit 0                       ring read data bit 0 ORed with address 0    spares of ``gather_channels_0``: ``OAI22x1``
+                                                                           (as a NAND2) and ``OAI21x1``
+=============================  ==========================================  =============================================
+
+The accept side needs no header-slot term, because its ``header_good`` only
+counts while it waits for a header. The FIFO does, because code beats must be
+stored as they come. The ID part puts an ``OAI21x1`` in place of the
+inverter in front of the last OR of read data bit 0. That inverter is left in
+place with its input tied low by the cluster's ``TIELOx1``, and becomes a
+spare.
+
+The script finds everything by query. The reserved bits and tag bits are
+followed from their ports through the repeaters that the flow put on them.
+``header_good`` is the output of the cell that reads the tag compare and the
+inverted open flag of ``u_unpacker.accept_state_q[2]``. The FIFO's gates are
+the drivers of the ``D`` pins of ``u_input_fifo.entry[0..3][0]``, and the
+header slot comes from the ``QN`` pins of ``accept_state_q[3]``, ``[1]`` and
+``[0]``. The ID part starts from the ``D`` pin of
+``u_ring_node.out_flit[0]``. Spares are taken from the nearest cluster that
+still has every type a part needs. The 28 nets whose connections change lose
+their wires and are routed again on M2 to M7. During that route every other
+net is made special, with copies of its wires, so the router cannot move
+them, and afterwards the copies go and the wires return. Fill is taken out
+only where the four new cells go.
+
+The patch is not metal-only. From the input ports, the accept side's path
+through the tag compare to ``code_ready_q`` had 86 ps of setup slack at SS
+in release 1.1, and the reserved bits arrive at the middle of the strip as
+late as the tag bits. A check built from spare cells needs four levels of
+x1 gates and detours of 40 to 80 um to the clusters. Three such layouts, with
+the check next to the header logic, at the bits' middle repeaters and at the
+west edge with spare buffers carrying it east, missed by 302, 234 and 261 ps
+(see the run record *Release 1.2 patch*). The four new cells sit halfway
+along the strip, where the bits pass a repeater and the channel has free
+sites, and next to the cell that makes ``header_good``. They leave 25 ps on
+that path. The FIFO and ID parts have room and use spares.
+
+All base layers change at the four new cells and at the fill around them.
+The wires of the changed nets change on M1 to M7 and their vias on V1 to V6.
+V7, M8, V8 and M9, which carry the supply straps, are held, and sign-off's
+frozen check compares them with release 1.1.
