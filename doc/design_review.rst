@@ -251,9 +251,13 @@ Findings
        register, so latency, throughput and the ready rule are unchanged.
        It lengthens the paths from ``code_tdata`` to the FIFO and to the
        ready register, which the changed layout must meet within the
-       450 ps input budget.
-     - final revision runs with each reserved bit set (in a header, a code
-       beat and an outlier beat, with the header's own ``code_tlast``, on a
-       layer's last block),
-       final revision ``workload`` (16000, at most 12), sign-off timing of
-       the changed layout, base equivalence with release 1.1
+       450 ps input budget. From spare cells it missed that by over 200 ps,
+       so four new cells carry the accept side's check (plan, *Reserved
+       header bits*).
+     - ``malformed`` (each reserved bit alone at four places in a layer,
+       with and without outliers and with the header's own ``code_tlast``,
+       in both revisions), ``ring`` and ``core_reset`` (ID),
+       final revision ``workload`` (16000, at most 12), sign-off slack of
+       the patched layout (+21.9 ps at SS on ``code_tdata[62]`` to
+       ``code_ready_q``), the base revision's netlist equal to release
+       1.1's
