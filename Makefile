@@ -338,10 +338,12 @@ endif
 endif
 
 # Sign-off of one revision: layout to GDS with the ECO, views, pictures, the
-# sign-off command, then the project's own checks
+# sign-off command, then the project's own checks. The final revision's
+# layout does not need its synthesized netlist, but sign-off compares with
+# it, so it is built here too.
 # Make runs a line that holds $(MAKE) even under -n, so the sign-off command
 # has a line of its own and 'make -n signoff' starts no sign-off run.
-revision-signoff: layout views pictures
+revision-signoff: synth layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
@@ -355,7 +357,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	status=0; \
 	for revision in $(REVISIONS); do \
-		$(MAKE) REVISION=$$revision layout views pictures || status=1; \
+		$(MAKE) REVISION=$$revision synth layout views pictures || status=1; \
 	done; \
 	$(MAKE) REVISION=base floorplan || status=1; \
 	for revision in $(REVISIONS); do \
