@@ -280,9 +280,13 @@ Spare cells and metal-only fixes
 Both layouts carry clusters of spare cells, 29 in the base revision and 31
 in the final one, 19 cells each. The plan gives their types, regions and
 reach. ``doc/spares.csv`` lists every spare cell of both final layouts with
-its revision, cluster, region, cell type, instance name and lower-left
-corner in um. ``make spare-list`` writes it with ``scripts/spare_list.py``
-from the ECO stage's DEF of each revision.
+its revision, cluster, region, cell type, instance name, lower-left corner
+in um and whether a change has used it, and ``doc/spares_left.csv`` counts
+the free and used spares by region and type. ``make spare-list`` writes both
+with ``scripts/spare_list.py`` from each revision's final layout. Release
+1.2 used six spares of ``gather_channels_0`` in the final revision, and
+``flow/patch.tcl`` is a worked example of the steps below, with every other
+net held while the changed nets are routed.
 
 A fix takes its cells from the cluster nearest to the logic that it changes,
 which is never more than 55 um away. For each spare used:

@@ -86,16 +86,31 @@ Open items and weaknesses:
 * Three mutants survive, each with its reason in the testbench notes
   (*Testbench*, in `tb/`): one control mutant in the page sequencer in both
   revisions, and in the final revision's draw one inverted bit of a
-  comparison that cannot change the result.
+  comparison that cannot change the result. Neither draw places a mutant in
+  the reserved-bit screen, which was seen to fail only on three scratch
+  changes.
 * Untested cases are listed in the testbench notes: `code_tready` is not
   compared while results wait in the output buffer after a stall or after a
-  reset, a pair held back for no reason would pass as a copy wait, the fall
-  of STATUS busy at the end of a copy is not seen at the ports, and the base
-  revision is never given outlier beats.
+  reset, a pair held back for no reason would pass as a copy wait, and the
+  fall of STATUS busy at the end of a copy is not seen at the ports.
+* The sign-off command allows twelve testbench runs, so the reserved-bit
+  cases and the base revision's outlier beats run inside the `malformed`
+  run rather than as runs of their own.
+* In the simulator the final revision's `fill` run fails on one wait
+  measure, on release 1.1's RTL as well, because its stimulus differs there;
+  it passes in Verilator, which sign-off uses (testbench notes, *Simulator
+  difference*).
 * The sign-off DRC deck samples 113 of the die's 564 windows in a run.
   With further seeds it checked 259 windows of the base layout and 242 of
   the final one, all clean (run record *DRC windows of further seeds*).
-* No metal-only fix has yet been made with the spares.
+* Release 1.2's change is not metal-only: the accept side's reserved-bit
+  check missed its setup time by over 200 ps when built from spares, so four
+  new cells carry it, and all base layers change at their sites (run record
+  *Release 1.2 patch*). A new placement of the final revision would have met
+  timing with more margin but was not signed off.
+* Release 1.1's final layout is rebuilt from its commit and checked against
+  a DEF checksum taken from that rebuild, since the release 1.1 run kept no
+  DEF.
 * The clock tree is the tree builder's balanced tree, not the plan's
   mid-strip trunk with hand-placed taps; port registers still lie within
   15.6 ps of the mean.
@@ -114,9 +129,10 @@ constraints, illegal macros and open supply pins, the equivalence of the
 placed netlist with the RTL and of the synthesized netlist with the RTL as
 frozen at commit `8503d3b`, the sign-off command's early checks on the
 placed DEF, the floorplan and scan check, the four-state reset check and the
-scan shift. The final revision gets the sign-off command on its sources and
-the flow through placement with its checks. `.ci/run` installs what is
-missing and runs `make ci`.
+scan shift. The final revision gets the sign-off command on its sources,
+the placement checks on the rebuilt release 1.1 layout and the patch of that
+layout, whose rebuild must match its recorded checksum. `.ci/run` installs
+what is missing and runs `make ci`.
 
 `REVISION=base` (the default) or `REVISION=final` selects the revision of
 every target below; each has its own build folder, `build/base/` or
@@ -124,13 +140,15 @@ every target below; each has its own build folder, `build/base/` or
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/`; in the final revision the stages up to `eco` come from release 1.1 (`make release-1-1`) |
+| `make REVISION=final patch` | the release 1.2 patch of the release 1.1 final layout, `build/final/flow/8_patch.*` |
+| `make layout` | the revision's final layout: `eco` (base) or `patch` (final) |
 | `make views` | hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make pictures` | layout pictures, `doc/images/` (base) and `doc/images/final/` |
 | `make pin-order`, `make compare-lef` | `doc/pin_order.csv` from both final layouts, and the check that both abstracts have one size and pin set |
-| `make spare-list` | `doc/spares.csv`, every spare cell of both final layouts for a metal-only fix |
+| `make spare-list` | `doc/spares.csv`, every spare cell of both final layouts and whether a change used it, and `doc/spares_left.csv`, the counts left |
 | `make equiv-frozen` | the base build against the RTL as frozen |
-| `make signoff` | both revisions from a clean checkout to GDS with the ECO stage, the sign-off command and the project's own checks, then the two comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both revisions from a clean checkout to GDS with the ECO stage or the patch, the sign-off command (both revisions side by side) and the project's own checks, then the two comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make lanes` | trial synthesis at one and two lanes |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
@@ -169,8 +187,8 @@ is read from `$FLOW_HOME/platforms/asap7`.
 * *Design review*: the findings on the plan and the tests and runs that
   cover them.
 * *Utrera-CBD integration notes*: what the tile needs, by revision.
-* *Utrera-CBD release notes*: what releases 1.0 and 1.1 hold and what they
-  do not.
+* *Utrera-CBD release notes*: what releases 1.0, 1.1 and 1.2 hold and what
+  they do not.
 
 ## Integration in short
 
@@ -181,9 +199,10 @@ is read from `$FLOW_HOME/platforms/asap7`.
 * The supply pins are the M9 straps. Signals use M1 to M7.
 * After a core reset the code stream must restart at the first header of a
   layer, and pages whose fill was in progress must be loaded again.
-* A final-format stream must go only to the final revision; the ID register
-  reads 0x43424401 (base) or 0x43424402 (final).
+* A final-format stream must go only to the final revision, with header
+  bits 31:30 and 63:59 at 0; the ID register reads 0x43424401 (base) or
+  0x43424403 (final, release 1.2).
 * The block's own static drop (0.57% at most in release 1.1) comes on top of
   the tile grid's share of the 3%.
-* A late logic fix takes spare cells from `doc/spares.csv`, in metal alone
-  (see *Utrera-CBD integration notes*).
+* A late logic fix takes spare cells from `doc/spares.csv`, marked free or
+  used (see *Utrera-CBD integration notes*).
