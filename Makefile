@@ -271,6 +271,7 @@ early: $(FLOW_BUILD)/2_place.odb
 # check compares the placed design with the base revision's floorplan.
 ifeq ($(REVISION),final)
 CHECK_FROZEN := CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def
+CHECK_SPARES_USED := CHECK_SPARES_USED=$(FLOW_BUILD)/reports/8_patch_spares.txt
 ifeq ($(BASE_READY),)
 floorplan-check final-checks: base-floorplan
 endif
@@ -319,7 +320,7 @@ ci:
 # The project's own checks of the final layout, after sign-off has extracted it
 final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 	status=0; \
-	CHECK_DEF=$(FLOW_BUILD)/$(LAYOUT).def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
+	$(CHECK_SPARES_USED) CHECK_DEF=$(FLOW_BUILD)/$(LAYOUT).def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	bash tools/xprop.sh $(FLOW_BUILD)/$(LAYOUT).v $(BUILD)/xprop_final || status=1; \
 	bash tools/scan_shift.sh $(FLOW_BUILD)/$(LAYOUT).v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \

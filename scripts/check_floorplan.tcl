@@ -438,7 +438,20 @@ if {[catch {
     # Counted by cluster, type and region against the plan. Each cluster must
     # be whole and compact, its inputs tied low by its own tie cell, its
     # outputs open and its flops on clk. Lattice clusters must lie in their
-    # region, unit clusters among their unit's registers.
+    # region, unit clusters among their unit's registers. A spare that a
+    # change has used, named in the file of CHECK_SPARES_USED, is counted
+    # but not held to the ties, and must no longer be free.
+    set spares_used {}
+    set used_file [setting CHECK_SPARES_USED ""]
+    if {$used_file ne ""} {
+        set file [open $used_file]
+        foreach line [split [read $file] "\n"] {
+            set line [string trim $line]
+            if {$line ne "" && ![string match "#*" $line]} { lappend spares_used $line }
+        }
+        close $file
+    }
+    set used_found {}
     source flow/spare_plan.tcl
     set regions [spare_regions $block]
     set clusters [dict create]
@@ -534,6 +547,19 @@ if {[catch {
 
         foreach inst $members {
             if {[string match *_tie_low [$inst getName]]} continue
+            if {[$inst getName] in $spares_used} {
+                lappend used_found [$inst getName]
+                set free 1
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+                    set net [$iterm getNet]
+                    if {[$iterm isInputSignal] && ($tie_net eq "NULL" || $net ne $tie_net)} { set free 0 }
+                    if {[$iterm isOutputSignal] && $net ne "NULL"} { set free 0 }
+                }
+                if {$free} { lappend problems "[$inst getName] is listed as used but is still free" }
+                if {[kind_of $inst] eq "flop"} { lappend spare_flops $inst }
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
                 set pin [[$iterm getMTerm] getName]
@@ -555,6 +581,9 @@ if {[catch {
     foreach cluster $expected_clusters {
         if {![dict exists $clusters $cluster]} { lappend problems "planned cluster $cluster is missing" }
     }
+    foreach name $spares_used {
+        if {$name ni $used_found} { lappend problems "$name is listed as used but is no spare of this design" }
+    }
 
     set region_text {}
     foreach region {west library_band library_channels gather_band gather_channels east outside} {
@@ -569,7 +598,7 @@ if {[catch {
     }
     set spare_cells [tcl::mathop::+ 0 {*}[lmap cluster [dict keys $clusters] { llength [dict get $clusters $cluster] }]]
     result [expr {[llength $problems] == 0 && [dict size $clusters] > 0}] spares \
-        "[dict size $clusters] clusters of [llength $expected_clusters] planned, $spare_cells cells with their tie cells; by region: [join $region_text {; }][expr {[llength $problems] ? "; [llength $problems] problems: [join [lrange $problems 0 7] {; }]" : ""}]"
+        "[dict size $clusters] clusters of [llength $expected_clusters] planned, $spare_cells cells with their tie cells, [llength $used_found] used by a change; by region: [join $region_text {; }][expr {[llength $problems] ? "; [llength $problems] problems: [join [lrange $problems 0 7] {; }]" : ""}]"
 
     # Reach from any point of the standard-cell area to a whole cluster
     set step [expr {2 * $dbu}]
