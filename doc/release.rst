@@ -1,6 +1,83 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 of Utrera-CBD is commit ``a7ba598``, made on 23 December 2026.
+It changes the final revision only: a header with a bit of 31:30 or 63:59
+set is malformed, so that a stream of a later format is flagged rather than
+decoded wrongly, and the ID reads 0x43424403. The base revision, its netlist
+and its layout are those of release 1.1. The sign-off runs behind it are
+recorded in the run record *Release 1.2 sign-off*, and the patch in *Release
+1.2 patch*.
+
+How it was signed off:
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+   checkout of commit ``a7ba598``, beside the locked limits, built the base
+   revision from its RTL to GDS and the final revision as a patch of the
+   release 1.1 layout, rebuilt from commit ``bd31ad4`` and checked against
+   its recorded checksum. Both revisions gave ``SIGNOFF PASS`` at the release
+   bars in that one pass, with no part run again, and the project's own
+   checks, the pin order, the spare list and the abstract comparison passed.
+   The figures of release 1.1 in ``runs/signoff.csv`` held within
+   sign-off's 2%, so they were not renewed.
+2. ``signoff run --release`` then ran on each configuration with the same
+   build.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+Part                        Change
+==========================  ===========================================================
+RTL                         the final revision screens a header with a reserved bit
+                            set at the input, by clearing bit 0 of its tag; the final
+                            ID is 0x43424403; the base revision's netlist is unchanged
+Layout, final revision      ``flow/patch.tcl`` on the release 1.1 layout: six spare
+                            cells and four new SLVT cells, 28 nets routed again, every
+                            other cell and net as in release 1.1
+Masks, final revision       every base layer at the four new cells, metal and via
+                            masks M1 to M7 and V1 to V6 along the patch's nets; V7,
+                            M8, V8 and M9 unchanged
+Flow                        make rebuilds release 1.1's final layout from its commit
+                            and checks its DEF checksum; both revisions' sign-off runs
+                            go side by side
+Testbench                   the model and the ``malformed`` run cover each reserved
+                            bit in both revisions, the base revision's outlier beats
+                            and the ID in both
+Specification               the header table, malformed headers and the ID
+Hand-off                    ``doc/spares.csv`` marks used spares, and
+                            ``doc/spares_left.csv`` counts those left
+==========================  ===========================================================
+
+The final revision's setup slack at SS fell from +25.2 to +21.9 ps, on the
+patched path from the code stream to ``code_ready_q``. Hold at FF stayed at
++3.7 ps, utilization at 53.63%, power at 105.1 mW and the drop at 0.52% and
+0.51%. The wire grew by 428 um, 0.09% (run record *Release 1.2 patch*).
+
+What is not in it
+~~~~~~~~~~~~~~~~~
+
+* A metal-only change. The accept side's check missed its setup time by 234
+  to 302 ps when built from spares alone, so four new cells carry it.
+* SRAM layouts, as before, and every figure that involves the SRAMs is an
+  estimate.
+* A hold margin beyond a few picoseconds: 4.3 ps (base) and 3.7 ps (final) at FF.
+* DRC on every window. The deck checked 24 of the 32 windows that hold
+  the patch, over eleven seeds, all clean. Eight, most of them over the page
+  library's macros, were drawn by no seed (run record *Release 1.2
+  sign-off*).
+* Runs of their own for the reserved-bit cases, which sit in the
+  ``malformed`` run because sign-off allows twelve runs, and tests of the
+  cases that the testbench notes still list as untested, and of the
+  surviving control mutant 96 (both revisions). Mutant 18 of the final
+  draw, a change that cannot alter the result, was proved equivalent in the
+  release run, but its proof does not finish in every run.
+* The plan's mid-strip clock trunk, and a Liberty model of scan shift mode,
+  as before.
+
 Release 1.1
 -----------
 

@@ -35,7 +35,20 @@ Release 1.1, base revision, spares     sign-off     +29.3      0          +4.3  
 Release 1.1, final revision, spares    sign-off     +25.2      0          +3.7      0         0          28,371
 DRC seeds 1 to 6, base revision        drc                                                    0
 DRC seeds 1 to 5, final revision       drc                                                    0
+Release 1.2 patch, spares by header    patch        -302.4     -1,979     +4.1                0          28,371
+Release 1.2 patch, spares mid-strip    patch        -234.5     -1,419     +4.1                0          28,371
+Release 1.2 patch, spares from west    patch        -261.0     -1,660                                    28,371
+Release 1.2 patch, four new cells      patch        +14.8      0          +4.0                0          28,372
+Release 1.2, base revision             sign-off     +29.3      0          +4.3      0         0          27,863
+Release 1.2, final revision, patch     sign-off     +21.9      0          +3.7      0         0          28,372
+New placement of the 1.2 final RTL     eco          +30.6      0          +4.3                0
 =====================================  ===========  =========  =========  ========  ========  =========  ========
+
+The release 1.2 patch layouts route only their changed nets, so they have
+no overflow figure. The hold and DRC figures of the third spare-only layout
+were not read before it was replaced, and the new placement has no area
+figure, because only the sign-off command gives this table's area and that
+layout was not signed off.
 
 Records, by title:
 
@@ -55,3 +68,6 @@ Records, by title:
 * *DRC windows of further seeds*, the deck on more of the die than one
   sign-off run samples
 * *Release 1.1 sign-off*, both revisions with spares
+* *Release 1.2 patch*, the final revision's change on the release 1.1
+  layout: three layouts from spares alone and the one with new cells
+* *Release 1.2 sign-off*, both revisions, with the DRC windows of the patch

@@ -19,38 +19,42 @@ edge.
 
 ## Status
 
-Release 1.1 is commit `bd31ad4` (see *Utrera-CBD release notes*). It adds
-spare cells for metal-only fixes to both revisions and keeps the RTL of
-release 1.0. Both revisions are signed off. On a clean checkout of commit
-`7d78381` beside the locked limits, one `make signoff SIGNOFF_FLAGS=--record`
-built both revisions to GDS and gave `SIGNOFF PASS` for each in one pass,
-with lock, goals, faults and frozen included, and the project's own checks
-passed on both final layouts. `signoff run --release` then passed on both
-configurations at the release commit. Nothing is on the pending list (run
-record *Release 1.1 sign-off*).
+Release 1.2 is commit `a7ba598` (see *Utrera-CBD release notes*). In the
+final revision a header with a reserved bit (31:30 or 63:59) set is
+malformed, and the ID reads 0x43424403. The change is a patch on the release
+1.1 final layout, with six spare cells and four new cells; it is not
+metal-only (run record *Release 1.2 patch*). The base revision is that of
+release 1.1. Both revisions are signed off. On a clean checkout of commit
+`a7ba598` beside the locked limits, one `make signoff SIGNOFF_FLAGS=--release`
+built the base revision to GDS and the final revision's patch of the rebuilt
+release 1.1 layout, and gave `SIGNOFF PASS` for each in one pass at the
+release bars, with lock, goals, faults, frozen and record included; the
+project's own checks passed on both final layouts. `signoff run --release`
+then ran on each configuration. Nothing is on the pending list (run record
+*Release 1.2 sign-off*).
 
-Figures below come from the release 1.1 runs, on the layout built from
-commit `7d78381`; setup at SS and hold at FF with 5% OCV, power and drop at
-TT on the workload run.
+Figures below come from the release 1.2 run; setup at SS and hold at FF
+with 5% OCV, power and drop at TT on the workload run. The base revision's
+repeat release 1.1's, since its netlist and layout are the same.
 
 | Target | Limit | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +29.3 ps | +25.2 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +29.3 ps | +21.9 ps | sign-off `slack` |
 | Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.7 ps | sign-off `slack` |
 | Shift mode, setup at SS | 100 MHz | +381.1 ps | +483.3 ps | sign-off `slack` |
 | Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | sign-off `sdc`, `constrained` |
-| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off) | 15.6 ps | 14.2 ps | `make final-checks`, sign-off `clocks` |
+| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off) | 15.6 ps | 15.0 ps | `make final-checks`, sign-off `clocks` |
 | Throughput | 16,000 weights per 1,000 cycles | 16,000 | 16,000, outliers in every block | bench `workload` |
 | Latency, code beat to weights | 12 cycles | 10 | 11 | bench `workload` |
 | Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 | 3.95, 55,787 um2 | same die | sign-off `goals`, `frozen` |
 | Utilization in the outline | 51% sets it (base), final must fit | 51.40% | 52.27% | floorplan check, scan netlist before spares |
-| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters | floorplan check |
+| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters, 6 used | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | met | met | sign-off `routing`, floorplan check |
-| SLVT share | 35% of cells at most | 4.5% | 5.4% | floorplan check, final layout |
+| SLVT share | 35% of cells at most | 4.5% | 5.5% | floorplan check, final layout |
 | Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.52% VDD, 0.51% VSS | sign-off `ir` |
-| Cells after synthesis | 48,000 / 52,000 planned | 27,745 | 30,529 | sign-off `size` |
+| Cells after synthesis | 48,000 / 52,000 planned | 27,745 | 30,337 (the layout keeps release 1.1's 30,529 and adds 4) | sign-off `size`, `frozen` |
 | Coverage, lines and branches | 90% | 99.3%, 98.8% | 99.4%, 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 30, 19 | sign-off `mutants` |
 | Power at TT | none | 103.6 mW | 105.1 mW | sign-off `power` |
 
 The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
@@ -80,13 +84,21 @@ slack at SS went from +30.3 to +29.3 ps (base) and from +59.5 to +25.2 ps
 before its launch clock. Hold at FF, power and drop moved by under 1 ps,
 0.05 mW and 0.21 points.
 
+What release 1.2's change cost in the final revision (run record *Release
+1.2 patch*): four SLVT cells placed where fill was and six spares, 28 nets
+routed again with 428 um more wire, and 3.3 ps of setup slack at SS, where
+the patched path from the code stream to `code_ready_q` is now the worst.
+Hold, power and drop did not move. The three attempts with spares alone
+missed that path by 234 to 302 ps.
+
 Open items and weaknesses:
 
 * Hold slack at FF is thin in both revisions (4.3 and 3.7 ps).
-* Three mutants survive, each with its reason in the testbench notes
-  (*Testbench*, in `tb/`): one control mutant in the page sequencer in both
-  revisions, and in the final revision's draw one inverted bit of a
-  comparison that cannot change the result. Neither draw places a mutant in
+* Surviving mutants have their reasons in the testbench notes (*Testbench*,
+  in `tb/`): one control mutant in the page sequencer in both revisions,
+  and in the final revision's draw one inverted bit of a comparison that
+  cannot change the result, which the release 1.2 run proved equivalent
+  but whose proof does not finish in every run. Neither draw places a mutant in
   the reserved-bit screen, which was seen to fail only on three scratch
   changes.
 * Untested cases are listed in the testbench notes: `code_tready` is not
@@ -101,8 +113,11 @@ Open items and weaknesses:
   it passes in Verilator, which sign-off uses (testbench notes, *Simulator
   difference*).
 * The sign-off DRC deck samples 113 of the die's 564 windows in a run.
-  With further seeds it checked 259 windows of the base layout and 242 of
-  the final one, all clean (run record *DRC windows of further seeds*).
+  With further seeds it checked 259 windows of the base layout (release
+  1.1's seeds) and 300 of the patched final one, all clean. Eight of the 32
+  windows that hold the final revision's patch, most over the page
+  library's macros, were drawn by no seed and stay unchecked by the deck
+  (run record *Release 1.2 sign-off*).
 * Release 1.2's change is not metal-only: the accept side's reserved-bit
   check missed its setup time by over 200 ps when built from spares, so four
   new cells carry it, and all base layers change at their sites (run record
@@ -153,7 +168,7 @@ every target below; each has its own build folder, `build/base/` or
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder. Each stage runs on `THREADS` threads (8 by default).
-A full `make signoff` took 145 minutes on 8 threads in the release 1.1 run.
+A full `make signoff` took 38 minutes on 8 threads in the release 1.2 run, with both sign-off runs side by side.
 
 Tools needed: the sign-off command `signoff`, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
