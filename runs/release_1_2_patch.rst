@@ -8,7 +8,11 @@ from commit ``bd31ad4``. The rebuilt DEF matched the checksum that
 ``flow/release_1_1_final.md5`` records, and its total wire (493,283 um at
 detailed route) is the figure of the release 1.1 sign-off. The DEF of the
 release 1.1 run itself was not kept, so the checksum was taken from this
-rebuild and checked against those figures, not against that file.
+rebuild and checked against those figures, not against that file. With one
+digit of the recorded checksum changed, ``make REVISION=final release-1-1``
+stopped with ``build/final/flow/7_eco.def: FAILED``, and with a commit that
+the clone lacks it stopped with ``release-1-1: FAIL, commit 0123abc of
+release 1.1 is not in the history of this clone``.
 
 All layouts below came from ``flow/patch.tcl`` on that rebuild, with
 ``THREADS=8``. Slacks are the flow's own on extracted wires unless a line
