@@ -13,7 +13,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Query helpers
+# Queries
 proc fail {message} {
   puts "patch: FAIL, $message"
   exit 1
