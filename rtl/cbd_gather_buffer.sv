@@ -6,7 +6,8 @@
 // and the half bit travels with the read to pick the capture data.
 
 module cbd_gather_buffer #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int SCALE_COPIES = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -26,7 +27,7 @@ module cbd_gather_buffer #(
 
   // capture register
   output logic                  capture_valid,
-  output logic [15:0]           capture_scale,
+  output logic [16*SCALE_COPIES-1:0] capture_scale,
   output logic                  capture_last,
   output logic [128*LANES-1:0]  capture_a,
   output logic [128*LANES-1:0]  capture_b
@@ -115,7 +116,7 @@ module cbd_gather_buffer #(
 
   // Half select into the capture register
   always_ff @(posedge clk) begin
-    capture_scale <= read_scale_q;
+    capture_scale <= {SCALE_COPIES{read_scale_q}};
     for (int lane = 0; lane < LANES; lane++) begin
       capture_a[128 * lane +: 128] <= read_data[read_half_q][0][lane];
       capture_b[128 * lane +: 128] <= read_data[read_half_q][1][lane];

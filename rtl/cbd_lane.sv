@@ -5,6 +5,7 @@
 // In the final revision the outlier slots that reach the round stage replace matching weights.
 module cbd_lane #(
   parameter bit OUTLIERS = 1'b0,
+  parameter bit SPEED_1G2 = 1'b0,
   parameter int LANE = 0,
   parameter int INDEX_WIDTH = 4,
   parameter int SLOT_WIDTH = 21
@@ -13,7 +14,7 @@ module cbd_lane #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
-  input  logic [15:0]  in_scale,
+  input  logic [16*(SPEED_1G2 ? 8 : 1)-1:0] in_scale,
   input  logic [127:0] in_a,
   input  logic [127:0] in_b,
   input  logic [4*SLOT_WIDTH-1:0] round_outliers,
@@ -101,13 +102,14 @@ module cbd_lane #(
   // Datapaths
   for (genvar i = 0; i < 8; i++) begin : g_datapath
     cbd_lane_datapath #(
-      .OUTLIERS(OUTLIERS)
+      .OUTLIERS (OUTLIERS),
+      .SPEED_1G2(SPEED_1G2)
     ) u_datapath (
       .scale_clk     (scale_clk),
       .add_clk       (add_clk),
       .normalize_clk (normalize_clk),
       .round_clk     (round_clk),
-      .scale         (in_scale),
+      .scale         (in_scale[16 * (SPEED_1G2 ? i : 0) +: 16]),
       .value_a       (in_a[16*i +: 16]),
       .value_b       (in_b[16*i +: 16]),
       .patch         (patch[i]),

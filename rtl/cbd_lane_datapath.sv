@@ -5,7 +5,8 @@
 // travel beside the datapath as flags that override the packed result.
 // In the final revision an outlier value can take the place of the result.
 module cbd_lane_datapath #(
-  parameter bit OUTLIERS = 1'b0
+  parameter bit OUTLIERS = 1'b0,
+  parameter bit SPEED_1G2 = 1'b0
 ) (
   input  logic        scale_clk,
   input  logic        add_clk,
@@ -105,6 +106,41 @@ module cbd_lane_datapath #(
   assign exponent_base_b = {2'b00, exponent_b} + {2'b00, exponent_s} - 10'd125;
   assign exponent_base = a_is_larger ? exponent_base_a : exponent_base_b;
 
+  // Early sticky and zero operand
+  // In the 1.2 GHz grade the add stage gets both from the scale stage. A product
+  // of two significands has as many trailing zeros as the two together, so the
+  // aligned-out bits are nonzero exactly when those zeros are fewer than the
+  // shift distance minus the two bits kept below the window. A zero smaller
+  // operand takes the full shift instead of a mask, and a zero larger operand
+  // means that both are zero, which the normalize stage reads as a zero sum.
+  logic [2:0] trailing_zeros_a;
+  logic [2:0] trailing_zeros_b;
+  logic [2:0] trailing_zeros_s;
+  logic [2:0] trailing_zeros_small;
+  logic       zero_small;
+  logic       early_sticky;
+  logic [4:0] early_shift_distance;
+
+  always_comb begin
+    trailing_zeros_a = 3'd7;
+    trailing_zeros_b = 3'd7;
+    trailing_zeros_s = 3'd7;
+    for (int i = 6; i >= 0; i--) begin
+      if (value_a[i])
+        trailing_zeros_a = 3'(i);
+      if (value_b[i])
+        trailing_zeros_b = 3'(i);
+      if (scale[i])
+        trailing_zeros_s = 3'(i);
+    end
+  end
+
+  assign trailing_zeros_small = a_is_larger ? trailing_zeros_b : trailing_zeros_a;
+  assign zero_small = (a_is_larger ? zero_b : zero_a) || zero_s;
+  assign early_sticky = !zero_small
+                        && {2'b00, trailing_zeros_small} + {2'b00, trailing_zeros_s} + 5'd2 < shift_distance;
+  assign early_shift_distance = zero_small ? 5'd31 : shift_distance;
+
   // Scale stage registers
   logic [15:0] product_a_scaled;
   logic [15:0] product_b_scaled;
@@ -126,7 +162,7 @@ module cbd_lane_datapath #(
     zero_product_a_scaled <= zero_a || zero_s;
     zero_product_b_scaled <= zero_b || zero_s;
     a_is_larger_scaled <= a_is_larger;
-    shift_distance_scaled <= shift_distance;
+    shift_distance_scaled <= SPEED_1G2 ? early_shift_distance : shift_distance;
     exponent_base_scaled <= exponent_base;
     sign_scaled <= a_is_larger ? sign_product_a : sign_product_b;
     subtract_scaled <= sign_product_a ^ sign_product_b;
@@ -136,14 +172,27 @@ module cbd_lane_datapath #(
     special_sign_scaled <= special_sign;
   end
 
+  logic sticky_scaled;
+  logic zero_sum_scaled;
+
+  if (SPEED_1G2) begin : g_early_sticky
+    always_ff @(posedge scale_clk) begin
+      sticky_scaled <= early_sticky;
+      zero_sum_scaled <= (zero_a || zero_s) && (zero_b || zero_s);
+    end
+  end else begin : g_late_sticky
+    assign sticky_scaled = 1'b0;
+    assign zero_sum_scaled = 1'b0;
+  end
+
   // Swap and mask zeros
   logic [15:0] masked_product_a;
   logic [15:0] masked_product_b;
   logic [15:0] large_product;
   logic [15:0] small_product;
 
-  assign masked_product_a = zero_product_a_scaled ? 16'd0 : product_a_scaled;
-  assign masked_product_b = zero_product_b_scaled ? 16'd0 : product_b_scaled;
+  assign masked_product_a = !SPEED_1G2 && zero_product_a_scaled ? 16'd0 : product_a_scaled;
+  assign masked_product_b = !SPEED_1G2 && zero_product_b_scaled ? 16'd0 : product_b_scaled;
   assign large_product = a_is_larger_scaled ? masked_product_a : masked_product_b;
   assign small_product = a_is_larger_scaled ? masked_product_b : masked_product_a;
 
@@ -157,7 +206,7 @@ module cbd_lane_datapath #(
 
   assign aligned = {small_product, 34'd0} >> shift_distance_scaled;
   assign aligned_window = aligned[49:32];
-  assign sticky = |aligned[31:0];
+  assign sticky = SPEED_1G2 ? sticky_scaled : |aligned[31:0];
 
   // Add or subtract
   // Bits are shifted out only when the exponents differ by three or more, and the sum
@@ -183,6 +232,16 @@ module cbd_lane_datapath #(
     special_nan_added <= special_nan_scaled;
     special_infinity_added <= special_infinity_scaled;
     special_sign_added <= special_sign_scaled;
+  end
+
+  logic zero_sum_added;
+
+  if (SPEED_1G2) begin : g_zero_sum_added
+    always_ff @(posedge add_clk) begin
+      zero_sum_added <= zero_sum_scaled;
+    end
+  end else begin : g_no_zero_sum_added
+    assign zero_sum_added = 1'b0;
   end
 
   // Leading-zero count
@@ -224,7 +283,7 @@ module cbd_lane_datapath #(
     fraction_normalized <= normalized[18:12];
     round_up_normalized <= round_up;
     exponent_normalized <= exponent_shifted;
-    sum_zero_normalized <= sum_added == 20'd0;
+    sum_zero_normalized <= sum_added == 20'd0 || zero_sum_added;
     sign_normalized <= sign_added;
     zero_sign_normalized <= zero_sign_added;
     special_nan_normalized <= special_nan_added;

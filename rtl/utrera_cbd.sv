@@ -7,9 +7,17 @@
 `define CBD_OUTLIERS 0
 `endif
 
+// Speed grade
+// CBD_SPEED_1G2 at 1 builds the 1.2 GHz grade, which keeps the cycle behavior
+// and only restructures logic inside its stages.
+`ifndef CBD_SPEED_1G2
+`define CBD_SPEED_1G2 0
+`endif
+
 module utrera_cbd #(
   parameter int LANES = 2,
-  parameter bit OUTLIERS = 1'(`CBD_OUTLIERS)
+  parameter bit OUTLIERS = 1'(`CBD_OUTLIERS),
+  parameter bit SPEED_1G2 = 1'(`CBD_SPEED_1G2)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -264,14 +272,19 @@ module utrera_cbd #(
   );
 
   // Gather buffer
+  // The grade captures one copy of the scale per datapath.
+  localparam int LANE_SCALES = SPEED_1G2 ? 8 : 1;
+  localparam int SCALE_COPIES = SPEED_1G2 ? 8 * LANES : 1;
+
   logic                 capture_valid;
-  logic [15:0]          capture_scale;
+  logic [16*SCALE_COPIES-1:0] capture_scale;
   logic                 capture_last;
   logic [128*LANES-1:0] capture_a;
   logic [128*LANES-1:0] capture_b;
 
   cbd_gather_buffer #(
-    .LANES(LANES)
+    .LANES       (LANES),
+    .SCALE_COPIES(SCALE_COPIES)
   ) u_gather_buffer (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -313,6 +326,7 @@ module utrera_cbd #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     cbd_lane #(
       .OUTLIERS   (OUTLIERS),
+      .SPEED_1G2  (SPEED_1G2),
       .LANE       (lane),
       .INDEX_WIDTH(INDEX_WIDTH),
       .SLOT_WIDTH (SLOT_WIDTH)
@@ -321,7 +335,7 @@ module utrera_cbd #(
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
       .in_valid   (capture_valid),
-      .in_scale   (capture_scale),
+      .in_scale   (capture_scale[16 * LANE_SCALES * (SPEED_1G2 ? lane : 0) +: 16 * LANE_SCALES]),
       .in_a       (capture_a[128 * lane +: 128]),
       .in_b       (capture_b[128 * lane +: 128]),
       .round_outliers(round_outliers),
