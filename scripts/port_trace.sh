@@ -1,0 +1,190 @@
+#!/usr/bin/env bash
+# Port traces of two RTL versions, compared edge by edge: scripts/port_trace.sh REF_RTL_DIR REF_DEFINES GRADE_RTL_DIR GRADE_DEFINES OUT_DIR
+set -uo pipefail
+
+[[ $# -eq 5 ]] || { echo "usage: scripts/port_trace.sh REF_RTL_DIR REF_DEFINES GRADE_RTL_DIR GRADE_DEFINES OUT_DIR"; exit 2; }
+root=$(cd "$(dirname "$0")/.." && pwd)
+design_json=$root/${DESIGN_JSON:-designs/utrera_cbd_final_1g2.json}
+threads=${THREADS:-8}
+declare -A rtl_dir defines
+rtl_dir[reference]=$(realpath -m "$1")
+defines[reference]=$2
+rtl_dir[grade]=$(realpath -m "$3")
+defines[grade]=$4
+out=$(realpath -m "$5")
+sides=(reference grade)
+start=$SECONDS
+
+# Same options on both sides
+options=(--binary --timing -Wno-fatal --x-assign 0 --x-initial 0 -j $(( (threads + 1) / 2 ))
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+
+# Runs and bench files
+mapfile -t runs < <(python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design_json")
+mapfile -t bench < <(python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design_json")
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design_json")
+if [[ ${#runs[@]} -eq 0 || ${#bench[@]} -eq 0 || -z $bench_top ]]; then
+    echo "port_trace: FAIL, no bench runs or files in $design_json"
+    exit 1
+fi
+names=()
+for arguments in "${runs[@]}"; do
+    name=${arguments//+/}
+    names+=("${name//[ =]/_}")
+done
+
+# Fresh folders
+rm -f "$out/summary.txt"
+for side in "${sides[@]}"; do
+    rm -rf "${out:?}/$side"
+    mkdir -p "$out/$side/obj" "$out/$side/runs"
+done
+
+# Builds side by side
+for side in "${sides[@]}"; do
+    # Design's order first
+    mapfile -t rtl < <(python3 -c 'import json, os, sys
+folder = sys.argv[2]
+listed = [os.path.basename(entry) for entry in json.load(open(sys.argv[1]))["files"]]
+present = sorted(entry for entry in os.listdir(folder) if entry.endswith(".sv")) if os.path.isdir(folder) else []
+for entry in [entry for entry in listed if entry in present] + [entry for entry in present if entry not in listed]:
+    print(os.path.join(folder, entry))' "$design_json" "${rtl_dir[$side]}")
+    macros=()
+    for define in ${defines[$side]}; do
+        macros+=("-D$define")
+    done
+    printf '%s\n' "${rtl[@]}" >"$out/$side/rtl_files.txt"
+    if [[ ${#rtl[@]} -eq 0 ]]; then
+        echo "no RTL files in ${rtl_dir[$side]}"
+        false
+    else
+        verilator "${options[@]}" "${macros[@]}" --top "$bench_top" -o bench --Mdir "$out/$side/obj" \
+            "${rtl[@]}" "$root"/tb/models/*.sv "${bench[@]/#/$root/}" "$root/tests/port_trace/port_trace.sv"
+    fi >"$out/$side/build.log" 2>&1 &
+done
+built=1
+for side in "${sides[@]}"; do
+    wait -n || built=0
+done
+for side in "${sides[@]}"; do
+    if [[ ! -x $out/$side/obj/bench ]]; then
+        built=0
+        echo "$side build failed, see $out/$side/build.log"
+    fi
+done
+if [[ $built -eq 0 ]]; then
+    echo "port_trace: FAIL, a build failed, in $((SECONDS - start)) s"
+    exit 1
+fi
+rm -f "$out"/*/obj/*.gch
+echo "built in $((SECONDS - start)) s: reference ${rtl_dir[reference]} with ${defines[reference]:-no macros}, grade ${rtl_dir[grade]} with ${defines[grade]:-no macros}"
+
+# Runs, THREADS at once
+for side in "${sides[@]}"; do
+    for index in "${!runs[@]}"; do
+        while [[ $(jobs -rp | wc -l) -ge $threads ]]; do
+            wait -n
+        done
+        base=$out/$side/runs/${names[$index]}
+        (
+            cd "$out/$side/runs" || exit 1
+            timeout 300 "$out/$side/obj/bench" ${runs[$index]} +port_trace="$base.trace" >"$base.log" 2>&1
+            echo $? >"$base.status"
+            if [[ -e $base.trace ]]; then gzip -f "$base.trace"; fi
+        ) &
+    done
+done
+wait
+
+# Traces run by run
+python3 - "$out" "${names[@]}" <<'EOF'
+import gzip
+import os
+import sys
+
+out, names = sys.argv[1], sys.argv[2:]
+sides = ("reference", "grade")
+
+
+def bench_problem(side, base):
+    """Why a run of one side did not pass, or None."""
+    try:
+        status = open(base + ".status").read().strip()
+        log = open(base + ".log", errors="replace").read()
+    except OSError:
+        return f"{side} run did not finish"
+    failure = next((line.strip() for line in log.splitlines() if "BENCH FAIL" in line), None)
+    if failure:
+        return f"{side} run: {failure}"
+    if status != "0" or "BENCH PASS" not in log:
+        return f"{side} run gave no BENCH PASS (exit {status})"
+    return None
+
+
+def lines(path):
+    with gzip.open(path, "rt") as file:
+        for line in file:
+            yield line.split()
+
+
+def compare(paths, edges):
+    """First difference of two traces, or why they cannot be compared, or None."""
+    reference, grade = (lines(path) for path in paths)
+    columns, grade_columns = next(reference, None), next(grade, None)
+    if columns is None or grade_columns is None:
+        return "a trace is empty"
+    if columns != grade_columns:
+        return "the traces name different ports"
+    for left, right in zip(reference, grade):
+        if left[:2] != right[:2]:
+            return f"first difference: reference {left[1]} edge at {left[0]} ps, grade {right[1]} edge at {right[0]} ps"
+        if left != right:
+            ports = [f"{port} reference {value} grade {other}"
+                     for port, value, other in zip(columns[2:], left[2:], right[2:]) if value != other]
+            return f"first difference at {left[0]} ps, {left[1]} edge {edges[left[1]] + 1}: " + "; ".join(ports)
+        edges[left[1]] += 1
+    left, right = next(reference, None), next(grade, None)
+    if left or right:
+        longer, edge = ("reference", left) if left else ("grade", right)
+        return f"first difference: only the {longer} trace goes on, {edge[1]} edge at {edge[0]} ps"
+    if edges["clk"] + edges["ring_clk"] == 0:
+        return "no edge traced"
+    return None
+
+
+failed = 0
+total = 0
+for name in names:
+    bases = [os.path.join(out, side, "runs", name) for side in sides]
+    reasons = [reason for reason in (bench_problem(side, base) for side, base in zip(sides, bases)) if reason]
+
+    # Compared even after failures
+    edges = {"clk": 0, "ring_clk": 0}
+    paths = [base + ".trace.gz" for base in bases]
+    missing = [side for side, path in zip(sides, paths) if not os.path.exists(path)]
+    if missing:
+        reasons.append(" and ".join(missing) + " trace missing")
+    else:
+        reason = compare(paths, edges)
+        if reason:
+            reasons.append(reason)
+    compared = edges["clk"] + edges["ring_clk"]
+    total += compared
+    counts = f"{compared} edges ({edges['clk']} clk, {edges['ring_clk']} ring_clk)"
+    if reasons:
+        failed += 1
+        print(f"{name}: FAIL, {counts} the same; " + "; ".join(reasons))
+    else:
+        print(f"{name}: {counts}, same")
+
+with open(os.path.join(out, "summary.txt"), "w") as file:
+    file.write(f"{len(names) - failed} of {len(names)} runs the same, {total} edges compared\n")
+sys.exit(1 if failed else 0)
+EOF
+status=$?
+summary=$(cat "$out/summary.txt" 2>/dev/null)
+if [[ $status -ne 0 ]]; then
+    echo "port_trace: FAIL, ${summary:-the comparison did not finish}, in $((SECONDS - start)) s, see $out"
+    exit 1
+fi
+echo "port_trace: pass, $summary, every port the same at every edge, in $((SECONDS - start)) s"
