@@ -13,11 +13,13 @@ THREADS ?= 8
 export THREADS
 
 # Revision
-# base decodes code blocks only and final adds outlier patching. Each has a
-# build folder of its own. The sign-off configurations name these folders, so
-# BUILD always follows REVISION.
+# base decodes code blocks only and final adds outlier patching. final_1g2 is
+# the final revision at the 1.2 GHz speed grade, with the same ports and cycle
+# behavior. Each has a build folder of its own. The sign-off configurations
+# name these folders, so BUILD always follows REVISION.
 REVISION ?= base
-REVISIONS := base final
+REVISIONS := base final final_1g2
+FLOW_SDC_NAME := $(DESIGN)_func.sdc
 ifeq ($(REVISION),base)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 DESIGN_JSON := design.json
@@ -26,15 +28,21 @@ else ifeq ($(REVISION),final)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_final.toml
 DESIGN_JSON := designs/$(DESIGN)_final.json
 IMAGES := doc/images/final
+else ifeq ($(REVISION),final_1g2)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_final_1g2.toml
+DESIGN_JSON := designs/$(DESIGN)_final_1g2.json
+IMAGES := doc/images/final_1g2
+FLOW_SDC_NAME := $(DESIGN)_1g2_func.sdc
 else
-$(error REVISION must be base or final, not '$(REVISION)')
+$(error REVISION must be base, final or final_1g2, not '$(REVISION)')
 endif
 override BUILD := build/$(REVISION)
 
-# The revision's final layout: the base revision's ECO stage, and the final
+# The revision's final layout: the ECO stage of a full layout, and the final
 # revision's patch of the release 1.1 layout
 LAYOUT_base := 7_eco
 LAYOUT_final := 8_patch
+LAYOUT_final_1g2 := 7_eco
 LAYOUT := $(LAYOUT_$(REVISION))
 
 # Macros of the revision, as NAME=VALUE words, taken from the design
@@ -54,13 +62,14 @@ VIEWS_DIR := $(BUILD)/views
 SIGNOFF_OUT := $(BUILD)/signoff
 
 export FLOW_BUILD
+export FLOW_REVISION := $(REVISION)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+export FLOW_SDC := constraints/$(FLOW_SDC_NAME)
 
 include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CONSTRAINTS := $(sort $(FLOW_SDC) constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_shift.sdc)
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
 .PHONY: all synth lanes floorplan place cts grt route final eco patch layout views pictures placed-checks ci-flow \
@@ -105,7 +114,7 @@ lanes: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 	$(call SYNTH,$(BUILD)/lanes/2,2,$(DEFINES)) 2>&1 | tee $(BUILD)/lanes/2/synth.log
 	cat $(BUILD)/lanes/1/summary.txt $(BUILD)/lanes/2/summary.txt
 
-ifeq ($(REVISION),base)
+ifneq ($(REVISION),final)
 # Floorplan, with the scan swap
 $(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SETUP) $(CONSTRAINTS) \
 	flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
@@ -269,9 +278,11 @@ early: $(FLOW_BUILD)/2_place.odb
 # The project's check of the placed design against the floorplan and scan targets
 # The final revision's netlist must fit the base revision's outline, so its
 # check compares the placed design with the base revision's floorplan.
-ifeq ($(REVISION),final)
+ifneq ($(REVISION),base)
 CHECK_FROZEN := CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def
+ifeq ($(REVISION),final)
 CHECK_SPARES_USED := CHECK_SPARES_USED=$(FLOW_BUILD)/reports/8_patch_spares.txt
+endif
 ifeq ($(BASE_READY),)
 floorplan-check final-checks: base-floorplan
 endif
@@ -324,15 +335,15 @@ final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	bash tools/xprop.sh $(FLOW_BUILD)/$(LAYOUT).v $(BUILD)/xprop_final || status=1; \
 	bash tools/scan_shift.sh $(FLOW_BUILD)/$(LAYOUT).v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
-	bash scripts/clock_skew.sh $(FLOW_BUILD)/$(LAYOUT).def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	SKEW_SDC=$(FLOW_SDC) bash scripts/clock_skew.sh $(FLOW_BUILD)/$(LAYOUT).def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
 	exit $$status
 
-# The final revision is judged against the base revision's final layout, so
-# sign-off of the final revision needs that layout first.
+# The final revisions are judged against the base revision's final layout, so
+# their sign-off needs that layout first.
 base-layout:
 	$(MAKE) REVISION=base layout
 # BASE_READY=1 says that the caller has built it.
-ifeq ($(REVISION),final)
+ifneq ($(REVISION),base)
 ifeq ($(BASE_READY),)
 revision-signoff: base-layout
 endif
@@ -346,6 +357,7 @@ endif
 # has a line of its own and 'make -n signoff' starts no sign-off run.
 revision-signoff: synth layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
+	$(if $(filter final_1g2,$(REVISION)),$(MAKE) port-trace || touch $(SIGNOFF_OUT).failed)
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
 	$(MAKE) final-checks || touch $(SIGNOFF_OUT).failed
@@ -394,3 +406,24 @@ compare-lef:
 
 clean:
 	rm -rf $(BUILD)
+
+# Port traces of release 1.2's RTL and this RTL, compared at every rising
+# edge of clk and ring_clk in every bench run: the 1.2 GHz grade must keep
+# the final revision's cycle behavior
+RELEASE_1_2_COMMIT ?= a7ba598
+PORT_TRACE_DIR := build/final_1g2/port_trace
+.PHONY: port-trace
+ifeq ($(REVISION),final_1g2)
+port-trace:
+	@if ! git rev-parse -q --verify '$(RELEASE_1_2_COMMIT)^{commit}' >/dev/null; then \
+		echo "port-trace: FAIL, commit $(RELEASE_1_2_COMMIT) of release 1.2 is not in the history of this clone" >&2; \
+		exit 1; \
+	fi
+	rm -rf $(PORT_TRACE_DIR)/ref_rtl
+	mkdir -p $(PORT_TRACE_DIR)/ref_rtl
+	git archive '$(RELEASE_1_2_COMMIT)' rtl | tar -x -C $(PORT_TRACE_DIR)/ref_rtl --strip-components=1
+	bash scripts/port_trace.sh $(PORT_TRACE_DIR)/ref_rtl CBD_OUTLIERS=1 rtl '$(DEFINES)' $(PORT_TRACE_DIR)
+else
+port-trace:
+	$(MAKE) REVISION=final_1g2 port-trace
+endif

@@ -1,0 +1,112 @@
+# Utrera-CBD final revision at the 1.2 GHz speed grade: sign-off limits from the specification.
+# The function, ports, cycle behavior, outline and pins are those of the final revision at 1.0 GHz;
+# the core clock is 0.833 ns. The port budgets are the tile's, in picoseconds, and do not move with the clock.
+kind = "block"
+kit = "asap7"
+
+# planned size 52,000 cells; ceiling twice that, since synthesis settings alone move the count by half
+cells = 104000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power estimates for the static drop: 6 and 4 mW at 1.0 GHz, scaled with the clock
+[power.macro_mw]
+fakeram7_256x256 = 7.2
+fakeram_256x128 = 4.8
+
+# core clock, 1.2 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# register ring clock
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# code stream
+[[timing.port]]
+name = ["code_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# page fill
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# weights
+[[timing.port]]
+name = ["wt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+# register ring
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# other ports in func: 500 ps, as at 1.0 GHz
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# every port in shift: 40% of the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drivers and loads, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# sustained throughput: weights per 1,000 cycles in the workload run
+[[goal]]
+figure = "bench_weights_per_kcycle"
+min = 16000
+
+# latency from a code beat's acceptance to its last weights at the port
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12
+
+# a strip of about 4:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.6
+max = 4.4
+
+# the outline: 51% utilization of the base scan-inserted netlist, fixed at RTL freeze
+# (die 469.584 x 118.800 um); the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+min = 55780
+max = 55795

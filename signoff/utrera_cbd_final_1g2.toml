@@ -1,0 +1,129 @@
+# Utrera-CBD sign-off configuration, final revision at the 1.2 GHz speed grade
+include = "signoff/utrera_cbd_final_1g2.limits.toml"
+design = "designs/utrera_cbd_final_1g2.json"
+patience = 3
+
+[files]
+synth = "build/final_1g2/synth/utrera_cbd.v"
+def = "build/final_1g2/flow/7_eco.def"
+gds = "build/final_1g2/flow/7_eco.gds"
+
+# The grade is laid out anew in the outline and pin set of the 1.0 GHz layouts
+[frozen]
+start = "build/base/flow/7_eco.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the tile integrates against one outline, pin shapes and pin order for every revision and grade"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/utrera_cbd_1g2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/utrera_cbd_shift.sdc"]
+
+# scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.control_request", "u_ring_node.u_core_registers.snapshot_request", "u_ring_node.u_core_registers.u_control_request_sync.sync_out", "u_ring_node.u_snapshot_request_sync.sync_out"]
+reason = "requests and acknowledges of the two four-phase handshakes between clk and ring_clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.control_payload_enable", "u_ring_node.control_payload_clear", "u_ring_node.u_core_registers.snapshot_payload"]
+reason = "handshake payloads, loaded only while request and acknowledge are low and held until the acknowledge returns; the far side takes them on the edge after its synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "core reset into its synchronizer, asserted asynchronously and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+modes = ["func"]
+reason = "ring reset into its synchronizer, asserted asynchronously and released on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 ns, which is 50 clk and 5 ring_clk cycles, so only the release, which is synchronous, matters"
+
+# faults in the project's own checks
+[[fault]]
+name = "pin_on_north_edge"
+build = "python3 tests/faults/pin_to_north.py build/final_1g2/flow/2_place.def code_tvalid"
+command = "FLOW_REVISION=final_1g2 CHECK_DEF=build/final_1g2/flow/2_place.def CHECK_BASE_DEF=build/final_1g2/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final_1g2/faults/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  pin_edges"
+needs = ["build/final_1g2/flow/2_place.def", "build/final_1g2/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
+
+[[fault]]
+name = "spare_of_wrong_type"
+build = "python3 tests/faults/swap_spare_type.py build/final_1g2/flow/2_place.def spare_east_0_XOR2x2_0 XNOR2x2_ASAP7_75t_SL"
+command = "FLOW_REVISION=final_1g2 CHECK_DEF=build/final_1g2/flow/2_place.def CHECK_BASE_DEF=build/final_1g2/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final_1g2/faults/check_spares.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  spares"
+needs = ["build/final_1g2/flow/2_place.def", "build/final_1g2/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
+
+[[fault]]
+name = "wt_last_without_reset"
+build = "python3 tests/faults/rewire_register.py build/final_1g2/flow/7_eco.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/final_1g2/flow/7_eco.v build/final_1g2/faults/xprop"
+says = "wt_last x"
+needs = ["build/final_1g2/flow/7_eco.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/rewire_register.py build/final_1g2/flow/7_eco.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/final_1g2/flow/7_eco.v build/final_1g2/flow/scan_chains.txt build/final_1g2/faults/scan_shift"
+says = "came out as"
+needs = ["build/final_1g2/flow/7_eco.v"]
+
+# Sign-off leaves its own run folder, parasitics included, out of a fault's
+# copy, so the skew is measured on the hand-off SPEF at both corners here.
+[[fault]]
+name = "late_port_register_clock"
+build = "python3 tests/faults/slow_port_clock.py wt_last build/final_1g2/views/utrera_cbd.spef"
+command = "mkdir -p build/final_1g2/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final_1g2/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final_1g2/faults/parasitics/FF.spef && SKEW_SDC=constraints/utrera_cbd_1g2_func.sdc bash scripts/clock_skew.sh build/final_1g2/flow/7_eco.def build/final_1g2/faults/parasitics build/final_1g2/faults/clock_skew.rpt"
+says = "FAIL  SS clk:"
+needs = ["build/final_1g2/flow/7_eco.def", "build/final_1g2/views/utrera_cbd.spef"]
+
+# The grade's cycle behavior against release 1.2's final RTL
+[[fault]]
+name = "weight_last_one_cycle_late"
+build = "python3 tests/faults/delay_port.py rtl/utrera_cbd.sv wt_last"
+command = "bash scripts/port_trace.sh build/final_1g2/port_trace/ref_rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_SPEED_1G2=1' build/final_1g2/faults/port_trace"
+says = "port_trace: FAIL"
+needs = ["build/final_1g2/port_trace/ref_rtl/utrera_cbd.sv"]
+
+# The pin order and the abstract of the grade against the base revision's
+[[fault]]
+name = "pin_order_swapped"
+build = "python3 tests/faults/swap_pins.py build/final_1g2/flow/7_eco.def code_tvalid code_tlast"
+command = "mkdir -p build/final_1g2/faults && python3 scripts/pin_order.py build/base/flow/7_eco.def build/final_1g2/flow/7_eco.def build/final_1g2/faults/pin_order.csv"
+says = "differences between the layouts"
+needs = ["build/base/flow/7_eco.def", "build/final_1g2/flow/7_eco.def"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/shift_lef_pin.py build/final_1g2/views/utrera_cbd.lef code_tvalid 1"
+command = "python3 scripts/compare_lef.py build/base/views/utrera_cbd.lef build/final_1g2/views/utrera_cbd.lef"
+says = "compare_lef: pin code_tvalid:"
+needs = ["build/base/views/utrera_cbd.lef", "build/final_1g2/views/utrera_cbd.lef"]
