@@ -33,6 +33,7 @@ report_design_area
 report_wns
 report_tns
 report_worst_slack -max
+report_class_slack $build/reports/7_eco_classes.rpt
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -sort_by_slack > $build/reports/7_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack > $build/reports/7_eco_hold.rpt

@@ -3,6 +3,31 @@
 set stage_input 1_floorplan
 source flow/setup.tcl
 
+# Input region of the 1.2 GHz grade
+# The input FIFO, the unpacker and the ring node are placed west of the macro
+# row, beside their pins, so that the code stream reaches the accept logic
+# without a chain of repeaters. The region binds the global placement only.
+# The detailed placer would also push every other cell out of it, the port
+# buffers and repairs of these units among them, so it is removed before them.
+if {$revision eq "final_1g2"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macro_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]}
+  }]]
+  set input_region [odb::dbRegion_create $block input_region]
+  $input_region setRegionType INCLUSIVE
+  odb::dbBox_create $input_region [$core xMin] [$core yMin] [expr {$macro_west - [ord::microns_to_dbu 1.0]}] [$core yMax]
+  set input_group [odb::dbGroup_create $input_region input_region]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(u_input_fifo|u_unpacker|u_ring_node)\.} [$inst getName]]} {
+      $input_group addInst $inst
+    }
+  }
+  puts [format "Input region: %d cells west of x = %.3f um" [llength [$input_group getInsts]] \
+    [ord::dbu_to_microns $macro_west]]
+}
+
 # First placement
 # The chains are stitched by location, so the cells need a first place before
 # stitching. That first pass ignores timing because its places are thrown away.
@@ -11,6 +36,10 @@ source flow/scan_stitch.tcl
 
 # Timing-driven placement
 global_placement -timing_driven -density 0.6
+if {[info exists input_region]} {
+  odb::dbGroup_destroy $input_group
+  odb::dbRegion_destroy $input_region
+}
 
 # Spare cells
 # They go in once the logic has its places, so that their sites follow the
@@ -37,6 +66,7 @@ report_cell_usage
 report_wns
 report_tns
 report_worst_slack -max
+report_class_slack $build/reports/2_place_classes.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   > $build/reports/2_place_setup.rpt
 report_failing_paths -format tsv -max_count 200 -file $build/reports/2_place_failing.tsv

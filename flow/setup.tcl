@@ -8,6 +8,7 @@ proc flow_env {name default} {
 }
 
 set design utrera_cbd
+set revision [flow_env FLOW_REVISION base]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [flow_env FLOW_BUILD build/flow]
 set netlist [flow_env FLOW_NETLIST build/synth/$design.v]
@@ -68,6 +69,11 @@ set_wire_rc -clock -layer M5
 # Cells kept out of repair
 # DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the lower metals.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# In the 1.2 GHz grade SLVT is kept for logic on failing cones, so repair may
+# not swap a register or clock gate to it.
+if {$revision eq "final_1g2"} {
+  set_dont_use {*DFF*_SL SDF*_SL ICG*_SL}
+}
 
 # Routing layers
 # Signals stay on M2 to M7. M8 and M9 carry the supplies.
@@ -125,7 +131,10 @@ proc mean {values} {
 proc port_registers {inputs outputs} {
   set pins {}
   foreach pin [get_fanout -from $inputs -endpoints_only] {
-    lappend pins [get_full_name [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]]
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    if {[llength $clock_pin] == 1} {
+      lappend pins [get_full_name $clock_pin]
+    }
   }
   foreach pin [get_fanin -to $outputs -startpoints_only] {
     if {[get_property $pin is_clock]} {
@@ -159,4 +168,49 @@ proc report_clock_arrivals {} {
       }
     }
   }
+}
+
+# Worst setup slack at SS by class of path
+# A class is named by its start or end points. The lane stages are told apart
+# by the registers that capture them, and the failing endpoints are counted
+# in each class.
+proc macro_cells_of {master} {
+  get_cells -filter "ref_name == $master" *
+}
+
+proc path_classes {} {
+  set gather [macro_cells_of fakeram_256x128]
+  set library [macro_cells_of fakeram7_256x256]
+  set gather_inputs [get_pins -of_objects $gather -filter "direction == input && name != clk"]
+  list \
+    "code stream" [list -from [get_ports {code_tdata[*] code_tvalid code_tlast}]] \
+    "page fill" [list -from [get_ports {fill_data[*] fill_addr[*] fill_valid}]] \
+    "gather address and write" [list -to $gather_inputs] \
+    "gather read" [list -from $gather] \
+    "copy" [list -from $library] \
+    "lane scale" [list -to [get_cells -quiet {*u_datapath.*_scaled* *capture_scale*}]] \
+    "lane add" [list -to [get_cells -quiet *u_datapath.*_added*]] \
+    "lane normalize" [list -to [get_cells -quiet *u_datapath.*_normalized*]] \
+    "lane round" [list -to [get_cells -quiet *u_datapath.weight*]] \
+    "wt_ready enable" [list -from [get_ports wt_ready]] \
+    "output" [list -to [get_ports {wt_data[*] wt_valid wt_last}]] \
+    "whole block" {}
+}
+
+proc report_class_slack {file} {
+  set report [open $file w]
+  puts $report [format "%-26s %10s %9s  %s" class "slack_ps" failing "worst endpoint"]
+  foreach {name selection} [path_classes] {
+    set worst [find_timing_paths {*}$selection -path_delay max -scene SS -group_path_count 1 -sort_by_slack]
+    set failing [find_timing_paths {*}$selection -path_delay max -scene SS -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]
+    if {[llength $worst] == 0} {
+      puts $report [format "%-26s %10s %9d  %s" $name "none" 0 "no path"]
+      continue
+    }
+    set path [lindex $worst 0]
+    puts $report [format "%-26s %10.1f %9d  %s" $name [sta::time_sta_ui [$path slack]] [llength $failing] \
+      [get_full_name [$path pin]]]
+  }
+  close $report
 }

@@ -24,6 +24,32 @@ set spare_cluster {
 # a low constant for a fix.
 set spare_tie_master TIELOx1_ASAP7_75t_R
 
+# Clusters of the 1.2 GHz grade
+# x1 RVT spares 40 to 80 um from the accept path cost its release 1.2 patch
+# about 300 ps. A late fix on the grade's tightest paths needs cells as fast
+# as those that repair put there, so these gates are SLVT at x2 and x4, with
+# the three-input gates and the wide AND and OR that the patch needed. The
+# flip-flops are those of the other revisions' clusters.
+set grade_spare_cluster {
+  INVx2_ASAP7_75t_SL 2
+  BUFx4_ASAP7_75t_SL 2
+  NAND2x2_ASAP7_75t_SL 2
+  NOR2x2_ASAP7_75t_SL 2
+  NAND3x2_ASAP7_75t_SL 1
+  NOR3x2_ASAP7_75t_SL 1
+  AND2x4_ASAP7_75t_SL 1
+  OR2x4_ASAP7_75t_SL 1
+  AOI21x1_ASAP7_75t_SL 1
+  OAI21x1_ASAP7_75t_SL 1
+  AOI22x1_ASAP7_75t_SL 1
+  OAI22x1_ASAP7_75t_SL 1
+  XOR2x2_ASAP7_75t_SL 1
+  XNOR2x2_ASAP7_75t_SL 1
+  AO22x2_ASAP7_75t_SL 1
+  TIEHIx1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+
 # Clusters on a lattice in each region, as columns by rows
 set spare_lattice {
   west {1 2}
@@ -42,6 +68,12 @@ set spare_units {
   unpacker {u_unpacker.* 2}
   page_sequencer {u_page_sequencer.* 2}
   outlier_path {g_outlier_path* 2}
+}
+
+# The grade's code stream also gets a cluster at the input FIFO.
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "final_1g2"} {
+  set spare_cluster $grade_spare_cluster
+  dict set spare_units input_fifo {u_input_fifo.* 1}
 }
 
 # Any point of the standard-cell area lies within this Manhattan distance of

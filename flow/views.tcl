@@ -41,7 +41,7 @@ foreach file [glob constraints/*.sdc] {
     close $copy
 }
 set ::clock_tree_built 1
-read_sdc $constraints/${design}_func.sdc
+read_sdc $constraints/[file tail $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
 
 # Extracted wires
