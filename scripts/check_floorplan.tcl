@@ -217,6 +217,23 @@ if {[catch {
     set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
     result [expr {$cells > 0 && $share <= 35.0}] slvt "$slvt of $cells logic cells are SLVT, [format %.1f $share]% (at most 35)"
 
+    # The grade keeps SLVT off registers, clock gates and clock buffers.
+    if {[setting FLOW_REVISION base] eq "final_1g2"} {
+        set barred {}
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![string match *_SL $name]} continue
+            set clock_cell [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
+            }
+            if {$clock_cell} { lappend barred "[$inst getName] ($name)" }
+        }
+        result [expr {[llength $barred] == 0}] slvt_placement \
+            "[llength $barred] registers, clock gates or clock buffers are SLVT[expr {[llength $barred] ? ": [lrange $barred 0 4]" : ""}]"
+    }
+
     # Macro row
     set macros {}
     foreach inst [$block getInsts] {
@@ -249,6 +266,24 @@ if {[catch {
         if {[[$inst getBBox] yMax] != [$core yMax]} { set flush 0 }
     }
     result $flush macro_row "every macro top at the core's north edge ([microns [$core yMax]] um)"
+
+    # Input region of the 1.2 GHz grade
+    # The input FIFO, the unpacker and the ring node lie west of the macro row.
+    # The placement region ends at the first macro, and legalization and repair
+    # may push a cell a few microns past it into the band below.
+    if {[setting FLOW_REVISION base] eq "final_1g2"} {
+        set macro_west [expr {[[[lindex $macros 0] getBBox] xMin] + 5 * $dbu}]
+        set members 0
+        set outside {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(u_input_fifo|u_unpacker|u_ring_node)\.} [$inst getName]]} continue
+            incr members
+            set box [$inst getBBox]
+            if {([$box xMin] + [$box xMax]) / 2 > $macro_west} { lappend outside [$inst getName] }
+        }
+        result [expr {$members > 0 && [llength $outside] == 0}] input_region \
+            "[expr {$members - [llength $outside]}] of $members cells of the input FIFO, unpacker and ring node west of x = [microns $macro_west] um[expr {[llength $outside] ? ", outside: [lrange $outside 0 4]" : ""}]"
+    }
 
     # Keep-outs
     set zones {}

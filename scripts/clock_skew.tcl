@@ -40,7 +40,7 @@ if {[catch {
     # Routed design
     read_def $def
     set ::clock_tree_built 1
-    read_sdc constraints/utrera_cbd_func.sdc
+    read_sdc [expr {[info exists ::env(SKEW_SDC)] ? $::env(SKEW_SDC) : "constraints/utrera_cbd_func.sdc"}]
     read_spef $spef
     sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found \d+ unannotated drivers} $annotation]} { error "no annotation report" }
@@ -95,6 +95,33 @@ if {[catch {
             set leads [lmap time $macros { expr {$average - $time} }]
             puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps ahead of the register mean" \
                 $corner $clock [llength $macros] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+        }
+
+        # Lane stages
+        # Each stage is launched by the registers of the stage before it, and a
+        # capture group clocked later than its launch group gains setup time.
+        if {$clock eq "clk"} {
+            set lanes [llength [get_cells -quiet {g_lane?*?.u_lane.g_datapath?0?.u_datapath.weight?0?*}]]
+            if {$lanes == 0} { error "no lane round stage register found" }
+            for {set lane 0} {$lane < $lanes} {incr lane} {
+                set path "g_lane?$lane?.u_lane.g_datapath?*?.u_datapath"
+                set groups [list capture {u_gather_buffer.capture_*} scale "$path.*_scaled*" \
+                    add "$path.*_added*" normalize "$path.*_normalized*" round "$path.weight*"]
+                set launch ""
+                foreach {stage pattern} $groups {
+                    set times [lmap cell [get_cells -quiet $pattern] {
+                        mid_arrival [get_pins -of_objects $cell -filter "is_clock"]
+                    }]
+                    if {![llength $times]} { error "no register of lane $lane stage $stage" }
+                    if {$launch ne ""} {
+                        puts [format "%s %s: lane %d %s stage, capture %.1f ps after launch (launch %.1f to %.1f, capture %.1f to %.1f ps)" \
+                            $corner $clock $lane $stage [expr {[mean $times] - [mean $launch]}] \
+                            [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch] \
+                            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+                    }
+                    set launch $times
+                }
+            }
         }
 
         # Port registers

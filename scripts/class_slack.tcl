@@ -1,0 +1,21 @@
+# Worst setup slack by class of path on a saved stage: CLASS_STAGE (2_place to 7_eco) and CLASS_REPORT
+
+set stage_input $::env(CLASS_STAGE)
+if {$stage_input ne "2_place"} {
+  set clock_tree_built 1
+}
+source flow/setup.tcl
+
+switch -glob $stage_input {
+  2_place - 3_cts { estimate_parasitics -placement }
+  4_grt {
+    read_guides $build/4_grt.guide
+    estimate_parasitics -global_routing
+  }
+  default {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing
+  }
+}
+report_class_slack $::env(CLASS_REPORT)
+puts [read [open $::env(CLASS_REPORT)]]
