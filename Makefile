@@ -394,10 +394,12 @@ pin-order:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
 	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/pin_order.csv
 
-# Spare cells of both final layouts, for a metal-only fix
+# Spare cells of the final layouts, for a metal-only fix: the two 1.0 GHz
+# revisions in one list and the grade in its own
 spare-list:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
-	python3 scripts/spare_list.py $(foreach revision,$(REVISIONS),$(revision)=build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/spares.csv
+	python3 scripts/spare_list.py $(foreach revision,base final,$(revision)=build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/spares.csv
+	python3 scripts/spare_list.py final_1g2=build/final_1g2/flow/$(LAYOUT_final_1g2).def doc/spares_1g2.csv
 
 # Size and pins of both revisions' abstracts, which must agree
 compare-lef:

@@ -9,6 +9,9 @@ source flow/setup.tcl
 # without a chain of repeaters. The region binds the global placement only.
 # The detailed placer would also push every other cell out of it, the port
 # buffers and repairs of these units among them, so it is removed before them.
+# The region's edge packed cells against the first macro's corner, where the
+# router left 17 shorts, so an incremental placement then spreads them again,
+# and the unpacker's issue registers drift a little east towards their loads.
 if {$revision eq "final_1g2"} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -39,6 +42,7 @@ global_placement -timing_driven -density 0.6
 if {[info exists input_region]} {
   odb::dbGroup_destroy $input_group
   odb::dbRegion_destroy $input_region
+  global_placement -timing_driven -density 0.6 -incremental
 }
 
 # Spare cells

@@ -268,21 +268,23 @@ if {[catch {
     result $flush macro_row "every macro top at the core's north edge ([microns [$core yMax]] um)"
 
     # Input region of the 1.2 GHz grade
-    # The input FIFO, the unpacker and the ring node lie west of the macro row.
-    # The placement region ends at the first macro, and legalization and repair
-    # may push a cell a few microns past it into the band below.
+    # The input FIFO, the unpacker's accept side and the ring node lie west of
+    # the macro row. The placement region ends at the first macro, and later
+    # steps may push a cell a few microns past it into the band below. The
+    # unpacker's issue and outlier registers feed the lanes and are free.
     if {[setting FLOW_REVISION base] eq "final_1g2"} {
         set macro_west [expr {[[[lindex $macros 0] getBBox] xMin] + 5 * $dbu}]
         set members 0
         set outside {}
         foreach inst [$block getInsts] {
             if {![regexp {^(u_input_fifo|u_unpacker|u_ring_node)\.} [$inst getName]]} continue
+            if {[regexp {^u_unpacker\.(issue_|held_|g_outliers\.)} [$inst getName]]} continue
             incr members
             set box [$inst getBBox]
             if {([$box xMin] + [$box xMax]) / 2 > $macro_west} { lappend outside [$inst getName] }
         }
         result [expr {$members > 0 && [llength $outside] == 0}] input_region \
-            "[expr {$members - [llength $outside]}] of $members cells of the input FIFO, unpacker and ring node west of x = [microns $macro_west] um[expr {[llength $outside] ? ", outside: [lrange $outside 0 4]" : ""}]"
+            "[expr {$members - [llength $outside]}] of $members cells of the input FIFO, the unpacker's accept side and the ring node west of x = [microns $macro_west] um[expr {[llength $outside] ? ", outside: [lrange $outside 0 4]" : ""}]"
     }
 
     # Keep-outs

@@ -30,12 +30,15 @@ def macro_sizes(names):
 
 
 def cell_widths():
-    path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", "asap7sc7p5t_28_R_1x_220121a.lef")
-    with open(path) as file:
-        found = re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY", file.read(), re.M | re.S)
-    if not found:
-        raise SystemExit(f"spare_list: no cell sizes in {path}")
-    return {name: float(width) for name, width in found}
+    widths = {}
+    for flavour in ("L", "R", "SL"):
+        path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
+        with open(path) as file:
+            found = re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY", file.read(), re.M | re.S)
+        if not found:
+            raise SystemExit(f"spare_list: no cell sizes in {path}")
+        widths.update((name, float(width)) for name, width in found)
+    return widths
 
 
 def regions(text, units):
