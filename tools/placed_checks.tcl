@@ -34,6 +34,9 @@ proc report_lines {file patterns} {
 # delay and endpoints that nothing times.
 foreach mode {func shift} {
     set file constraints/utrera_cbd_$mode.sdc
+    if {$mode eq "func" && [info exists ::env(FLOW_SDC)]} {
+        set file $::env(FLOW_SDC)
+    }
     if {$mode ne "func"} {
         set_mode $mode
     }
