@@ -305,12 +305,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j $(THREADS)
 
 # Checks on every landing
-# Every check on both revisions takes over 20 minutes on 8 threads, so the
+# Every check on every revision takes over 20 minutes on 8 threads, so the
 # final revision gets only sign-off's checks of the sources, the placement
 # checks on the release 1.1 layout and the patch, which rebuilds that layout
-# and compares its checksum.
+# and compares its checksum. The grade gets the checks of the sources, its
+# placement and floorplan checks, and the port trace against release 1.2.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
-	$(addprefix final:,bench ci-flow layout)
+	$(addprefix final:,bench ci-flow layout) \
+	$(addprefix final_1g2:,bench ci-flow floorplan-check port-trace)
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
