@@ -64,7 +64,7 @@ proc master_info {master} {
         set kind through
     }
     set master_cache($name) [dict create kind $kind inputs $inputs outputs $outputs pins $pins \
-        inverting [string match INV* $name]]
+        inverting [regexp {^(INV|CKINV)} $name]]
     return $master_cache($name)
 }
 

@@ -54,8 +54,8 @@ def next_element(net, cells, loads, outputs, aliases):
             master = cells[name]
             if pin_name == "SI":
                 found.append(("flop", name, parity))
-            elif re.match(r"(BUF|INV|HB)", master):
-                inverting = 1 if master.startswith("INV") else 0
+            elif re.match(r"(BUF|INV|HB|CKINV)", master):
+                inverting = 1 if re.match(r"(INV|CKINV)", master) else 0
                 for output, _ in outputs.get(name, []):
                     queue.append((output, parity ^ inverting))
     return found
