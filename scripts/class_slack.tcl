@@ -1,4 +1,4 @@
-# Worst setup slack by class of path on a saved stage: CLASS_STAGE (2_place to 7_eco) and CLASS_REPORT
+# Worst setup slack by class of path on a saved stage: CLASS_STAGE (2_place to 7_eco), CLASS_REPORT, optional CLASS_SPEF
 
 set stage_input $::env(CLASS_STAGE)
 if {$stage_input ne "2_place"} {
@@ -6,15 +6,20 @@ if {$stage_input ne "2_place"} {
 }
 source flow/setup.tcl
 
-switch -glob $stage_input {
-  2_place - 3_cts { estimate_parasitics -placement }
-  4_grt {
-    read_guides $build/4_grt.guide
-    estimate_parasitics -global_routing
-  }
-  default {
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing
+# Sign-off's extracted wires where CLASS_SPEF names them, else the flow's
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  read_spef -corner SS $::env(CLASS_SPEF)
+} else {
+  switch -glob $stage_input {
+    2_place - 3_cts { estimate_parasitics -placement }
+    4_grt {
+      read_guides $build/4_grt.guide
+      estimate_parasitics -global_routing
+    }
+    default {
+      set_extraction_rules_file $platform/rcx_patterns.rules
+      extract_parasitics -for_timing
+    }
   }
 }
 report_class_slack $::env(CLASS_REPORT)
