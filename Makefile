@@ -365,24 +365,33 @@ revision-signoff: synth layout views pictures
 	$(MAKE) final-checks || touch $(SIGNOFF_OUT).failed
 	@if [[ -e $(SIGNOFF_OUT).failed ]]; then echo "sign-off of the $(REVISION) revision failed, see $(SIGNOFF_OUT)"; exit 1; fi
 
-# Both revisions from a clean checkout, then the checks that compare them
-# Both layouts and their views are built first, and the two sign-off runs
-# then go side by side, each with its own log and about half the threads.
+# Every revision from a clean checkout, then the checks that compare them
+# The layouts and their views are built first. The sign-off runs then go two
+# at a time, which keeps their memory within the machine, each with its own
+# log and about half the threads. The grade goes first, since it takes longest.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ORDER := final_1g2 base final
 signoff:
 	status=0; \
 	for revision in $(REVISIONS); do \
 		$(MAKE) REVISION=$$revision synth layout views pictures || status=1; \
 	done; \
 	$(MAKE) REVISION=base floorplan || status=1; \
-	for revision in $(REVISIONS); do \
+	running=0; \
+	for revision in $(SIGNOFF_ORDER); do \
+		if [[ $$running -ge 2 ]]; then \
+			wait -n || status=1; \
+			running=$$((running - 1)); \
+		fi; \
 		$(MAKE) REVISION=$$revision BASE_READY=1 SIGNOFF_JOBS=$$(( ($(THREADS) + 1) / 2 + 1 )) revision-signoff \
 			> build/$$revision/signoff.log 2>&1 & \
+		running=$$((running + 1)); \
 	done; \
-	for revision in $(REVISIONS); do \
+	while [[ $$running -gt 0 ]]; do \
 		wait -n || status=1; \
+		running=$$((running - 1)); \
 	done; \
-	for revision in $(REVISIONS); do \
+	for revision in $(SIGNOFF_ORDER); do \
 		tail -n 40 build/$$revision/signoff.log; \
 	done; \
 	$(MAKE) pin-order || status=1; \
@@ -403,10 +412,14 @@ spare-list:
 	python3 scripts/spare_list.py $(foreach revision,base final,$(revision)=build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/spares.csv
 	python3 scripts/spare_list.py final_1g2=build/final_1g2/flow/$(LAYOUT_final_1g2).def doc/spares_1g2.csv
 
-# Size and pins of both revisions' abstracts, which must agree
+# Size and pins of every revision's abstract, which must agree with the base's
 compare-lef:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision views; done
-	python3 scripts/compare_lef.py $(foreach revision,$(REVISIONS),build/$(revision)/views/$(DESIGN).lef)
+	status=0; \
+	for revision in $(filter-out base,$(REVISIONS)); do \
+		python3 scripts/compare_lef.py build/base/views/$(DESIGN).lef build/$$revision/views/$(DESIGN).lef || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
