@@ -33,3 +33,20 @@ utrera_cbd_final,setup_slack_ns,0.025184
 utrera_cbd_final,synth_cells,30529
 utrera_cbd_final,timed_endpoints,36602
 utrera_cbd_final,wire_length_um,493283
+utrera_cbd_final_1g2,bench_cycles,7058
+utrera_cbd_final_1g2,bench_latency_cycles,11
+utrera_cbd_final_1g2,bench_weights_per_kcycle,16000
+utrera_cbd_final_1g2,cell_area_um2,6218.22
+utrera_cbd_final_1g2,core_area_um2,53263.4
+utrera_cbd_final_1g2,die_area_um2,55786.6
+utrera_cbd_final_1g2,die_aspect,3.95273
+utrera_cbd_final_1g2,excepted_endpoints,3780
+utrera_cbd_final_1g2,exceptions,9
+utrera_cbd_final_1g2,hold_slack_ns,0.001837
+utrera_cbd_final_1g2,max_delays_ns,16.833
+utrera_cbd_final_1g2,period_ns,0.833
+utrera_cbd_final_1g2,power_mw,126
+utrera_cbd_final_1g2,setup_slack_ns,0.02161
+utrera_cbd_final_1g2,synth_cells,31660
+utrera_cbd_final_1g2,timed_endpoints,37628
+utrera_cbd_final_1g2,wire_length_um,495858
