@@ -15,6 +15,28 @@ one. Its default is taken from the macro ``CBD_OUTLIERS`` where that is
 defined, and is 0 otherwise. Everything in this document holds for both
 revisions unless a section says otherwise.
 
+The final revision also comes in a speed grade at 1.2 GHz, in which the core
+clock period is 0.833 ns in functional mode. The grade's cycle behavior is
+that of the final revision: every port shows the same values at the same
+``clk`` and ``ring_clk`` edges, and every rule, register, ID and figure in
+this document holds for it unchanged. The macro ``CBD_SPEED_1G2`` at 1 sets
+the top-level parameter ``SPEED_1G2``, which changes only the logic inside
+the stages. The grade keeps the functional port budgets in picoseconds,
+because they are the tile's own paths:
+
+===================================  ==============  ==============
+Figure                               1.0 GHz         1.2 GHz grade
+===================================  ==============  ==============
+``clk`` period, functional mode      1.000 ns        0.833 ns
+``clk`` in shift mode, ``ring_clk``  10 ns           10 ns
+setup and hold uncertainty           30 and 10 ps    30 and 10 ps
+``code_*`` in and out                450 ps          450 ps
+``fill_*`` in and out                500 ps          500 ps
+``wt_*`` in and out                  350 ps          350 ps
+other ports, functional mode         500 ps          500 ps
+ring ports, and every port in shift  4 ns            4 ns
+===================================  ==============  ==============
+
 Ports
 -----
 
@@ -24,7 +46,7 @@ Every output comes from a flip-flop. The four handshake outputs named under
 ============================  =========  ========  ============================================
 Port                          Direction  Clock     Function
 ============================  =========  ========  ============================================
-``clk``                       in                   core clock, 1.0 GHz
+``clk``                       in                   core clock, 1.0 GHz (1.2 GHz grade)
 ``rst_n``                     in         async     core reset, active low
 ``ring_clk``                  in                   register ring clock, 100 MHz, asynchronous
 ``ring_rst_n``                in         async     ring reset, active low

@@ -567,3 +567,160 @@ All base layers change at the four new cells and at the fill around them.
 The wires of the changed nets change on M1 to M7 and their vias on V1 to V6.
 V7, M8, V8 and M9, which carry the supply straps, are held, and sign-off's
 frozen check compares them with release 1.1.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The final revision also comes in a 1.2 GHz grade, with the core clock at
+0.833 ns in ``func``. It is the final revision of release 1.2 in function,
+ports, pins, pin order, outline, register map, ID and cycle behavior: every
+port sees the same values on the same edges as at 1.0 GHz, so the latency
+stays 11 cycles and the rate 16 weights per cycle, and the testbench of
+release 1.2 runs on it unchanged. Only the implementation changes. The port
+budgets (450, 500 and 350 ps, and 4 ns on the ring) are the tile's own DMA,
+fill and staging paths, which a faster block clock does not shorten, so
+they stay in picoseconds. Shift mode and ``ring_clk`` stay at 100 MHz, the
+uncertainty at 30 and 10 ps, and the macro power for the drop scales with
+the clock to 7.2 and 4.8 mW. No stage is added, since a stage would change
+the cycle behavior that the tile relies on.
+
+Budgets by class
+~~~~~~~~~~~~~~~~
+
+A register-to-register path has 833 - 30 = 803 ps. The launching scan
+flop's clock-to-output (about 55 ps at SS) and the capturing flop's setup
+(about 25 ps) leave about 720 ps of logic and wire. A port path counts from
+the mean register arrival, so an input has 833 - 450 - 30 = 353 ps from the
+port to its register, and an output the same from its register to the pin.
+
+=================================  ==========  =================================================
+Class                              Inside      What it holds
+=================================  ==========  =================================================
+code stream to ``code_ready_q``    about 300   port buffer, the tag compare and reserved-bit
+and the accept state                           check, ``header_good`` and the ready schedule
+page fill to the holding register  about 280   port buffer and the wire to the holding register
+issue register to gather address   about 720   the issue or copy select and up to 350 um of
+                                               wire along the band
+gather address to macro            about 650   the macro's 55 ps setup, less 50 ps of early
+                                               macro clock
+gather read to capture             about 530   half select and about 200 um of wire, after
+                                               the 240 ps derated access and with the 50 ps lead
+library read to copy register      about 530   4:1 row select across 160 um, likewise
+lane scale                         about 720   two exact 8 x 8 products, exponent sums, the
+                                               magnitude compare and the early sticky bit
+lane add                           about 720   swap, alignment shift and the 20-bit add
+lane normalize                     about 720   leading-zero count, shift and exponent subtract
+lane round                         about 720   increment, range checks, packing and the
+                                               outlier select
+``wt_ready`` to the output         about 420   the enable tree to 257 registers
+register enable
+output register to ``wt_*``        about 350   clock-to-output and the wire to the east edge
+=================================  ==========  =================================================
+
+At 1.0 GHz the code stream left 21.9 ps, the lane add stage 25.2 ps after
+53 ps of clock gate skew, and the lane scale stage 59.5 ps. Every class
+needs about 110 to 170 ps more at 0.833 ns. The gather read, the copy and
+the address keep over 150 ps of room, so the lanes stay under the gather row
+and the macros keep their places.
+
+RTL for speed
+~~~~~~~~~~~~~
+
+The changes sit under the top-level parameter ``SPEED_1G2``, whose default
+comes from the macro ``CBD_SPEED_1G2``. Only the grade's design description
+sets it, as ``CBD_OUTLIERS`` chooses the revision, so the testbench, coverage,
+mutants and both equivalence checks of sign-off read the grade's own RTL,
+and the 1.0 GHz revisions synthesize to the same netlists as in release 1.2.
+Each change stays inside its stage:
+
+- **One scale register per datapath.** The capture stage held one copy of the
+  block scale for all 16 datapaths, and at 1.0 GHz its fan-out cost the
+  scale stage 140 to 220 ps of buffers. The grade captures 16 copies, one
+  beside each datapath's multipliers. The read stage's scale register feeds
+  them over a whole cycle.
+- **Sticky bit and zero operands in the scale stage.** The add stage formed
+  the sticky bit as the OR of 32 shifted-out bits behind the alignment
+  shifter, and masked zero products ahead of the swap. A product of two
+  significands has as many trailing zeros as its factors together, so the
+  aligned-out bits are nonzero exactly when those zeros number fewer than the
+  shift distance minus 2, and the scale stage computes that beside the
+  multipliers. A zero smaller operand gets the full shift of 31 instead of a
+  mask, which leaves nothing of it in the window. A zero larger operand means
+  that both are zero, and a flag carried to the normalize stage makes the sum
+  read as zero there. The add stage is left with the swap, the shift and the
+  adder.
+- **The reserved-bit check** of release 1.2 is already written at the input,
+  so the new synthesis builds it into the accept logic instead of the patch
+  cells of release 1.2.
+
+The exponent compare and swap select were already in the scale stage, so
+moving them would gain nothing.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The macro row, the lanes under the gather row and the output buffer at the
+east edge are as in the 1.0 GHz revisions. The input FIFO, the unpacker and
+the ring node are bound to a region west of the macro row, found by query
+from the first macro's west edge, during both global placements. The region
+is then removed, and an incremental placement spreads the cells that it had
+packed against the first macro's corner (the router left shorts there while
+the edge was hard). The unpacker's issue and outlier registers drift a few
+microns east towards the lanes, and the accept side stays within 5 um of the
+region, which the floorplan check holds.
+
+The clock tree is built by the tree builder as in the other revisions, with
+the macros' 50 ps lead given as latency. Its root buffer sits about 80 um
+from the west pin and feeds a single buffer at mid-strip, which is the
+unloaded route, and from there equal branches go west and east to the taps.
+The lane stage clock gates are placed beside their registers, and the tree
+builder balances the gated branches against the free ones.
+``scripts/clock_tree.tcl`` reports the top levels, the leaf depths and each
+gate's level and distance from its loads, and ``scripts/clock_skew.tcl`` the
+skew between the launching and capturing groups of each lane stage and the
+port registers against the mean arrival (within 30 ps).
+
+Vt plan
+~~~~~~~
+
+Synthesis maps the logic from LVT, SLVT and RVT cells, with LVT for the
+registers and clock gates, and picks SLVT where a cone would fail. Repair may
+swap logic to SLVT on failing paths, but the grade bars SLVT registers and
+clock gates from it, and the clock tree takes LVT buffers only. The lane
+datapaths alone are about 45% of the placed cells, so whole stages in SLVT
+would break the 35% cap. The share is reported at synthesis and checked
+after layout by the floorplan check, which also fails on any SLVT register,
+clock gate or clock buffer.
+
+Spares of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade has the same cluster sites as the 1.0 GHz revisions, plus one
+cluster at the input FIFO, 32 clusters in all. In release 1.2 the accept path
+could not be patched from x1 RVT spares 40 to 80 um away, which lost 234 to
+302 ps. The grade's clusters are therefore SLVT at x2 and x4 drive and hold
+the three-input gates and wide AND and OR that the patch needed:
+
+=====================  =====  ===============================================
+Cell (SLVT)            Count  Use in a fix
+=====================  =====  ===============================================
+``INVx2``              2      inversion, select of a 2:1 mux
+``BUFx4``              2      driving a new or longer wire
+``NAND2x2``            2      two-input functions
+``NOR2x2``             2      two-input functions
+``NAND3x2``            1      three-input and term, such as a qualified compare
+``NOR3x2``             1      three-input or term, such as a reserved-bit check
+``AND2x4``             1      a strong gated enable
+``OR2x4``              1      a strong merged condition
+``AOI21x1``            1      and-or term
+``OAI21x1``            1      or-and term
+``AOI22x1``            1      two and terms
+``OAI22x1``            1      two or terms
+``XOR2x2``             1      compare, parity, sign
+``XNOR2x2``            1      equality compare
+``AO22x2``             1      2:1 mux, with a spare inverter on the select
+=====================  =====  ===============================================
+
+Each cluster also has a ``TIEHIx1``, a ``TIELOx1`` and two ``SDFHx1`` scan
+flops, which are RVT as in the other revisions' clusters. That is 736 cells,
+2.3% of the synthesized cells, and ``doc/spares_1g2.csv`` lists them.
