@@ -261,3 +261,72 @@ Findings
        the patched layout (+21.9 ps at SS on ``code_tdata[62]`` to
        ``code_ready_q``), the base revision's netlist equal to release
        1.1's
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan's section on the 1.2 GHz grade and its limits were reviewed by
+reading, with the requirements, the plan, the limits and the records of
+release 1.2, against the budgets, at limits and mode changes, and in
+ordinary operation. Each finding was checked against the RTL and records and
+fixed in the plan. The rows keep that review's identifiers S1 to S5, which
+are distinct from the rows S1 to S5 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan moved the exponent compare and swap into the scale stage,
+       but ``cbd_lane_datapath`` already registers ``a_is_larger``, the
+       shift distance and the exponent base there. At 0.833 ns the scale
+       stage (+59.5 ps at 1.0 GHz) would land near -107 ps and the add stage
+       (+25.2 ps) near -89 ps, so the named move gains nothing.
+     - serious
+     - One scale register per datapath beside its products, the zero masks
+       and sticky bit formed in the scale stage, and each lane stage
+       budgeted in ps (plan, *Speed grade at 1.2 GHz*).
+     - setup of each lane stage at placement and at sign-off, against the
+       start (run record *Release 1.3 grade*)
+   * - S2
+     - SLVT on whole lane stages breaks the 35% cap, since the lane
+       datapaths are about 17,000 of 38,296 placed cells.
+     - serious
+     - SLVT only where synthesis and repair find a failing cone, never on
+       registers, clock gates or clock buffers, and the share reported at
+       synthesis and after layout.
+     - the floorplan check's ``slvt`` and ``slvt_placement`` items on the
+       grade's layout (run record *Release 1.3 grade*)
+   * - S3
+     - Limits that scaled the port budgets to 45%, 50% and 35% of 0.833 ns
+       (375, 417 and 292 ps) were kinder than the tile's 450, 500 and 350 ps,
+       which a faster block clock does not shorten.
+     - serious
+     - The grade keeps 450, 500 and 350 ps, and 500 ps on other ports. Only
+       the period and the macro power change.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` of the grade
+   * - S4
+     - From the port, ``header_good`` was reached in 210 ps and
+       ``code_ready_q`` 162 ps later, with about 60 ps more for the reserved
+       bit patch: 432 ps against about 330 ps left at 0.833 ns.
+     - serious
+     - The accept side goes into a region beside the pins, the reserved-bit
+       check is synthesized with the accept logic, and the path has its own
+       budget of about 300 ps.
+     - setup at SS of the code stream at placement and at sign-off, and the
+       floorplan check's ``input_region`` item
+   * - S5
+     - A speed parameter set only at synthesis is invisible to sign-off,
+       whose bench, coverage, mutants and ``rtl`` check would read the
+       1.0 GHz RTL against a rebalanced netlist.
+     - serious
+     - ``SPEED_1G2`` takes its default from the macro ``CBD_SPEED_1G2``,
+       set only in the grade's design description.
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``rtl`` and ``equiv``
+       of the grade, the 1.0 GHz netlists byte-identical to release 1.2's,
+       and the port trace against release 1.2's RTL
