@@ -18,8 +18,9 @@ same databases, unless another run is named.
 Revisions
 ---------
 
-The block comes in two revisions built from one RTL. Both have the same
-outline, the same LEF footprint and the same pin set, so either one drops
+The block comes in two revisions built from one RTL, and the final revision
+also in a 1.2 GHz grade (see `Speed grade at 1.2 GHz`_). All three have the same
+outline, the same LEF footprint and the same pin set, so any one drops
 into the same slot of the tile. The base revision decodes blocks of codes.
 The final revision also carries up to four outliers per 64-weight block,
 explicit BF16 weights that replace decoded ones (see `Final revision
@@ -103,6 +104,42 @@ Without stalls a code beat reaches the weight port within 12 cycles in both
 revisions. On the workload run the base revision measured 10 and the final
 revision 11, since its second code beat of a block is taken one edge
 earlier to leave room for the outlier beat.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The final revision also comes as a 1.2 GHz grade, built with the macro
+``CBD_SPEED_1G2`` at 1 besides ``CBD_OUTLIERS`` at 1. It has the final
+revision's outline, LEF footprint, pins, pin order, register map and ID
+0x43424403, and the same cycle behavior at every port, so the tile's RTL and
+its weight staging need no change. A chip-level RTL simulation of the grade
+defines both macros. Only the clock and the power differ:
+
+=====================================  ======================  ======================
+Figure                                 Final, 1.0 GHz          Final, 1.2 GHz grade
+=====================================  ======================  ======================
+``clk`` period, func                   1.000 ns                0.833 ns
+``clk`` in shift, ``ring_clk``         10 ns                   10 ns
+Port budgets, func (code, fill,        450, 500, 350, 500 ps   the same
+weights, other)
+Ring ports, every port in shift        4 ns                    4 ns
+``clk`` insertion at SS / FF           364.8 / 228.1 ps        359.5 / 224.4 ps
+``ring_clk`` insertion at SS / FF      196.0 / 122.3 ps        121.6 / 73.8 ps
+Power at TT, workload                  105.1 mW                126.0 mW
+Static drop VDD / VSS                  0.52% / 0.51%           0.72% / 0.68%
+Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.28% / 2.32%
+=====================================  ======================  ======================
+
+The budgets stay in picoseconds because they are the tile's own paths. At
+0.833 ns the tile's side of the code stream therefore has 450 ps of the
+period, not 54% of a longer one, and the same holds for fill and weights.
+The grade's drop was computed with the macro power scaled with the clock
+(7.2 mW a library macro, 4.8 mW a gather macro), so the tile should plan for
+the grade's figures where it may use either. Its hand-off views are built
+like the other revisions' (``make REVISION=final_1g2 views``), and its spare
+cells are listed in ``doc/spares_1g2.csv`` (SLVT at x2 and x4, see the plan,
+*Spares of the grade*). The grade's figures come from its sign-off in release
+1.3 (run record *Release 1.3 grade*).
 
 Clocks
 ------
