@@ -42,6 +42,15 @@ Release 1.2 patch, four new cells      patch        +14.8      0          +4.0  
 Release 1.2, base revision             sign-off     +29.3      0          +4.3      0         0          27,863
 Release 1.2, final revision, patch     sign-off     +21.9      0          +3.7      0         0          28,372
 New placement of the 1.2 final RTL     eco          +30.6      0          +4.3                0
+Grade start, release 1.2 RTL           place        -26.1      -26.4                                     28,337
+Grade start, release 1.2 RTL           eco          +14.9      0          +4.3      0         0          28,709
+Grade start, sign-off timing only      sign-off     +17.4      0          +4.6                           28,709
+Grade RTL, input region, spares        eco          +7.4       0          +4.1      0         not kept   29,110
+Grade, no SLVT registers               eco          +10.4      0          +4.1      0         17         28,927
+Grade, region edge 10 um east          place        -48.4      -1,265                         20 after   28,564
+(5 threads)                                                                                   route
+Grade, incremental placement           eco          +14.5      0          +4.1      0         0          28,822
+Grade, first whole sign-off            sign-off     +21.6      0          +1.8      0         0          28,626
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -71,3 +80,6 @@ Records, by title:
 * *Release 1.2 patch*, the final revision's change on the release 1.1
   layout: three layouts from spares alone and the one with new cells
 * *Release 1.2 sign-off*, both revisions, with the DRC windows of the patch
+* *Release 1.3 grade*, the 1.2 GHz grade from the starting table to its
+  first whole sign-off
+* *Release 1.3 sign-off*, the three configurations
