@@ -80,8 +80,37 @@ not follow as an inverter. The shift bench's chain list and the floorplan
 check now count ``CKINV`` cells as inverters, and the shift of the routed
 netlist passed on all eight chains.
 
+Cycle behavior and the 1.0 GHz netlists
+---------------------------------------
+
+With the grade's RTL in place, synthesis of the base and final revisions
+gave netlists byte-identical to release 1.2's (md5 ``3c4e8b94`` and
+``11f4263b``, the latter from a synthesis of commit ``a7ba598``). Sign-off's
+``bench``, ``coverage`` and ``mutants`` passed on the grade's own
+configuration, with the bench unchanged. ``make port-trace`` compared every
+port of the grade's RTL with release 1.2's final RTL at every rising edge of
+``clk`` and ``ring_clk`` over the twelve bench runs, in Verilator with the
+same options on both sides::
+
+    test_workload: 7670 edges (6973 clk, 697 ring_clk), same
+    ...
+    test_random_seed_2: 18520 edges (16837 clk, 1683 ring_clk), same
+    port_trace: pass, 12 of 12 runs the same, 183524 edges compared, every port the same at every edge, in 46 s
+
+With ``wt_last`` delayed by one cycle in a scratch copy
+(``tests/faults/delay_port.py``), every run failed, the first at::
+
+    test_workload: FAIL, 4881 edges (4438 clk, 443 ring_clk) the same; ... first difference at 4438500 ps, clk edge 4439: wt_last reference 1 grade 0
+    port_trace: FAIL, 0 of 12 runs the same, 58436 edges compared, in 45 s
+
+The same delay is the grade's sign-off fault ``weight_last_one_cycle_late``.
+
 The grade's layout
 ------------------
+
+.. image:: ../doc/images/final_1g2/final.png
+   :alt: The grade's final layout: the accept logic in the west strip beside the pins, the lanes under the gather row and at the east end
+
 
 =============================  ============  ============  ============  ============
 Class                          placement     global route  ECO           sign-off SPEF
