@@ -1,6 +1,73 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 of Utrera-CBD is commit ``687d941``, made on 24 December 2026.
+It adds a 1.2 GHz grade of the final revision, ``final_1g2``, whose core
+clock runs at 0.833 ns in functional mode. The grade keeps the final
+revision's function, ports, pins, pin order, outline, register map, ID
+0x43424403 and cycle behavior, and the port budgets of 450, 500 and 350 ps.
+The base and final revisions, their netlists and their layouts are those of
+release 1.2. The sign-off runs behind it are recorded in the run record
+*Release 1.3 sign-off*, and the grade's closure in *Release 1.3 grade*.
+
+How it was signed off:
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+   ``687d941``, beside the locked limits, built the base revision and the
+   grade from their RTL to GDS and the final revision as the patch of the
+   rebuilt release 1.1 layout. The three configurations gave ``SIGNOFF
+   PASS`` at the release bars in that one pass, and the project's own
+   checks, the port trace, the pin order, the spare lists and the abstract
+   comparisons passed. The grade's figures in ``runs/signoff.csv`` come from
+   its first whole run and held within sign-off's 2%, as did the others.
+2. ``signoff run --release`` then ran on each configuration with the same
+   build, each with its own output folder.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+Part                        Change
+==========================  ===========================================================
+RTL                         under ``SPEED_1G2`` (macro ``CBD_SPEED_1G2``): a scale
+                            register per datapath, and the sticky bit and zero
+                            operands formed in the scale stage; the base and final
+                            revisions' netlists are byte-identical to release 1.2's
+Constraints                 the grade's functional mode at 833 ps, with the same port
+                            budgets and uncertainty
+Layout, grade               a new placement, clock tree and route in the common
+                            outline: the input FIFO, unpacker and ring node in a
+                            region west of the macro row, no SLVT register or clock
+                            gate, SLVT spare clusters at x2 and x4
+Checks                      the port trace against release 1.2's final RTL, the input
+                            region and SLVT placement items of the floorplan check,
+                            lane stage skew, setup by class of path at every stage;
+                            scan tracing follows ``CKINVDC`` inverters
+Testbench                   unchanged; it runs on the grade as it stands
+Specification               the plan's section on the grade, the grade's clock and
+                            budgets in the interface, the review's findings S1 to S5
+                            of the grade, the grade in the integration notes
+Hand-off                    the grade's views, pictures and ``doc/spares_1g2.csv``
+==========================  ===========================================================
+
+The grade gives +21.6 ps of setup at SS, on the code stream into
+``code_ready_q``, and +1.8 ps of hold at FF, on ``fill_addr[3]`` into the
+fill holding register. It has 31,660 cells after synthesis, 11.9% SLVT after
+layout, 126.0 mW at TT and a drop of 0.72% and 0.68%.
+
+What is not in it
+~~~~~~~~~~~~~~~~~
+
+* A hold margin beyond a few picoseconds: 1.8 ps at FF in the grade.
+* A use of the grade's spares. Their mix follows the release 1.2 patch, and
+  no fix has been built from them.
+* A grade of the base revision, which the plan does not call for.
+* DRC on every window: the deck samples 113 of the die's 564 windows a run.
+* Everything listed as not in release 1.2 below, which still holds.
+
 Release 1.2
 -----------
 
