@@ -143,7 +143,8 @@ Check                     Slack       Path
 ========================  ==========  ==================================================
 setup, func, SS           +21.6 ps    ``code_tdata[33]`` to ``u_unpacker.code_ready_q``
 hold, func, FF            +1.8 ps     ``fill_addr[3]`` to ``u_page_library.holding_addr_q[3]``
-setup, shift, SS          +774.8 ps   ring node control payload to ``decode_enable``
+setup, shift, SS          +437.3 ps   ``ring_rst_n`` to ``ring_out_valid``; between
+                                      registers +774.8 ps
 port registers, SS        7.9 ps      from the mean arrival (limit 41.65 ps by sign-off,
                                       30 ps by the plan)
 ========================  ==========  ==================================================
@@ -175,8 +176,10 @@ round                      +4.3              +0.7
 Each figure is the capturing group's mean clock arrival after the launching
 group's. The register skew is 23.1 ps, the insertion 359.5 ps, and the
 macros are clocked 45.9 to 60.9 ps ahead of the register mean. In release
-1.0 the add stage lost 53 ps between its clock gates. Here no lane stage
-loses more than 5.6 ps.
+1.0 the add stage lost 53 ps on one path between its clock gates. Here no
+lane stage's mean capture arrival lies more than 5.6 ps from its launch, and
+in the 1.0 GHz final revision of release 1.3 the same measure gives 5.0 ps
+(run record *Release 1.3 sign-off*).
 
 Figures against the 1.0 GHz final revision
 ------------------------------------------
@@ -192,8 +195,8 @@ Placed cells                             38,296             39,407
 Utilization of the final layout          53.63%             54.11%
 SLVT share after synthesis               not recorded       6.8%
 SLVT share after layout                  5.5%               11.9%
-SLVT registers and clock gates           not checked        0
-Lane stage skew, worst (ps)              53 (release 1.0)   5.6
+SLVT registers and clock gates           77                 0
+Lane stage skew, worst mean (ps)         5.0                5.6
 Port registers from the mean, SS (ps)    15.0               7.9
 Power at TT (mW)                         105.1              126.0
 Static drop VDD / VSS                    0.52% / 0.51%      0.72% / 0.68%
@@ -216,5 +219,3 @@ Not checked here
 The DRC deck ran on 113 of the die's 564 windows, as sign-off draws them.
 The grade's spares have not been used by a fix, so whether they close the
 accept path in a late change is an estimate from the release 1.2 patch.
-The lane stage skew of the 1.0 GHz final revision was not measured with the
-new report.
