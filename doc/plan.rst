@@ -671,7 +671,7 @@ region, which the floorplan check holds.
 
 The clock tree is built by the tree builder as in the other revisions, with
 the macros' 50 ps lead given as latency. Its root buffer sits about 80 um
-from the west pin and feeds a single buffer at mid-strip, which is the
+from the west pin and feeds a single buffer near mid-strip, which is the
 unloaded route, and from there equal branches go west and east to the taps.
 The lane stage clock gates are placed beside their registers, and the tree
 builder balances the gated branches against the free ones.
