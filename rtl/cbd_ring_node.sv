@@ -3,6 +3,7 @@
 // decremented, and responses and empty flits pass unchanged. CONTROL writes cross to the core by
 // one handshake and reads are served from the latest snapshot that the core sends back by another.
 module cbd_ring_node #(
+  parameter int LANES = 2,
   parameter bit OUTLIERS = 1'b0
 ) (
   input  logic        ring_clk,
@@ -39,7 +40,9 @@ module cbd_ring_node #(
   localparam logic [7:0] ADDRESS_MISS_STALLS = 8'h05;
   localparam logic [7:0] ADDRESS_COPIES = 8'h06;
 
-  localparam logic [31:0] IDENTIFICATION = OUTLIERS ? 32'h4342_4403 : 32'h4342_4401;
+  // The one-lane derivative reports its own ID so that software can tell the
+  // weight port's width.
+  localparam logic [31:0] IDENTIFICATION = !OUTLIERS ? 32'h4342_4401 : LANES == 1 ? 32'h4342_4413 : 32'h4342_4403;
 
   // Crossing signals
   logic         control_request;

@@ -14,8 +14,14 @@
 `define CBD_SPEED_1G2 0
 `endif
 
+// Lane count
+// CBD_LANES at 1 builds the one-lane derivative of 8 weights a cycle.
+`ifndef CBD_LANES
+`define CBD_LANES 2
+`endif
+
 module utrera_cbd #(
-  parameter int LANES = 2,
+  parameter int LANES = `CBD_LANES,
   parameter bit OUTLIERS = 1'(`CBD_OUTLIERS),
   parameter bit SPEED_1G2 = 1'(`CBD_SPEED_1G2)
 ) (
@@ -371,6 +377,7 @@ module utrera_cbd #(
 
   // Register ring node
   cbd_ring_node #(
+    .LANES   (LANES),
     .OUTLIERS(OUTLIERS)
   ) u_ring_node (
     .ring_clk          (ring_clk),
