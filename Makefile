@@ -15,10 +15,13 @@ export THREADS
 # Revision
 # base decodes code blocks only and final adds outlier patching. final_1g2 is
 # the final revision at the 1.2 GHz speed grade, with the same ports and cycle
-# behavior. Each has a build folder of its own. The sign-off configurations
+# behavior. final_1l is the final revision's one-lane derivative at 1.0 GHz, in
+# an outline of its own. Each has a build folder of its own. The sign-off configurations
 # name these folders, so BUILD always follows REVISION.
 REVISION ?= base
-REVISIONS := base final final_1g2
+REVISIONS := base final final_1g2 final_1l
+# The revisions that share the base revision's outline and pins
+SHARED_OUTLINE := base final final_1g2
 FLOW_SDC_NAME := $(DESIGN)_func.sdc
 ifeq ($(REVISION),base)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -33,8 +36,12 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_final_1g2.toml
 DESIGN_JSON := designs/$(DESIGN)_final_1g2.json
 IMAGES := doc/images/final_1g2
 FLOW_SDC_NAME := $(DESIGN)_1g2_func.sdc
+else ifeq ($(REVISION),final_1l)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_final_1l.toml
+DESIGN_JSON := designs/$(DESIGN)_final_1l.json
+IMAGES := doc/images/final_1l
 else
-$(error REVISION must be base, final or final_1g2, not '$(REVISION)')
+$(error REVISION must be base, final, final_1g2 or final_1l, not '$(REVISION)')
 endif
 override BUILD := build/$(REVISION)
 
@@ -43,6 +50,7 @@ override BUILD := build/$(REVISION)
 LAYOUT_base := 7_eco
 LAYOUT_final := 8_patch
 LAYOUT_final_1g2 := 7_eco
+LAYOUT_final_1l := 7_eco
 LAYOUT := $(LAYOUT_$(REVISION))
 
 # Macros of the revision, as NAME=VALUE words, taken from the design
@@ -276,9 +284,10 @@ early: $(FLOW_BUILD)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
 # The project's check of the placed design against the floorplan and scan targets
-# The final revision's netlist must fit the base revision's outline, so its
-# check compares the placed design with the base revision's floorplan.
-ifneq ($(REVISION),base)
+# The final revision's netlist and the grade must fit the base revision's
+# outline, so their check compares the placed design with the base revision's
+# floorplan. The one-lane derivative has an outline of its own.
+ifneq ($(filter final final_1g2,$(REVISION)),)
 CHECK_FROZEN := CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def
 ifeq ($(REVISION),final)
 CHECK_SPARES_USED := CHECK_SPARES_USED=$(FLOW_BUILD)/reports/8_patch_spares.txt
@@ -345,7 +354,7 @@ final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 base-layout:
 	$(MAKE) REVISION=base layout
 # BASE_READY=1 says that the caller has built it.
-ifneq ($(REVISION),base)
+ifneq ($(filter final final_1g2,$(REVISION)),)
 ifeq ($(BASE_READY),)
 revision-signoff: base-layout
 endif
@@ -402,8 +411,8 @@ signoff:
 # Pin order that the tile integrates against, from both final layouts, which
 # must agree
 pin-order:
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
-	python3 scripts/pin_order.py $(foreach revision,$(REVISIONS),build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/pin_order.csv
+	for revision in $(SHARED_OUTLINE); do $(MAKE) REVISION=$$revision layout; done
+	python3 scripts/pin_order.py $(foreach revision,$(SHARED_OUTLINE),build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/pin_order.csv
 
 # Spare cells of the final layouts, for a metal-only fix: the two 1.0 GHz
 # revisions in one list and the grade in its own
@@ -414,9 +423,9 @@ spare-list:
 
 # Size and pins of every revision's abstract, which must agree with the base's
 compare-lef:
-	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision views; done
+	for revision in $(SHARED_OUTLINE); do $(MAKE) REVISION=$$revision views; done
 	status=0; \
-	for revision in $(filter-out base,$(REVISIONS)); do \
+	for revision in $(filter-out base,$(SHARED_OUTLINE)); do \
 		python3 scripts/compare_lef.py build/base/views/$(DESIGN).lef build/$$revision/views/$(DESIGN).lef || status=1; \
 	done; \
 	exit $$status
