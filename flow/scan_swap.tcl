@@ -5,15 +5,15 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Flip-flops and their scan twins
-# DFFHQNx<n> becomes SDFHx<n> of the same flavour, with the same D, CLK and QN.
 # The asynchronous-clear flops of the two reset synchronizers have no scan twin
 # and stay as they are.
 set swaps {}
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-        lappend swaps [list $inst SDFHx${drive}_ASAP7_75t_$flavour]
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        lappend swaps [list $inst $twin]
     } elseif {[string match DFFASRHQN* $master]} {
         lappend unscanned [$inst getName]
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
