@@ -86,9 +86,12 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
 # Clock crossings
 # clk and ring_clk are asynchronous, and every path between them ends in a two-flop
-# synchronizer or a handshake payload that is held until the far side has taken it. Bound
-# them to one core period so that a payload settles long before it is sampled, and drop the
-# hold check, which has no meaning between unrelated clocks.
+# synchronizer or a handshake payload that is held until the far side has taken it. The far
+# side takes a payload on the edge after its synchronized request rises, at least two of its
+# own periods after the request left: 20 ns on ring_clk, 2 ns on clk at 1.0 GHz and 1.67 ns
+# in the 1.2 GHz grade. A fixed bound of 1 ns in every mode and grade keeps each payload and
+# request well inside the shortest of these. The hold check is dropped, since it has no
+# meaning between unrelated clocks.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
