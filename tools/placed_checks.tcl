@@ -96,8 +96,18 @@ foreach first $macros {
         }
     }
 }
-if {[llength $macros] != 12} {
-    fail "expected 12 macros, found [llength $macros]"
+# Four library macros serve every configuration, and the gather row has a
+# facing pair for each codebook of each lane.
+set library 0
+set gather 0
+foreach inst $macros {
+    switch [[$inst getMaster] getName] {
+        fakeram7_256x256 { incr library }
+        fakeram_256x128 { incr gather }
+    }
+}
+if {$library != 4 || $gather == 0 || $gather % 4 || $library + $gather != [llength $macros]} {
+    fail "expected 4 library macros and 4 gather macros a lane, found $library and $gather of [llength $macros] macros"
 }
 
 # Supplies
