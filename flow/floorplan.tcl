@@ -79,19 +79,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # is rounded to 0.432 um, a whole number of sites and of the M3 to M5 track
 # pitches, which keeps the east pins on the die's edge.
 # An outline is fixed at its configuration's RTL freeze and kept from then on,
-# so the frozen core of a lane count stands in for the formula. Two lanes were
-# frozen from 4,762 um2 of cells and 22,408 um2 of macros, one lane from
-# 3,249 um2 and 16,790 um2.
-set frozen_cores {
-  2 {465.264 114.480}
-  1 {395.280 99.360}
-}
+# so the frozen core of a lane count stands in for the formula.
+source flow/outlines.tcl
 set utilization 0.51
 set aspect 4.0
 set row_step 2.16
 set site_width 0.054
 set width_step 0.432
-set margin 2.16
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {$row_step * round(sqrt($core_area / $aspect) / $row_step)}]

@@ -3,16 +3,20 @@
 set stage_input 1_floorplan
 source flow/setup.tcl
 
-# Input region of the 1.2 GHz grade
+# Input region of the 1.2 GHz grade and the one-lane derivative
 # The input FIFO, the unpacker and the ring node are placed west of the macro
 # row, beside their pins, so that the code stream reaches the accept logic
-# without a chain of repeaters. The region binds the global placement only.
+# without a chain of repeaters. In the derivative's lower outline the placer
+# otherwise put them in the macro channels, and the library's write and read
+# data then crossed the library row on M6, where 672 of 769 gcell edges went
+# over the adjusted capacity (135 in all with the region). The region binds
+# the global placement only.
 # The detailed placer would also push every other cell out of it, the port
 # buffers and repairs of these units among them, so it is removed before them.
 # The region's edge packed cells against the first macro's corner, where the
 # router left 17 shorts, so an incremental placement then spreads them again,
 # and the unpacker's issue registers drift a little east towards their loads.
-if {$revision eq "final_1g2"} {
+if {$revision in {final_1g2 final_1l}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set macro_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {

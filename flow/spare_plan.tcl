@@ -50,14 +50,38 @@ set grade_spare_cluster {
   SDFHx1_ASAP7_75t_R 2
 }
 
-# Clusters on a lattice in each region, as columns by rows
-set spare_lattice {
-  west {1 2}
-  library_band {3 1}
-  library_channels {1 1}
-  gather_band {4 1}
-  gather_channels {1 1}
-  east {2 2}
+# Clusters of the one-lane derivative
+# The reach sets the lattice, and the derivative's strip is only 15% shorter
+# than the two-lane one while it has 38% fewer cells. Its clusters drop the
+# second buffer, the second flop and the XNOR2 (an XOR2 and a spare inverter)
+# to stay near 2% of the cells, and keep every type that the release 1.2
+# patch took.
+set derivative_spare_cluster {
+  INVx2_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+}
+
+# Rows of clusters in each region
+# The columns follow the region's length, one for each reach of its longest
+# box, and spare_regions fills spare_lattice with columns and rows when it
+# finds the boxes.
+set spare_rows {
+  west 2
+  library_band 1
+  library_channels 1
+  gather_band 1
+  gather_channels 1
+  east 2
 }
 
 # Extra clusters where a late fix is likeliest, spread over the unit's
@@ -75,6 +99,9 @@ if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "final_1g2"} 
   set spare_cluster $grade_spare_cluster
   dict set spare_units input_fifo {u_input_fifo.* 1}
 }
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "final_1l"} {
+  set spare_cluster $derivative_spare_cluster
+}
 
 # Any point of the standard-cell area lies within this Manhattan distance of
 # a whole cluster
@@ -82,8 +109,8 @@ set spare_reach_um 55.0
 
 # Logic regions of the strip, from the macro row
 # Returns a dict of region name to a list of boxes {x0 y0 x1 y1} in database
-# units. The library row is the fakeram7_256x256 macros, the gather row the
-# rest.
+# units, and sets spare_lattice to each region's columns and rows. The library
+# row is the fakeram7_256x256 macros, the gather row the rest.
 proc spare_regions {block} {
   set core [$block getCoreArea]
   set macros {}
@@ -118,6 +145,17 @@ proc spare_regions {block} {
     if {$east_edge <= $west_edge} continue
     set region [expr {$east_edge < $library_east ? "library_channels" : "gather_channels"}]
     dict lappend regions $region [list $west_edge $row_bottom $east_edge [$core yMax]]
+  }
+
+  set reach [expr {round($::spare_reach_um * [$block getDbUnitsPerMicron])}]
+  set ::spare_lattice [dict create]
+  dict for {region rows} $::spare_rows {
+    set length 0
+    foreach box [dict get $regions $region] {
+      lassign $box x0 y0 x1 y1
+      set length [expr {max($length, $x1 - $x0)}]
+    }
+    dict set ::spare_lattice $region [list [expr {($length + $reach - 1) / $reach}] $rows]
   }
   return $regions
 }

@@ -138,6 +138,21 @@ if {[catch {
     set core [$block getCoreArea]
     lappend lines "design $placed_def, die [microns [$die dx]] x [microns [$die dy]] um, core [microns [$core dx]] x [microns [$core dy]] um"
 
+    # Macro counts
+    # Every configuration has four library macros and one facing pair of
+    # gather macros for each codebook of each lane.
+    set library_count 0
+    set gather_count 0
+    foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+            fakeram7_256x256 { incr library_count }
+            fakeram_256x128 { incr gather_count }
+        }
+    }
+    set lanes [expr {$gather_count / 4}]
+    set lane_text [expr {$lanes == 1 ? "1 lane" : "$lanes lanes"}]
+    set counts_ok [expr {$library_count == 4 && $lanes > 0 && $gather_count == 4 * $lanes}]
+
     # Outline
     set aspect [expr {double([$die dx]) / [$die dy]}]
     result [expr {$aspect >= 3.6 && $aspect <= 4.4}] aspect "die width over height [format %.2f $aspect] (3.6 to 4.4)"
@@ -162,6 +177,31 @@ if {[catch {
     close $channel
     set placed_outline "( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] )"
     result [expr {$base_outline eq $placed_outline}] outline "base and placed designs share the die ($placed_outline)"
+
+    # Frozen outline of the lane count
+    source flow/outlines.tcl
+    if {[dict exists $frozen_cores $lanes]} {
+        lassign [dict get $frozen_cores $lanes] frozen_width frozen_height
+        set offset [expr {round($margin * $dbu)}]
+        set width [expr {round($frozen_width * $dbu)}]
+        set height [expr {round($frozen_height * $dbu)}]
+        set wanted [list 0 0 [expr {$width + 2 * $offset}] [expr {$height + 2 * $offset}] \
+            $offset $offset [expr {$offset + $width}] [expr {$offset + $height}]]
+        set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+        set outline_text [format "die %.3f x %.3f um and core %.3f x %.3f um at %.3f %.3f um" \
+            [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+            [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+            [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
+        set frozen_text [format "die %.3f x %.3f um and core %.3f x %.3f um at %.3f %.3f um" \
+            [expr {$frozen_width + 2 * $margin}] [expr {$frozen_height + 2 * $margin}] $frozen_width $frozen_height $margin $margin]
+        if {$found eq $wanted} {
+            result 1 frozen_core "$outline_text, as frozen for $lane_text"
+        } else {
+            result 0 frozen_core "$outline_text, but frozen for $lane_text as $frozen_text"
+        }
+    } else {
+        result 0 frozen_core "no frozen outline is recorded for $lane_text ($library_count library and $gather_count gather macros)"
+    }
     if {$base_count == 0} { error "$base_def has no components" }
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set utilization [expr {100.0 * $base_area / $core_area}]
@@ -171,19 +211,25 @@ if {[catch {
             "[format %.2f $utilization]% of the core for $base_count cells and macros of [file tail $base_def] (51 +-1)"
     } else {
         # The final revision keeps the base revision's outline, so its netlist
-        # only has to fit: same die, and every instance inside the core.
+        # only has to fit: same die, and every instance inside the core. A
+        # frozen floorplan of another lane count has another outline, and the
+        # record above holds the die instead.
         set channel [open $frozen_def]
         set frozen_outline ""
+        set frozen_gather 0
         while {[gets $channel line] >= 0} {
-            if {[regexp {^DIEAREA ([^;]*);} $line -> outline]} {
-                set frozen_outline [string trim $outline]
-                break
-            }
+            if {[regexp {^DIEAREA ([^;]*);} $line -> outline]} { set frozen_outline [string trim $outline] }
+            if {[regexp {^\s*-\s+\S+\s+fakeram_256x128\s} $line]} { incr frozen_gather }
+            if {[regexp {^END COMPONENTS} $line]} break
         }
         close $channel
         if {$frozen_outline eq ""} { error "$frozen_def has no DIEAREA" }
-        result [expr {$frozen_outline eq $placed_outline}] frozen_outline \
-            "the die of the base revision's floorplan [file tail $frozen_def] is $frozen_outline, this design's $placed_outline"
+        if {$frozen_gather == $gather_count} {
+            result [expr {$frozen_outline eq $placed_outline}] frozen_outline \
+                "the die of the base revision's floorplan [file tail $frozen_def] is $frozen_outline, this design's $placed_outline"
+        } else {
+            lappend lines "note  frozen_outline: [file tail $frozen_def] has $frozen_gather gather macros and this design $gather_count, so only frozen_core holds the die"
+        }
         set outside 0
         foreach inst [$block getInsts] {
             if {![$inst isPlaced]} {
@@ -241,11 +287,13 @@ if {[catch {
     }
     set macros [lmap entry [lsort -integer -index 0 $macros] { lindex $entry 1 }]
     set masters [lmap inst $macros { [$inst getMaster] getName }]
-    set expected [concat [lrepeat 4 fakeram7_256x256] [lrepeat 8 fakeram_256x128]]
-    result [expr {$masters eq $expected}] macro_order "west to east: [join $masters {, }]"
+    set expected [concat [lrepeat $library_count fakeram7_256x256] [lrepeat $gather_count fakeram_256x128]]
+    set count_text [expr {$counts_ok ? "" : ", not 4 library macros and 4 gather macros a lane"}]
+    result [expr {$counts_ok && $masters eq $expected}] macro_order "west to east: [join $masters {, }]$count_text"
 
+    set pairs [expr {[llength $macros] / 2}]
     set orientations [lmap inst $macros { $inst getOrient }]
-    result [expr {$orientations eq [concat {*}[lrepeat 6 {MY R0}]]}] macro_orientation \
+    result [expr {[llength $macros] == 2 * $pairs && $orientations eq [concat {*}[lrepeat $pairs {MY R0}]]}] macro_orientation \
         "upright, mirrored and plain in turn from the west: [join $orientations {, }]"
 
     set gaps {}
@@ -271,7 +319,9 @@ if {[catch {
     # The input FIFO, the unpacker's accept side and the ring node lie west of
     # the macro row. The placement region ends at the first macro, and later
     # steps may push a cell a few microns past it into the band below. The
-    # unpacker's issue and outlier registers feed the lanes and are free.
+    # unpacker's issue and outlier registers feed the lanes and are free. The
+    # one-lane derivative's region only steers its global placement, away from
+    # the macro channels, and holds no budget, so it has no item here.
     if {[setting FLOW_REVISION base] eq "final_1g2"} {
         set macro_west [expr {[[[lindex $macros 0] getBBox] xMin] + 5 * $dbu}]
         set members 0
@@ -352,6 +402,7 @@ if {[catch {
     set misplaced {}
     set bad_layers {}
     set spans {}
+    set placed_pins {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
@@ -366,6 +417,8 @@ if {[catch {
         if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend bad_layers "$name on $layer" }
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "none"}]
+        lappend placed_pins [list $side $y $name [string tolower [$bterm getIoType]] $layer]
         if {[$box xMin] <= [$die xMin]} {
             set edge west
         } elseif {[$box xMax] >= [$die xMax]} {
@@ -410,6 +463,41 @@ if {[catch {
         }
     }
     result $order_ok pin_order "north to south: [join $order_text {, }] um"
+
+    # Pin record
+    # The pins of a lane count are fixed at its freeze, and its record lists
+    # them edge by edge from north to south with direction, layer and place.
+    set pin_records {2 doc/pin_order.csv 1 doc/pin_order_1l.csv}
+    if {![dict exists $pin_records $lanes]} {
+        result 0 pin_record "no pin record for $lane_text"
+    } elseif {![file readable [dict get $pin_records $lanes]]} {
+        result 0 pin_record "cannot read [dict get $pin_records $lanes]"
+    } else {
+        set record_file [dict get $pin_records $lanes]
+        set channel [open $record_file]
+        set recorded {}
+        foreach line [split [read $channel] \n] {
+            if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
+            lappend recorded [split $line ,]
+        }
+        close $channel
+        set placed_pins [lsort -integer -decreasing -index 1 $placed_pins]
+        set rows {}
+        set order [dict create]
+        foreach pin [concat {*}[lmap side {west east none} { lsearch -all -inline -exact -index 0 $placed_pins $side }]] {
+            lassign $pin side y name direction layer
+            dict incr order $side
+            lappend rows [list $side [dict get $order $side] $name $direction $layer [format %.3f [expr {$y / double($dbu)}]]]
+        }
+        set differences {}
+        for {set index 0} {$index < max([llength $rows], [llength $recorded])} {incr index} {
+            set mine [lindex $rows $index]
+            set theirs [lindex $recorded $index]
+            if {$mine ne $theirs} { lappend differences "[join $mine ,] where the record has [join $theirs ,]" }
+        }
+        result [expr {[llength $differences] == 0}] pin_record \
+            "[llength $rows] signal pins against [llength $recorded] in $record_file for $lane_text, [llength $differences] rows differ in edge, order, direction, layer or place[expr {[llength $differences] ? ": [join [lrange $differences 0 3] {; }]" : ""}]"
+    }
 
     # Supply layers
     # Straps below M8 may only stand over a macro, where they stack the grid
@@ -671,9 +759,15 @@ if {[catch {
     set on_chain [dict create]
     set chain_text {}
     set chains_ok 1
-    for {set chain 0} {$chain < 8} {incr chain} {
+    set chain_count [llength [lmap bterm [$block getBTerms] { expr {[string match {scan_in\[*\]} [$bterm getName]] ? 1 : [continue]} }]]
+    if {$chain_count == 0} {
+        set chains_ok 0
+        lappend chain_text "no scan_in ports"
+    }
+    # The last chain is the ring clock's.
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
-        set expected_clock [expr {$chain == 7 ? "ring_clk" : "clk"}]
+        set expected_clock [expr {$chain == $chain_count - 1 ? "ring_clk" : "clk"}]
         if {$port eq "NULL"} {
             set chains_ok 0
             lappend chain_text "chain $chain: no scan_in port"

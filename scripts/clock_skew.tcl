@@ -88,10 +88,18 @@ if {[catch {
 
         # Macro clock pins
         if {$clock eq "clk"} {
+            set library [llength [get_cells -quiet -filter "ref_name == fakeram7_256x256" *]]
+            set gather [llength [get_cells -quiet -filter "ref_name == fakeram_256x128" *]]
+            set macro_lanes [expr {$gather / 4}]
+            if {$library != 4 || $macro_lanes == 0 || $gather != 4 * $macro_lanes} {
+                error "found $library library and $gather gather macros, not 4 and 4 a lane"
+            }
             foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
                 lappend macros [mid_arrival [get_pins -of_objects $cell -filter "name == clk"]]
             }
-            if {[llength $macros] != 12} { error "found [llength $macros] macro clock pins, not 12" }
+            if {[llength $macros] != $library + $gather} {
+                error "found [llength $macros] macro clock pins, not [expr {$library + $gather}]"
+            }
             set leads [lmap time $macros { expr {$average - $time} }]
             puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps ahead of the register mean" \
                 $corner $clock [llength $macros] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
@@ -103,6 +111,7 @@ if {[catch {
         if {$clock eq "clk"} {
             set lanes [llength [get_cells -quiet {g_lane?*?.u_lane.g_datapath?0?.u_datapath.weight?0?*}]]
             if {$lanes == 0} { error "no lane round stage register found" }
+            if {$lanes != $macro_lanes} { error "$lanes lanes of round stage registers, but gather macros for $macro_lanes" }
             for {set lane 0} {$lane < $lanes} {incr lane} {
                 set path "g_lane?$lane?.u_lane.g_datapath?*?.u_datapath"
                 set groups [list capture {u_gather_buffer.capture_*} scale "$path.*_scaled*" \

@@ -4,13 +4,16 @@
 import re
 import sys
 
-CHAINS = 8
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 
 
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
+    ports = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", text, re.M)
+    if not ports:
+        sys.exit(f"scan_chains.py: {path} declares no scan_in bus")
+    chains = int(ports.group(1)) + 1
     body = text[text.index(";") + 1:]
     loads = {}
     outputs = {}
@@ -32,7 +35,7 @@ def read_netlist(path):
     aliases = {}
     for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
         aliases.setdefault(net, []).append(port)
-    return cells, loads, outputs, aliases
+    return chains, cells, loads, outputs, aliases
 
 
 def next_element(net, cells, loads, outputs, aliases):
@@ -64,12 +67,12 @@ def next_element(net, cells, loads, outputs, aliases):
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: scan_chains.py NETLIST [CHAIN_LIST]")
-    cells, loads, outputs, aliases = read_netlist(sys.argv[1])
+    chains, cells, loads, outputs, aliases = read_netlist(sys.argv[1])
 
     plusargs = []
     lengths = []
     problems = []
-    for chain in range(CHAINS):
+    for chain in range(chains):
         net = f"scan_in[{chain}]"
         length = 0
         parity = 0
@@ -108,9 +111,11 @@ def main():
                 match = re.match(r"chain (\d+) \S+ \S+ \S+ (\d+)", line)
                 if match:
                     recorded[int(match.group(1))] = int(match.group(2))
-        for chain in range(CHAINS):
+        for chain in range(chains):
             if recorded.get(chain) != lengths[chain]:
                 problems.append(f"chain {chain}: {lengths[chain]} flops in the netlist, {recorded.get(chain)} in {sys.argv[2]}")
+        if len(recorded) != chains:
+            problems.append(f"{len(recorded)} chains in {sys.argv[2]}, {chains} scan_in ports in the netlist")
 
     for problem in problems:
         print(f"scan_chains.py: {problem}", file=sys.stderr)
