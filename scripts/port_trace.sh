@@ -1,18 +1,27 @@
 #!/usr/bin/env bash
-# Port traces of two RTL versions, compared edge by edge: scripts/port_trace.sh REF_RTL_DIR REF_DEFINES GRADE_RTL_DIR GRADE_DEFINES OUT_DIR
+# Port traces of two RTL versions, compared edge by edge: scripts/port_trace.sh [--weights] REF_RTL_DIR REF_DEFINES OTHER_RTL_DIR OTHER_DEFINES OUT_DIR
+# With --weights the runs are paced and only the weights transferred at the weight port are compared, in order.
 set -uo pipefail
 
-[[ $# -eq 5 ]] || { echo "usage: scripts/port_trace.sh REF_RTL_DIR REF_DEFINES GRADE_RTL_DIR GRADE_DEFINES OUT_DIR"; exit 2; }
+mode=ports
+tag=port_trace
+sides=(reference grade)
+if [[ ${1:-} == --weights ]]; then
+    mode=weights
+    tag=weight_trace
+    sides=(reference derivative)
+    shift
+fi
+[[ $# -eq 5 ]] || { echo "usage: scripts/port_trace.sh [--weights] REF_RTL_DIR REF_DEFINES OTHER_RTL_DIR OTHER_DEFINES OUT_DIR"; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 design_json=$root/${DESIGN_JSON:-designs/utrera_cbd_final_1g2.json}
 threads=${THREADS:-8}
 declare -A rtl_dir defines
-rtl_dir[reference]=$(realpath -m "$1")
-defines[reference]=$2
-rtl_dir[grade]=$(realpath -m "$3")
-defines[grade]=$4
+rtl_dir[${sides[0]}]=$(realpath -m "$1")
+defines[${sides[0]}]=$2
+rtl_dir[${sides[1]}]=$(realpath -m "$3")
+defines[${sides[1]}]=$4
 out=$(realpath -m "$5")
-sides=(reference grade)
 start=$SECONDS
 
 # Same options on both sides
@@ -24,7 +33,7 @@ mapfile -t runs < <(python3 -c 'import json, sys; [print(entry) for entry in jso
 mapfile -t bench < <(python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design_json")
 bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design_json")
 if [[ ${#runs[@]} -eq 0 || ${#bench[@]} -eq 0 || -z $bench_top ]]; then
-    echo "port_trace: FAIL, no bench runs or files in $design_json"
+    echo "$tag: FAIL, no bench runs or files in $design_json"
     exit 1
 fi
 names=()
@@ -73,11 +82,15 @@ for side in "${sides[@]}"; do
     fi
 done
 if [[ $built -eq 0 ]]; then
-    echo "port_trace: FAIL, a build failed, in $((SECONDS - start)) s"
+    echo "$tag: FAIL, a build failed, in $((SECONDS - start)) s"
     exit 1
 fi
 rm -f "$out"/*/obj/*.gch
-echo "built in $((SECONDS - start)) s: reference ${rtl_dir[reference]} with ${defines[reference]:-no macros}, grade ${rtl_dir[grade]} with ${defines[grade]:-no macros}"
+described=()
+for side in "${sides[@]}"; do
+    described+=("$side ${rtl_dir[$side]} with ${defines[$side]:-no macros}")
+done
+echo "built in $((SECONDS - start)) s: ${described[0]}, ${described[1]}"
 
 # Runs, THREADS at once
 for side in "${sides[@]}"; do
@@ -86,9 +99,14 @@ for side in "${sides[@]}"; do
             wait -n
         done
         base=$out/$side/runs/${names[$index]}
+        if [[ $mode == weights ]]; then
+            trace=(+paced +weight_trace="$base.trace")
+        else
+            trace=(+port_trace="$base.trace")
+        fi
         (
             cd "$out/$side/runs" || exit 1
-            timeout 300 "$out/$side/obj/bench" ${runs[$index]} +port_trace="$base.trace" >"$base.log" 2>&1
+            timeout 300 "$out/$side/obj/bench" ${runs[$index]} "${trace[@]}" >"$base.log" 2>&1
             echo $? >"$base.status"
             if [[ -e $base.trace ]]; then gzip -f "$base.trace"; fi
         ) &
@@ -97,13 +115,12 @@ done
 wait
 
 # Traces run by run
-python3 - "$out" "${names[@]}" <<'EOF'
+python3 - "$out" "$mode" "${sides[@]}" "${names[@]}" <<'EOF'
 import gzip
 import os
 import sys
 
-out, names = sys.argv[1], sys.argv[2:]
-sides = ("reference", "grade")
+out, mode, sides, names = sys.argv[1], sys.argv[2], tuple(sys.argv[3:5]), sys.argv[5:]
 
 
 def bench_problem(side, base):
@@ -152,6 +169,37 @@ def compare(paths, edges):
     return None
 
 
+def weights(path):
+    """Weights in transfer order, weight 0 of a beat first, and the index of the last weight of each wt_last beat."""
+    values, lasts = [], []
+    for last, data in lines(path):
+        values.extend(data[start:start + 4] for start in range(len(data) - 4, -1, -4))
+        if last == "1":
+            lasts.append(len(values) - 1)
+    return values, lasts
+
+
+def compare_weights(paths, found):
+    """First difference of two weight traces, or None."""
+    (left, left_lasts), (right, right_lasts) = (weights(path) for path in paths)
+    same = 0
+    while same < min(len(left), len(right)) and left[same] == right[same]:
+        same += 1
+    found["weights"] = same
+    if same < min(len(left), len(right)):
+        return f"first difference at weight {same}: {sides[0]} {left[same]}, {sides[1]} {right[same]}"
+    if len(left) != len(right):
+        longer = sides[0] if len(left) > len(right) else sides[1]
+        return f"first difference at weight {same}: only the {longer} side goes on ({len(left)} and {len(right)} weights)"
+    for left_last, right_last in zip(left_lasts + [None], right_lasts + [None]):
+        if left_last != right_last:
+            return f"wt_last differs: {sides[0]} at weight {left_last}, {sides[1]} at weight {right_last}"
+    found["lasts"] = len(left_lasts)
+    if same == 0:
+        return "no weight transferred"
+    return None
+
+
 failed = 0
 total = 0
 for name in names:
@@ -160,31 +208,41 @@ for name in names:
 
     # Compared even after failures
     edges = {"clk": 0, "ring_clk": 0}
+    found = {"weights": 0, "lasts": 0}
     paths = [base + ".trace.gz" for base in bases]
     missing = [side for side, path in zip(sides, paths) if not os.path.exists(path)]
     if missing:
         reasons.append(" and ".join(missing) + " trace missing")
     else:
-        reason = compare(paths, edges)
+        reason = compare(paths, edges) if mode == "ports" else compare_weights(paths, found)
         if reason:
             reasons.append(reason)
-    compared = edges["clk"] + edges["ring_clk"]
+    if mode == "ports":
+        compared = edges["clk"] + edges["ring_clk"]
+        counts = f"{compared} edges ({edges['clk']} clk, {edges['ring_clk']} ring_clk)"
+    else:
+        compared = found["weights"]
+        counts = f"{compared} weights" + (f" ({found['lasts']} wt_last)" if found["lasts"] else "")
     total += compared
-    counts = f"{compared} edges ({edges['clk']} clk, {edges['ring_clk']} ring_clk)"
     if reasons:
         failed += 1
         print(f"{name}: FAIL, {counts} the same; " + "; ".join(reasons))
     else:
         print(f"{name}: {counts}, same")
 
+unit = "edges" if mode == "ports" else "weights"
 with open(os.path.join(out, "summary.txt"), "w") as file:
-    file.write(f"{len(names) - failed} of {len(names)} runs the same, {total} edges compared\n")
+    file.write(f"{len(names) - failed} of {len(names)} runs the same, {total} {unit} compared\n")
 sys.exit(1 if failed else 0)
 EOF
 status=$?
 summary=$(cat "$out/summary.txt" 2>/dev/null)
 if [[ $status -ne 0 ]]; then
-    echo "port_trace: FAIL, ${summary:-the comparison did not finish}, in $((SECONDS - start)) s, see $out"
+    echo "$tag: FAIL, ${summary:-the comparison did not finish}, in $((SECONDS - start)) s, see $out"
     exit 1
 fi
-echo "port_trace: pass, $summary, every port the same at every edge, in $((SECONDS - start)) s"
+if [[ $mode == weights ]]; then
+    echo "$tag: pass, $summary, every weight and wt_last in the same order, in $((SECONDS - start)) s"
+else
+    echo "$tag: pass, $summary, every port the same at every edge, in $((SECONDS - start)) s"
+fi

@@ -9,6 +9,20 @@ package cbd_model_pkg;
   localparam bit OUTLIERS = 1'b0;
 `endif
 
+  // lane count, from the macro that also sets the design's LANES
+`ifdef CBD_LANES
+  localparam int LANES = `CBD_LANES;
+`else
+  localparam int LANES = 2;
+`endif
+
+  // weight port
+  localparam int BEAT_WEIGHTS = 8 * LANES;
+  localparam int BEAT_BITS = 16 * BEAT_WEIGHTS;
+  localparam int BLOCK_BEATS = 64 / BEAT_WEIGHTS;
+  localparam int CODE_BEAT_ISSUES = BLOCK_BEATS / 2;
+  typedef bit [BEAT_BITS-1:0] weight_beat_t;
+
   // stream format
   localparam bit [7:0] HEADER_TAG = 8'hC5;
   localparam bit [63:0] RESERVED_BITS = 64'hF800_0000_C000_0000;
@@ -30,7 +44,7 @@ package cbd_model_pkg;
   localparam bit [7:0] ADDRESS_MISS_STALLS = 8'h05;
   localparam bit [7:0] ADDRESS_COPIES = 8'h06;
 
-  localparam bit [31:0] ID_VALUE = OUTLIERS ? 32'h4342_4403 : 32'h4342_4401;
+  localparam bit [31:0] ID_VALUE = !OUTLIERS ? 32'h4342_4401 : LANES == 1 ? 32'h4342_4413 : 32'h4342_4403;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
   localparam bit [31:0] STATUS_DEFINED_BITS = 32'h0000_3771;
 
@@ -404,14 +418,14 @@ package cbd_model_pkg;
       return found;
     endfunction
 
-    // beat k carries vectors 2k (lane 0) and 2k+1 (lane 1)
-    function bit expected_beat(page_library pages, int beat, int version, output bit [255:0] data);
+    // beat k carries vectors LANES * k + lane, lane 0 in the low 128 bits
+    function bit expected_beat(page_library pages, int beat, int version, output weight_beat_t data);
       bit [255:0] row0;
       bit [255:0] row1;
       data = '0;
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         int vector;
-        vector = 2 * beat + lane;
+        vector = LANES * beat + lane;
         if (!pages.row_at(int'(group.page), int'(index0[vector]), version, row0))
           return 1'b0;
         if (!pages.row_at(int'(group.page), int'(index1[vector]), version, row1))
@@ -420,9 +434,9 @@ package cbd_model_pkg;
       end
 
       // outliers replace the rounded values
-      for (int weight = 0; weight < 16; weight++) begin
+      for (int weight = 0; weight < BEAT_WEIGHTS; weight++) begin
         int slot;
-        slot = replacing_slot(16 * beat + weight);
+        slot = replacing_slot(BEAT_WEIGHTS * beat + weight);
         if (slot >= 0)
           data[16*weight +: 16] = outliers[16*slot +: 16];
       end

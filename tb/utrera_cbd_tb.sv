@@ -21,6 +21,9 @@ module utrera_cbd_tb;
   localparam int WAIT_TAIL = 8;
   localparam int COPY_SETTLE = 3 * PAGE_ROWS + 64;
 
+  // The final revision takes a code beat with two pairs ahead of it at two lanes and with one at one lane.
+  localparam int FINAL_PAIRS_AHEAD = LANES == 1 ? 1 : 2;
+
   // Run settings
   real period_ns;
   int unsigned seed;
@@ -47,7 +50,7 @@ module utrera_cbd_tb;
   logic [9:0] fill_addr;
   logic fill_valid;
   logic fill_ready;
-  logic [255:0] wt_data;
+  logic [BEAT_BITS-1:0] wt_data;
   logic wt_valid;
   logic wt_last;
   logic wt_ready;
@@ -85,7 +88,14 @@ module utrera_cbd_tb;
 
   // Bench state
 
+  // In a paced run (+paced) the stimulus follows the stream rather than the clock, so that a one-lane and a
+  // two-lane design get the same code stream, fills and resets. The ring traffic and the values driven in every
+  // cycle then draw from generators of their own, since how many of them a run needs depends on its timing.
+  // Otherwise all three are one generator, as they always were.
+  bit paced;
   bench_random random;
+  bench_random ring_random;
+  bench_random port_random;
   page_library pages;
   stream_parser parser;
   sequencer_model sequencer;
@@ -93,12 +103,14 @@ module utrera_cbd_tb;
   typedef struct {
     bit [63:0] data;
     bit last;
+    longint fills_before;
   } code_beat_t;
 
   typedef struct {
     bit [1:0] page;
     bit [7:0] row;
     bit [255:0] data;
+    longint beats_before;
   } fill_item_t;
 
   typedef struct {
@@ -152,11 +164,14 @@ module utrera_cbd_tb;
   longint code_transfers;
   longint code_stop_at;
   longint queued_beats;
+  longint dropped_beats;
   int outlier_percent;
   bit outlier_format;
 
   // fill port
   fill_item_t fill_queue[$];
+  longint queued_fills;
+  bit fills_in_order;
   bit fill_offered;
   int fill_gap_percent;
   int last_fill_index;
@@ -173,7 +188,7 @@ module utrera_cbd_tb;
   int expected_beat;
   bit previous_valid;
   bit previous_ready;
-  bit [255:0] previous_data;
+  weight_beat_t previous_data;
   bit previous_last;
   longint present_cycle;
   longint out_beats;
@@ -263,6 +278,8 @@ module utrera_cbd_tb;
   int ready_patterns[4][2] = '{'{1, 1}, '{3, 1}, '{1, 3}, '{7, 9}};
   bit [7:0] unused_addresses[5] = '{8'h07, 8'h08, 8'h10, 8'h80, 8'hFF};
   longint first_latency;
+  longint first_wait;
+  longint last_present;
 
   // Failure
 
@@ -405,10 +422,10 @@ module utrera_cbd_tb;
     previous_last = wt_last;
   endfunction
 
-  function automatic void score_beat(bit [255:0] data, bit last);
+  function automatic void score_beat(weight_beat_t data, bit last);
     block_record block;
     group_record group;
-    bit [255:0] want;
+    weight_beat_t want;
     int matched[$];
     bit known;
     if (expected.size() == 0)
@@ -417,7 +434,7 @@ module utrera_cbd_tb;
     group = block.group;
     if (block.outlier_count > 0 && !block.outlier_taken)
       fail($sformatf("weight beat %0d of block %0d left before its outlier beat was accepted", expected_beat, block.serial));
-    if (block.code_beats < (expected_beat < 2 ? 1 : 2))
+    if (block.code_beats < (expected_beat < CODE_BEAT_ISSUES ? 1 : 2))
       fail($sformatf("weight beat %0d of block %0d left before its code beat was accepted", expected_beat, block.serial));
     if (!group.started) begin
       pages.versions(int'(group.page), group.min_version, group.candidates);
@@ -436,22 +453,30 @@ module utrera_cbd_tb;
     if (matched.size() == 0)
       report_mismatch(block, data);
     group.candidates = matched;
-    if (last !== (block.last && expected_beat == 3))
+    if (last !== (block.last && expected_beat == BLOCK_BEATS - 1))
       fail($sformatf("wt_last is %0b on beat %0d of block %0d, expected %0b", last, expected_beat, block.serial,
-                     block.last && expected_beat == 3));
-    if (expected_beat == 0 && block.serial == group.first_block)
+                     block.last && expected_beat == BLOCK_BEATS - 1));
+    // The first pair can issue after the edge that takes its beat, and not before the last pair of the code beat
+    // ahead of it has issued, which is when a beat taken right behind its header finds the code register full.
+    if (expected_beat == 0 && block.serial == group.first_block) begin
       first_latency = present_cycle - block.accept_cycle[0];
-    if (expected_beat == 1 || expected_beat == 3)
-      record_latency(block, block.accept_cycle[expected_beat / 2]);
+      if (block.accept_cycle[0] > last_present - ISSUE_TO_OUTPUT)
+        first_wait = first_latency - FIRST_PAIR_LATENCY;
+      else
+        first_wait = present_cycle - FIRST_PAIR_LATENCY - (last_present - ISSUE_TO_OUTPUT);
+    end
+    last_present = present_cycle;
+    if (expected_beat % CODE_BEAT_ISSUES == CODE_BEAT_ISSUES - 1)
+      record_latency(block, block.accept_cycle[expected_beat / CODE_BEAT_ISSUES]);
     expected_beat++;
-    if (expected_beat == 4) begin
+    if (expected_beat == BLOCK_BEATS) begin
       void'(expected.pop_front());
       expected_beat = 0;
     end
   endfunction
 
-  function automatic void report_mismatch(block_record block, bit [255:0] data);
-    bit [255:0] want;
+  function automatic void report_mismatch(block_record block, weight_beat_t data);
+    weight_beat_t want;
     bit [255:0] row0;
     bit [255:0] row1;
     int version;
@@ -462,11 +487,11 @@ module utrera_cbd_tb;
     version = block.group.candidates[0];
     void'(block.expected_beat(pages, expected_beat, version, want));
     weight = 0;
-    while (weight < 15 && want[16*weight +: 16] == data[16*weight +: 16])
+    while (weight < BEAT_WEIGHTS - 1 && want[16*weight +: 16] == data[16*weight +: 16])
       weight++;
     lane = weight / 8;
     value = weight % 8;
-    vector = 2 * expected_beat + lane;
+    vector = LANES * expected_beat + lane;
     void'(pages.row_at(int'(block.group.page), int'(block.index0[vector]), version, row0));
     void'(pages.row_at(int'(block.group.page), int'(block.index1[vector]), version, row1));
     $display("  block %0d of group %0d (page %0d), beat %0d, weight %0d: a=%h b=%h s=%h expected %h got %h",
@@ -475,7 +500,7 @@ module utrera_cbd_tb;
              want[16*weight +: 16], data[16*weight +: 16]);
     if (block.outlier_count > 0)
       $display("  %0d outliers, positions %h, values %h; this weight comes from slot %0d", block.outlier_count,
-               block.positions, block.outliers, block.replacing_slot(16 * expected_beat + weight));
+               block.positions, block.outliers, block.replacing_slot(BEAT_WEIGHTS * expected_beat + weight));
     $display("  expected %h", want);
     $display("  got      %h", data);
     fail("weight beat differs from the model");
@@ -501,38 +526,50 @@ module utrera_cbd_tb;
     history_count++;
   endfunction
 
+  // With fills_in_order a fill waits until every code beat queued before it has left as weights, and a code beat
+  // until every fill queued before it is written, so that no group can see a fill or miss it by timing.
+  function automatic bit code_beat_due();
+    return !fills_in_order || pages.confirmed >= code_queue[0].fills_before;
+  endfunction
+
+  function automatic bit fill_due();
+    return !fills_in_order
+           || (code_transfers + dropped_beats >= fill_queue[0].beats_before && outstanding_beats() == 0);
+  endfunction
+
   function automatic void drive_core_ports();
-    scan_in <= 8'(random.next());
+    scan_in <= 8'(port_random.next());
 
     // code stream
-    if (!code_offered && code_queue.size() > 0 && code_transfers < code_stop_at && !random.chance(code_gap_percent))
+    if (!code_offered && code_queue.size() > 0 && code_transfers < code_stop_at && code_beat_due()
+        && !port_random.chance(code_gap_percent))
       code_offered = 1'b1;
     code_tvalid <= code_offered;
     if (code_offered) begin
       code_tdata <= code_queue[0].data;
       code_tlast <= code_queue[0].last;
     end else begin
-      code_tdata <= random.bits64();
-      code_tlast <= random.chance(50);
+      code_tdata <= port_random.bits64();
+      code_tlast <= port_random.chance(50);
     end
 
     // page fill
-    if (!fill_offered && fill_queue.size() > 0 && !random.chance(fill_gap_percent))
+    if (!fill_offered && fill_queue.size() > 0 && fill_due() && !port_random.chance(fill_gap_percent))
       fill_offered = 1'b1;
     fill_valid <= fill_offered;
     if (fill_offered) begin
       fill_addr <= {fill_queue[0].page, fill_queue[0].row};
       fill_data <= fill_queue[0].data;
     end else begin
-      fill_addr <= 10'(random.next());
-      fill_data <= random.bits256();
+      fill_addr <= 10'(port_random.next());
+      fill_data <= port_random.bits256();
     end
 
     // weight ready
     case (ready_mode)
       READY_HIGH: wt_ready <= 1'b1;
       READY_LOW: wt_ready <= 1'b0;
-      READY_RANDOM: wt_ready <= random.chance(ready_percent);
+      READY_RANDOM: wt_ready <= port_random.chance(ready_percent);
       default: begin
         wt_ready <= ready_phase < ready_high_cycles;
         ready_phase = (ready_phase + 1) % (ready_high_cycles + ready_low_cycles);
@@ -648,13 +685,13 @@ module utrera_cbd_tb;
     if (flow_held > 0) begin
       if (fire && flow_held == 1 && head_code) begin
         void'(flow_fifo.pop_front());
-        flow_held = 2;
+        flow_held = CODE_BEAT_ISSUES;
       end else if (fire) begin
         flow_held--;
       end
     end else if (head_code) begin
       void'(flow_fifo.pop_front());
-      flow_held = fire ? 1 : 2;
+      flow_held = fire ? CODE_BEAT_ISSUES - 1 : CODE_BEAT_ISSUES;
     end
     if (head_other)
       void'(flow_fifo.pop_front());
@@ -685,11 +722,12 @@ module utrera_cbd_tb;
     codes = 0;
     foreach (flow_fifo[i])
       codes += int'(flow_fifo[i]);
-    pending = flow_held + 2 * codes;
+    pending = flow_held + CODE_BEAT_ISSUES * codes;
     case (now.next_beat)
       NEXT_HEADER: rule = flow_fifo.size() <= 1;
       NEXT_DISCARDED: rule = flow_fifo.size() <= 3;
-      default: rule = flow_fifo.size() <= 3 && (OUTLIERS ? pending <= 2 : !now.transfer_code && pending <= 1);
+      default: rule = flow_fifo.size() <= 3
+                      && (OUTLIERS ? pending <= FINAL_PAIRS_AHEAD : !now.transfer_code && pending <= 1);
     endcase
     if (flow_sure && (!rule || now.enable != 2)) begin
       want = rule && now.enable == 1;
@@ -836,6 +874,7 @@ module utrera_cbd_tb;
     enable_events.push_back(item);
     enable_prune();
 
+    dropped_beats += code_queue.size();
     code_queue.delete();
     code_offered = 1'b0;
     expected.delete();
@@ -989,7 +1028,7 @@ module utrera_cbd_tb;
     next = null;
     if (ring_queue.size() > 0)
       next = ring_queue.pop_front();
-    else if (ring_noise_percent > 0 && random.chance(ring_noise_percent))
+    else if (ring_noise_percent > 0 && ring_random.chance(ring_noise_percent))
       next = new(noise_flit());
     driven_request = next;
     if (next != null) begin
@@ -997,20 +1036,22 @@ module utrera_cbd_tb;
       ring_in_flit <= next.flit;
     end else begin
       ring_in_valid <= 1'b0;
-      ring_in_flit <= random.bits64()[47:0];
+      ring_in_flit <= port_random.bits64()[47:0];
     end
   endfunction
 
   // random traffic that leaves the decode enable alone
   function automatic bit [47:0] noise_flit();
     bit [7:0] address;
-    address = random.chance(70) ? 8'(random.range(0, 7)) : 8'(random.next());
-    case (random.range(0, 5))
-      0, 1: return make_flit(COMMAND_READ, 6'd0, address, random.next());
-      2: return make_flit(random.chance(50) ? COMMAND_READ : COMMAND_WRITE, 6'(random.range(1, 63)), address, random.next());
-      3: return make_flit(COMMAND_RESPONSE, 6'(random.next()), address, random.next());
-      4: return make_flit(COMMAND_NONE, 6'(random.next()), address, random.next());
-      default: return make_flit(COMMAND_WRITE, 6'd0, address == ADDRESS_CONTROL ? ADDRESS_ID : address, random.next());
+    address = ring_random.chance(70) ? 8'(ring_random.range(0, 7)) : 8'(ring_random.next());
+    case (ring_random.range(0, 5))
+      0, 1: return make_flit(COMMAND_READ, 6'd0, address, ring_random.next());
+      2: return make_flit(ring_random.chance(50) ? COMMAND_READ : COMMAND_WRITE, 6'(ring_random.range(1, 63)), address,
+                          ring_random.next());
+      3: return make_flit(COMMAND_RESPONSE, 6'(ring_random.next()), address, ring_random.next());
+      4: return make_flit(COMMAND_NONE, 6'(ring_random.next()), address, ring_random.next());
+      default: return make_flit(COMMAND_WRITE, 6'd0, address == ADDRESS_CONTROL ? ADDRESS_ID : address,
+                                ring_random.next());
     endcase
   endfunction
 
@@ -1156,6 +1197,7 @@ module utrera_cbd_tb;
     code_beat_t beat;
     beat.data = data;
     beat.last = last;
+    beat.fills_before = queued_fills;
     code_queue.push_back(beat);
     queued_beats++;
   endfunction
@@ -1231,7 +1273,9 @@ module utrera_cbd_tb;
     item.page = 2'(page);
     item.row = 8'(row);
     item.data = data;
+    item.beats_before = queued_beats;
     fill_queue.push_back(item);
+    queued_fills++;
   endfunction
 
   function automatic bit [255:0] random_row();
@@ -1246,7 +1290,7 @@ module utrera_cbd_tb;
     start = cycle;
     while (fill_queue.size() > 0 || fill_offered || pages.confirmed != pages.accepted) begin
       @(negedge clk);
-      if (cycle - start > limit)
+      if (cycle - start > paced_limit(limit))
         fail("fill port stopped taking rows");
     end
   endtask
@@ -1263,7 +1307,7 @@ module utrera_cbd_tb;
     longint count;
     count = 0;
     foreach (expected[i])
-      count += 2 * expected[i].code_beats;
+      count += CODE_BEAT_ISSUES * expected[i].code_beats;
     return count - expected_beat;
   endfunction
 
@@ -1272,7 +1316,7 @@ module utrera_cbd_tb;
     start = cycle;
     while (code_queue.size() > 0 || code_offered || outstanding_beats() > 0) begin
       @(negedge clk);
-      if (cycle - start > limit)
+      if (cycle - start > paced_limit(limit))
         fail($sformatf("stream did not drain: %0d beats queued, %0d weight beats outstanding",
                        code_queue.size(), outstanding_beats()));
     end
@@ -1300,7 +1344,7 @@ module utrera_cbd_tb;
   task automatic ring_read(bit [7:0] address, output bit [31:0] value);
     ring_request request;
     for (int attempt = 0; attempt < 8; attempt++) begin
-      ring_send(make_flit(COMMAND_READ, 6'd0, address, random.next()), request);
+      ring_send(make_flit(COMMAND_READ, 6'd0, address, ring_random.next()), request);
       if (request.done) begin
         value = request.response[31:0];
         return;
@@ -1376,11 +1420,11 @@ module utrera_cbd_tb;
   function automatic longint window_rate();
     if (window_beats == 0)
       return 0;
-    return window_beats * 16 * 1000 / (window_last - window_first + 1);
+    return window_beats * BEAT_WEIGHTS * 1000 / (window_last - window_first + 1);
   endfunction
 
   task automatic expect_no_bubble(string what);
-    if (window_rate() < 16000)
+    if (window_rate() < 1000 * BEAT_WEIGHTS)
       fail($sformatf("%s: %0d weight beats took %0d cycles", what, window_beats, window_last - window_first + 1));
   endtask
 
@@ -1442,6 +1486,34 @@ module utrera_cbd_tb;
       push_beat(random.bits64(), 1'b0);
     push_beat(random.bits64(), 1'b1);
     feeder_group_in_layer = 0;
+  endfunction
+
+  // A paced run queues a fixed number of beats for each phase at once, enough to keep two lanes busy, so that
+  // nothing else queued meanwhile can land inside it.
+  function automatic void start_feeder(int beats);
+    longint start;
+    if (paced) begin
+      start = queued_beats;
+      while (queued_beats - start < beats)
+        feed_group();
+    end else begin
+      feeder_on = 1'b1;
+    end
+  endfunction
+
+  // A paced run resets only an empty design, since what a reset cuts off depends on the lane count.
+  task automatic drain_before_reset();
+    if (paced) begin
+      if (code_transfers < code_stop_at)
+        wait_drained(5000);
+      else
+        wait_drained_partial(2000);
+      wait_fills(4000);
+    end
+  endtask
+
+  function automatic int paced_limit(int limit);
+    return paced ? 8 * limit : limit;
   endfunction
 
   function automatic void feeder_setup(int first_page, int min_blocks, int max_blocks, int lookahead_percent,
@@ -1511,10 +1583,10 @@ module utrera_cbd_tb;
     rate = window_rate();
     $display("FIGURE weights_per_kcycle %0d", rate);
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (window_beats != 12 * 64 * 4)
+    if (window_beats != 12 * 64 * BLOCK_BEATS)
       fail($sformatf("%0d weight beats for %0d blocks", window_beats, 12 * 64));
-    if (rate < 16000)
-      fail($sformatf("throughput %0d weights per 1,000 cycles is below 16,000", rate));
+    if (rate < 1000 * BEAT_WEIGHTS)
+      fail($sformatf("throughput %0d weights per 1,000 cycles is below %0d", rate, 1000 * BEAT_WEIGHTS));
     if (latency_count == 0)
       fail("no code beat gave a latency sample");
     if (latency_max > LATENCY_LIMIT)
@@ -1750,7 +1822,7 @@ module utrera_cbd_tb;
 
     // no ready before the first beat
     ready_mode = READY_LOW;
-    feeder_on = 1'b1;
+    start_feeder(4000);
     valid_while_not_ready = 0;
     for (int wait_count = 0; valid_while_not_ready < 40; wait_count++) begin
       wait_cycles(1);
@@ -1911,7 +1983,35 @@ module utrera_cbd_tb;
     scenario_begin();
     push_group(first, 0, 1'b0, 5, 1'b1);
     scenario_end("cold layer", 1'b0);
+
+    // The two-lane runs leave this out, so that they keep the stimulus of their recorded cycle counts. A paced
+    // run has it at both lane counts, since both must get the same stream.
+    if (LANES == 1 || paced)
+      copy_queue_misses();
     finish_run();
+  endtask
+
+  function automatic int unheld_page();
+    int page;
+    page = 0;
+    while (sequencer.holder(2'(page)) >= 0)
+      page++;
+    return page;
+  endfunction
+
+  // Misses into each half from each place of the copy queue, each while the group's first code beat waits in the
+  // code register. A looked-ahead copy between the two rounds moves the places by one against the halves.
+  task automatic copy_queue_misses();
+    scenario_begin();
+    for (int round = 0; round < 2; round++) begin
+      for (int miss = 0; miss < 4; miss++) begin
+        push_group(unheld_page(), 0, 1'b0, 1, 1'b1);
+        wait_drained(2000);
+      end
+      push_group(sequencer.tag_page[sequencer.active], unheld_page(), 1'b1, 1, 1'b1);
+      wait_drained(2000);
+    end
+    scenario_end("misses from every place of the copy queue", 1'b0);
   endtask
 
   // offers a fill once a number of code beats has been taken, plus a delay, and returns when it is taken
@@ -2014,9 +2114,9 @@ module utrera_cbd_tb;
     if (weights_cycle < rise_cycle + PAGE_ROWS)
       fail($sformatf("stale lookahead copy: first weights %0d cycles after fill_ready rose, before a third copy could end",
                      weights_cycle - rise_cycle));
-    if (misses_after - misses_before != first_latency - FIRST_PAIR_LATENCY)
+    if (misses_after - misses_before != first_wait)
       fail($sformatf("stale lookahead copy: MISS_STALLS rose by %0d, the first pair waited %0d cycles",
-                     misses_after - misses_before, first_latency - FIRST_PAIR_LATENCY));
+                     misses_after - misses_before, first_wait));
   endtask
 
   task automatic test_fill();
@@ -2384,7 +2484,7 @@ module utrera_cbd_tb;
     outlier_percent = 50;
     feeder_pages = '{0, 1};
     feeder_setup(0, 1, 6, 80, 2);
-    feeder_on = 1'b1;
+    start_feeder(1500);
     wait_cycles(1500);
     feeder_on = 1'b0;
     wait_drained(5000);
@@ -2506,7 +2606,7 @@ module utrera_cbd_tb;
     feeder_pages = '{0, 1};
     feeder_setup(0, 1, 6, 80, 3);
     feeder_malformed_percent = 15;
-    feeder_on = 1'b1;
+    start_feeder(3000);
     wait_cycles(3000);
     feeder_on = 1'b0;
     wait_drained(5000);
@@ -2532,7 +2632,7 @@ module utrera_cbd_tb;
     start = cycle;
     while (outstanding_beats() > 0) begin
       @(negedge clk);
-      if (cycle - start > limit)
+      if (cycle - start > paced_limit(limit))
         fail("weights of accepted beats did not come out");
     end
   endtask
@@ -2585,7 +2685,7 @@ module utrera_cbd_tb;
     // counters during traffic, read back to back
     feeder_pages = '{0, 1};
     feeder_setup(1, 2, 20, 100, 3);
-    feeder_on = 1'b1;
+    start_feeder(3000);
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     for (int read = 0; read < 40; read++)
@@ -2720,6 +2820,7 @@ module utrera_cbd_tb;
       push_beat(code_beat(round % 3), 1'b1);
       wait_stopped(3000);
       wait_cycles(idle[round]);
+      drain_before_reset();
       #(period_ns * 0.2);
       core_reset_begin();
       check_core_gated();
@@ -2796,7 +2897,7 @@ module utrera_cbd_tb;
     expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after ring resets in outlier blocks");
     expect_format_error(1'b0, "ring resets in outlier blocks");
     outlier_percent = 50;
-    feeder_on = 1'b1;
+    start_feeder(1500);
   endtask
 
   task automatic test_core_reset();
@@ -2827,13 +2928,14 @@ module utrera_cbd_tb;
       // traffic with a format error and fills into the spare page
       push_bad_header(HEADER_TAG, 1'b0);
       push_beat(code_beat(0), 1'b1);
-      feeder_on = 1'b1;
+      start_feeder(600);
       wait_cycles(400);
       for (int row = 0; row < 40; row++)
         push_fill(3, random.range(0, 255), random_row());
 
       // decode enable 0 before the reset in the second round
       if (round == 1) begin
+        drain_before_reset();
         ring_write(ADDRESS_CONTROL, 32'h0);
         wait_ring_cycles(12);
         feeder_on = 1'b0;
@@ -2843,6 +2945,7 @@ module utrera_cbd_tb;
       end else begin
         wait_handshakes_high();
         feeder_on = 1'b0;
+        drain_before_reset();
       end
       #(period_ns * 0.2);
       core_reset_begin();
@@ -2906,7 +3009,7 @@ module utrera_cbd_tb;
         ring_write(ADDRESS_CONTROL, 32'h1);
       end
       expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after a core reset");
-      feeder_on = 1'b1;
+      start_feeder(700);
       wait_cycles(500);
       feeder_on = 1'b0;
       wait_fills(4000);
@@ -2923,7 +3026,7 @@ module utrera_cbd_tb;
     // OUT_BEATS read while rst_n is low. The resets are spread over the snapshot period, so some meet a
     // snapshot that is still crossing, and that one must still carry the counts from before the reset.
     for (int pulse = 0; pulse < 10; pulse++) begin
-      feeder_on = 1'b1;
+      start_feeder(300);
       start = cycle;
       while (out_beats == 0) begin
         @(negedge clk);
@@ -2932,6 +3035,7 @@ module utrera_cbd_tb;
       end
       wait_cycles(100);
       feeder_on = 1'b0;
+      drain_before_reset();
       @(negedge ring_clk);
       #(RING_PERIOD_NS * 0.47 * pulse);
       @(negedge clk);
@@ -2953,7 +3057,7 @@ module utrera_cbd_tb;
   task automatic settle_enable(string what);
     bit [31:0] value;
     bit [31:0] again;
-    if (code_queue.size() == 0)
+    if (paced || code_queue.size() == 0)
       push_group(random.range(0, 1), 0, 1'b0, 2, 1'b1);
     wait_ring_cycles(12);
     ring_read(ADDRESS_CONTROL, value);
@@ -2988,7 +3092,7 @@ module utrera_cbd_tb;
     fill_pages(4'b0011);
     feeder_pages = '{0, 1};
     feeder_setup(0, 64, 64, 100, 4);
-    feeder_on = 1'b1;
+    start_feeder(2500);
     wait_cycles(400);
 
     // ring reset alone while weights stream
@@ -3036,6 +3140,7 @@ module utrera_cbd_tb;
     feeder_on = 1'b0;
     wait_drained(5000);
     for (int offset = 0; offset < 48; offset += 2) begin
+      drain_before_reset();
       request = ring_post(make_flit(COMMAND_WRITE, 6'd0, ADDRESS_CONTROL, {31'd0, offset % 4 == 0}));
       wait_taken(request);
       @(negedge clk);
@@ -3049,7 +3154,7 @@ module utrera_cbd_tb;
     end
 
     // resets across the snapshot period, with traffic and reads
-    feeder_on = 1'b1;
+    start_feeder(300);
     ring_noise_percent = 30;
     for (int offset = 0; offset < 8; offset++) begin
       wait_cycles(random.range(30, 120));
@@ -3064,6 +3169,7 @@ module utrera_cbd_tb;
         ring_reset_end();
       end else begin
         feeder_on = 1'b0;
+        drain_before_reset();
         @(negedge clk);
         #(period_ns * (offset * 6 + 0.4));
         core_reset_begin();
@@ -3071,7 +3177,7 @@ module utrera_cbd_tb;
         restart_traffic(offset % 2);
         #(RESET_MIN_NS - 0.001);
         core_reset_end();
-        feeder_on = 1'b1;
+        start_feeder(300);
       end
       for (int read = 0; read < 4; read++)
         ring_read(8'(random.range(1, 6)), value);
@@ -3107,6 +3213,7 @@ module utrera_cbd_tb;
       push_fixed_block(taken % 2, 1'b0, taken, 1'b0, 1'b1);
       wait_stopped(3000);
       wait_cycles(taken == 2 ? 20 : 0);
+      drain_before_reset();
       @(negedge clk);
       #(period_ns * 0.3);
       ring_noise_percent = 100;
@@ -3165,14 +3272,16 @@ module utrera_cbd_tb;
     feeder_setup(0, 1, 40, 70, 3);
     ring_noise_percent = 20;
     fill_gap_percent = 80;
+    fills_in_order = paced;
     for (int round = 0; round < 8; round++) begin
-      feeder_on = 1'b1;
+      start_feeder(600);
       ready_mode = round % 2 == 0 ? READY_HIGH : READY_RANDOM;
       ready_percent = 60;
-      for (int row = 0; row < 20 && fill_queue.size() < 8; row++)
+      for (int row = 0; row < 20 && (paced || fill_queue.size() < 8); row++)
         push_fill(random.range(0, 3), random.range(0, 255), random_row());
       wait_cycles(random.range(100, 700));
       feeder_on = 1'b0;
+      drain_before_reset();
       @(negedge clk);
       #(period_ns * (0.05 + 0.1 * random.range(0, 9)));
       both_reset_pulse(RESET_MIN_NS);
@@ -3181,6 +3290,8 @@ module utrera_cbd_tb;
     end
     if (OUTLIERS) begin
       feeder_on = 1'b0;
+      drain_before_reset();
+      fills_in_order = 1'b0;
       ring_noise_percent = 0;
       fill_gap_percent = 0;
       outlier_both_resets();
@@ -3188,7 +3299,7 @@ module utrera_cbd_tb;
     end
     ready_mode = READY_HIGH;
     fill_gap_percent = 0;
-    feeder_on = 1'b1;
+    start_feeder(1500);
     wait_cycles(1500);
     feeder_on = 1'b0;
     ring_noise_percent = 0;
@@ -3209,7 +3320,8 @@ module utrera_cbd_tb;
     feeder_setup(random.range(0, 3), 1, 80, 70, 4);
     feeder_short_percent = 50;
     feeder_malformed_percent = 5;
-    feeder_on = 1'b1;
+    fills_in_order = paced;
+    start_feeder(2500);
     ring_noise_percent = 30;
     for (int phase = 0; phase < 24; phase++) begin
       ready_mode = random.chance(40) ? READY_HIGH : random.chance(70) ? READY_RANDOM : READY_PERIODIC;
@@ -3219,7 +3331,7 @@ module utrera_cbd_tb;
       ready_phase = 0;
       code_gap_percent = random.chance(50) ? 0 : random.range(5, 60);
       fill_gap_percent = random.range(50, 98);
-      for (int row = random.range(0, 12); row > 0 && fill_queue.size() < 8; row--)
+      for (int row = random.range(0, 12); row > 0 && (paced || fill_queue.size() < 8); row--)
         push_fill(random.range(0, 3), random.range(0, 255), random_row());
       case (random.range(0, 5))
         0: begin
@@ -3264,8 +3376,15 @@ module utrera_cbd_tb;
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    watchdog_cycles = 40000;
+    paced = $test$plusargs("paced");
+    watchdog_cycles = paced ? 400000 : 40000;
     random = new(seed);
+    ring_random = random;
+    port_random = random;
+    if (paced) begin
+      ring_random = new(seed + 1000);
+      port_random = new(seed + 2000);
+    end
     pages = new();
     parser = new();
     sequencer = new();
@@ -3283,6 +3402,9 @@ module utrera_cbd_tb;
     code_transfers = 0;
     code_stop_at = 64'h7FFF_FFFF_FFFF_FFFF;
     queued_beats = 0;
+    dropped_beats = 0;
+    queued_fills = 0;
+    fills_in_order = 1'b0;
     outlier_percent = OUTLIERS ? 50 : 0;
     outlier_format = 1'b0;
     fill_offered = 1'b0;
@@ -3344,6 +3466,8 @@ module utrera_cbd_tb;
     focus_page = -1;
     focus_percent = 0;
     first_latency = 0;
+    first_wait = 0;
+    last_present = 0;
     foreach (flow_edges[i])
       flow_edges[i].reset = 1'b1;
     flow_edge = 2;
@@ -3367,6 +3491,8 @@ module utrera_cbd_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (LANES != 1 && LANES != 2)
+      fail($sformatf("bench error: CBD_LANES is %0d, the design has one or two lanes", LANES));
 
     rst_n = 1'b1;
     ring_rst_n = 1'b1;

@@ -1,4 +1,5 @@
-// Port trace of utrera_cbd: one line a rising edge of clk or ring_clk, to the file of +port_trace=FILE
+// Port trace of utrera_cbd: one line a rising edge of clk or ring_clk, to the file of +port_trace=FILE, and
+// wt_last and wt_data of every weight transfer to the file of +weight_trace=FILE
 
 module port_trace #(
   parameter int LANES = 2
@@ -33,6 +34,7 @@ module port_trace #(
   timeprecision 1ps;
 
   int file = 0;
+  int weight_file = 0;
 
   // Trace file and its column names
   initial begin
@@ -44,6 +46,11 @@ module port_trace #(
       $fdisplay(file, "time_ps clock clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in scan_out code_tdata",
                 " code_tvalid code_tlast code_tready fill_data fill_addr fill_valid fill_ready wt_data wt_valid wt_last",
                 " wt_ready ring_in_valid ring_in_flit ring_out_valid ring_out_flit");
+    end
+    if ($value$plusargs("weight_trace=%s", name)) begin
+      weight_file = $fopen(name, "w");
+      if (weight_file == 0)
+        $fatal(1, "port_trace: cannot open %s", name);
     end
   end
 
@@ -61,9 +68,16 @@ module port_trace #(
   always @(posedge clk) record("clk");
   always @(posedge ring_clk) record("ring_clk");
 
-  final
+  always @(posedge clk)
+    if (weight_file != 0 && wt_valid === 1'b1 && wt_ready === 1'b1)
+      $fdisplay(weight_file, "%b %h", wt_last, wt_data);
+
+  final begin
     if (file != 0)
       $fclose(file);
+    if (weight_file != 0)
+      $fclose(weight_file);
+  end
 
 endmodule
 
