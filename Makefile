@@ -125,7 +125,7 @@ lanes: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 ifneq ($(REVISION),final)
 # Floorplan, with the scan swap
 $(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SETUP) $(CONSTRAINTS) \
-	flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
+	flow/floorplan.tcl flow/outlines.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
 $(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call run_stage,floorplan)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -319,9 +319,13 @@ bench:
 # checks on the release 1.1 layout and the patch, which rebuilds that layout
 # and compares its checksum. The grade gets the checks of the sources, its
 # placement and floorplan checks, and the port trace against release 1.2.
+# The derivative gets the checks of the sources, its placement with the
+# early sign-off, equivalence and floorplan checks, and the weight comparison
+# with the two-lane final revision.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
 	$(addprefix final:,bench ci-flow layout) \
-	$(addprefix final_1g2:,bench ci-flow floorplan-check port-trace)
+	$(addprefix final_1g2:,bench ci-flow floorplan-check port-trace) \
+	$(addprefix final_1l:,bench ci-flow equiv early floorplan-check weight-trace)
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -369,6 +373,7 @@ endif
 revision-signoff: synth layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
 	$(if $(filter final_1g2,$(REVISION)),$(MAKE) port-trace || touch $(SIGNOFF_OUT).failed)
+	$(if $(filter final_1l,$(REVISION)),$(MAKE) weight-trace || touch $(SIGNOFF_OUT).failed)
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
 	$(MAKE) final-checks || touch $(SIGNOFF_OUT).failed
@@ -377,9 +382,10 @@ revision-signoff: synth layout views pictures
 # Every revision from a clean checkout, then the checks that compare them
 # The layouts and their views are built first. The sign-off runs then go two
 # at a time, which keeps their memory within the machine, each with its own
-# log and about half the threads. The grade goes first, since it takes longest.
+# log and about half the threads. The grade goes first, since it takes longest,
+# and the derivative last, since it is the smallest.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_ORDER := final_1g2 base final
+SIGNOFF_ORDER := final_1g2 base final final_1l
 signoff:
 	status=0; \
 	for revision in $(REVISIONS); do \
@@ -408,18 +414,22 @@ signoff:
 	$(MAKE) compare-lef || status=1; \
 	exit $$status
 
-# Pin order that the tile integrates against, from both final layouts, which
-# must agree
+# Pin order that the tile integrates against, from the final layouts of the
+# revisions in the base outline, which must agree. The derivative's pins must
+# keep the base revision's order by interface, with the weight bus narrower.
 pin-order:
-	for revision in $(SHARED_OUTLINE); do $(MAKE) REVISION=$$revision layout; done
+	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
 	python3 scripts/pin_order.py $(foreach revision,$(SHARED_OUTLINE),build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/pin_order.csv
+	python3 scripts/pin_order.py --against build/base/flow/$(LAYOUT_base).def build/final_1l/flow/$(LAYOUT_final_1l).def \
+		doc/pin_order_1l.csv
 
 # Spare cells of the final layouts, for a metal-only fix: the two 1.0 GHz
-# revisions in one list and the grade in its own
+# revisions in one list, and the grade and the derivative each in its own
 spare-list:
 	for revision in $(REVISIONS); do $(MAKE) REVISION=$$revision layout; done
 	python3 scripts/spare_list.py $(foreach revision,base final,$(revision)=build/$(revision)/flow/$(LAYOUT_$(revision)).def) doc/spares.csv
 	python3 scripts/spare_list.py final_1g2=build/final_1g2/flow/$(LAYOUT_final_1g2).def doc/spares_1g2.csv
+	python3 scripts/spare_list.py final_1l=build/final_1l/flow/$(LAYOUT_final_1l).def doc/spares_1l.csv
 
 # Size and pins of every revision's abstract, which must agree with the base's
 compare-lef:
@@ -453,3 +463,12 @@ else
 port-trace:
 	$(MAKE) REVISION=final_1g2 port-trace
 endif
+
+# Weights of the one-lane derivative and of the two-lane final revision, both
+# from this RTL, in paced bench runs that give both the same stream: every
+# weight and wt_last must leave the weight port in the same order
+WEIGHT_TRACE_DIR := build/final_1l/weight_trace
+.PHONY: weight-trace
+weight-trace:
+	DESIGN_JSON=designs/$(DESIGN)_final_1l.json bash scripts/port_trace.sh --weights \
+		rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_LANES=1' $(WEIGHT_TRACE_DIR)

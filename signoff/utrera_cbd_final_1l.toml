@@ -61,3 +61,64 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "the synchronizer output falls at once on assertion and every other flop is reset synchronously by it; a flop that misses the falling edge is reset one edge later, and the reset is held for at least 50 ns, which is 50 clk and 5 ring_clk cycles, so only the release, which is synchronous, matters"
 
+
+# faults in the project's own checks
+[[fault]]
+name = "pin_on_north_edge"
+build = "python3 tests/faults/pin_to_north.py build/final_1l/flow/2_place.def code_tvalid"
+command = "FLOW_REVISION=final_1l CHECK_DEF=build/final_1l/flow/2_place.def CHECK_BASE_DEF=build/final_1l/flow/1_floorplan.def CHECK_REPORT=build/final_1l/faults/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  pin_edges"
+needs = ["build/final_1l/flow/2_place.def", "build/final_1l/flow/1_floorplan.def"]
+
+[[fault]]
+name = "spare_of_wrong_type"
+build = "python3 tests/faults/swap_spare_type.py build/final_1l/flow/2_place.def spare_east_0_XOR2x1_0 XNOR2x1_ASAP7_75t_R"
+command = "FLOW_REVISION=final_1l CHECK_DEF=build/final_1l/flow/2_place.def CHECK_BASE_DEF=build/final_1l/flow/1_floorplan.def CHECK_REPORT=build/final_1l/faults/check_spares.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  spares"
+needs = ["build/final_1l/flow/2_place.def", "build/final_1l/flow/1_floorplan.def"]
+
+# The derivative's die and pin order are held from its freeze on
+[[fault]]
+name = "die_grown_north"
+build = "python3 tests/faults/widen_die.py build/final_1l/flow/7_eco.def 0 2160"
+command = "FLOW_REVISION=final_1l CHECK_DEF=build/final_1l/flow/7_eco.def CHECK_BASE_DEF=build/final_1l/flow/1_floorplan.def CHECK_REPORT=build/final_1l/faults/check_die.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  frozen_core"
+needs = ["build/final_1l/flow/7_eco.def", "build/final_1l/flow/1_floorplan.def"]
+
+[[fault]]
+name = "code_pins_swapped"
+build = "python3 tests/faults/swap_pins.py build/final_1l/flow/7_eco.def 'code_tdata[0]' 'code_tdata[1]'"
+command = "FLOW_REVISION=final_1l CHECK_DEF=build/final_1l/flow/7_eco.def CHECK_BASE_DEF=build/final_1l/flow/1_floorplan.def CHECK_REPORT=build/final_1l/faults/check_pins.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+says = "FAIL  pin_record"
+needs = ["build/final_1l/flow/7_eco.def", "build/final_1l/flow/1_floorplan.def"]
+
+[[fault]]
+name = "wt_last_without_reset"
+build = "python3 tests/faults/rewire_register.py build/final_1l/flow/7_eco.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/final_1l/flow/7_eco.v build/final_1l/faults/xprop"
+says = "wt_last x"
+needs = ["build/final_1l/flow/7_eco.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/rewire_register.py build/final_1l/flow/7_eco.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/final_1l/flow/7_eco.v build/final_1l/flow/scan_chains.txt build/final_1l/faults/scan_shift"
+says = "came out as"
+needs = ["build/final_1l/flow/7_eco.v"]
+
+# Sign-off leaves its own run folder, parasitics included, out of a fault's
+# copy, so the skew is measured on the hand-off SPEF at both corners here.
+[[fault]]
+name = "late_port_register_clock"
+build = "python3 tests/faults/slow_port_clock.py wt_last build/final_1l/views/utrera_cbd.spef"
+command = "mkdir -p build/final_1l/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final_1l/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final_1l/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/final_1l/flow/7_eco.def build/final_1l/faults/parasitics build/final_1l/faults/clock_skew.rpt"
+says = "FAIL  SS clk:"
+needs = ["build/final_1l/flow/7_eco.def", "build/final_1l/views/utrera_cbd.spef"]
+
+# The derivative's weights against the two-lane final revision's, in order
+[[fault]]
+name = "derivative_weight_bit_inverted"
+build = "python3 tests/faults/flip_port_bit.py rtl/utrera_cbd.sv wt_data 48 'LANES == 1'"
+command = "DESIGN_JSON=designs/utrera_cbd_final_1l.json THREADS=4 bash scripts/port_trace.sh --weights rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_LANES=1' build/final_1l/faults/weight_trace"
+says = "weight_trace: FAIL"
+needs = ["rtl/utrera_cbd.sv"]
