@@ -18,6 +18,11 @@ else
     python3 scripts/cell_models.py "$work/cells.v"
     sources=("$design" "$work/cells.v" tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv)
     options=(-nospecify)
+
+    # Lane count from the weight port's width: 128 bits a lane
+    width=$(grep -Eo "output +\[[0-9]+:0\] +wt_data" "$design" | grep -Eo "[0-9]+" | head -n 1)
+    [[ -n $width ]] || { echo "xprop: no wt_data port in $design"; exit 1; }
+    options+=(+define+CBD_LANES=$(( (width + 1) / 128 )))
 fi
 
 # Run
