@@ -2,7 +2,15 @@
 
 `timescale 1ns / 1ps
 
+`ifndef CBD_LANES
+`define CBD_LANES 2
+`endif
+
 module xprop_tb;
+
+  // Four blocks leave as 16 beats with two lanes and 32 with one
+  localparam int LANES = `CBD_LANES;
+  localparam int WEIGHT_BEATS = 32 / LANES;
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -20,7 +28,7 @@ module xprop_tb;
   logic [9:0]   fill_addr = '0;
   logic         fill_valid = 1'b0;
   logic         fill_ready;
-  logic [255:0] wt_data;
+  logic [128*LANES-1:0] wt_data;
   logic         wt_valid;
   logic         wt_last;
   logic         wt_ready = 1'b1;
@@ -123,10 +131,10 @@ module xprop_tb;
     repeat (400) @(posedge clk);
     checking = 1'b0;
 
-    if (weight_beats != 16 || last_beats != 1 || responses != 1)
-      $error("traffic did not complete: %0d weight beats, %0d last, %0d ring responses (expected 16, 1, 1)",
-             weight_beats, last_beats, responses);
-    if (unknown_cycles == 0 && weight_beats == 16 && last_beats == 1 && responses == 1)
+    if (weight_beats != WEIGHT_BEATS || last_beats != 1 || responses != 1)
+      $error("traffic did not complete: %0d weight beats, %0d last, %0d ring responses (expected %0d, 1, 1)",
+             weight_beats, last_beats, responses, WEIGHT_BEATS);
+    if (unknown_cycles == 0 && weight_beats == WEIGHT_BEATS && last_beats == 1 && responses == 1)
       $display("XPROP PASS: no unknown control output in %0d weight beats and the ring response", weight_beats);
     else
       $display("XPROP FAIL");
