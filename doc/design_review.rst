@@ -330,3 +330,67 @@ are distinct from the rows S1 to S5 above.
      - sign-off ``bench``, ``coverage``, ``mutants``, ``rtl`` and ``equiv``
        of the grade, the 1.0 GHz netlists byte-identical to release 1.2's,
        and the port trace against release 1.2's RTL
+
+One-lane derivative
+-------------------
+
+The plan's section on the one-lane derivative and its limits were reviewed
+by one reviewer, with the requirements, the plan, the limits, the RTL and
+the specification of release 1.3, looking for faults in ordinary operation,
+at limits and mode changes, and against the budgets. Three faults were
+found, and each was fixed in the plan. The acceptance rule, the credit loop,
+the outlier positions, the layer ends, the copy hiding, the pin counts, the
+power and the cell estimate were traced and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The derivative's outline and pins were never held. Its limits carry
+       only the die aspect (3.6 to 4.4), so any outline of that shape and any
+       pin order would have passed sign-off.
+     - serious
+     - The outline and pin order are fixed at the derivative's own RTL
+       freeze, and the floorplan check holds its die and pin order. Each of
+       the two items was seen to fail once.
+     - floorplan check of the derivative (items die and pin order), seen
+       failing in the derivative's record (run record *Release 1.4: one-lane
+       derivative*, section *Floorplan check*)
+   * - D2
+     - The plan said that the derivative used the same scripts, which found
+       the macros by query. That was untrue. The floorplan script stopped
+       unless it found 4 library and 8 gather macros, and it held the
+       two-lane areas (4,762 and 22,408 um2) as constants, which would have
+       rebuilt the two-lane core around the derivative at about 37%
+       utilization. The floorplan check and the spare plan expected twelve
+       macros and two lanes.
+     - serious
+     - The scripts take the areas from the scan-inserted netlist, and the
+       macro count, the pairs and the row from the query and from
+       ``LANES``, with no second set for the derivative. The three released
+       layouts rebuild to the same DEF.
+     - DEF checksums of the released layouts after the change, in the
+       derivative's run record (run record *Release 1.4: one-lane
+       derivative*, section *Shared scripts*)
+   * - D3
+     - The outline arithmetic confused the core with the die, took the die
+       width for the length of the macro row, and counted 14 um for the
+       16 um pin channels. Its stated range of outlines reached a die aspect
+       of 3.50, outside the limits, and the band of 15 to 20 um that it
+       promised under the macros is out of reach within them.
+     - serious
+     - The outline is derived with the flow's formula (plan, *One-lane
+       derivative*, *Derived outline*). The core is 395.280 x 99.360 um,
+       the macro row ends at x = 296.064 um, the lane region is 101.4 um
+       long and the band 15.36 um high. At 51% no core on the 2.16 um step
+       that keeps the die aspect at 3.6 or more gives a band above 17.52 um.
+       Congestion is judged on that outline at global route.
+     - the derivative's floorplan record and global-route congestion map
+       (run record *Release 1.4: one-lane derivative*, section *Outline and
+       global route*)

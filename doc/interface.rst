@@ -4,7 +4,8 @@ Utrera-CBD interface
 Utrera-CBD takes the compressed weight stream of one matrix tile and returns
 BF16 weights, 16 per ``clk`` cycle. This document gives everything that is
 seen at the ports and through the register ring, fully enough to verify the
-block from it. Sizes are for ``LANES`` = 2, the value the block is built with.
+block from it. Sizes are for ``LANES`` = 2 except where they are marked for
+the one-lane derivative.
 
 The block comes in two revisions with the same ports, outline and pins. The
 base revision decodes blocks of codes only. The final revision also carries
@@ -37,6 +38,15 @@ other ports, functional mode         500 ps          500 ps
 ring ports, and every port in shift  4 ns            4 ns
 ===================================  ==============  ==============
 
+The final revision also comes as a one-lane derivative, for tiles that take
+8 weights per cycle. The macro ``CBD_LANES`` at 1 sets the top-level
+parameter ``LANES`` to 1 (it is 2 where the macro is undefined), which gives
+one decode lane and a 128-bit weight port. The derivative has the final
+revision's function, stream format, fill port, register ring, modes, clocks
+and budgets at 1.0 GHz, and everything in this document holds for it except
+where a paragraph or a row is marked for the one-lane derivative. Its
+outline and pins are its own.
+
 Ports
 -----
 
@@ -63,6 +73,7 @@ Port                          Direction  Clock     Function
 ``fill_valid``                in         clk       fill valid
 ``fill_ready``                out        clk       fill ready
 ``wt_data[255:0]``            out        clk       16 BF16 weights
+``wt_data[127:0]``            out        clk       8 BF16 weights (one-lane derivative)
 ``wt_valid``                  out        clk       weight beat valid
 ``wt_last``                   out        clk       last beat of a layer
 ``wt_ready``                  in         clk       tile ready
@@ -191,6 +202,13 @@ block's weights 16k to 16k+15. Weight ``n`` of a beat is
 ``wt_last`` is high on beat 3 of a block whose B beat had ``code_tlast``
 high, and low on every other beat.
 
+In the one-lane derivative every block gives eight weight beats, in order.
+Beat ``k`` (0 to 7) carries vector ``k``, which is the block's weights 8k to
+8k+7, and value ``i`` of the vector is weight ``i`` of the beat, in
+``wt_data[16i+15:16i]``. ``wt_last`` is high on beat 7 of a block whose B
+beat had ``code_tlast`` high, and ``wt_valid`` and ``wt_ready`` keep their
+meaning.
+
 Malformed headers
 -----------------
 
@@ -239,7 +257,8 @@ Bits           Field       Use
 Outliers ``0`` to ``n-1`` are used, and the values and positions of the
 others are ignored. Position ``p`` (0 to 63) names weight ``p`` of the block,
 which leaves on weight beat ``p / 16`` of the block as weight ``p mod 16``
-(``wt_data[16m+15:16m]`` with ``m = p mod 16``). That weight is output as the
+(``wt_data[16m+15:16m]`` with ``m = p mod 16``), or on beat ``p / 8`` as
+weight ``p mod 8`` in the one-lane derivative. That weight is output as the
 outlier's value in place of the decoded value. The rules are:
 
 1. The replacement comes after scaling and rounding. The decoded value of a
@@ -376,6 +395,8 @@ code beat, base revision        the FIFO holds at most three beats, no code beat
                                 pending
 code beat, final revision       the FIFO holds at most three beats and at most two
                                 pairs are pending
+code beat, one-lane derivative  the FIFO holds at most three beats and at most one
+                                pair is pending
 ==============================  ====================================================
 
 The latency of a code beat is the number of ``clk`` edges from the edge that
@@ -384,6 +405,13 @@ with ``wt_valid`` high. A code beat that meets no stall (no copy wait and
 ``wt_ready`` high since it was accepted) has a latency of at most 12 cycles.
 After ``wt_ready`` has been low, the latency returns within 16 cycles of
 ``wt_ready`` going high for good.
+
+In the one-lane derivative each pair is one vector, so a code beat's four
+vectors issue one per cycle from the code register and each accepted code
+beat adds four pending pairs. The block sustains one weight beat of 8
+weights per cycle, with three input beats accepted for every eight output
+beats, or four for eight where a block carries an outlier beat. A code beat
+that meets no stall has a latency of exactly 12 cycles.
 
 Latency is defined for code beats only. A header and an outlier beat give no
 weights of their own, so they have no latency, and the time they spend in
@@ -426,8 +454,8 @@ Address  Register     Access  Reset        Contents
 other    none         RO      0            reads 0, writes are ignored
 =======  ===========  ======  ===========  ==================================================
 
-ID reads 0x43424401 in the base revision and 0x43424403 in the final
-revision. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
+ID reads 0x43424401 in the base revision, 0x43424403 in the final
+revision and 0x43424413 in the one-lane derivative. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
 and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
 busy in bit 12 and the core's
 decode enable in bit 13. Busy is 1 while a page copy is in progress or
@@ -438,7 +466,8 @@ leaving the input FIFO, or a repeat copy after a stale one) to the edge at
 which its last row reaches the copy register. Beats held in the block before
 their pairs issue (a header, an outlier beat, or a code beat waiting for a
 page or for room) do not count.
-The counters are 32 bits wide and wrap.
+The counters are 32 bits wide and wrap. In the one-lane derivative
+OUT_BEATS counts its 8-weight beats, eight for each block.
 
 The control register and the counters live in the core domain. A write to
 CONTROL is held in the node and passed to the core by a handshake, and it

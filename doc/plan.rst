@@ -724,3 +724,384 @@ Cell (SLVT)            Count  Use in a fix
 Each cluster also has a ``TIEHIx1``, a ``TIELOx1`` and two ``SDFHx1`` scan
 flops, which are RVT as in the other revisions' clusters. That is 736 cells,
 2.3% of the synthesized cells, and ``doc/spares_1g2.csv`` lists them.
+
+One-lane derivative
+-------------------
+
+The one-lane derivative is the final revision built with ``LANES`` at 1, for
+tiles that take 8 weights per cycle. It keeps the final revision's function
+(outlier patching, the reserved header bits, the stream format, the fill
+port and the register ring), its modes, clocks, uncertainty and port budgets
+at 1.0 GHz, and its four library macros. It has one decode lane and four
+gather macros, one for each half and codebook, where the two-lane revisions
+hold a copy for each lane. The weight port is 128 bits wide and carries 8
+weights a beat in block order, so a block leaves as 8 beats. The ID register
+reads 0x43424413, against the final revision's 0x43424403. The 1.2 GHz
+grade's RTL changes are not used (``SPEED_1G2`` is 0).
+
+The top takes ``LANES`` from the macro ``CBD_LANES``, which is 2 where it is
+undefined. Only the derivative's design description defines it, beside
+``CBD_OUTLIERS``, so the testbench, coverage, mutants and both equivalence
+checks of sign-off read the one-lane RTL, and the other revisions synthesize
+as before. In the flow the derivative is ``REVISION=final_1l`` with its own
+build folder, ``build/final_1l``, and its sign-off level is
+``utrera_cbd_final_1l`` with locked limits of its own:
+
+=============================  ============================================
+Figure                         Limit
+=============================  ============================================
+core clock                     1.0 GHz, 30 ps setup and 10 ps hold
+                               uncertainty, as the final revision
+throughput                     8,000 weights per 1,000 cycles or more in
+                               the workload run
+latency                        12 cycles at most
+die aspect                     3.6 to 4.4
+cells after synthesis          37,000 at most (estimate 18,500)
+macro power for the drop       6 mW per library macro, 4 mW per gather
+                               macro
+=============================  ============================================
+
+The estimate was the one-lane trial synthesis (16,587 cells) plus the
+outlier logic. The first synthesis of the derivative counted 18,816 cells,
+5,100 of them registers, with 2,877.5 um2 of standard cells.
+
+Issue and latency
+~~~~~~~~~~~~~~~~~
+
+An issue now carries one vector (8 weights) instead of two, so a code beat
+issues four pairs on four edges, and a block takes 8 issue cycles. We keep
+the name pair for whatever issues in one cycle, as the RTL does. The three
+or four input beats of a block (header, outlier beat where there is one, A
+and B) have 8 cycles to arrive, so the input side has room to spare.
+
+The pending count is kept as in the final revision, as the pairs left in
+the code register plus the pairs of every code beat in the FIFO, now four a
+beat. The final revision
+takes a code beat when at most two pairs are left ahead of it after the edge.
+The derivative takes it only when at most one is left (``code_room`` in the
+unpacker). The beat then enters the FIFO at the edge at which the last pair
+ahead of it issues, goes straight on into the code register, and issues its
+first pair at the next edge. The other three follow on the next three edges,
+and the last pair's weights reach the port 8 edges after its issue:
+
+=========  ====================================================
+Stage      Edge, for pair k (0 to 3) of a code beat taken at 0
+=========  ====================================================
+accept     0
+issue      1 + k
+address    2 + k
+read       3 + k
+capture    4 + k
+scale      5 + k
+add        6 + k
+normalize  7 + k
+round      8 + k
+output     9 + k
+=========  ====================================================
+
+A code beat that meets no stall therefore measures exactly 12, the limit.
+The rule is the only one that gives both the latency and the rate. With two
+pairs ahead, as in the final revision, a code beat would wait one edge in the
+FIFO and measure 13. With none, an issue cycle would stay empty after every
+code beat, and the rate would fall. Since every cycle of the 12 is used, no
+register may be added between the port and the issue register, or between
+the issue register and the port. A stage for distance would make the
+latency 13. Headers and outlier beats are taken when the FIFO holds at most
+one beat, as before.
+
+In normal flow one pair issues at every edge. With outliers in every block,
+edges counted from the edge that takes the A beat of block k:
+
+====  ============================  ============================  ==============
+Edge  Port takes                    Issue                         Pending after
+====  ============================  ============================  ==============
+0     A of block k                  last pair of B of block k-1   4
+1                                   A, pair 0 (from the FIFO)     3
+2                                   A, pair 1                     2
+3                                   A, pair 2                     1
+4     B of block k                  A, pair 3                     4
+5     header of block k+1           B, pair 0                     3
+6     outlier beat of block k+1     B, pair 1                     2
+7                                   B, pair 2                     1
+8     A of block k+1                B, pair 3                     4
+====  ============================  ============================  ==============
+
+The unpacker pops B at edge 5, the header at 6 and the outlier beat at 7.
+A's weights are on the port after edges 9 to 12 and B's after 13 to 16, so
+both measure 12, and the port gives one 8-weight beat at every edge (8,000
+weights per 1,000 cycles). A block without outliers has the same schedule,
+with the port idle at edge 6. The credit loop is the final revision's 11
+edges, since a credit taken at edge e is back for an issue at e + 11, so the
+11 credits carry one issue per cycle with none to spare.
+
+The outlier side path is unchanged. A pair now covers 8 weights, so the
+upper three bits of a position name the pair (0 to 7 over A and B) and the
+lower three the weight in it, and the slots of a pair reach the round stage
+with its weights as before.
+
+After a ``wt_ready`` stall, the 11 credits bound the results queued ahead,
+as in the final revision. Issue stops two edges after the last transfer,
+when all 11 credits are out, and the 11 results wait in the output register
+and the 10 buffer entries. When ``wt_ready`` rises they leave one per edge,
+the first credit is back at the issue stage two edges after the first
+transfer, and its pair reaches the output register 8 edges later, just as
+the last waiting result leaves. The pairs issued after the stall find no
+result ahead of them, so the rate and the latency return at once. For
+example, with ``wt_ready`` low at edges 2 to 21 and edges counted from the
+edge that takes A:
+
+====  =====================================================================
+Edge  Event
+====  =====================================================================
+1     A's pair 0 issues, last transfer before the stall
+2, 3  A's pairs 1 and 2 issue, all 11 credits are out
+4     B taken (one pair pending)
+5     header of the next block taken, the outlier beat waits at the port
+22    first transfer after the stall
+24    A's pair 3 issues on the credit of that transfer
+25    B's pair 0 issues, outlier beat taken
+28    B's pair 3 issues, next A taken
+32    A's last weights on the port, latency 32
+36    B's last weights on the port, latency 32
+40    next A's last weights on the port, latency 12
+====  =====================================================================
+
+A stall of n edges delays by exactly n every code beat whose last weights
+were due on the port at or after the first edge with ``wt_ready`` low. That
+is three or four code beats, the last of them taken at most two edges after
+``wt_ready`` falls, and they measure 12 + n. Every later code beat measures
+12, and the last delayed weights are on the port 14 or 15 edges after
+``wt_ready`` rises, inside the interface's 16.
+
+A page miss holds only the group's first code beat. Its header is popped
+two edges before A is taken when the stream runs (behind the previous
+block's B, or behind the group's outlier beat), and the copy's first library
+read goes at that edge. Edges counted from the edge that takes A:
+
+====  ====================================================================
+Edge  Event
+====  ====================================================================
+-3    header of the group taken
+-2    outlier beat taken, header popped, miss copy queued and row 0 read
+0     A taken, first gather write (row 0)
+1     A popped into the code register, its four pairs wait for the page
+255   last gather write (row 255), and A's pair 0 issues at the same edge
+258   A's pair 3 issues, B taken
+266   A's last weights on the port, latency 266
+270   B's last weights on the port, latency 12
+====  ====================================================================
+
+The last write reaches its macro one edge before the first read of the new
+page, as in the copy table above. B is held at the port until A's last
+pair is one edge from issue, so B and every later code beat measure 12. At a
+cold start, where A is taken at the edge after its header and the header is
+popped at that same edge, A measures 268.
+
+===============================  ==================================================
+Case                             Latency
+===============================  ==================================================
+normal flow, no outliers         12 for every code beat
+four outliers in every block     12 for every code beat
+``wt_ready`` low for n edges     12 + n for the three or four code beats in flight,
+                                 then 12
+page miss, stream running        266 for the group's A, then 12
+page miss at a cold start        268 for the group's A, then 12
+===============================  ==================================================
+
+We counted these from the RTL and followed them edge by edge in a scratch
+simulation of the RTL at one lane, which is not kept in the repository, over
+91 stalls of 1 to 40 edges at every phase of a block; at two lanes the same
+simulation gave the final revision's 11. The testbench's workload run
+measures the 12 cycles on the derivative with outliers in every block, and
+its stall run holds the return to 12 within 16 cycles of ``wt_ready`` rising.
+
+Page copies
+~~~~~~~~~~~
+
+A copy still takes 256 cycles. A group now issues for 8 cycles a block, so a
+group of 32 blocks (2,048 weights) issues for 256 cycles, exactly a copy, and
+the lookahead copy hides behind any group of 2,048 weights or more. The
+requirement's groups of 4,096 weights leave it 256 cycles to spare. A group
+of 31 blocks delays the next group's first code beat by 8 cycles.
+
+Derived outline
+~~~~~~~~~~~~~~~
+
+The derivative has an outline of its own, derived from its first
+scan-inserted netlist by the flow's formula. Its standard cells take
+3,249.0 um2 after the scan swap and its macros 16,789.9 um2 (four library
+macros of 33.25 x 84 um and four gather macros of 16.72 x 84 um), so 51%
+utilization asks for a core of 39,292 um2. A 4:1 core of that area is
+99.1 um high, which rounds to 99.360 um on the 2.16 um step. The width
+follows from the area and rounds to 395.280 um on the 0.432 um step, for a
+core of 39,275 um2 at 51.0%. The 2.16 um margin gives a die of
+399.600 x 103.680 um and an aspect of 3.85.
+
+The macro row starts 30 um east of the core edge, at x = 32.184 um on the
+site grid. A facing pair is two macros and a 16 um pin channel (a 14 um row
+and a 1 um halo on each side):
+
+===========================  ===========  ===========  ===========
+Part                         From x (um)  To x (um)    Width (um)
+===========================  ===========  ===========  ===========
+input region                 2.160        32.184       30.0
+library row, two pairs       32.184       197.184      165.0
+gather row, two pairs        197.184      296.064      98.9
+lane and output region       296.064      397.440      101.4
+===========================  ===========  ===========  ===========
+
+The macros stand flush with the core's north edge, so the band under them is
+99.36 - 84 = 15.36 um high, against 30.5 um in the two-lane outline. A
+taller outline would gain little, because on the 2.16 um step the highest
+core that keeps the die aspect at 3.6 or more is 101.52 um, a band of
+17.52 um.
+
+Regions and congestion
+~~~~~~~~~~~~~~~~~~~~~~
+
+From west to east:
+
+1. Input region: input FIFO, unpacker, fill holding register, sequencer
+   control and the ring node, as in the final revision.
+2. Library row: two facing pairs, with the 4:1 row select in the channels
+   and the band below them, as before.
+3. Gather row: two facing pairs, each the two halves of one codebook across
+   one pin channel, so that the half select of their read data sits in the
+   channel between them.
+4. Lane and output region: the lane, the round-stage replacement and the
+   output buffer, with the output register against the east edge.
+
+The gather row is only 99 um long and the lane region begins at its east
+end, so the read data travel less than half as far as in the two-lane
+layout. At the first placement the input FIFO, the unpacker and the ring
+node were left free, and the placer put them into the first gather channel
+and the second library channel. The library's write and read data then
+crossed the library row on M6, and 672 of the 769 gcell edges over the
+adjusted capacity at global route lay over the library row. The input units
+are therefore bound to the input region west of the macro row during global
+placement, as in the 1.2 GHz grade, which leaves 135 such edges, all with
+free tracks (run record *Release 1.4: one-lane derivative*, section
+*Outline and global route*). In the final layout the lane's capture
+registers and its scale and add stages sit mostly in the band and channels
+of the gather row, the normalize stage straddles the row's east end, and the
+round stage and the output buffer are in the lane region.
+
+The derivative is laid out by the same scripts. The floorplan takes the
+areas from the scan-inserted netlist, and the macro count, the pairs and
+the row from the query and from ``LANES``. M6 still carries the east-west
+buses over the macro row. The band is half as high as in the two-lane
+outline, so we judge congestion on the global route of this outline (run
+record *Release 1.4: one-lane derivative*, section *Outline and global
+route*).
+
+Pins
+~~~~
+
+The pins are on the west and east edges as in the final revision, in the
+same order by interface, and the north and south edges carry none. The
+weight group has 128 ``wt_data`` pins instead of 256.
+
+=====  ==============================================  =====
+Edge   Groups, north to south (pins)                   Pins
+=====  ==============================================  =====
+west   ring in (49), code stream (67), clocks and      398
+       test (14), page fill (268)
+east   ring out (49), weights (131), scan out (8)      188
+=====  ==============================================  =====
+
+The core clock enters at mid-height of the west edge, 51.84 um from the
+south edge. The west edge keeps its 398 pins on a die 15.1 um lower, and the
+page fill column is the densest, with pins 0.144 um (three M4 tracks) apart
+at the closest.
+
+Clocking
+~~~~~~~~
+
+The clock tree has the final revision's structure. The tree builder builds
+a balanced tree from the core clock pin, with the macros' 50 ps lead given
+as latency and the lane stage clock gates balanced against the free
+branches, and ``ring_clk`` drives a small tree in the input region. Port
+registers are held within 30 ps of the mean arrival. The tree is reported
+for its insertion delay, its levels, the skew of each lane stage's capture
+group against its launch group, and the port registers against the mean
+arrival. In the derivative's final layout, at SS on sign-off's SPEF, the
+insertion is 295.5 ps on average (286 to 308 ps), the registers sit 7 to 10
+buffers and gates deep, the largest lane stage skew is 4.8 ps and the port
+registers lie within 12.8 ps of the mean (run record *Release 1.4: one-lane
+derivative*, section *Clock tree*). As in the other revisions, this is the
+tree builder's tree and not the planned mid-strip trunk with hand-placed
+taps.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid is built by the same scripts, with M1 and M2 rails under M9 straps
+every 5.4 um over the core and M8 straps over the macro row that stack down
+to the macros' M4 strips. The static drop is computed with 6 mW for each
+library macro and 4 mW for each gather macro, 40 mW of macros against the
+final revision's 56 mW, and must stay within 3% of each rail.
+
+Spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare lattice follows the regions found from the macro row, with as many
+columns in a region as 55 um reaches go into its length, so the two-lane
+layouts keep their clusters and the derivative's gather band, 99 um long,
+gets two. Every point of the standard-cell area lies within 55 um of a whole
+cluster. The strip is only 15% shorter than the two-lane one while the
+derivative has 38% fewer cells, so the final revision's cluster of 19 cells
+would give 2.7%. The derivative's cluster drops the second ``BUFx2``, the
+second ``SDFHx1`` and the ``XNOR2x1`` (an ``XOR2x1`` and a spare inverter make
+one) and keeps every type that the release 1.2 patch used, all RVT at x1
+drive. That is 27 clusters (15 on the lattice and 12 at the units) of 16
+cells, 432 cells in all with the clusters' tie cells, 2.3% of the
+scan-inserted netlist's 18,808 cells. ``doc/spares_1l.csv`` lists them, and
+the floorplan check counts them by cluster, type and region.
+
+Budgets and placement slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the final revision's budgets (see `Budgets`_) at
+1.0 GHz. The ``wt_ready`` enable reaches 129 registers instead of 257. The
+gather read keeps its margin, because the gather row that its data cross
+is 99 um long instead of about 200 um, with the lane region beside it. At
+the derivative's first placement every class had positive setup slack at SS:
+
+=============================  ============
+Class                          Slack (ps)
+=============================  ============
+code stream                    +87.7
+page fill                      +184.2
+gather address and write       +552.9
+gather read                    +500.7
+copy                           +375.9
+lane scale                     +37.9
+lane add                       +33.0
+lane normalize                 +118.9
+lane round                     +203.0
+``wt_ready`` enable            +104.2
+output                         +99.0
+=============================  ============
+
+Frozen outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's limits carry only the die aspect, which any outline of
+that shape and any pin order would pass. Its outline and pins are therefore
+fixed at its own RTL freeze, the commit that records its first passing
+sign-off run, and from then on the floorplan check holds its die and pin
+order. After the freeze an RTL change needs a reason from a report, a review
+or a failing test, as for the base revision.
+
+==========  ==================================  =================
+Box         Corners (um)                        Size (um)
+==========  ==================================  =================
+die         (0, 0) to (399.600, 103.680)        399.600 x 103.680
+core        (2.16, 2.16) to (397.440, 101.520)  395.280 x 99.360
+==========  ==================================  =================
+
+The pin order is the final revision's by interface, with ``wt_data[127:0]``
+in place of ``wt_data[255:0]``. Its reference is ``doc/pin_order_1l.csv``,
+which ``make pin-order`` writes from the derivative's final layout after
+checking it against the base revision's order.
+
