@@ -7,7 +7,8 @@ route and on extracted wires after it. Overflow counts global route edges
 beyond their physical capacity, and DRC counts the router's faults left
 after detailed routing. Area is cell and macro area without fill. All runs
 used two-lane netlists of the RTL as it stood, 27,646 to 28,680 cells
-before scan for the base revision and 30,529 for the final revision.
+before scan for the base revision and 30,529 for the final revision, except
+the derivative's runs, with its one-lane netlist of 18,816 cells.
 
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 Run                                    Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area
@@ -51,6 +52,11 @@ Grade, region edge 10 um east          place        -48.4      -1,265           
 (5 threads)                                                                                   route
 Grade, incremental placement           eco          +14.5      0          +4.1      0         0          28,822
 Grade, first whole sign-off            sign-off     +21.6      0          +1.8      0         0          28,626
+Derivative trial, input units free     place        +33.0      0
+Derivative trial, input units free     eco          +18.6      0          +4.1      0         0
+Derivative, input region               place        +20.9      0
+Derivative, input region               eco          +24.1      0          +5.8      0         0
+Derivative, first whole sign-off       sign-off     +30.6      0          +4.6      0         0          20,475
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -83,3 +89,5 @@ Records, by title:
 * *Release 1.3 grade*, the 1.2 GHz grade from the starting table to its
   first whole sign-off
 * *Release 1.3 sign-off*, the three configurations
+* *Release 1.4: one-lane derivative*, the derivative's trial, its input
+  region and its first whole sign-off
