@@ -19,7 +19,9 @@ Revisions
 ---------
 
 The block comes in two revisions built from one RTL, and the final revision
-also in a 1.2 GHz grade (see `Speed grade at 1.2 GHz`_). All three have the same
+also in a 1.2 GHz grade (see `Speed grade at 1.2 GHz`_) and as a one-lane
+derivative in an outline of its own (see `One-lane derivative`_). The first
+three have the same
 outline, the same LEF footprint and the same pin set, so any one drops
 into the same slot of the tile. The base revision decodes blocks of codes.
 The final revision also carries up to four outliers per 64-weight block,
@@ -140,6 +142,53 @@ like the other revisions' (``make REVISION=final_1g2 views``), and its spare
 cells are listed in ``doc/spares_1g2.csv`` (SLVT at x2 and x4, see the plan,
 *Spares of the grade*). The grade's figures come from its sign-off in release
 1.3 (run record *Release 1.3 grade*).
+
+One-lane derivative
+-------------------
+
+Tiles that take 8 weights per cycle get the final revision's one-lane
+derivative, built with the macro ``CBD_LANES`` at 1 besides ``CBD_OUTLIERS``
+at 1. A chip-level RTL simulation defines both macros. It has the final
+revision's function, stream format, fill port, register ring, modes, clocks
+and port budgets at 1.0 GHz, one decode lane and four gather macros. It is a
+different block for the tile: its outline and LEF footprint are its own, and
+its weight port is 128 bits wide.
+
+=====================================  ======================  ======================
+Figure                                 Final revision          One-lane derivative
+=====================================  ======================  ======================
+Die                                    469.584 x 118.800 um    399.600 x 103.680 um
+Core                                   465.264 x 114.480 um    395.280 x 99.360 um
+Macros                                 4 library, 8 gather     4 library, 4 gather
+Weight port                            ``wt_data[255:0]``,     ``wt_data[127:0]``,
+                                       16 weights a beat,      8 weights a beat,
+                                       4 beats a block         8 beats a block
+Throughput, workload run               16,000 per 1,000        8,000 per 1,000 cycles
+                                       cycles
+Latency, code beat to its weights      11 cycles (limit 12)    12 cycles (limit 12)
+ID register                            0x43424403              0x43424413
+Signal pins, west / east               398 / 316               398 / 188
+``clk`` insertion at SS / FF           364.8 / 228.1 ps        295.5 / 180.4 ps
+``ring_clk`` insertion at SS / FF      196.0 / 122.3 ps        84.8 / 51.5 ps
+Power at TT, workload                  105.1 mW                73.2 mW
+Static drop VDD / VSS                  0.52% / 0.51%           0.42% / 0.49%
+Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.58% / 2.51%
+=====================================  ======================  ======================
+
+The pins keep the final revision's edges and order by interface: ring in,
+code stream, clocks and test and page fill on the west edge, north to
+south, and ring out, weights and scan out on the east edge, with none on
+the north and south edges. The core clock still enters at mid-height of the
+west edge. Since the die is lower and the weight bus narrower, every pin has
+its own place, given in ``doc/pin_order_1l.csv``, which the floorplan check
+holds the layout to. The budgets are the final revision's (450 ps code
+stream, 500 ps fill, 350 ps weights, 500 ps other ports in func, 4 ns for
+the ring ports and every port in shift), counted from the mean register
+arrival as for the other revisions. The drop was computed with 6 mW a
+library macro and 4 mW a gather macro, 40 mW of macros. The spare cells are
+listed in ``doc/spares_1l.csv``, and the hand-off views are built with
+``make REVISION=final_1l views``. The figures come from the derivative's
+sign-off in release 1.4 (run record *Release 1.4: one-lane derivative*).
 
 Clocks
 ------
