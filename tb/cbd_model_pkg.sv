@@ -694,4 +694,190 @@ package cbd_model_pkg;
     endfunction
   endclass
 
+  // Page copies with stale copies and their repeats, from edges seen at the ports
+  //
+  // The bench calls this model at the edge where a group's first header leaves the input FIFO, where a fill is
+  // taken and written, and where a group's first pair issues. A copy that a fill makes stale is repeated only for
+  // the group that waits for it. Where the edges cannot tell whether a fill met a copy, the count is given up
+  // until the next core reset.
+
+  localparam int COPY_CYCLES = 256;
+  localparam int COPY_SLOTS = 4;
+
+  typedef struct {
+    int serial;
+    bit [1:0] page;
+    bit half;
+    bit stale;
+  } page_copy_t;
+
+  class copy_queue_model;
+    page_copy_t queue[$];
+    bit tag_valid[2];
+    bit [1:0] tag_page[2];
+    int copies;
+    bit known;
+    int serial;
+
+    // newest group
+    bit group_half;
+    bit [1:0] group_page;
+    bit group_waiting;
+    bit repeat_owed;
+    int awaited;
+    longint fill_edge;
+
+    // fill holding register
+    bit fill_held;
+    bit [1:0] fill_page;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      queue.delete();
+      for (int half = 0; half < 2; half++) begin
+        tag_valid[half] = 1'b0;
+        tag_page[half] = 2'd0;
+      end
+      copies = 0;
+      known = 1'b1;
+      serial = 0;
+      group_half = 1'b1;
+      group_page = 2'd0;
+      group_waiting = 1'b0;
+      repeat_owed = 1'b0;
+      awaited = -1;
+      fill_edge = -1;
+      fill_held = 1'b0;
+      fill_page = 2'd0;
+    endfunction
+
+    // whether a half holds a page once the copies queued for it are done
+    function bit holds(bit half, bit [1:0] page);
+      for (int index = queue.size() - 1; index >= 0; index--)
+        if (queue[index].half == half)
+          return !queue[index].stale && queue[index].page == page;
+      return tag_valid[half] && tag_page[half] == page;
+    endfunction
+
+    function void add(bit [1:0] page, bit half, bit stale);
+      page_copy_t item;
+      item.serial = serial;
+      item.page = page;
+      item.half = half;
+      item.stale = stale;
+      serial++;
+      queue.push_back(item);
+      copies++;
+    endfunction
+
+    function void group_start(bit [1:0] page, bit [1:0] next_page, bit next_valid);
+      bit previous;
+      bit half;
+      bit miss;
+      bit ahead;
+
+      // the next header leaves the FIFO only once the newest group has issued
+      if (group_waiting)
+        known = 1'b0;
+
+      // half and copies by the page sequencing rules
+      previous = group_half;
+      miss = 1'b0;
+      if (holds(previous, page)) begin
+        half = previous;
+      end else if (holds(!previous, page)) begin
+        half = !previous;
+      end else begin
+        half = !previous;
+        miss = 1'b1;
+      end
+      ahead = next_valid && next_page != page && !holds(!half, next_page);
+
+      // The queue list keeps copies that may have finished, so it is never shorter than the design's queue. A
+      // copy that might not fit could be dropped or delayed.
+      if (queue.size() + int'(miss) + int'(ahead) > COPY_SLOTS)
+        known = 1'b0;
+
+      group_half = half;
+      group_page = page;
+      repeat_owed = 1'b0;
+      fill_edge = -1;
+      awaited = -1;
+      if (miss) begin
+        add(page, half, fill_held && fill_page == page);
+        awaited = queue[$].serial;
+        repeat_owed = queue[$].stale;
+      end else begin
+        for (int index = queue.size() - 1; index >= 0 && awaited < 0; index--)
+          if (queue[index].half == half)
+            awaited = queue[index].serial;
+      end
+      if (ahead)
+        add(next_page, !half, fill_held && fill_page == next_page);
+
+      // a miss copy that a held fill made stale from the start is repeated once the fill is written
+      if (repeat_owed) begin
+        add(page, half, 1'b0);
+        awaited = queue[$].serial;
+      end
+      group_waiting = awaited >= 0;
+    endfunction
+
+    function void fill_taken(bit [1:0] page);
+      fill_held = 1'b1;
+      fill_page = page;
+    endfunction
+
+    function void fill_written();
+      fill_held = 1'b0;
+    endfunction
+
+    // A fill marks the copies of its page and the half tagged with it from the edge after its transfer. A copy
+    // queued at that edge is stale from the start instead (see group_start).
+    function void fill_meets(bit [1:0] page, longint taken);
+      foreach (queue[index])
+        if (queue[index].page == page)
+          queue[index].stale = 1'b1;
+      for (int half = 0; half < 2; half++)
+        if (tag_page[half] == page)
+          tag_valid[half] = 1'b0;
+
+      // one fill of the page a group waits for is settled when the group issues, a second one is not
+      if (group_waiting && group_page == page) begin
+        if (repeat_owed || fill_edge >= 0)
+          known = 1'b0;
+        fill_edge = taken;
+      end
+    endfunction
+
+    // The group's copy was stale if the fill came before it ended. The repeat then takes a whole copy after the
+    // fill, while an earlier end lets the first pair issue within a copy's time of the fill. A group that issued
+    // later without waiting may have been ready before the fill, so that case is left open.
+    function void group_issued(longint issued, bit waited);
+      if (!group_waiting)
+        return;
+      if (fill_edge >= 0 && issued - fill_edge >= COPY_CYCLES) begin
+        if (waited) begin
+          add(group_page, group_half, 1'b0);
+          awaited = queue[$].serial;
+        end else begin
+          known = 1'b0;
+        end
+      end
+
+      // copies end in queue order
+      while (queue.size() > 0 && queue[0].serial <= awaited) begin
+        tag_page[queue[0].half] = queue[0].page;
+        tag_valid[queue[0].half] = !queue[0].stale;
+        void'(queue.pop_front());
+      end
+      group_waiting = 1'b0;
+      repeat_owed = 1'b0;
+      fill_edge = -1;
+    endfunction
+  endclass
+
 endpackage

@@ -99,6 +99,7 @@ module utrera_cbd_tb;
   page_library pages;
   stream_parser parser;
   sequencer_model sequencer;
+  copy_queue_model copy_model;
 
   typedef struct {
     bit [63:0] data;
@@ -125,12 +126,26 @@ module utrera_cbd_tb;
   typedef enum {NEXT_HEADER, NEXT_DISCARDED, NEXT_CODE} next_beat_e;
   string NEXT_BEAT_NAMES[3] = '{"header or outlier", "discarded", "code"};
 
+  // a beat in the input FIFO, with the group that its header starts
+  typedef struct {
+    bit code;
+    bit group_first;
+    bit group_start;
+    bit [1:0] page;
+    bit [1:0] next_page;
+    bit next_valid;
+  } flow_beat_t;
+
   // ports at one clk edge, as sampled before it
   typedef struct {
     bit reset;
     bit code_ready;
     bit transfer;
     bit transfer_code;
+    flow_beat_t beat;
+    bit fill_taken;
+    bit [1:0] fill_page;
+    bit fill_written;
     next_beat_e next_beat;
     bit weight_valid;
     bit weight_ready;
@@ -217,8 +232,11 @@ module utrera_cbd_tb;
   longint flow_edge;
   bit flow_synced;
   bit flow_sure;
-  bit flow_fifo[$];
+  flow_beat_t flow_fifo[$];
   int flow_held;
+  bit flow_held_first;
+  bit group_code_due;
+  bit fill_holding;
   int flow_credits;
   int flow_buffered;
   bit flow_waiting;
@@ -322,6 +340,8 @@ module utrera_cbd_tb;
   function automatic void check_core_ports();
     bit transfer;
     bit transfer_code;
+    flow_beat_t beat;
+    int taken_page;
     if (!core_reset_active && cycle > core_release_cycle + 3) begin
       if ($isunknown({code_tready, fill_ready, wt_valid}))
         fail("a handshake output is unknown after reset");
@@ -345,7 +365,16 @@ module utrera_cbd_tb;
                      cycle - group_start_cycle));
     if (fill_ready === 1'b1)
       pages.confirm();
+
+    // the holding register emptied at the edge before the one that shows fill_ready high again
+    if (fill_ready === 1'b1 && fill_holding) begin
+      fill_holding = 1'b0;
+      flow_edges[(cycle - 1) % FLOW_EDGES].fill_written = 1'b1;
+    end
+    taken_page = -1;
     if (fill_valid && fill_ready === 1'b1) begin
+      fill_holding = 1'b1;
+      taken_page = int'(fill_queue[0].page);
       if (cycle < copy_deadline) begin
         tags_doubtful = 1'b1;
         copy_deadline = cycle + COPY_SETTLE;
@@ -359,10 +388,20 @@ module utrera_cbd_tb;
     // code port
     transfer = code_tvalid && code_tready === 1'b1;
     transfer_code = next_beat_kind() == NEXT_CODE;
+    beat = '{default: '0};
     if (transfer) begin
       if (enable_definitely_off())
         fail("code beat accepted while decode enable is 0");
-      accept_code_beat(code_tdata, code_tlast);
+      beat.code = transfer_code;
+      beat.group_first = transfer_code && group_code_due;
+      if (beat.group_first)
+        group_code_due = 1'b0;
+      beat.group_start = accept_code_beat(code_tdata, code_tlast);
+      beat.page = code_tdata[26:25];
+      beat.next_page = code_tdata[28:27];
+      beat.next_valid = code_tdata[29];
+      if (beat.group_start)
+        group_code_due = 1'b1;
       void'(code_queue.pop_front());
       code_offered = 1'b0;
       code_transfers++;
@@ -370,11 +409,12 @@ module utrera_cbd_tb;
 
     check_weight_port();
     record_history();
-    flow_record(transfer, transfer && transfer_code);
+    flow_record(transfer, beat, taken_page);
     flow_update();
   endfunction
 
-  function automatic void accept_code_beat(bit [63:0] data, bit last);
+  // returns whether the beat is the first header of a group
+  function automatic bit accept_code_beat(bit [63:0] data, bit last);
     block_record opened;
     int version;
     int copies;
@@ -388,8 +428,10 @@ module utrera_cbd_tb;
         group_start_cycle = cycle;
         if (sequencer.copies != copies || tags_doubtful)
           copy_deadline = cycle + COPY_SETTLE;
+        return 1'b1;
       end
     end
+    return 1'b0;
   endfunction
 
   function automatic void check_weight_port();
@@ -592,12 +634,16 @@ module utrera_cbd_tb;
     endcase
   endfunction
 
-  function automatic void flow_record(bit transfer, bit transfer_code);
+  function automatic void flow_record(bit transfer, flow_beat_t beat, int taken_page);
     flow_edge_t item;
     item.reset = core_reset_active || cycle <= core_release_cycle + 3;
     item.code_ready = code_tready === 1'b1;
     item.transfer = transfer;
-    item.transfer_code = transfer_code;
+    item.transfer_code = transfer && beat.code;
+    item.beat = beat;
+    item.fill_taken = taken_page >= 0;
+    item.fill_page = 2'(taken_page);
+    item.fill_written = 1'b0;
     item.next_beat = next_beat_kind();
     item.weight_valid = wt_valid === 1'b1;
     item.weight_ready = wt_ready;
@@ -618,13 +664,28 @@ module utrera_cbd_tb;
   endfunction
 
   function automatic void flow_update();
+    flow_edge_t now;
+    flow_edge_t previous;
     while (flow_edge <= cycle - FLOW_LAG) begin
+      now = flow_edges[flow_edge % FLOW_EDGES];
+      previous = flow_edges[(flow_edge - 1) % FLOW_EDGES];
+      if (now.reset)
+        copy_model.reset();
+      if (now.fill_written)
+        copy_model.fill_written();
       flow_step(flow_edge);
+      if (previous.fill_taken)
+        copy_model.fill_meets(previous.fill_page, flow_edge - 1);
+      if (now.fill_taken)
+        copy_model.fill_taken(now.fill_page);
       flow_edge++;
     end
     if ((!flow_synced || !flow_sure) && flow_quiet()) begin
       flow_synced = 1'b1;
       flow_sure = 1'b1;
+      foreach (flow_fifo[i])
+        if (flow_fifo[i].group_start)
+          copy_model.known = 1'b0;
       flow_fifo.delete();
       flow_held = 0;
       flow_credits = CREDITS;
@@ -632,6 +693,13 @@ module utrera_cbd_tb;
       flow_waiting = 1'b0;
     end
     check_busy_reads();
+  endfunction
+
+  // The first pair of a group issues. The pair waited for its page at the edge before if it could issue there.
+  function automatic void group_issued(longint clock_edge);
+    if (!flow_sure)
+      copy_model.known = 1'b0;
+    copy_model.group_issued(clock_edge, flow_waiting);
   endfunction
 
   function automatic void flow_step(longint clock_edge);
@@ -660,8 +728,8 @@ module utrera_cbd_tb;
       flow_synced = 1'b0;
 
     // pair issue
-    head_code = flow_fifo.size() > 0 && flow_fifo[0];
-    head_other = flow_fifo.size() > 0 && !flow_fifo[0];
+    head_code = flow_fifo.size() > 0 && flow_fifo[0].code;
+    head_other = flow_fifo.size() > 0 && !flow_fifo[0].code;
     eligible = (flow_held > 0 || head_code) && flow_credits > 0;
     load = !loaded.weight_valid || loaded.weight_ready;
     observable = flow_buffered == 0 && load;
@@ -677,26 +745,40 @@ module utrera_cbd_tb;
       flow_synced = 1'b0;
     flow_buffered += int'(fire) - int'(taken);
     if (!flow_synced) begin
+      if (now.transfer && now.beat.group_start)
+        copy_model.known = 1'b0;
       busy_record(clock_edge, now.stamp, 2);
       return;
     end
 
     // code register and FIFO
     if (flow_held > 0) begin
+      if (fire && flow_held == CODE_BEAT_ISSUES && flow_held_first)
+        group_issued(clock_edge);
       if (fire && flow_held == 1 && head_code) begin
+        flow_held_first = flow_fifo[0].group_first;
         void'(flow_fifo.pop_front());
         flow_held = CODE_BEAT_ISSUES;
       end else if (fire) begin
         flow_held--;
       end
     end else if (head_code) begin
+      flow_held_first = flow_fifo[0].group_first;
+      if (fire && flow_held_first)
+        group_issued(clock_edge);
       void'(flow_fifo.pop_front());
       flow_held = fire ? CODE_BEAT_ISSUES - 1 : CODE_BEAT_ISSUES;
     end
-    if (head_other)
+    if (head_other) begin
+      if (flow_fifo[0].group_start) begin
+        if (!flow_sure)
+          copy_model.known = 1'b0;
+        copy_model.group_start(flow_fifo[0].page, flow_fifo[0].next_page, flow_fifo[0].next_valid);
+      end
       void'(flow_fifo.pop_front());
+    end
     if (now.transfer)
-      flow_fifo.push_back(now.transfer_code);
+      flow_fifo.push_back(now.beat);
     flow_credits += int'(previous.weight_valid && previous.weight_ready) - int'(fire);
 
     // busy after the edge
@@ -721,7 +803,7 @@ module utrera_cbd_tb;
     // code_tready after the edge
     codes = 0;
     foreach (flow_fifo[i])
-      codes += int'(flow_fifo[i]);
+      codes += int'(flow_fifo[i].code);
     pending = flow_held + CODE_BEAT_ISSUES * codes;
     case (now.next_beat)
       NEXT_HEADER: rule = flow_fifo.size() <= 1;
@@ -881,6 +963,8 @@ module utrera_cbd_tb;
     expected_beat = 0;
     parser.reset();
     sequencer.reset();
+    group_code_due = 1'b0;
+    fill_holding = 1'b0;
     pages.lose_unconfirmed();
     for (int page = 0; page < 4; page++)
       for (int row = 0; row < 256; row++)
@@ -2035,6 +2119,17 @@ module utrera_cbd_tb;
     index = last_fill_index;
   endtask
 
+  // COPIES at rest against the copies that the edges at the ports give, where they decide every copy
+  function automatic void check_copies(bit [31:0] value, string when);
+    if (!copy_model.known) begin
+      $display("  COPIES %s reads %0d, not predicted: a fill met a copy at edges the ports do not decide", when, value);
+      return;
+    end
+    $display("  COPIES %s reads %0d, predicted from the ports", when, value);
+    if (value != 32'(copy_model.copies))
+      fail($sformatf("COPIES %s reads %0d, the headers and fills at the ports give %0d", when, value, copy_model.copies));
+  endfunction
+
   // A fill taken 7 cycles after the header that looks its page ahead. The copy into half 0 is stale from that
   // edge, so the next group's header finds no half holding the page and queues a second copy, which the held fill
   // makes stale too. The fill is written after both copies have read the page, and a third copy follows it.
@@ -2064,6 +2159,7 @@ module utrera_cbd_tb;
       spare++;
     ring_read(ADDRESS_COPIES, value);
     copies_before = longint'(value);
+    check_copies(value, "before the stale copy");
     read_miss_stalls(misses_before);
 
     focus_page = spare;
@@ -2100,6 +2196,7 @@ module utrera_cbd_tb;
     focus_page = -1;
     check_idle_registers(1'b0, 1'b0, 1'b0);
     ring_read(ADDRESS_COPIES, value);
+    check_copies(value, "after the stale copy");
     read_miss_stalls(misses_after);
     $display("  stale lookahead copy: fill taken %0d cycles and fill_ready high %0d cycles after the header, %0d copies, %0d miss stall cycles",
              fill_cycle - header_cycle, rise_cycle - header_cycle, longint'(value) - copies_before,
@@ -3388,6 +3485,7 @@ module utrera_cbd_tb;
     pages = new();
     parser = new();
     sequencer = new();
+    copy_model = new();
     cycle = 0;
     checking = 1'b0;
     core_reset_start = 0.0;
@@ -3474,6 +3572,9 @@ module utrera_cbd_tb;
     flow_synced = 1'b0;
     flow_sure = 1'b0;
     flow_held = 0;
+    flow_held_first = 1'b0;
+    group_code_due = 1'b0;
+    fill_holding = 1'b0;
     flow_credits = CREDITS;
     flow_buffered = 0;
     flow_waiting = 1'b0;
