@@ -9,8 +9,8 @@ source flow/setup.tcl
 # without a chain of repeaters. In the derivative's lower outline the placer
 # otherwise put them in the macro channels, and the library's write and read
 # data then crossed the library row on M6, where 672 of 769 gcell edges went
-# over the adjusted capacity (135 in all with the region). The region binds
-# the global placement only.
+# over the adjusted capacity (46 with the region). The region binds the
+# global placement only.
 # The detailed placer would also push every other cell out of it, the port
 # buffers and repairs of these units among them, so it is removed before them.
 # The region's edge packed cells against the first macro's corner, where the
