@@ -53,17 +53,17 @@ utrera_cbd_final_1g2,wire_length_um,495858
 utrera_cbd_final_1l,bench_cycles,9973
 utrera_cbd_final_1l,bench_latency_cycles,12
 utrera_cbd_final_1l,bench_weights_per_kcycle,8000
-utrera_cbd_final_1l,cell_area_um2,3685.31
+utrera_cbd_final_1l,cell_area_um2,3711.44
 utrera_cbd_final_1l,core_area_um2,39275
 utrera_cbd_final_1l,die_area_um2,41430.5
 utrera_cbd_final_1l,die_aspect,3.85417
 utrera_cbd_final_1l,excepted_endpoints,3736
 utrera_cbd_final_1l,exceptions,9
-utrera_cbd_final_1l,hold_slack_ns,0.004552
+utrera_cbd_final_1l,hold_slack_ns,0.003789
 utrera_cbd_final_1l,max_delays_ns,16
 utrera_cbd_final_1l,period_ns,1
-utrera_cbd_final_1l,power_mw,73.1875
-utrera_cbd_final_1l,setup_slack_ns,0.03061
+utrera_cbd_final_1l,power_mw,73.3535
+utrera_cbd_final_1l,setup_slack_ns,0.034782
 utrera_cbd_final_1l,synth_cells,18808
 utrera_cbd_final_1l,timed_endpoints,24042
-utrera_cbd_final_1l,wire_length_um,350023
+utrera_cbd_final_1l,wire_length_um,361719
