@@ -168,11 +168,11 @@ Throughput, workload run               16,000 per 1,000        8,000 per 1,000 c
 Latency, code beat to its weights      11 cycles (limit 12)    12 cycles (limit 12)
 ID register                            0x43424403              0x43424413
 Signal pins, west / east               398 / 316               398 / 188
-``clk`` insertion at SS / FF           364.8 / 228.1 ps        295.5 / 180.4 ps
-``ring_clk`` insertion at SS / FF      196.0 / 122.3 ps        84.8 / 51.5 ps
-Power at TT, workload                  105.1 mW                73.2 mW
-Static drop VDD / VSS                  0.52% / 0.51%           0.42% / 0.49%
-Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.58% / 2.51%
+``clk`` insertion at SS / FF           364.8 / 228.1 ps        306.6 / 188.0 ps
+``ring_clk`` insertion at SS / FF      196.0 / 122.3 ps        86.1 / 52.6 ps
+Power at TT, workload                  105.1 mW                73.4 mW
+Static drop VDD / VSS                  0.52% / 0.51%           0.42% / 0.40%
+Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.58% / 2.60%
 =====================================  ======================  ======================
 
 The pins keep the final revision's edges and order by interface: ring in,

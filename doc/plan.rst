@@ -979,9 +979,12 @@ and the second library channel. The library's write and read data then
 crossed the library row on M6, and 672 of the 769 gcell edges over the
 adjusted capacity at global route lay over the library row. The input units
 are therefore bound to the input region west of the macro row during global
-placement, as in the 1.2 GHz grade, which leaves 135 such edges, all with
-free tracks (run record *Release 1.4: one-lane derivative*, section
-*Outline and global route*). In the final layout the lane's capture
+placement, as in the 1.2 GHz grade, which took the library row down to 13
+such edges. With registers and clock gates then kept off SLVT, the final
+layout has 400 edges over the adjusted capacity, 46 over the library row and
+most of the rest thinly along the library and gather bands, all with free
+tracks (run record *Release 1.4: one-lane derivative*, section *Outline and
+global route*). In the final layout the lane's capture
 registers and its scale and add stages sit mostly in the band and channels
 of the gather row, the normalize stage straddles the row's east end, and the
 round stage and the output buffer are in the lane region.
@@ -1025,9 +1028,9 @@ registers are held within 30 ps of the mean arrival. The tree is reported
 for its insertion delay, its levels, the skew of each lane stage's capture
 group against its launch group, and the port registers against the mean
 arrival. In the derivative's final layout, at SS on sign-off's SPEF, the
-insertion is 295.5 ps on average (286 to 308 ps), the registers sit 7 to 10
-buffers and gates deep, the largest lane stage skew is 4.8 ps and the port
-registers lie within 12.8 ps of the mean (run record *Release 1.4: one-lane
+insertion is 306.6 ps on average (297 to 315 ps), the registers sit 7 to 9
+buffers and gates deep, the largest lane stage skew is 2.1 ps and the port
+registers lie within 8.5 ps of the mean (run record *Release 1.4: one-lane
 derivative*, section *Clock tree*). As in the other revisions, this is the
 tree builder's tree and not the planned mid-strip trunk with hand-placed
 taps.
@@ -1062,7 +1065,9 @@ Budgets and placement slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative keeps the final revision's budgets (see `Budgets`_) at
-1.0 GHz. The ``wt_ready`` enable reaches 129 registers instead of 257. The
+1.0 GHz. As in the grade, SLVT goes only to logic cells that repair picks,
+never to registers, clock gates or clock buffers, and the floorplan check
+holds that. The ``wt_ready`` enable reaches 129 registers instead of 257. The
 gather read keeps its margin, because the gather row that its data cross
 is 99 um long instead of about 200 um, with the lane region beside it. At
 the derivative's first placement every class had positive setup slack at SS:

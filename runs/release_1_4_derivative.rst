@@ -73,16 +73,17 @@ the macro row):
 ================  =====  ===================  =====================
 Region            Cells  Edges, trial layout  Edges, final layout
 ================  =====  ===================  =====================
-input row         373    1                    0
-input band        165    0                    11
-library row       3,286  672                  13
-library band      264    8                    36
-gather row        5,072  65                   3
-gather band       4,301  12                   64
-lane region       5,636  0                    0
+input row         373    1                    4
+input band        165    0                    12
+library row       3,286  672                  46
+library band      264    8                    172
+gather row        5,072  65                   15
+gather band       4,301  12                   86
+lane region       5,636  0                    1
 ================  =====  ===================  =====================
 
-The cell counts are the trial layout's. The band itself was not the
+The cell counts are the trial layout's, and the final layout is the one
+after the fixes below. In the trial the band itself was not the
 problem: 20 of the 769 edges lay in it. The edges over the library row are
 horizontal, on M6, and the nets in them are the library's write data (the
 fill bus into all four library macros), its read data and the copy register.
@@ -93,46 +94,65 @@ so the fill and copy buses ran over the library macros to reach them.
 The fix binds the input FIFO, the unpacker and the ring node to the input
 region west of the macro row during global placement and releases them for
 an incremental placement, as the 1.2 GHz grade does (``flow/place.tcl``).
-1,157 cells went into the region. The final layout then had 710 edges over
-the adjusted capacity at the first global route and 135 after the stage's
-repair and incremental route, which the detailed route read back, all with
-free tracks. The worst setup at the ECO stage went from +18.6 to +24.1 ps,
-and detailed routing left no violation.
+1,157 cells went into the region. That layout had 710 edges over the
+adjusted capacity at the first global route and 135 after the stage's
+repair and incremental route, all with free tracks. The worst setup at the
+ECO stage went from +18.6 to +24.1 ps, and detailed routing left no
+violation. Its code stream lost 67 ps at placement and was back to +51.1 ps
+at global route.
+
+SLVT off registers and clock gates
+----------------------------------
+
+That layout passed its first whole sign-off, but the plan bars SLVT from
+registers, clock gates and clock buffers, and the floorplan check held that
+only for the grade. With the check's ``slvt_placement`` item extended to the
+derivative it failed::
+
+  FAIL  slvt_placement: 61 registers, clock gates or clock buffers are SLVT: {...a_is_larger_scaled$_DFF_P_ (SDFHx3_ASAP7_75t_SL)} ...
+
+Repair had swapped 50 scan flops (mostly the lane's scale and add stage
+registers) and 11 clock gates to SLVT. The derivative now has the grade's
+don't-use list for SLVT registers and clock gates (``flow/setup.tcl``). The
+new layout has no SLVT register, clock gate or clock buffer and 6.0% SLVT
+cells (4.2% before), and met timing at every stage. Its global route had
+1,019 edges over the adjusted capacity at the first pass and 400 after the
+repair, all with free tracks, mostly in the library band and the gather
+band (table above), and detailed routing left no violation.
 
 .. image:: images/derivative_congestion_first.png
    :alt: Gcells over their adjusted capacity in the trial layout, mostly over the library row
 
 .. image:: images/derivative_congestion.png
-   :alt: Gcells over their adjusted capacity in the final layout, a few at the first macro's corner and in the gather band
+   :alt: Gcells over their adjusted capacity in the final layout, in the bands under the library and gather rows
 
-The two maps are ``scripts/congestion_map.py`` of each layout's global route
-report (yellow one track over the adjusted capacity, orange two, red three
-or more). A taller outline was not tried. On the 2.16 um step the tallest
-core with a die aspect of 3.6 or more gives a band of 17.52 um, and the
-band was not where the demand lay.
+The two maps are ``scripts/congestion_map.py`` of the trial's and the final
+layout's global route reports (yellow one track over the adjusted capacity,
+orange two, red three or more). A taller outline was not tried. On the
+2.16 um step the tallest core with a die aspect of 3.6 or more gives a band
+of 17.52 um, and the demand lay over the library row first and is now
+spread thinly along both bands with free tracks everywhere.
 
 Final layout by class, in ps:
 
 =============================  ============  ============  ============  ============  =============
 Class                          placement     clock tree    global route  ECO           sign-off SPEF
 =============================  ============  ============  ============  ============  =============
-code stream                    +20.9         +12.1         +51.1         +59.0         +62.5
-page fill                      +209.9        +142.8        +127.4        +135.1        +143.2
-gather address and write       +579.8        +465.5        +466.4        +474.4        +484.8
-gather read                    +542.4        +570.4        +562.3        +566.1        +567.4
-copy                           +253.3        +281.0        +295.2        +317.9        +332.7
-lane scale                     +23.2         +16.6         +27.4         +47.3         +56.5
-lane add                       +30.0         +58.2         +23.8         +24.1         +28.9
-lane normalize                 +102.5        +72.8         +106.1        +101.7        +109.8
-lane round                     +94.5         +139.9        +114.5        +120.3        +129.7
-``wt_ready`` enable            +78.0         +49.8         +81.7         +88.6         +95.5
-output                         +153.1        +128.5        +136.8        +173.4        +169.3
-whole block                    +20.9         +12.1         +23.8         +24.1         +28.9
+code stream                    +53.7         +24.7         +38.5         +41.1         +41.3
+page fill                      +257.8        +117.8        +117.0        +130.7        +135.7
+gather address and write       +539.5        +456.6        +478.0        +489.5        +508.1
+gather read                    +476.5        +531.2        +537.8        +552.6        +561.4
+copy                           +229.3        +270.5        +259.9        +292.7        +319.3
+lane scale                     +44.0         +29.1         +16.2         +27.6         +34.5
+lane add                       +71.8         +32.8         +26.9         +30.7         +36.8
+lane normalize                 +38.8         +83.2         +70.2         +80.5         +86.9
+lane round                     +183.4        +140.0        +114.7        +114.1        +127.3
+``wt_ready`` enable            +97.5         +72.0         +82.1         +89.7         +95.0
+output                         +120.3        +132.2        +201.3        +233.1        +232.2
+whole block                    +38.8         +24.7         +16.2         +27.6         +34.5
 =============================  ============  ============  ============  ============  =============
 
-The code stream lost 67 ps at placement with the region and was back to
-+51.1 ps at global route. The flow's ECO stage fixed nothing, since nothing
-failed.
+The flow's ECO stage fixed nothing, since nothing failed.
 
 Shared scripts
 --------------
@@ -183,49 +203,52 @@ Clock tree
 ----------
 
 The tree is the tree builder's, as in the other revisions, reported by
-``scripts/clock_tree.tcl`` and ``scripts/clock_skew.sh`` on sign-off's SPEF:
+``scripts/clock_tree.tcl`` and ``scripts/clock_skew.sh`` on sign-off's SPEF
+of the final layout:
 
 =====================================  ===================  ===================
 Figure                                 Derivative           Final revision
 =====================================  ===================  ===================
-insertion at SS, mean (range)          295.5 ps (286 to     352.9 ps (340 to
-                                       308)                 369)
-register skew at SS                    22.1 ps              28.4 ps
-levels to the registers                7 to 10              9 to 12
-first buffers, west to east            (68.1, 43.6) and     (74.6, 59.8),
-                                       (161.4, 42.5) um     (149.7, 58.2) and
+insertion at SS, mean (range)          306.6 ps (297 to     352.9 ps (340 to
+                                       315)                 369)
+register skew at SS                    18.3 ps              28.4 ps
+levels to the registers                7 to 9               9 to 12
+first buffers, west to east            (79.7, 40.6) and     (74.6, 59.8),
+                                       (228.4, 40.6) um     (149.7, 58.2) and
                                                             (228.2, 59.5) um
-macro clock pins ahead of the mean     25.3 to 51.2 ps      28.6 to 51.0 ps
-lane stage skew at SS, largest         4.8 ps               5.0 ps
-port registers from the mean at SS     12.8 ps              15.0 ps
+macro clock pins ahead of the mean     37.6 to 56.1 ps      28.6 to 51.0 ps
+lane stage skew at SS, largest         2.1 ps               5.0 ps
+port registers from the mean at SS     8.5 ps               15.0 ps
 =====================================  ===================  ===================
 
-The four lane clock gates sit 2.7 to 9.9 um from their loads at levels 6 and
-7. The ring clock's tree has 84.8 ps of insertion and 3.0 ps of skew.
+The four lane clock gates sit 1.1 to 7.9 um from their loads at levels 6 and
+7. The ring clock's tree has 86.1 ps of insertion and 4.1 ps of skew. The
+layout with SLVT registers had 295.5 ps of insertion, 7 to 10 levels, 4.8 ps
+of lane stage skew and 12.8 ps at the port registers.
 
 Sign-off
 --------
 
-One ``signoff run signoff/utrera_cbd_final_1l.toml`` on the final layout
-gave SIGNOFF PASS, 29 checks passed and the rest not applicable, and a
-second run with ``--record`` wrote the derivative's rows of
-``runs/signoff.csv``. The first run had failed its fault
-``wt_last_without_reset``, because the four-state reset bench still expected
-the two-lane 16 weight beats of its four blocks (``traffic did not complete:
-32 weight beats``); the bench now takes the lane count from the netlist's
-weight port. Lines from the report::
+The layout with the input region and SLVT registers gave SIGNOFF PASS in a
+whole run (setup +30.6 ps on the lane's add stage, hold +4.6 ps at FF), after
+one failed run, whose fault ``wt_last_without_reset`` failed because the
+four-state reset bench still expected the two-lane 16 weight beats of its
+four blocks (``traffic did not complete: 32 weight beats``); that bench now
+takes the lane count from the netlist's weight port. The final layout, after
+the SLVT fix, gave SIGNOFF PASS in a run with ``--record``, which wrote the
+derivative's rows of ``runs/signoff.csv``. Lines from its report::
 
   PASS  slack        42 of 42 items passed
-        setup/func/SS 0.03061 ns, ...g_datapath[5].u_datapath.a_is_larger_scaled to ...sum_added[19]
-        hold/func/FF 0.004552 ns, u_gather_buffer.capture_a[56] to ...exponent_base_scaled[8]/SI
-  PASS  ir           drop/VDD 0.41743 %, drop/VSS 0.48557 %
+        setup/func/SS 0.034782 ns, u_gather_buffer.capture_scale[1] to ...g_datapath[6].u_datapath.product_b_scaled[14]
+        hold/func/FF 0.003789 ns, u_gather_buffer.capture_valid to ...g_datapath[7].u_datapath.product_a_scaled[8]/SI
+  PASS  ir           drop/VDD 0.42071 %, drop/VSS 0.396 %
   PASS  goals        8000 (at least 8000), 12 (at most 12), die_aspect 3.8542
   PASS  faults       8 of 8 items passed
   SIGNOFF PASS utrera_cbd_final_1l: 29 passed
 
-The worst setup path is the lane's add stage, as in the two-lane final
-revision, and the worst hold path is a scan input, where the shift path
-from a capture register runs into a scale-stage register.
+The worst setup path is the lane's scale stage, from the capture stage's
+scale register into a product register, and the worst hold path is a scan
+input of a scale-stage register.
 
 The derivative beside the final revision
 ----------------------------------------
@@ -237,21 +260,21 @@ final layout.
 Figure                              Derivative              Final revision
 ==================================  ======================  ======================
 cells after synthesis               18,808                  30,337
-placed logic cells                  23,386                  38,296
+placed logic cells                  23,966                  38,296
 die                                 399.600 x 103.680 um    469.584 x 118.800 um
 core                                395.280 x 99.360 um     465.264 x 114.480 um
 utilization, own floorplan          51.40%                  52.27% of the base's
 band under the macros               15.36 um                30.5 um
-gcell edges over adjusted capacity  135, none over the      58, none over the
+gcell edges over adjusted capacity  400, none over the      58, none over the
                                     physical capacity       physical capacity
-wire                                350,023 um              493,711 um
-setup at SS                         +30.6 ps                +21.9 ps
-hold at FF                          +4.6 ps                 +3.7 ps
-SLVT share                          4.2%                    5.5%
-lane stage skew at SS               4.8 ps                  5.0 ps
-clock insertion at SS               295.5 ps                352.9 ps
-power at TT (workload run)          73.2 mW                 105.1 mW
-static drop, VDD and VSS            0.42%, 0.49%            0.52%, 0.51%
+wire                                361,719 um              493,711 um
+setup at SS                         +34.8 ps                +21.9 ps
+hold at FF                          +3.8 ps                 +3.7 ps
+SLVT share                          6.0%                    5.5%
+lane stage skew at SS               2.1 ps                  5.0 ps
+clock insertion at SS               306.6 ps                352.9 ps
+power at TT (workload run)          73.4 mW                 105.1 mW
+static drop, VDD and VSS            0.42%, 0.40%            0.52%, 0.51%
 latency                             12 cycles               11 cycles
 throughput                          8,000 per 1,000 cycles  16,000 per 1,000
                                                             cycles
@@ -266,18 +289,19 @@ Worst paths
 -----------
 
 At SS on sign-off's SPEF the whole block's worst path starts at
-``a_is_larger_scaled`` of datapath 5 and ends at ``sum_added[19]``, the
-lane's add stage, with 28.9 ps to spare. The code stream ends at
-``code_ready_q`` with 62.5 ps, the lane scale stage at
-``product_a_scaled[14]`` of datapath 0 with 56.5 ps.
+``u_gather_buffer.capture_scale[1]`` and ends at ``product_b_scaled[14]`` of
+datapath 6, the lane's scale stage, with 34.5 ps to spare. The add stage
+ends at ``sum_added[19]`` of datapath 4 with 36.8 ps, and the code stream at
+``code_ready_q`` with 41.3 ps.
 
 Not done
 --------
 
 * The detailed route of the trial layout ran before its congestion map was
   read, out of the intended order, which changed nothing.
-* A taller outline within the aspect limit was not tried, because the
-  demand was over the library row and not in the band.
+* A taller outline within the aspect limit was not tried. The final
+  layout's bands hold 258 of its 400 gcell edges over the adjusted
+  capacity, with free tracks on every edge and no router violation.
 * The derivative's spares have not been used by a fix, so their mix rests
   on the release 1.2 patch's needs.
 * The DRC deck ran on 88 of the die's 440 windows.

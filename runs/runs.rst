@@ -57,6 +57,8 @@ Derivative trial, input units free     eco          +18.6      0          +4.1  
 Derivative, input region               place        +20.9      0
 Derivative, input region               eco          +24.1      0          +5.8      0         0
 Derivative, first whole sign-off       sign-off     +30.6      0          +4.6      0         0          20,475
+Derivative, no SLVT registers          eco          +27.6      0          +4.1      0         0
+Derivative, no SLVT registers          sign-off     +34.8      0          +3.8      0         0          20,501
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -91,3 +93,4 @@ Records, by title:
 * *Release 1.3 sign-off*, the three configurations
 * *Release 1.4: one-lane derivative*, the derivative's trial, its input
   region and its first whole sign-off
+* *Release 1.4 sign-off*, the four configurations
