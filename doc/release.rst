@@ -1,6 +1,84 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 of Utrera-CBD is commit ``917770a``, made on 24 December 2026.
+It adds the final revision's one-lane derivative, ``final_1l``, for tiles
+that take 8 weights per cycle: one decode lane, four gather macros, a
+128-bit weight port, ID 0x43424413, 8,000 weights per 1,000 cycles and a
+latency of 12 cycles at 1.0 GHz, in its own outline of 399.600 x 103.680 um
+with the final revision's pin order by interface. The base and final
+revisions and the 1.2 GHz grade, their netlists and their layouts are those
+of release 1.3. The derivative's closure is recorded in the run record
+*Release 1.4: one-lane derivative*, and the sign-off runs in *Release 1.4
+sign-off*.
+
+How it was signed off:
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+   ``917770a``, beside the locked limits, built the four configurations to
+   GDS and gave ``SIGNOFF PASS`` for each at the release bars in that one
+   pass, with the project's own checks, the port trace, the weight
+   comparison, the pin orders, the spare lists and the abstract comparisons
+   passing.
+2. ``signoff run --release`` then ran on each configuration with the same
+   build, each with its own output folder.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+Part                        Change
+==========================  ===========================================================
+RTL                         ``LANES`` from the macro ``CBD_LANES`` (2 where undefined)
+                            and the derivative's ID; the three released
+                            configurations' netlists are byte-identical to release 1.3's
+Constraints                 the reason of the 1 ns bound on the clock crossings, now
+                            given for every mode and grade; no value changed
+Layout scripts              areas from the scan-inserted netlist, macro and lane counts
+                            from the layout, frozen outlines by lane count, spare
+                            lattice by region length; the released layouts rebuild to
+                            the same DEF
+Layout, derivative          its own outline from the flow's formula, the input units
+                            bound west of the macro row during global placement, its
+                            own spare cluster (432 cells), no SLVT register, clock
+                            gate or clock buffer
+Checks                      the floorplan check holds each configuration's frozen die
+                            and committed pin order; the weight comparison of the
+                            derivative with the final revision; the reset bench and the
+                            scan, skew and placed checks at the design's lane count
+Testbench                   the lane count from ``CBD_LANES``; paced runs for the weight
+                            comparison; the stale copy measure waits for the code beat
+                            ahead; COPIES counted from the ports in the fill run; a copy
+                            queue case at one lane. The two-lane runs keep their
+                            stimulus and cycle counts
+Specification               the plan's section on the derivative, the derivative in the
+                            interface, the review's findings D1 to D3, the derivative in
+                            the integration notes
+Hand-off                    the derivative's views, pictures, ``doc/pin_order_1l.csv``
+                            and ``doc/spares_1l.csv``
+==========================  ===========================================================
+
+The derivative gives +34.8 ps of setup at SS, in the lane's scale stage,
+and +3.8 ps of hold at FF, on a scan input of the scale stage. It has 18,808
+cells after synthesis, 51.40% utilization of its own floorplan, 6.0% SLVT
+with none on registers, clock gates or clock buffers, 73.4 mW at TT and a
+drop of 0.42% and 0.40%.
+
+What is not in it
+~~~~~~~~~~~~~~~~~
+
+* The planned clock trunk to mid-strip: the derivative's tree is the tree
+  builder's, like the others'.
+* A use of the derivative's spares.
+* A weight comparison on the unpaced bench runs, whose streams differ
+  between lane counts.
+* DRC on every window: the deck samples 88 of the derivative's 440 windows
+  a run.
+* Everything listed as not in release 1.3 below, which still holds.
+
 Release 1.3
 -----------
 

@@ -10,7 +10,8 @@ own 100 MHz clock. It comes in two revisions with one outline and pin set:
 the base revision, and the final revision, which also replaces up to four
 weights per block with explicit BF16 outliers carried in the stream. The
 final revision also comes in a 1.2 GHz speed grade with the same ports, pins
-and cycle behavior.
+and cycle behavior, and as a one-lane derivative of 8 weights per cycle, with
+four gather SRAMs, a 128-bit weight port and an outline of its own.
 
 ![Final layout of the final revision: the macro row along the north edge, logic in the band and at the east end](doc/images/final/final.png)
 
@@ -21,47 +22,47 @@ edge.
 
 ## Status
 
-Release 1.3 is commit `687d941` (see *Utrera-CBD release notes*). It adds
-the final revision's 1.2 GHz grade, `final_1g2`, with the core clock at
-0.833 ns, the same port budgets in picoseconds, and the final revision's
-function, pins, pin order, outline, ID and cycle behavior. The grade has its
-own RTL changes inside the lane stages, under a parameter that only its
-design description sets, and a new placement, clock tree and route (run
-record *Release 1.3 grade*). Its ports give the same value as release 1.2's
-final RTL at every edge of all twelve bench runs. The base and final
-revisions are those of release 1.2. All three are signed off: on a clean
-checkout of `687d941` beside the locked limits, one `make signoff
-SIGNOFF_FLAGS=--release` built the three layouts to GDS and gave `SIGNOFF
+Release 1.4 is commit `917770a` (see *Utrera-CBD release notes*). It adds
+the final revision's one-lane derivative, `final_1l`: one decode lane, four
+gather SRAMs, a 128-bit weight port of 8 weights a beat, ID 0x43424413, at
+1.0 GHz in its own outline of 399.6 x 103.68 um, set by 51% utilization of
+its scan-inserted netlist and frozen with the floorplan check (run record
+*Release 1.4: one-lane derivative*). Its weights leave in the same order as
+the final revision's for the same stream in all twelve paced bench runs.
+The base and final revisions and the 1.2 GHz grade are those of release 1.3,
+with netlists and layouts byte-identical. All four are signed off: on a
+clean checkout of `917770a` beside the locked limits, one `make signoff
+SIGNOFF_FLAGS=--release` built the four layouts to GDS and gave `SIGNOFF
 PASS` for each in one pass, with the project's own checks passing, and
 `signoff run --release` then ran on each configuration (run record *Release
-1.3 sign-off*). Nothing is on the pending list.
+1.4 sign-off*). Nothing is on the pending list.
 
-Figures below come from the release 1.3 run; setup at SS and hold at FF
-with 5% OCV, power and drop at TT on the workload run. The base and final
-revisions' repeat release 1.2's, since their netlists and layouts are the
-same.
+Figures below come from the release 1.4 run; setup at SS and hold at FF
+with 5% OCV, power and drop at TT on the workload run. The other three
+repeat release 1.3's, since their netlists and layouts are the same.
 
-| Target | Limit | Base revision | Final revision | Final, 1.2 GHz grade | Source |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz (grade 1.2 GHz), 30 ps uncertainty | +29.3 ps | +21.9 ps | +21.6 ps | sign-off `slack` |
-| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.7 ps | +1.8 ps | sign-off `slack` |
-| Shift mode, setup at SS | 100 MHz | +381.1 ps | +483.3 ps | +437.3 ps | sign-off `slack` |
-| Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | met, same ps | sign-off `sdc`, `constrained` |
-| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off, 41.65 ps at 1.2 GHz) | 15.6 ps | 15.0 ps | 7.9 ps | `make final-checks`, sign-off `clocks` |
-| Lane stage skew, capture against launch at SS | none (plan: gated branches at equal depth) | 4.1 ps at most | 5.0 ps at most | 5.6 ps at most | `make final-checks` |
-| Throughput | 16,000 weights per 1,000 cycles | 16,000 | 16,000, outliers in every block | 16,000 | bench `workload` |
-| Latency, code beat to weights | 12 cycles | 10 | 11 | 11 | bench `workload` |
-| Same ports at every edge as release 1.2's final RTL | grade only | | | 183,524 edges, 12 runs | `make port-trace` |
-| Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 | 3.95, 55,787 um2 | same die | same die, pins and pin order | sign-off `goals`, `frozen` |
-| Utilization in the outline | 51% sets it (base), the others must fit | 51.40% | 52.27% | 52.66% | floorplan check, placement |
-| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters, 6 used | 736 in 32 clusters, SLVT | floorplan check |
-| Layers | signals M1 to M7, power M8 and M9 | met | met | met | sign-off `routing`, floorplan check |
-| SLVT share | 35% of cells at most | 4.5% | 5.5% | 11.9%, none on registers or clocks | floorplan check, final layout |
-| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.52% VDD, 0.51% VSS | 0.72% VDD, 0.68% VSS | sign-off `ir` |
-| Cells after synthesis | 48,000 / 52,000 planned | 27,745 | 30,337 (the layout keeps release 1.1's 30,529 and adds 4) | 31,660 | sign-off `size`, `frozen` |
-| Coverage, lines and branches | 90% | 99.3%, 98.8% | 99.4%, 98.9% | 99.4%, 99.0% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | 29, 19 | sign-off `mutants` |
-| Power at TT | none | 103.6 mW | 105.1 mW | 126.0 mW | sign-off `power` |
+| Target | Limit | Base revision | Final revision | Final, 1.2 GHz grade | One-lane derivative | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz (grade 1.2 GHz), 30 ps uncertainty | +29.3 ps | +21.9 ps | +21.6 ps | +34.8 ps | sign-off `slack` |
+| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.7 ps | +1.8 ps | +3.8 ps | sign-off `slack` |
+| Shift mode, setup at SS | 100 MHz | +381.1 ps | +483.3 ps | +437.3 ps | +511.4 ps | sign-off `slack` |
+| Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | met, same ps | met | sign-off `sdc`, `constrained` |
+| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off, 41.65 ps at 1.2 GHz) | 15.6 ps | 15.0 ps | 7.9 ps | 8.5 ps | `make final-checks`, sign-off `clocks` |
+| Lane stage skew, capture against launch at SS | none (plan: gated branches at equal depth) | 4.1 ps at most | 5.0 ps at most | 5.6 ps at most | 2.1 ps at most | `make final-checks` |
+| Throughput | 16,000 weights per 1,000 cycles (derivative 8,000) | 16,000 | 16,000, outliers in every block | 16,000 | 8,000, outliers in every block | bench `workload` |
+| Latency, code beat to weights | 12 cycles | 10 | 11 | 11 | 12 | bench `workload` |
+| Same ports at every edge as release 1.2's final RTL | grade only | | | 183,524 edges, 12 runs | | `make port-trace` |
+| Same weights in the same order as the final revision | derivative only | | | | 902,784 weights, 12 paced runs | `make weight-trace` |
+| Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 (derivative: aspect only) | 3.95, 55,787 um2 | same die | same die, pins and pin order | its own, 399.6 x 103.68 um, 3.85, frozen | sign-off `goals`, `frozen`, floorplan check |
+| Utilization in the outline | 51% sets it (base and derivative), the others must fit | 51.40% | 52.27% | 52.66% | 51.40% | floorplan check, placement |
+| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters, 6 used | 736 in 32 clusters, SLVT | 432 in 27 clusters | floorplan check |
+| Layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off `routing`, floorplan check |
+| SLVT share | 35% of cells at most | 4.5% | 5.5% | 11.9%, none on registers or clocks | 6.0%, none on registers or clocks | floorplan check, final layout |
+| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.52% VDD, 0.51% VSS | 0.72% VDD, 0.68% VSS | 0.42% VDD, 0.40% VSS | sign-off `ir` |
+| Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,337 (the layout keeps release 1.1's 30,529 and adds 4) | 31,660 | 18,808 | sign-off `size`, `frozen` |
+| Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.3% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off `mutants` |
+| Power at TT | none | 103.6 mW | 105.1 mW | 126.0 mW | 73.4 mW | sign-off `power` |
 
 The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
 27,815 cells with two lanes and 16,587 with one, so two lanes were kept and
@@ -107,8 +108,19 @@ throughput do not change.
 
 Open items and weaknesses:
 
-* Hold slack at FF is thin in all three (4.3, 3.7 and 1.8 ps), in the grade
-  on an input port straight into the fill holding register.
+* Hold slack at FF is thin in all four (4.3, 3.7, 1.8 and 3.8 ps), in the
+  grade on an input port straight into the fill holding register.
+* The derivative's weight comparison with the final revision runs the twelve
+  bench runs paced (`+paced`), which gives both lane counts the same stream.
+  The unpaced runs that sign-off uses follow the clock, so their streams
+  differ between lane counts and only two of them gave equal weights
+  (testbench notes, *Paced runs and weight order*).
+* The derivative's closure was not hard: its first layout met timing. The
+  fixes were for congestion over the library row and for SLVT registers and
+  clock gates, which the floorplan check held only for the grade until it
+  was extended. The final layout has 400 global-route edges over their
+  adjusted capacity (none over the physical one). Its spares have not been
+  used by a fix.
 * The grade's closure was not hard: release 1.2's RTL placed by the present
   flow already passed sign-off's timing at 0.833 ns (+17.4 ps), but only with
   168 SLVT registers and the code stream's logic at mid-strip. The grade's
@@ -118,9 +130,12 @@ Open items and weaknesses:
 * Surviving mutants have their reasons in the testbench notes (*Testbench*,
   in `tb/`): one control mutant in the page sequencer in both revisions,
   and in the final revision's draw one inverted bit of a comparison that
-  cannot change the result, which the release 1.2 run proved equivalent
-  but whose proof does not finish in every run; in the release 1.3 run it
-  survived in the final revision and the grade (29 of 30 caught). Neither
+  cannot change the result, which the release 1.2 and 1.4 runs proved
+  equivalent but whose proof does not finish in every run; in the release
+  1.3 run it survived in the final revision and the grade (29 of 30
+  caught). Mutant 107 of the page sequencer, which the corrected stale copy
+  measure no longer caught, is caught by the fill run's count of copies
+  from the ports in every configuration. Neither
   draw places a mutant in the reserved-bit screen, which was seen to fail
   only on three scratch changes. The grade's draw places none in its early
   sticky and zero logic either, which the bench's arithmetic run and the
@@ -132,11 +147,8 @@ Open items and weaknesses:
 * The sign-off command allows twelve testbench runs, so the reserved-bit
   cases and the base revision's outlier beats run inside the `malformed`
   run rather than as runs of their own.
-* In the simulator the final revision's `fill` run fails on one wait
-  measure, on release 1.1's RTL as well, because its stimulus differs there;
-  it passes in Verilator, which sign-off uses (testbench notes, *Simulator
-  difference*).
-* The sign-off DRC deck samples 113 of the die's 564 windows in a run.
+* The sign-off DRC deck samples 113 of the die's 564 windows in a run (88 of
+  the derivative's 440).
   With further seeds it checked 259 windows of the base layout (release
   1.1's seeds) and 300 of the patched final one, all clean. Eight of the 32
   windows that hold the final revision's patch, most over the page
@@ -153,7 +165,8 @@ Open items and weaknesses:
 * The clock tree is the tree builder's balanced tree, not the plan's
   mid-strip trunk with hand-placed taps. Its root sits about 80 um from the
   west edge and feeds one buffer near mid-strip, and port registers lie
-  within 15.6 ps of the mean (7.9 ps in the grade).
+  within 15.6 ps of the mean (7.9 ps in the grade, 8.5 ps in the
+  derivative).
 * SRAM timing and power rest on typical-only views, so they are estimates.
 
 ## Running it
@@ -174,31 +187,37 @@ the placement checks on the rebuilt release 1.1 layout and the patch of that
 layout, whose rebuild must match its recorded checksum. The 1.2 GHz grade
 gets the sign-off command on its sources, the flow through placement with
 its checks, the floorplan check and the port trace against release 1.2's
-final RTL. `.ci/run` installs what is missing and runs `make ci`.
+final RTL. The one-lane derivative gets the sign-off command on its sources,
+the flow through placement with its checks, the sign-off command's early
+checks, the equivalence of its placed netlist with the RTL, the floorplan
+check and the weight comparison with the final revision. `.ci/run` installs
+what is missing and runs `make ci`.
 
-`REVISION=base` (the default), `REVISION=final` or `REVISION=final_1g2`
-selects the revision of every target below; each has its own build folder,
-`build/base/`, `build/final/` or `build/final_1g2/`.
+`REVISION=base` (the default), `REVISION=final`, `REVISION=final_1g2` or
+`REVISION=final_1l` selects the revision of every target below; each has its
+own build folder, `build/base/`, `build/final/`, `build/final_1g2/` or
+`build/final_1l/`.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/`; in the final revision the stages up to `eco` come from release 1.1 (`make release-1-1`) |
 | `make REVISION=final patch` | the release 1.2 patch of the release 1.1 final layout, `build/final/flow/8_patch.*` |
-| `make layout` | the revision's final layout: `eco` (base and grade) or `patch` (final) |
+| `make layout` | the revision's final layout: `eco` (base, grade and derivative) or `patch` (final) |
 | `make port-trace` | every port of the grade's RTL and of release 1.2's final RTL (commit `a7ba598`) at every clock edge of the twelve bench runs, compared |
+| `make weight-trace` | every weight and `wt_last` of the derivative and of the final revision, in order, over the twelve bench runs paced so that both get the same stream |
 | `make views` | hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
-| `make pictures` | layout pictures, `doc/images/` (base), `doc/images/final/` and `doc/images/final_1g2/` |
-| `make pin-order`, `make compare-lef` | `doc/pin_order.csv` from the three final layouts, and the check that every abstract has the base revision's size and pin set |
-| `make spare-list` | `doc/spares.csv`, every spare cell of the two 1.0 GHz final layouts and whether a change used it, `doc/spares_left.csv`, the counts left, and the grade's `doc/spares_1g2.csv` |
+| `make pictures` | layout pictures, `doc/images/` (base), `doc/images/final/`, `doc/images/final_1g2/` and `doc/images/final_1l/` |
+| `make pin-order`, `make compare-lef` | `doc/pin_order.csv` from the three final layouts in the base outline, and `doc/pin_order_1l.csv` from the derivative's after comparing it with the base revision's order by interface; the check that every abstract in the base outline has the base revision's size and pin set |
+| `make spare-list` | `doc/spares.csv`, every spare cell of the two 1.0 GHz final layouts and whether a change used it, `doc/spares_left.csv`, the counts left, and the grade's and the derivative's lists `doc/spares_1g2.csv` and `doc/spares_1l.csv` |
 | `make equiv-frozen` | the base build against the RTL as frozen |
-| `make signoff` | the three revisions from a clean checkout to GDS with the ECO stage or the patch, the sign-off command (two runs at a time) and the project's own checks, then the comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the four configurations from a clean checkout to GDS with the ECO stage or the patch, the sign-off command (two runs at a time) and the project's own checks, then the comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make lanes` | trial synthesis at one and two lanes |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder. Each stage runs on `THREADS` threads (8 by default).
-A full `make signoff` of the three revisions took 84 minutes on 8 threads in
-the release 1.3 run, with two sign-off runs at a time and another job on the
-machine for part of it.
+A full `make signoff` of the four configurations took 74 minutes on 8
+threads in the release 1.4 run, with two sign-off runs at a time and the CI
+command and a third sign-off run on the machine for part of it.
 
 Tools needed: the sign-off command `signoff`, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
@@ -210,7 +229,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design, one module per file; `OUTLIERS` on the top selects the revision and `SPEED_1G2` the grade |
+| `rtl/` | the design, one module per file; `OUTLIERS` on the top selects the revision, `SPEED_1G2` the grade and `LANES` the lane count |
 | `tb/` | the reference model, the self-checking testbench and the project's own memory and clock-gate models |
 | `tests/` | unit tests, the four-state reset bench, the scan shift bench, the port trace and the planted faults |
 | `constraints/` | constraints of the `func` and `shift` modes |
@@ -218,7 +237,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | `scripts/` | the project's own checks and record scripts |
 | `tools/` | tool command lines, synthesis script and tool notes |
 | `signoff/` | a sign-off configuration per revision and the locked limits |
-| `designs/` | the design descriptions of the final revision and the grade (the base's is `design.json`) |
+| `designs/` | the design descriptions of the final revision, the grade and the derivative (the base's is `design.json`) |
 | `doc/` | specification, plan, design review, integration notes, release notes, pictures and pin order |
 | `runs/` | the run table, a record of each run that decided something, and `runs/signoff.csv` |
 
@@ -232,7 +251,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
 * *Design review*: the findings on the plan and the tests and runs that
   cover them.
 * *Utrera-CBD integration notes*: what the tile needs, by revision.
-* *Utrera-CBD release notes*: what releases 1.0 to 1.3 hold and what they
+* *Utrera-CBD release notes*: what releases 1.0 to 1.4 hold and what they
   do not.
 
 ## Integration in short
@@ -240,13 +259,16 @@ is read from `$FLOW_HOME/platforms/asap7`.
 * Pins sit on the west edge (ring in, code stream, clocks and test, page
   fill) and the east edge (ring out, weights, scan out), in the order of
   `doc/pin_order.csv`, the same for every revision and the grade. The north and south
-  edges carry none.
+  edges carry none. The one-lane derivative is a block of its own,
+  399.6 x 103.68 um, with the same order by interface and its pins in
+  `doc/pin_order_1l.csv`.
 * The supply pins are the M9 straps. Signals use M1 to M7.
 * After a core reset the code stream must restart at the first header of a
   layer, and pages whose fill was in progress must be loaded again.
 * A final-format stream must go only to the final revision, with header
-  bits 31:30 and 63:59 at 0; the ID register reads 0x43424401 (base) or
-  0x43424403 (final, release 1.2, and its 1.2 GHz grade).
+  bits 31:30 and 63:59 at 0; the ID register reads 0x43424401 (base),
+  0x43424403 (final, release 1.2, and its 1.2 GHz grade) or 0x43424413 (the
+  one-lane derivative).
 * The 1.2 GHz grade keeps the port budgets in picoseconds, so the tile's own
   paths keep 450, 500 and 350 ps at 0.833 ns.
 * The block's own static drop (0.57% at most at 1.0 GHz, 0.72% in the
