@@ -104,3 +104,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 3.6
 max = 4.4
+
+# its own outline: 51% utilization of its scan-inserted netlist, fixed at its RTL freeze
+# (die 399.600 x 103.680 um)
+[[goal]]
+figure = "die_area_um2"
+min = 41424
+max = 41437
