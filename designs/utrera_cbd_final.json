@@ -4,6 +4,7 @@
     "rtl/cbd_sync.sv",
     "rtl/cbd_reset_sync.sv",
     "rtl/cbd_clock_gate.sv",
+    "rtl/cbd_macro_clock_gate.sv",
     "rtl/cbd_sram_library.sv",
     "rtl/cbd_sram_gather.sv",
     "rtl/cbd_input_fifo.sv",
@@ -21,7 +22,8 @@
   ],
   "inc": [],
   "defines": {
-    "CBD_OUTLIERS": 1
+    "CBD_OUTLIERS": 1,
+    "CBD_MACRO_GATES": 1
   },
   "clocks": [
     {

@@ -4,6 +4,7 @@
     "rtl/cbd_sync.sv",
     "rtl/cbd_reset_sync.sv",
     "rtl/cbd_clock_gate.sv",
+    "rtl/cbd_macro_clock_gate.sv",
     "rtl/cbd_sram_library.sv",
     "rtl/cbd_sram_gather.sv",
     "rtl/cbd_input_fifo.sv",

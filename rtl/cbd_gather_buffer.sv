@@ -7,10 +7,12 @@
 
 module cbd_gather_buffer #(
   parameter int LANES = 2,
-  parameter int SCALE_COPIES = 1
+  parameter int SCALE_COPIES = 1,
+  parameter bit MACRO_GATES = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // issue register
   input  logic                  issue_valid,
@@ -102,13 +104,16 @@ module cbd_gather_buffer #(
           address_q <= write_here ? write_row : issue_codes[16 * lane + 8 * codebook +: 8];
         end
 
-        cbd_sram_gather u_sram (
-          .clk  (clk),
-          .ce   (enable_q),
-          .we   (write_q),
-          .addr (address_q),
-          .wdata(copy_data[128 * codebook +: 128]),
-          .rdata(read_data[half][codebook][lane])
+        cbd_sram_gather #(
+          .CLOCK_GATE(MACRO_GATES)
+        ) u_sram (
+          .clk    (clk),
+          .scan_en(scan_en),
+          .ce     (enable_q),
+          .we     (write_q),
+          .addr   (address_q),
+          .wdata  (copy_data[128 * codebook +: 128]),
+          .rdata  (read_data[half][codebook][lane])
         );
       end
     end

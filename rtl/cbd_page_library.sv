@@ -1,6 +1,8 @@
 // Page library: four page macros, the fill holding register and the copy register
 
-module cbd_page_library (
+module cbd_page_library #(
+  parameter bit MACRO_GATES = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -72,13 +74,16 @@ module cbd_page_library (
     assign write_here = fill_write && holding_addr_q[9:8] == 2'(page);
     assign read_here = library_read && library_page == 2'(page);
 
-    cbd_sram_library u_sram (
-      .clk  (clk),
-      .ce   (write_here || read_here),
-      .we   (write_here),
-      .addr (write_here ? holding_addr_q[7:0] : library_row),
-      .wdata(holding_data_q),
-      .rdata(read_data[page])
+    cbd_sram_library #(
+      .CLOCK_GATE(MACRO_GATES)
+    ) u_sram (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (write_here || read_here),
+      .we     (write_here),
+      .addr   (write_here ? holding_addr_q[7:0] : library_row),
+      .wdata  (holding_data_q),
+      .rdata  (read_data[page])
     );
   end
 

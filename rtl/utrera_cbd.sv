@@ -20,10 +20,18 @@
 `define CBD_LANES 2
 `endif
 
+// Macro clock gates
+// CBD_MACRO_GATES at 1 gives every macro a clock gate enabled with its chip
+// enable. The ports see the same values on the same edges either way.
+`ifndef CBD_MACRO_GATES
+`define CBD_MACRO_GATES 0
+`endif
+
 module utrera_cbd #(
   parameter int LANES = `CBD_LANES,
   parameter bit OUTLIERS = 1'(`CBD_OUTLIERS),
-  parameter bit SPEED_1G2 = 1'(`CBD_SPEED_1G2)
+  parameter bit SPEED_1G2 = 1'(`CBD_SPEED_1G2),
+  parameter bit MACRO_GATES = 1'(`CBD_MACRO_GATES)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -258,7 +266,9 @@ module utrera_cbd #(
   // Page library
   logic [255:0] copy_data;
 
-  cbd_page_library u_page_library (
+  cbd_page_library #(
+    .MACRO_GATES(MACRO_GATES)
+  ) u_page_library (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
@@ -290,10 +300,12 @@ module utrera_cbd #(
 
   cbd_gather_buffer #(
     .LANES       (LANES),
-    .SCALE_COPIES(SCALE_COPIES)
+    .SCALE_COPIES(SCALE_COPIES),
+    .MACRO_GATES (MACRO_GATES)
   ) u_gather_buffer (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_half   (issue_half),
     .issue_codes  (issue_codes),
