@@ -45,10 +45,9 @@ $(error REVISION must be base, final, final_1g2 or final_1l, not '$(REVISION)')
 endif
 override BUILD := build/$(REVISION)
 
-# The revision's final layout: the ECO stage of a full layout, and the final
-# revision's patch of the release 1.1 layout
+# The revision's final layout: the ECO stage of its full layout
 LAYOUT_base := 7_eco
-LAYOUT_final := 8_patch
+LAYOUT_final := 7_eco
 LAYOUT_final_1g2 := 7_eco
 LAYOUT_final_1l := 7_eco
 LAYOUT := $(LAYOUT_$(REVISION))
@@ -122,7 +121,6 @@ lanes: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 	$(call SYNTH,$(BUILD)/lanes/2,2,$(DEFINES)) 2>&1 | tee $(BUILD)/lanes/2/synth.log
 	cat $(BUILD)/lanes/1/summary.txt $(BUILD)/lanes/2/summary.txt
 
-ifneq ($(REVISION),final)
 # Floorplan, with the scan swap
 $(eval $(call stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SETUP) $(CONSTRAINTS) \
 	flow/floorplan.tcl flow/outlines.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
@@ -169,48 +167,6 @@ $(FLOW_BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,eco)
 eco: $(FLOW_BUILD)/7_eco.odb
 
-else
-# Release 1.1 layout of the final revision
-# Release 1.2 changes the final revision by a patch on the signed-off layout
-# of release 1.1. That layout is rebuilt by make from release 1.1's own
-# sources, taken from this repository's history, and its DEF must match the
-# checksum recorded from release 1.1. The rebuild runs on 8 threads, as the
-# checksum did, and its floorplan, placement and final layout stand in for
-# this revision's stages.
-RELEASE_1_1_COMMIT ?= bd31ad4
-RELEASE_1_1_DIR := $(BUILD)/release_1_1
-RELEASE_1_1_FILES := 1_floorplan.odb 1_floorplan.def 2_place.odb 2_place.def scan_chains.txt \
-	7_eco.odb 7_eco.def 7_eco.v 7_eco.gds
-.PHONY: release-1-1
-release-1-1:
-	@if ! git rev-parse -q --verify '$(RELEASE_1_1_COMMIT)^{commit}' >/dev/null; then \
-		echo "release-1-1: FAIL, commit $(RELEASE_1_1_COMMIT) of release 1.1 is not in the history of this clone" >&2; \
-		exit 1; \
-	fi
-	mkdir -p $(RELEASE_1_1_DIR)
-	git archive '$(RELEASE_1_1_COMMIT)' | tar -x -C $(RELEASE_1_1_DIR)
-	$(MAKE) -C $(RELEASE_1_1_DIR) REVISION=final THREADS=8 eco
-	cd $(RELEASE_1_1_DIR) && md5sum -c $(abspath flow/release_1_1_final.md5)
-	@mkdir -p $(FLOW_BUILD)
-	for file in $(RELEASE_1_1_FILES); do \
-		cmp -s $(RELEASE_1_1_DIR)/build/final/flow/$$file $(FLOW_BUILD)/$$file || \
-			cp $(RELEASE_1_1_DIR)/build/final/flow/$$file $(FLOW_BUILD)/$$file; \
-	done
-
-$(addprefix $(FLOW_BUILD)/,$(RELEASE_1_1_FILES)): release-1-1
-	@test -s $@
-floorplan: $(FLOW_BUILD)/1_floorplan.odb
-place: $(FLOW_BUILD)/2_place.odb
-eco: $(FLOW_BUILD)/7_eco.odb
-
-# Patch of the release 1.1 layout
-$(eval $(call stamp,patch,$(FLOW_BUILD)/7_eco.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/patch.tcl flow/gds_merge.py))
-$(FLOW_BUILD)/8_patch.odb: $(STAMPS)/patch.md5
-	$(call run_stage,patch)
-patch: $(FLOW_BUILD)/8_patch.odb
-
-endif
-
 # Hand-off views
 # Each corner is written in a session of its own. The slow session, which
 # runs last, also writes the layout views, the SPEF and both modes' SDC.
@@ -236,13 +192,6 @@ $(IMAGES)/final.png: $(FLOW_BUILD)/$(LAYOUT).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FLOW_BUILD)/$(LAYOUT).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl
 pictures: $(IMAGES)/placed.png $(IMAGES)/final.png
-ifeq ($(REVISION),final)
-$(IMAGES)/patch.png: $(FLOW_BUILD)/8_patch.odb flow/picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_BUILD)/8_patch.def PICTURE_PATCH=$(FLOW_BUILD)/reports/8_patch_nets.txt PICTURE_PNG=$@ \
-		$(PICTURE) flow/picture.tcl
-pictures: $(IMAGES)/patch.png
-endif
 
 # CI flow
 # Synthesis through placement, then the placed design must have no
@@ -289,9 +238,6 @@ early: $(FLOW_BUILD)/2_place.odb
 # floorplan. The one-lane derivative has an outline of its own.
 ifneq ($(filter final final_1g2,$(REVISION)),)
 CHECK_FROZEN := CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def
-ifeq ($(REVISION),final)
-CHECK_SPARES_USED := CHECK_SPARES_USED=$(FLOW_BUILD)/reports/8_patch_spares.txt
-endif
 ifeq ($(BASE_READY),)
 floorplan-check final-checks: base-floorplan
 endif
@@ -315,15 +261,15 @@ bench:
 
 # Checks on every landing
 # Every check on every revision takes over 20 minutes on 8 threads, so the
-# final revision gets only sign-off's checks of the sources, the placement
-# checks on the release 1.1 layout and the patch, which rebuilds that layout
-# and compares its checksum. The grade gets the checks of the sources, its
-# placement and floorplan checks, and the port trace against release 1.2.
+# final revision gets the checks of the sources, its placement with the
+# equivalence and floorplan checks, and the port trace against release 1.4.
+# The grade gets the checks of the sources, its placement and floorplan
+# checks, and the port trace against release 1.2.
 # The derivative gets the checks of the sources, its placement with the
 # early sign-off, equivalence and floorplan checks, and the weight comparison
 # with the two-lane final revision.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
-	$(addprefix final:,bench ci-flow layout) \
+	$(addprefix final:,bench ci-flow equiv floorplan-check port-trace) \
 	$(addprefix final_1g2:,bench ci-flow floorplan-check port-trace) \
 	$(addprefix final_1l:,bench ci-flow equiv early floorplan-check weight-trace)
 ci:
@@ -346,7 +292,7 @@ ci:
 # The project's own checks of the final layout, after sign-off has extracted it
 final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 	status=0; \
-	$(CHECK_SPARES_USED) CHECK_DEF=$(FLOW_BUILD)/$(LAYOUT).def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
+	CHECK_DEF=$(FLOW_BUILD)/$(LAYOUT).def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	bash tools/xprop.sh $(FLOW_BUILD)/$(LAYOUT).v $(BUILD)/xprop_final || status=1; \
 	bash tools/scan_shift.sh $(FLOW_BUILD)/$(LAYOUT).v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
@@ -365,14 +311,12 @@ endif
 endif
 
 # Sign-off of one revision: layout to GDS with the ECO, views, pictures, the
-# sign-off command, then the project's own checks. The final revision's
-# layout does not need its synthesized netlist, but sign-off compares with
-# it, so it is built here too.
+# sign-off command, then the project's own checks.
 # Make runs a line that holds $(MAKE) even under -n, so the sign-off command
 # has a line of its own and 'make -n signoff' starts no sign-off run.
 revision-signoff: synth layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
-	$(if $(filter final_1g2,$(REVISION)),$(MAKE) port-trace || touch $(SIGNOFF_OUT).failed)
+	$(if $(filter final final_1g2,$(REVISION)),$(MAKE) port-trace || touch $(SIGNOFF_OUT).failed)
 	$(if $(filter final_1l,$(REVISION)),$(MAKE) weight-trace || touch $(SIGNOFF_OUT).failed)
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
@@ -443,25 +387,32 @@ compare-lef:
 clean:
 	rm -rf $(BUILD)
 
-# Port traces of release 1.2's RTL and this RTL, compared at every rising
-# edge of clk and ring_clk in every bench run: the 1.2 GHz grade must keep
-# the final revision's cycle behavior
+# Port traces of a released RTL and this RTL, compared at every rising edge of
+# clk and ring_clk in every bench run: the 1.2 GHz grade must keep release
+# 1.2's cycle behavior, and the final revision with its macro clock gates
+# release 1.4's
 RELEASE_1_2_COMMIT ?= a7ba598
-PORT_TRACE_DIR := build/final_1g2/port_trace
+RELEASE_1_4_COMMIT ?= 917770a
+TRACE_COMMIT_final := $(RELEASE_1_4_COMMIT)
+TRACE_COMMIT_final_1g2 := $(RELEASE_1_2_COMMIT)
+TRACE_COMMIT := $(TRACE_COMMIT_$(REVISION))
+PORT_TRACE_DIR := $(BUILD)/port_trace
 .PHONY: port-trace
-ifeq ($(REVISION),final_1g2)
+ifneq ($(TRACE_COMMIT),)
 port-trace:
-	@if ! git rev-parse -q --verify '$(RELEASE_1_2_COMMIT)^{commit}' >/dev/null; then \
-		echo "port-trace: FAIL, commit $(RELEASE_1_2_COMMIT) of release 1.2 is not in the history of this clone" >&2; \
+	@if ! git rev-parse -q --verify '$(TRACE_COMMIT)^{commit}' >/dev/null; then \
+		echo "port-trace: FAIL, commit $(TRACE_COMMIT) of the released RTL is not in the history of this clone" >&2; \
 		exit 1; \
 	fi
 	rm -rf $(PORT_TRACE_DIR)/ref_rtl
 	mkdir -p $(PORT_TRACE_DIR)/ref_rtl
-	git archive '$(RELEASE_1_2_COMMIT)' rtl | tar -x -C $(PORT_TRACE_DIR)/ref_rtl --strip-components=1
-	bash scripts/port_trace.sh $(PORT_TRACE_DIR)/ref_rtl CBD_OUTLIERS=1 rtl '$(DEFINES)' $(PORT_TRACE_DIR)
+	git archive '$(TRACE_COMMIT)' rtl | tar -x -C $(PORT_TRACE_DIR)/ref_rtl --strip-components=1
+	DESIGN_JSON=$(DESIGN_JSON) TRACE_SIDE=$(REVISION) \
+		bash scripts/port_trace.sh $(PORT_TRACE_DIR)/ref_rtl CBD_OUTLIERS=1 rtl '$(DEFINES)' $(PORT_TRACE_DIR)
 else
 port-trace:
 	$(MAKE) REVISION=final_1g2 port-trace
+	$(MAKE) REVISION=final port-trace
 endif
 
 # Weights of the one-lane derivative and of the two-lane final revision, both

@@ -69,9 +69,10 @@ set_wire_rc -clock -layer M5
 # Cells kept out of repair
 # DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the lower metals.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-# In the 1.2 GHz grade and the one-lane derivative SLVT is kept for logic on
-# failing cones, so repair may not swap a register or clock gate to it.
-if {$revision in {final_1g2 final_1l}} {
+# In the final revision, the 1.2 GHz grade and the one-lane derivative SLVT
+# is kept for logic on failing cones, so repair may not swap a register or
+# clock gate to it.
+if {$revision in {final final_1g2 final_1l}} {
   set_dont_use {*DFF*_SL SDF*_SL ICG*_SL}
 }
 

@@ -263,9 +263,9 @@ if {[catch {
     set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
     result [expr {$cells > 0 && $share <= 35.0}] slvt "$slvt of $cells logic cells are SLVT, [format %.1f $share]% (at most 35)"
 
-    # The grade and the derivative keep SLVT off registers, clock gates and
-    # clock buffers.
-    if {[setting FLOW_REVISION base] in {final_1g2 final_1l}} {
+    # The final revision, the grade and the derivative keep SLVT off
+    # registers, clock gates and clock buffers.
+    if {[setting FLOW_REVISION base] in {final final_1g2 final_1l}} {
         set barred {}
         foreach inst [$block getInsts] {
             set name [[$inst getMaster] getName]

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Port traces of two RTL versions, compared edge by edge: scripts/port_trace.sh [--weights] REF_RTL_DIR REF_DEFINES OTHER_RTL_DIR OTHER_DEFINES OUT_DIR
 # With --weights the runs are paced and only the weights transferred at the weight port are compared, in order.
+# TRACE_SIDE names the second side in the messages (grade where unset).
 set -uo pipefail
 
 mode=ports
 tag=port_trace
-sides=(reference grade)
+sides=(reference "${TRACE_SIDE:-grade}")
 if [[ ${1:-} == --weights ]]; then
     mode=weights
     tag=weight_trace
@@ -146,23 +147,24 @@ def lines(path):
 
 def compare(paths, edges):
     """First difference of two traces, or why they cannot be compared, or None."""
-    reference, grade = (lines(path) for path in paths)
-    columns, grade_columns = next(reference, None), next(grade, None)
-    if columns is None or grade_columns is None:
+    reference, other = (lines(path) for path in paths)
+    columns, other_columns = next(reference, None), next(other, None)
+    if columns is None or other_columns is None:
         return "a trace is empty"
-    if columns != grade_columns:
+    if columns != other_columns:
         return "the traces name different ports"
-    for left, right in zip(reference, grade):
+    for left, right in zip(reference, other):
         if left[:2] != right[:2]:
-            return f"first difference: reference {left[1]} edge at {left[0]} ps, grade {right[1]} edge at {right[0]} ps"
+            return (f"first difference: {sides[0]} {left[1]} edge at {left[0]} ps, "
+                    f"{sides[1]} {right[1]} edge at {right[0]} ps")
         if left != right:
-            ports = [f"{port} reference {value} grade {other}"
-                     for port, value, other in zip(columns[2:], left[2:], right[2:]) if value != other]
+            ports = [f"{port} {sides[0]} {value} {sides[1]} {value_other}"
+                     for port, value, value_other in zip(columns[2:], left[2:], right[2:]) if value != value_other]
             return f"first difference at {left[0]} ps, {left[1]} edge {edges[left[1]] + 1}: " + "; ".join(ports)
         edges[left[1]] += 1
-    left, right = next(reference, None), next(grade, None)
+    left, right = next(reference, None), next(other, None)
     if left or right:
-        longer, edge = ("reference", left) if left else ("grade", right)
+        longer, edge = (sides[0], left) if left else (sides[1], right)
         return f"first difference: only the {longer} trace goes on, {edge[1]} edge at {edge[0]} ps"
     if edges["clk"] + edges["ring_clk"] == 0:
         return "no edge traced"

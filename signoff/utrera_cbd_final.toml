@@ -5,16 +5,20 @@ patience = 3
 
 [files]
 synth = "build/final/synth/utrera_cbd.v"
-def = "build/final/flow/8_patch.def"
-gds = "build/final/flow/8_patch.gds"
+def = "build/final/flow/7_eco.def"
+gds = "build/final/flow/7_eco.gds"
 
-# Release 1.2 is a patch of the release 1.1 layout, whose outline and pins
-# are the base revision's
+# Release 1.5 lays the final revision out anew, with its macro clock gates,
+# in the outline and pin set of the base revision
 [frozen]
-start = "build/final/flow/7_eco.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the tile integrates against the outline, pin shapes and pin order of release 1.1, which are the base revision's; the patch adds four cells where fill was and routes its nets on M2 to M7, so the vias to M8 and the supply straps on M8 and M9 stay as they are"
+start = "build/base/flow/7_eco.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the tile integrates against one outline, pin shapes and pin order for every revision and grade"
+
+# power at TT over the workload run, after the macro clock gates
+[[goal]]
+figure = "power_mw"
+max = 86.0
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -73,47 +77,55 @@ reason = "the synchronizer output falls at once on assertion and every other flo
 [[fault]]
 name = "pin_on_north_edge"
 build = "python3 tests/faults/pin_to_north.py build/final/flow/2_place.def code_tvalid"
-command = "CHECK_DEF=build/final/flow/2_place.def CHECK_BASE_DEF=build/final/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final/faults/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+command = "FLOW_REVISION=final CHECK_DEF=build/final/flow/2_place.def CHECK_BASE_DEF=build/final/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final/faults/check_floorplan.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
 says = "FAIL  pin_edges"
 needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
 
 [[fault]]
 name = "spare_of_wrong_type"
 build = "python3 tests/faults/swap_spare_type.py build/final/flow/2_place.def spare_east_0_XOR2x1_0 XNOR2x1_ASAP7_75t_R"
-command = "CHECK_DEF=build/final/flow/2_place.def CHECK_BASE_DEF=build/final/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final/faults/check_spares.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
+command = "FLOW_REVISION=final CHECK_DEF=build/final/flow/2_place.def CHECK_BASE_DEF=build/final/flow/1_floorplan.def CHECK_FROZEN_DEF=build/base/flow/1_floorplan.def CHECK_REPORT=build/final/faults/check_spares.rpt openroad -exit -no_splash scripts/check_floorplan.tcl"
 says = "FAIL  spares"
 needs = ["build/final/flow/2_place.def", "build/final/flow/1_floorplan.def", "build/base/flow/1_floorplan.def"]
 
 [[fault]]
 name = "wt_last_without_reset"
-build = "python3 tests/faults/rewire_register.py build/final/flow/8_patch.v wt_last D"
-command = "THREADS=1 bash tools/xprop.sh build/final/flow/8_patch.v build/final/faults/xprop"
+build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v wt_last D"
+command = "THREADS=1 bash tools/xprop.sh build/final/flow/7_eco.v build/final/faults/xprop"
 says = "wt_last x"
-needs = ["build/final/flow/8_patch.v"]
+needs = ["build/final/flow/7_eco.v"]
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/rewire_register.py build/final/flow/8_patch.v 'scan_out[2]' SE \"1'b0\""
-command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/8_patch.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
+build = "python3 tests/faults/rewire_register.py build/final/flow/7_eco.v 'scan_out[2]' SE \"1'b0\""
+command = "THREADS=1 bash tools/scan_shift.sh build/final/flow/7_eco.v build/final/flow/scan_chains.txt build/final/faults/scan_shift"
 says = "came out as"
-needs = ["build/final/flow/8_patch.v"]
+needs = ["build/final/flow/7_eco.v"]
 
 # Sign-off leaves its own run folder, parasitics included, out of a fault's
 # copy, so the skew is measured on the hand-off SPEF at both corners here.
 [[fault]]
 name = "late_port_register_clock"
 build = "python3 tests/faults/slow_port_clock.py wt_last build/final/views/utrera_cbd.spef"
-command = "mkdir -p build/final/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/final/flow/8_patch.def build/final/faults/parasitics build/final/faults/clock_skew.rpt"
+command = "mkdir -p build/final/faults/parasitics && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/SS.spef && ln -sf ../../views/utrera_cbd.spef build/final/faults/parasitics/FF.spef && bash scripts/clock_skew.sh build/final/flow/7_eco.def build/final/faults/parasitics build/final/faults/clock_skew.rpt"
 says = "FAIL  SS clk:"
-needs = ["build/final/flow/8_patch.def", "build/final/views/utrera_cbd.spef"]
+needs = ["build/final/flow/7_eco.def", "build/final/views/utrera_cbd.spef"]
+
+# The final revision's cycle behavior against release 1.4's final RTL
+[[fault]]
+name = "weight_last_one_cycle_late"
+build = "python3 tests/faults/delay_port.py rtl/utrera_cbd.sv wt_last"
+command = "DESIGN_JSON=designs/utrera_cbd_final.json TRACE_SIDE=final bash scripts/port_trace.sh build/final/port_trace/ref_rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_MACRO_GATES=1' build/final/faults/port_trace"
+says = "port_trace: FAIL"
+needs = ["build/final/port_trace/ref_rtl/utrera_cbd.sv"]
 
 # The pin order and the abstract of the final revision against the base's
 [[fault]]
 name = "pin_order_swapped"
-build = "python3 tests/faults/swap_pins.py build/final/flow/8_patch.def code_tvalid code_tlast"
-command = "mkdir -p build/final/faults && python3 scripts/pin_order.py build/base/flow/7_eco.def build/final/flow/8_patch.def build/final/faults/pin_order.csv"
+build = "python3 tests/faults/swap_pins.py build/final/flow/7_eco.def code_tvalid code_tlast"
+command = "mkdir -p build/final/faults && python3 scripts/pin_order.py build/base/flow/7_eco.def build/final/flow/7_eco.def build/final/faults/pin_order.csv"
 says = "differences between the layouts"
-needs = ["build/base/flow/7_eco.def", "build/final/flow/8_patch.def"]
+needs = ["build/base/flow/7_eco.def", "build/final/flow/7_eco.def"]
 
 [[fault]]
 name = "lef_pin_moved"
