@@ -63,6 +63,21 @@ buffer_ports -inputs -outputs
 read_sdc $sdc
 repair_design_all_nets -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_last_gasp
+
+# Ports that repair left bare
+# Setup repair may take out the buffer of a port that drives the reset
+# synchronizer, and sign-off asks for a buffer or inverter wherever a port
+# meets logic, so such a port gets its buffer back.
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 1 &&
+      [regexp {^(BUF|INV)} [get_property [get_cells -of_objects $loads] ref_name]]} continue
+  if {[llength $loads] == 0} continue
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_[get_full_name $port] -net_name port_[get_full_name $port]
+  puts "Port [get_full_name $port]: buffer added after repair"
+}
+
 detailed_placement
 improve_placement
 check_placement
