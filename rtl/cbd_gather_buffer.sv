@@ -120,7 +120,23 @@ module cbd_gather_buffer #(
   end
 
   // Half select into the capture register
-  always_ff @(posedge clk) begin
+  // With the macro gates the capture register loads only when a read
+  // returns. Its data is used only then, and its 528 flops otherwise took
+  // the clock on every cycle.
+  logic capture_clk;
+
+  if (MACRO_GATES) begin : g_capture_gate
+    cbd_clock_gate u_capture_gate (
+      .clk        (clk),
+      .enable     (read_valid_q),
+      .test_enable(scan_en),
+      .gated_clk  (capture_clk)
+    );
+  end else begin : g_capture_clock
+    assign capture_clk = clk;
+  end
+
+  always_ff @(posedge capture_clk) begin
     capture_scale <= {SCALE_COPIES{read_scale_q}};
     for (int lane = 0; lane < LANES; lane++) begin
       capture_a[128 * lane +: 128] <= read_data[read_half_q][0][lane];

@@ -94,8 +94,10 @@ if {[catch {
             if {$library != 4 || $macro_lanes == 0 || $gather != 4 * $macro_lanes} {
                 error "found $library library and $gather gather macros, not 4 and 4 a lane"
             }
+            set macro_names {}
             foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
                 lappend macros [mid_arrival [get_pins -of_objects $cell -filter "name == clk"]]
+                lappend macro_names [get_full_name $cell]
             }
             if {[llength $macros] != $library + $gather} {
                 error "found [llength $macros] macro clock pins, not [expr {$library + $gather}]"
@@ -103,6 +105,9 @@ if {[catch {
             set leads [lmap time $macros { expr {$average - $time} }]
             puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps ahead of the register mean" \
                 $corner $clock [llength $macros] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+            foreach name $macro_names lead $leads {
+                puts [format "%s %s: macro %s %.1f ps ahead" $corner $clock $name $lead]
+            }
         }
 
         # Lane stages
