@@ -95,9 +95,12 @@ if {[catch {
                 error "found $library library and $gather gather macros, not 4 and 4 a lane"
             }
             set macro_names {}
+            set macro_slews {}
             foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
-                lappend macros [mid_arrival [get_pins -of_objects $cell -filter "name == clk"]]
+                set pin [get_pins -of_objects $cell -filter "name == clk"]
+                lappend macros [mid_arrival $pin]
                 lappend macro_names [get_full_name $cell]
+                lappend macro_slews [get_property $pin slew_max_rise]
             }
             if {[llength $macros] != $library + $gather} {
                 error "found [llength $macros] macro clock pins, not [expr {$library + $gather}]"
@@ -105,8 +108,8 @@ if {[catch {
             set leads [lmap time $macros { expr {$average - $time} }]
             puts [format "%s %s: %d macro clock pins, %.1f to %.1f ps ahead of the register mean" \
                 $corner $clock [llength $macros] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-            foreach name $macro_names lead $leads {
-                puts [format "%s %s: macro %s %.1f ps ahead" $corner $clock $name $lead]
+            foreach name $macro_names lead $leads slew $macro_slews {
+                puts [format "%s %s: macro %s %.1f ps ahead, edge %.1f ps" $corner $clock $name $lead $slew]
             }
         }
 
