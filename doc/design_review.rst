@@ -9,10 +9,12 @@ architecture, so its specification and plan were reviewed again in the same
 way, by a reviewer who had no part in them, which added the cases F1 to F5.
 Release 1.2 makes the final revision take a header with a reserved bit set
 as malformed. That change was worked through in the same way against its
-RTL. None of the cases failed, and C1 records the cases worked. Each row
-gives the failing case, its severity, what the design does about it and the
-test or run that covers it. Test names are runs of the top-level testbench
-(``+test=NAME``).
+RTL. None of the cases failed, and C1 records the cases worked. The
+1.2 GHz grade, the one-lane derivative and the power recovery of the final
+revision were each reviewed on their own, and their rows are in the
+sections after the findings. Each row gives the failing case, its severity,
+what the design does about it and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``).
 
 Findings
 --------
@@ -394,3 +396,60 @@ power and the cell estimate were traced and held.
      - the derivative's floorplan record and global-route congestion map
        (run record *Release 1.4: one-lane derivative*, section *Outline and
        global route*)
+
+Power recovery of the final revision
+------------------------------------
+
+The plan's section on the power recovery of the final revision was reviewed
+by one reviewer, with the requirements, the plan, the limits, the macro
+views and the RTL, testbench and records of release 1.4, looking for faults
+in ordinary operation, at limits and mode changes, and against the budgets.
+The gates' enable timing, read data after an idle cycle, reset, the
+four-state check, scan shift, a fill and a copy in the same cycle, the ring
+reads, the power breakdown (56.0, 32.3, 1.5 and about 15.3 mW) and the
+outline, pin, SLVT, cell and drop figures were traced and held. Two faults
+were found, and each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate built from ``cbd_clock_gate`` (``ICGx1``) driving one 25 fF
+       macro clock pin takes about 135 ps at SS and gives an edge of about
+       280 ps, past the views' 227 ps. The 50 ps lead that the clock tree
+       gives the macro pins would sit behind the gate. The macro pins would
+       then arrive about 90 ps late at SS and 12 ps late at FF, and 2,168
+       macro inputs would need hold cells in the band, where hold at FF is
+       +3.7 ps.
+     - serious
+     - The gate is an ``ICGx4``, sized for the pin (about 82 ps at SS and a
+       138 ps edge). The 50 ps lead is held at the macro clock pin by
+       placing the gate's clock input earlier on the tree by the gate's own
+       delay. Each macro pin's lead at SS and FF and the hold cells on
+       macro inputs are recorded beside release 1.4's (plan, *Power
+       recovery of the final revision*, *Gate size and macro lead*).
+     - the clock report's macro lead per pin at SS and FF, sign-off hold at
+       FF and the count of hold cells on macro inputs, in release 1.5
+       sign-off of ``utrera_cbd_final`` (run record *Release 1.5 power
+       recovery*)
+   * - P2
+     - The saving (8 to 14 mW) and the target (96.0 mW) were first taken
+       from the decode cycles only. Sign-off averages over the whole
+       workload run of 6,973 cycles, with the fill of 1,024 writes and nine
+       copies, where the gates save about 9.5 mW (library) and 13.2 mW
+       (gather), about 82 mW in all. The library gates alone (95.6 mW)
+       would have met 96.0 mW with every gather gate stuck open.
+     - serious
+     - The saving is counted from the enable counts of the run that
+       sign-off measures. The target is at most 86.0 mW, which needs both
+       sets of gates, and each macro's clock power in sign-off's
+       per-instance report is checked against its enable count.
+     - sign-off ``power`` of the final revision and the per-macro table of
+       enable counts and clock power, in release 1.5 sign-off of
+       ``utrera_cbd_final`` (run record *Release 1.5 power recovery*)

@@ -125,11 +125,11 @@ Figure                                 Final, 1.0 GHz          Final, 1.2 GHz gr
 Port budgets, func (code, fill,        450, 500, 350, 500 ps   the same
 weights, other)
 Ring ports, every port in shift        4 ns                    4 ns
-``clk`` insertion at SS / FF           364.8 / 228.1 ps        359.5 / 224.4 ps
-``ring_clk`` insertion at SS / FF      196.0 / 122.3 ps        121.6 / 73.8 ps
-Power at TT, workload                  105.1 mW                126.0 mW
-Static drop VDD / VSS                  0.52% / 0.51%           0.72% / 0.68%
-Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.28% / 2.32%
+``clk`` insertion at SS / FF           360.7 / 221.0 ps        359.5 / 224.4 ps
+``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         121.6 / 73.8 ps
+Power at TT, workload                  81.8 mW                 126.0 mW
+Static drop VDD / VSS                  0.55% / 0.37%           0.72% / 0.68%
+Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.28% / 2.32%
 =====================================  ======================  ======================
 
 The budgets stay in picoseconds because they are the tile's own paths. At
@@ -168,11 +168,11 @@ Throughput, workload run               16,000 per 1,000        8,000 per 1,000 c
 Latency, code beat to its weights      11 cycles (limit 12)    12 cycles (limit 12)
 ID register                            0x43424403              0x43424413
 Signal pins, west / east               398 / 316               398 / 188
-``clk`` insertion at SS / FF           364.8 / 228.1 ps        306.6 / 188.0 ps
-``ring_clk`` insertion at SS / FF      196.0 / 122.3 ps        86.1 / 52.6 ps
-Power at TT, workload                  105.1 mW                73.4 mW
-Static drop VDD / VSS                  0.52% / 0.51%           0.42% / 0.40%
-Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.58% / 2.60%
+``clk`` insertion at SS / FF           360.7 / 221.0 ps        306.6 / 188.0 ps
+``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         86.1 / 52.6 ps
+Power at TT, workload                  81.8 mW                 73.4 mW
+Static drop VDD / VSS                  0.55% / 0.37%           0.42% / 0.40%
+Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.58% / 2.60%
 =====================================  ======================  ======================
 
 The pins keep the final revision's edges and order by interface: ring in,
@@ -190,6 +190,35 @@ listed in ``doc/spares_1l.csv``, and the hand-off views are built with
 ``make REVISION=final_1l views``. The figures come from the derivative's
 sign-off in release 1.4 (run record *Release 1.4: one-lane derivative*).
 
+Power recovery in release 1.5
+-----------------------------
+
+Release 1.5 lays the final revision out anew with a clock gate on each SRAM
+macro and on the gather buffer's capture register. Its outline, LEF
+footprint, pins, pin order, register map, ID and cycle behavior are release
+1.4's, so the tile's RTL, floorplan and weight staging need no change. Only
+the figures below move, both columns from sign-off at TT on the workload run
+and from the mean register arrival at SS and FF (run record *Release 1.5
+power recovery*):
+
+=====================================  ======================  ======================
+Figure                                 Final, release 1.4      Final, release 1.5
+=====================================  ======================  ======================
+Power at TT, workload                  105.1 mW                81.8 mW
+``clk`` insertion at SS / FF           352.9 / 214.1 ps        360.7 / 221.0 ps
+``ring_clk`` insertion at SS / FF      225.7 / 141.5 ps        126.6 / 78.3 ps
+Static drop VDD / VSS                  0.52% / 0.51%           0.55% / 0.37%
+Left of 3% for the tile, VDD / VSS     2.48% / 2.49%           2.45% / 2.63%
+=====================================  ======================  ======================
+
+The power is lower by the macros' clock pin energy in the cycles in which
+they are idle, which the macro views give as 1.345 pJ an edge, an estimate.
+The drop is computed with the same 6 mW and 4 mW macro estimates as before,
+which do not follow the gating, so it moves only with the new placement.
+The release 1.4 column is that release's sign-off of the final revision.
+The final revision's columns in the tables above and the clock table below
+give release 1.5's figures.
+
 Clocks
 ------
 
@@ -197,15 +226,16 @@ Clocks
 Clock         func      shift     Uncertainty  Insertion at SS,     Insertion at FF,
                                                base / final (ps)    base / final (ps)
 ============  ========  ========  ===========  ===================  ===================
-``clk``       1.0 ns    10 ns     30 ps setup  402.8 / 364.8        249.1 / 228.1
+``clk``       1.0 ns    10 ns     30 ps setup  335.6 / 360.7        210.5 / 221.0
                                   10 ps hold
-``ring_clk``  10 ns     10 ns     30 ps setup  300.6 / 196.0        186.8 / 122.3
+``ring_clk``  10 ns     10 ns     30 ps setup  214.6 / 126.6        133.3 / 78.3
                                   10 ps hold
 ============  ========  ========  ===========  ===================  ===================
 
 The core clock runs at 1.0 GHz and the register ring clock at 100 MHz. The
 two are asynchronous, and both must run while either reset is asserted.
-The insertion delays are the mean arrival at the registers. In shift mode
+The insertion delays are the mean arrival at the registers, from the
+sign-off runs of release 1.4 (base) and release 1.5 (final). In shift mode
 both clocks run at 100 MHz. The timing is signed off with 5% OCV, and
 paths through the SRAMs carry 10% because the macros have typical views
 only.
@@ -301,20 +331,20 @@ use M1 to M7, and M8 is taken by the block's own straps over the macro row.
 
 Drops add across levels, so the 3% static drop allowed per rail is split
 between the block and the tile's grid. Sign-off computed the block's own drop
-at TT with the workload's power (103.6 mW in the base revision and 105.1 mW
-in the final one), fed ideally at its M9 straps, in the release 1.1 runs. The rest of the 3% belongs
-to the tile's grid above the straps. The tile should plan for the larger of
-the two revisions:
+at TT with the workload's power (103.6 mW in the base revision in the
+release 1.1 run and 81.8 mW in the final one in the release 1.5 run), fed
+ideally at its M9 straps. The rest of the 3% belongs to the tile's grid
+above the straps. The tile should plan for the larger of the two revisions:
 
 ======  =======  ====================  ====================  ====================
 Rail    Limit    Drop, base            Drop, final           Left for the tile
 ======  =======  ====================  ====================  ====================
-VDD     3%       0.57% (4.00 mV)       0.52% (3.61 mV)       2.43%
-VSS     3%       0.45% (3.13 mV)       0.51% (3.56 mV)       2.49%
+VDD     3%       0.57% (4.00 mV)       0.55% (3.85 mV)       2.43%
+VSS     3%       0.45% (3.13 mV)       0.37% (2.57 mV)       2.55%
 ======  =======  ====================  ====================  ====================
 
 For example, a tile grid that drops 2.0% of VSS at the straps leaves the
-worst cell of the final revision at 2.51%. The block's figures are estimates, because
+worst cell of the base revision at 2.45%. The block's figures are estimates, because
 the SRAM power rests on estimates of 6 mW per library macro and 4 mW per
 gather macro and on their typical-only views.
 
@@ -371,8 +401,10 @@ in um and whether a change has used it, and ``doc/spares_left.csv`` counts
 the free and used spares by region and type. ``make spare-list`` writes both
 with ``scripts/spare_list.py`` from each revision's final layout. Release
 1.2 used six spares of ``gather_channels_0`` in the final revision, and
-``flow/patch.tcl`` is a worked example of the steps below, with every other
-net held while the changed nets are routed.
+``flow/patch.tcl`` at release 1.2's commit (``a7ba598``) is a worked example
+of the steps below, with every other net held while the changed nets are
+routed. Release 1.5 lays the final revision out anew, so its spares are
+placed again and none is used.
 
 A fix takes its cells from the cluster nearest to the logic that it changes,
 which is never more than 55 um away. For each spare used:

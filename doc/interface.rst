@@ -47,6 +47,15 @@ and budgets at 1.0 GHz, and everything in this document holds for it except
 where a paragraph or a row is marked for the one-lane derivative. Its
 outline and pins are its own.
 
+Release 1.5 gives the final revision a clock gate on each of its twelve
+SRAM macros to save power. The gates sit under the top-level parameter
+``MACRO_GATES``, which only the final revision sets, through the define
+``CBD_MACRO_GATES``. The final revision of release 1.5 keeps the ports,
+pins, register map, ID 0x43424403 and cycle behavior of release 1.4's, and
+the gates cannot be seen at the ports. Inside, the only difference is that
+a macro's read data now holds after a cycle in which the macro was idle,
+where it used to be undefined. No port behavior depends on it.
+
 Ports
 -----
 

@@ -504,7 +504,9 @@ headers*). The base revision does not change. The final revision of release
 1.1 was already placed, routed and signed off, so the change is made as a
 patch on that layout rather than by a new placement. make rebuilds the
 release 1.1 layout from release 1.1's own commit, checks its DEF against a
-recorded checksum, and ``flow/patch.tcl`` edits it.
+recorded checksum, and ``flow/patch.tcl`` edits it. Release 1.5 lays the
+final revision out anew (see `Power recovery of the final revision`_), and
+the patch stays buildable from release 1.2's commit (``a7ba598``).
 
 In the RTL the check sits at the input. While the accept side waits for a
 header, a beat with a reserved bit set enters the FIFO and the accept side's
@@ -1110,3 +1112,201 @@ in place of ``wt_data[255:0]``. Its reference is ``doc/pin_order_1l.csv``,
 which ``make pin-order`` writes from the derivative's final layout after
 checking it against the base revision's order.
 
+Power recovery of the final revision
+------------------------------------
+
+The final revision at 1.0 GHz is the block that the 64 tiles carry, so its
+power is the one worth recovering. Release 1.5 gives it a new version that
+keeps the function, ports, pins, pin order, outline, register map, ID and
+cycle behavior of release 1.4's final revision. Every port shows the same
+values on the same edges in every bench run, and the sign-off level stays
+``utrera_cbd_final`` with the revision ``final``. Release 1.4's final
+revision draws 105.1 mW at TT on the workload run (run record *Release 1.4
+sign-off*), and release 1.5 must draw at most 86.0 mW on the same run.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures power at TT over the whole workload run of 6,973 cycles.
+The run first fills all four pages with 1,024 writes and then decodes
+twelve groups, which issue for 3,072 cycles and need nine copies of 256
+rows. The power window is not changed, so the figures of the two releases
+compare directly. The specification's macro estimates and the macro views
+split release 1.4's 105.1 mW as follows:
+
+=================  ==========  ===============================================  ======================
+Part               Power (mW)  Basis                                            Can it move
+=================  ==========  ===============================================  ======================
+macro estimates    56.0        6 mW a library macro and 4 mW a gather macro,    no
+                               which sign-off adds to each instance
+macro clock pins   32.3        the views charge 1.345 pJ at every clock edge,   yes, in cycles when
+                               rise and fall, whether the macro is enabled or   the macro is not
+                               not, which is 2.69 mW a macro at 1 GHz           enabled
+macro leakage      1.5         129 uW a macro                                   no
+logic              about 15.3  registers, clock network, combinational cells    in part
+                               and their leakage
+=================  ==========  ===============================================  ======================
+
+Release 1.4's sign-off report gives 3.26 mW for the clock network,
+6.38 mW for registers and 5.47 mW for combinational cells, and 1.58 mW of
+leakage, nearly all of it the macros'. Leakage is therefore no lever, and
+Vt swaps would gain nothing.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro is clocked at every edge, but few are enabled in any one cycle:
+
+- A library macro is enabled for a fill write or a copy read, and at most
+  one of each happens in a cycle.
+- A gather macro of the idle half is enabled while a copy writes it.
+- A gather macro of the active half is enabled while a pair issues.
+
+Over the workload run that gives the following counts. A gated macro pays
+its clock pin power only in the cycles in which it is enabled. The library
+macros, for example, are idle in 24,564 of their 27,892 macro cycles, and
+0.881 x 4 x 2.69 mW is about 9.5 mW.
+
+==========  ============  ===========================================  ============
+Macros      Macro cycles  Enabled                                      Saving (mW)
+==========  ============  ===========================================  ============
+library, 4  27,892        3,328 (1,024 fill writes, 2,304 copy reads)  about 9.5
+gather, 8   55,784        21,504 (9,216 copy writes, 12,288 reads for  about 13.2
+                          issue)
+==========  ============  ===========================================  ============
+
+Sign-off's activity of the run gives the same gather count and 3,331 library
+enables, three more than this count, which were not traced to their cycles.
+
+With both sets of gates the block should draw about 82 mW. The target of
+86.0 mW leaves room for the estimate and cannot be met by either set alone:
+
+=====================  ================
+Gates                  Power at TT (mW)
+=====================  ================
+none (release 1.4)     105.1
+library only           about 95.6
+gather only            about 91.9
+both                   about 82
+target                 86.0 at most
+=====================  ================
+
+The run record checks each macro's clock power in sign-off's per-instance
+report against its enable count in the run. The saving rests on the clock
+pin energy of the macro views, which is an estimate like their other
+figures, so the power of release 1.5 is an estimate too.
+
+Gate and enable
+~~~~~~~~~~~~~~~
+
+Each macro has a clock gate of its own inside its wrapper
+(``cbd_sram_library`` or ``cbd_sram_gather``), placed beside the macro's
+clock pin. The gate is a new wrapper, ``cbd_macro_clock_gate``, around one
+``ICGx4_ASAP7_75t_L``. Its enable is the macro's chip enable. For a library
+macro that is the combinational chip enable, a fill write or a copy read of
+its page, which the gate latches before the edge. For a gather macro it is
+the registered ``enable_q``. Each gate thus opens on exactly the edges at
+which its macro samples its inputs. The test enable is ``scan_en``, so the
+macros are clocked at every edge in shift mode, as in release 1.4.
+
+An idle macro now sees no edge, so its read data holds after an idle cycle
+where the ungated macro's became undefined (see `Memories`_). No logic may
+rely on either, and none does.
+
+Gate size and macro lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate drives one macro clock pin of 25 fF. The views allow an edge of
+227 ps at that pin. The ``ICGx1`` of the register gates would drive it too
+slowly, so the macro gate is an ``ICGx4``:
+
+=========  ============  ============  ===============
+Cell       Delay at SS   Delay at FF   Edge at the pin
+=========  ============  ============  ===============
+``ICGx1``  about 135 ps                about 280 ps
+``ICGx4``  about 82 ps   about 42 ps   about 138 ps
+=========  ============  ============  ===============
+
+The macro clock pins lead the registers by 50 ps, which covers the macros'
+50 ps input hold without hold cells (see `Clock tree`_). That lead is held
+at the macro clock pin, not at the gate, so the gate's clock input sits
+earlier on the tree by the gate's own delay. The clock tree stage asks for
+the lead at the macro pin as before, and the tree builder, which balances
+gated branches against the rest, places the gate's input earlier by itself.
+It also sizes every clock gate by its load, and in the release 1.5 layout
+it took the macro gates from ``ICGx4`` to ``ICGx8DC``, with edges of about
+33 ps at SS at the macro pins. The run record gives each macro pin's lead
+at SS and FF beside release 1.4's (39.5 to 58.4 ps at SS against 28.6 to
+51.0 ps), and the hold cells on macro inputs, which were expected to stay at
+none and are two, on the write enables of two gather macros.
+
+Parameter
+~~~~~~~~~
+
+The gates sit under the top-level parameter ``MACRO_GATES``. Its default
+comes from the define ``CBD_MACRO_GATES``, which is 0 where it is
+undefined, and only the final revision's design description sets it to 1.
+The testbench, coverage, mutants and both equivalence checks of sign-off
+thus read the gated RTL, as they read the grade's and the derivative's own.
+With ``MACRO_GATES`` at 0 each wrapper takes the clock straight to its
+macro, and the base revision, the grade and the derivative keep their
+release 1.4 netlists byte for byte. The md5 of each synthesized netlist is
+compared with release 1.4's:
+
+==============  ============
+Netlist         md5
+==============  ============
+base            ``3c4e8b94``
+1.2 GHz grade   ``f78b7d92``
+derivative      ``95f44324``
+==============  ============
+
+Logic
+~~~~~
+
+The logic's share is found by reading sign-off's per-instance power report
+of the release 1.4 layout, for registers that load at every cycle without
+need, wide buses that toggle while idle, and the buffers and wire of the
+clock network. Each change must keep the cycle behavior. A register whose
+data does not change still costs about 1.2 uW at its clock pin, and the
+lanes and the output buffer already gate every stage and entry. The one
+change is the gather buffer's capture register, 528 flops that took every
+edge while reads return on 3,072 of the run's 6,973 cycles. Under
+``MACRO_GATES`` it has a clock gate enabled by the read stage's valid, and
+the lanes use its data only when that valid has passed to them. The input
+FIFO's entries keep their enable muxes, because a gate's enable would come
+from the code stream port, whose path has the least slack of the inputs,
+and the outlier path keeps its ungated stages, which would need a valid bit
+a stage. The run record *Release 1.5 power recovery* gives the reading and
+the figures.
+
+Layout
+~~~~~~
+
+The final revision is laid out anew on all layers, in the base revision's
+outline, pins and pin order. Sign-off's frozen table holds those three, as
+it does for the 1.2 GHz grade. The layout keeps the final revision's
+floorplan, grid and scan chains. Its spares are placed again, about 2% of
+the cells with the final revision's cluster mix. The layout of release 1.1
+and its release 1.2 patch leave the final revision's build, and both stay
+buildable from their release commits.
+
+The clock tree is rebuilt for the new layout. Its insertion (352.9 ps at SS
+in release 1.4's sign-off) and its power are reported beside the old ones,
+and a root near mid-strip was tried, as `Clock tree`_ first planned it. With
+the tree built below a root buffer at mid-strip, the tree builder leaves the
+nets behind the clock gates either without a tree or unbalanced against the
+rest (332 ps between registers), so the tree builder's own tree from the
+west pin stays, with 360.7 ps of insertion at SS. SLVT stays at
+35% of the cells at most, with none on registers, clock gates or clock
+buffers, which the floorplan check holds.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench of release 1.4 is held unchanged and must pass on the new
+final revision. ``make port-trace`` compares the new final revision's ports
+with those of release 1.4's final RTL at every rising edge of ``clk`` and
+``ring_clk`` in all twelve bench runs, as it compares the grade with
+release 1.2. On the development tree, before layout, it found every port the
+same in 12 of 12 runs over 183,524 edges.
