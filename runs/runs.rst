@@ -7,8 +7,9 @@ route and on extracted wires after it. Overflow counts global route edges
 beyond their physical capacity, and DRC counts the router's faults left
 after detailed routing. Area is cell and macro area without fill. All runs
 used two-lane netlists of the RTL as it stood, 27,646 to 28,680 cells
-before scan for the base revision and 30,529 for the final revision, except
-the derivative's runs, with its one-lane netlist of 18,816 cells.
+before scan for the base revision and 30,529 for the final revision (30,340
+with the macro gates of release 1.5), except the derivative's runs, with its
+one-lane netlist of 18,816 cells.
 
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 Run                                    Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area
@@ -59,13 +60,26 @@ Derivative, input region               eco          +24.1      0          +5.8  
 Derivative, first whole sign-off       sign-off     +30.6      0          +4.6      0         0          20,475
 Derivative, no SLVT registers          eco          +27.6      0          +4.1      0         0
 Derivative, no SLVT registers          sign-off     +34.8      0          +3.8      0         0          20,501
+Final, macro gates, mid-strip root,    cts          -233.8     -44,192    -682.3
+tree below the root only
+Final, macro gates, mid-strip root,    cts          -16.5                 -179.5
+gated nets listed
+Final, macro gates, first sign-off     sign-off     not kept   0          not kept  0         0          not kept
+Final, macro and capture gates         place        +26.6      0                                         28,247
+Final, macro and capture gates         grt          +21.5      0          +5.2
+Final, macro and capture gates         eco          +30.4      0          +4.4      0         0
+Release 1.5, final revision            sign-off     +36.7      0          +3.9      0         0          28,365
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
 no overflow figure. The hold and DRC figures of the third spare-only layout
 were not read before it was replaced, and the new placement has no area
 figure, because only the sign-off command gives this table's area and that
-layout was not signed off.
+layout was not signed off. The mid-strip root trials ran only the clock tree
+stage on the final revision's placement. The first sign-off of the final
+revision's new layout with the macro gates alone (82.37 mW) failed on a port
+without a buffer and on the recorded power, and its folder was overwritten
+by the next run before its timing was read.
 
 Records, by title:
 
@@ -94,3 +108,6 @@ Records, by title:
 * *Release 1.4: one-lane derivative*, the derivative's trial, its input
   region and its first whole sign-off
 * *Release 1.4 sign-off*, the four configurations
+* *Release 1.5 power recovery*, the final revision's breakdown before and
+  after, its macro enables, the logic read, the new layout, its clock tree
+  and the mid-strip root trials

@@ -19,20 +19,20 @@ utrera_cbd,wire_length_um,455440
 utrera_cbd_final,bench_cycles,6973
 utrera_cbd_final,bench_latency_cycles,11
 utrera_cbd_final,bench_weights_per_kcycle,16000
-utrera_cbd_final,cell_area_um2,5962.7
+utrera_cbd_final,cell_area_um2,5957.45
 utrera_cbd_final,core_area_um2,53263.4
 utrera_cbd_final,die_area_um2,55786.6
 utrera_cbd_final,die_aspect,3.95273
 utrera_cbd_final,excepted_endpoints,3776
 utrera_cbd_final,exceptions,9
-utrera_cbd_final,hold_slack_ns,0.003681
+utrera_cbd_final,hold_slack_ns,0.003872
 utrera_cbd_final,max_delays_ns,16
 utrera_cbd_final,period_ns,1
-utrera_cbd_final,power_mw,105.076
-utrera_cbd_final,setup_slack_ns,0.025184
-utrera_cbd_final,synth_cells,30529
-utrera_cbd_final,timed_endpoints,36602
-utrera_cbd_final,wire_length_um,493283
+utrera_cbd_final,power_mw,81.7853
+utrera_cbd_final,setup_slack_ns,0.036658
+utrera_cbd_final,synth_cells,30340
+utrera_cbd_final,timed_endpoints,36628
+utrera_cbd_final,wire_length_um,492008
 utrera_cbd_final_1g2,bench_cycles,7058
 utrera_cbd_final_1g2,bench_latency_cycles,11
 utrera_cbd_final_1g2,bench_weights_per_kcycle,16000
