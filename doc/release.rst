@@ -1,6 +1,79 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 of Utrera-CBD is commit ``10a3679``, made on 24 December
+2026. It recovers power in the final revision, the block that the tiles
+carry: each SRAM macro and the gather buffer's capture register get a clock
+gate, and the final revision is laid out anew in the base revision's
+outline, pins and pin order. Its ports, register map, ID 0x43424403 and
+cycle behavior are release 1.4's, and its power at TT on the workload run
+falls from 105.1 to 81.8 mW against a target of 86.0 mW. The base revision,
+the 1.2 GHz grade and the one-lane derivative, their netlists and their
+layouts are those of release 1.4. The power recovery is recorded in the run
+record *Release 1.5 power recovery*, and the sign-off runs in *Release 1.5
+sign-off*.
+
+How it was signed off:
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+   ``10a3679``, beside the locked limits, built the four
+   configurations to GDS and gave ``SIGNOFF PASS`` for each at the release
+   bars in that one pass, with the project's own checks, both port traces,
+   the weight comparison, the pin orders, the spare lists and the abstract
+   comparisons passing.
+2. ``signoff run --release`` then ran on each configuration with the same
+   build, each with its own output folder.
+
+What changed from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+Part                        Change
+==========================  ===========================================================
+RTL                         a clock gate on each macro, in its wrapper, enabled with its
+                            chip enable, and on the gather capture register, enabled
+                            with the read stage's valid, under ``MACRO_GATES`` from the
+                            macro ``CBD_MACRO_GATES``, set only for the final revision;
+                            the other three configurations' netlists are byte-identical
+                            to release 1.4's
+Layout, final revision      laid out anew by the full flow in the base revision's
+                            frozen outline, pins and pin order; no SLVT register, clock
+                            gate or clock buffer; spares placed again (589 cells, none
+                            used); the release 1.1 layout and the release 1.2 patch
+                            leave the build
+Layout scripts              an input port that setup repair leaves driving logic gets
+                            its buffer back; the released layouts of the other three
+                            rebuild to the same DEF
+Checks                      the port trace of the final revision against release 1.4's
+                            final RTL, in CI and in sign-off with a fault that delays
+                            ``wt_last``; the floorplan check's SLVT item for the final
+                            revision; the clock skew report lists each macro pin's lead
+                            and edge; ``scripts/power_report.py`` for the power
+                            breakdown
+Limits                      the derivative's die area is a locked goal; the final
+                            revision's sign-off has a power goal of 86.0 mW
+Specification               the plan's section on the power recovery, the interface's
+                            note that the final revision's ports do not change, the
+                            review's findings P1 and P2, the new figures in the
+                            integration notes
+Hand-off                    the final revision's views and pictures
+==========================  ===========================================================
+
+The final revision gives +36.7 ps of setup at SS, in a lane's add stage,
++3.9 ps of hold at FF and +571.6 ps of shift setup. It has 30,340 cells after
+synthesis, 52.27% utilization of the frozen core, 4.3% SLVT with none on
+registers, clock gates or clock buffers, 81.8 mW at TT and a static drop of
+0.55% (VDD) and 0.37% (VSS). Its macro clock pins lead the registers by 39.5
+to 58.4 ps at SS, and two hold buffers sit on macro write enables. The power
+figures rest on the macro views' clock pin energy and the specification's
+macro estimates, so they are estimates.
+In the release run one mutant of the final revision's draw survived beside
+control mutant 96, an inverted bit of a comparison that cannot change its
+result (testbench notes), so its draw caught 29 of 30.
+
 Release 1.4
 -----------
 

@@ -111,3 +111,4 @@ Records, by title:
 * *Release 1.5 power recovery*, the final revision's breakdown before and
   after, its macro enables, the logic read, the new layout, its clock tree
   and the mid-strip root trials
+* *Release 1.5 sign-off*, the four configurations

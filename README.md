@@ -11,7 +11,9 @@ the base revision, and the final revision, which also replaces up to four
 weights per block with explicit BF16 outliers carried in the stream. The
 final revision also comes in a 1.2 GHz speed grade with the same ports, pins
 and cycle behavior, and as a one-lane derivative of 8 weights per cycle, with
-four gather SRAMs, a 128-bit weight port and an outline of its own.
+four gather SRAMs, a 128-bit weight port and an outline of its own. Since
+release 1.5 the final revision gates each SRAM's clock with its chip enable,
+which takes its power on the workload run from 105.1 to 81.8 mW.
 
 ![Final layout of the final revision: the macro row along the north edge, logic in the band and at the east end](doc/images/final/final.png)
 
@@ -22,47 +24,49 @@ edge.
 
 ## Status
 
-Release 1.4 is commit `917770a` (see *Utrera-CBD release notes*). It adds
-the final revision's one-lane derivative, `final_1l`: one decode lane, four
-gather SRAMs, a 128-bit weight port of 8 weights a beat, ID 0x43424413, at
-1.0 GHz in its own outline of 399.6 x 103.68 um, set by 51% utilization of
-its scan-inserted netlist and frozen with the floorplan check (run record
-*Release 1.4: one-lane derivative*). Its weights leave in the same order as
-the final revision's for the same stream in all twelve paced bench runs.
-The base and final revisions and the 1.2 GHz grade are those of release 1.3,
-with netlists and layouts byte-identical. All four are signed off: on a
-clean checkout of `917770a` beside the locked limits, one `make signoff
-SIGNOFF_FLAGS=--release` built the four layouts to GDS and gave `SIGNOFF
-PASS` for each in one pass, with the project's own checks passing, and
-`signoff run --release` then ran on each configuration (run record *Release
-1.4 sign-off*). Nothing is on the pending list.
+Release 1.5 is commit `10a3679` (see *Utrera-CBD release notes*). It
+lays the final revision out anew with a clock gate on each SRAM macro and on
+the gather buffer's capture register, in the base revision's outline, pins
+and pin order, and with the ports, register map, ID and cycle behavior of
+release 1.4: every port equals release 1.4's final RTL at every edge of the
+twelve bench runs. Its power at TT on the workload run is 81.8 mW against
+the target of 86.0 mW (run record *Release 1.5 power recovery*). The base
+revision, the 1.2 GHz grade and the one-lane derivative are those of
+release 1.4, with netlists and layouts byte-identical. All four are signed
+off: on a clean checkout of `10a3679` beside the locked limits, one
+`make signoff SIGNOFF_FLAGS=--release` built the four layouts to GDS and
+gave `SIGNOFF PASS` for each in one pass, with the project's own checks
+passing, and `signoff run --release` then ran on each configuration (run
+record *Release 1.5 sign-off*). Nothing is on the pending list.
 
-Figures below come from the release 1.4 run; setup at SS and hold at FF
-with 5% OCV, power and drop at TT on the workload run. The other three
-repeat release 1.3's, since their netlists and layouts are the same.
+Figures below come from the release 1.5 run; setup at SS and hold at FF
+with 5% OCV, power and drop at TT on the workload run. The base revision,
+the grade and the derivative repeat release 1.4's, since their netlists and
+layouts are the same.
 
 | Target | Limit | Base revision | Final revision | Final, 1.2 GHz grade | One-lane derivative | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz (grade 1.2 GHz), 30 ps uncertainty | +29.3 ps | +21.9 ps | +21.6 ps | +34.8 ps | sign-off `slack` |
-| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.7 ps | +1.8 ps | +3.8 ps | sign-off `slack` |
-| Shift mode, setup at SS | 100 MHz | +381.1 ps | +483.3 ps | +437.3 ps | +511.4 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.0 GHz (grade 1.2 GHz), 30 ps uncertainty | +29.3 ps | +36.7 ps | +21.6 ps | +34.8 ps | sign-off `slack` |
+| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.9 ps | +1.8 ps | +3.8 ps | sign-off `slack` |
+| Shift mode, setup at SS | 100 MHz | +381.1 ps | +571.6 ps | +437.3 ps | +511.4 ps | sign-off `slack` |
 | Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | met, same ps | met | sign-off `sdc`, `constrained` |
-| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off, 41.65 ps at 1.2 GHz) | 15.6 ps | 15.0 ps | 7.9 ps | 8.5 ps | `make final-checks`, sign-off `clocks` |
-| Lane stage skew, capture against launch at SS | none (plan: gated branches at equal depth) | 4.1 ps at most | 5.0 ps at most | 5.6 ps at most | 2.1 ps at most | `make final-checks` |
+| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off, 41.65 ps at 1.2 GHz) | 15.6 ps | 12.4 ps | 7.9 ps | 8.5 ps | `make final-checks`, sign-off `clocks` |
+| Lane stage skew, capture against launch at SS | none (plan: gated branches at equal depth) | 4.1 ps at most | 6.5 ps at most | 5.6 ps at most | 2.1 ps at most | `make final-checks` |
 | Throughput | 16,000 weights per 1,000 cycles (derivative 8,000) | 16,000 | 16,000, outliers in every block | 16,000 | 8,000, outliers in every block | bench `workload` |
 | Latency, code beat to weights | 12 cycles | 10 | 11 | 11 | 12 | bench `workload` |
+| Same ports at every edge as release 1.4's final RTL | final only | | 183,524 edges, 12 runs | | | `make port-trace` |
 | Same ports at every edge as release 1.2's final RTL | grade only | | | 183,524 edges, 12 runs | | `make port-trace` |
 | Same weights in the same order as the final revision | derivative only | | | | 902,784 weights, 12 paced runs | `make weight-trace` |
-| Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 (derivative: aspect only) | 3.95, 55,787 um2 | same die | same die, pins and pin order | its own, 399.6 x 103.68 um, 3.85, frozen | sign-off `goals`, `frozen`, floorplan check |
+| Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 (derivative 41,424 to 41,437 um2) | 3.95, 55,787 um2 | same die, pins and pin order | same die, pins and pin order | its own, 399.6 x 103.68 um, 3.85, 41,430.5 um2 | sign-off `goals`, `frozen`, floorplan check |
 | Utilization in the outline | 51% sets it (base and derivative), the others must fit | 51.40% | 52.27% | 52.66% | 51.40% | floorplan check, placement |
-| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters, 6 used | 736 in 32 clusters, SLVT | 432 in 27 clusters | floorplan check |
+| Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters | 736 in 32 clusters, SLVT | 432 in 27 clusters | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off `routing`, floorplan check |
-| SLVT share | 35% of cells at most | 4.5% | 5.5% | 11.9%, none on registers or clocks | 6.0%, none on registers or clocks | floorplan check, final layout |
-| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.52% VDD, 0.51% VSS | 0.72% VDD, 0.68% VSS | 0.42% VDD, 0.40% VSS | sign-off `ir` |
-| Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,337 (the layout keeps release 1.1's 30,529 and adds 4) | 31,660 | 18,808 | sign-off `size`, `frozen` |
+| SLVT share | 35% of cells at most | 4.5% | 4.3%, none on registers or clocks | 11.9%, none on registers or clocks | 6.0%, none on registers or clocks | floorplan check, final layout |
+| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.55% VDD, 0.37% VSS | 0.72% VDD, 0.68% VSS | 0.42% VDD, 0.40% VSS | sign-off `ir` |
+| Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,340 | 31,660 | 18,808 | sign-off `size`, `frozen` |
 | Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.3% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off `mutants` |
-| Power at TT | none | 103.6 mW | 105.1 mW | 126.0 mW | 73.4 mW | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | 30, 19 | 30, 19 | sign-off `mutants` |
+| Power at TT | 86.0 mW (final revision) | 103.6 mW | 81.8 mW | 126.0 mW | 73.4 mW | sign-off `power` |
 
 The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
 27,815 cells with two lanes and 16,587 with one, so two lanes were kept and
@@ -94,9 +98,22 @@ before its launch clock. Hold at FF, power and drop moved by under 1 ps,
 What release 1.2's change cost in the final revision (run record *Release
 1.2 patch*): four SLVT cells placed where fill was and six spares, 28 nets
 routed again with 428 um more wire, and 3.3 ps of setup slack at SS, where
-the patched path from the code stream to `code_ready_q` is now the worst.
+the patched path from the code stream to `code_ready_q` became the worst.
 Hold, power and drop did not move. The three attempts with spares alone
 missed that path by 234 to 302 ps.
+
+What the power recovery cost and saved (run record *Release 1.5 power
+recovery*): the macros' clock pins fell from 32.3 to 9.6 mW, since each
+gated macro now takes an edge only in the cycles in which it is enabled
+(21,504 of 55,784 gather cycles and 3,331 of 27,892 library cycles on the
+workload run), and the capture register's gate and the new layout took
+another 0.6 mW from the logic, 105.1 to 81.8 mW in all. The cost is 13
+clock gates (3 more cells after synthesis than release 1.4's netlist of the
+same revision), 2 hold buffers on macro write enables, and a clock tree
+7.8 ps later at SS. Setup slack went from +21.9 to +36.7 ps, mainly because
+the new placement drops release 1.2's patched code stream path, and hold at
+FF from 3.7 to 3.9 ps. The saving rests on the macro views' clock pin energy
+of 1.345 pJ an edge, an estimate like the rest of their figures.
 
 What the 1.2 GHz grade costs against the final revision (run record
 *Release 1.3 grade*): 1,323 cells after synthesis and 1,111 placed cells,
@@ -108,8 +125,17 @@ throughput do not change.
 
 Open items and weaknesses:
 
-* Hold slack at FF is thin in all four (4.3, 3.7, 1.8 and 3.8 ps), in the
+* Hold slack at FF is thin in all four (4.3, 3.9, 1.8 and 3.8 ps), in the
   grade on an input port straight into the fill holding register.
+* Two hold buffers sit on macro inputs of the final revision (the write
+  enables of two gather macros), where the plan expected none; the macro
+  clock pins lead the registers by 39.5 to 58.4 ps at SS.
+* The workload run enables the library macros on 3,331 cycles, three more
+  than the fill writes and copy reads that the plan counts. Those three were
+  not traced.
+* The final revision's input FIFO entries and outlier path still take every
+  clock edge (about 0.28 and 0.35 mW), for the reasons in the run record.
+* The power saving rests on the macro views' clock pin energy, an estimate.
 * The derivative's weight comparison with the final revision runs the twelve
   bench runs paced (`+paced`), which gives both lane counts the same stream.
   The unpaced runs that sign-off uses follow the clock, so their streams
@@ -121,6 +147,9 @@ Open items and weaknesses:
   was extended. The final layout has 400 global-route edges over their
   adjusted capacity (none over the physical one). Its spares have not been
   used by a fix.
+* The final revision's closure in release 1.5 was not hard either: its new
+  layout met timing at every stage, and its spares, placed anew, have not
+  been used by a fix.
 * The grade's closure was not hard: release 1.2's RTL placed by the present
   flow already passed sign-off's timing at 0.833 ns (+17.4 ps), but only with
   168 SLVT registers and the code stream's logic at mid-strip. The grade's
@@ -133,7 +162,7 @@ Open items and weaknesses:
   cannot change the result, which the release 1.2 and 1.4 runs proved
   equivalent but whose proof does not finish in every run; in the release
   1.3 run it survived in the final revision and the grade (29 of 30
-  caught). Mutant 107 of the page sequencer, which the corrected stale copy
+  caught), and in the release 1.5 run in the final revision. Mutant 107 of the page sequencer, which the corrected stale copy
   measure no longer caught, is caught by the fill run's count of copies
   from the ports in every configuration. Neither
   draw places a mutant in the reserved-bit screen, which was seen to fail
@@ -150,23 +179,14 @@ Open items and weaknesses:
 * The sign-off DRC deck samples 113 of the die's 564 windows in a run (88 of
   the derivative's 440).
   With further seeds it checked 259 windows of the base layout (release
-  1.1's seeds) and 300 of the patched final one, all clean. Eight of the 32
-  windows that hold the final revision's patch, most over the page
-  library's macros, were drawn by no seed and stay unchecked by the deck
-  (run record *Release 1.2 sign-off*).
-* Release 1.2's change is not metal-only: the accept side's reserved-bit
-  check missed its setup time by over 200 ps when built from spares, so four
-  new cells carry it, and all base layers change at their sites (run record
-  *Release 1.2 patch*). A new placement of the final revision would have met
-  timing with more margin but was not signed off.
-* Release 1.1's final layout is rebuilt from its commit and checked against
-  a DEF checksum taken from that rebuild, since the release 1.1 run kept no
-  DEF.
+  1.1's seeds), all clean.
 * The clock tree is the tree builder's balanced tree, not the plan's
-  mid-strip trunk with hand-placed taps. Its root sits about 80 um from the
-  west edge and feeds one buffer near mid-strip, and port registers lie
-  within 15.6 ps of the mean (7.9 ps in the grade, 8.5 ps in the
-  derivative).
+  mid-strip trunk with hand-placed taps. Its root sits about 70 to 80 um
+  from the west edge and feeds one buffer near mid-strip, and port registers
+  lie within 15.6 ps of the mean (12.4 ps in the final revision, 7.9 ps in
+  the grade, 8.5 ps in the derivative). A root at mid-strip was tried in
+  release 1.5 and left the gated branches unbalanced (332 ps between
+  registers), so it was not kept.
 * SRAM timing and power rest on typical-only views, so they are estimates.
 
 ## Running it
@@ -183,8 +203,9 @@ placed netlist with the RTL and of the synthesized netlist with the RTL as
 frozen at commit `8503d3b`, the sign-off command's early checks on the
 placed DEF, the floorplan and scan check, the four-state reset check and the
 scan shift. The final revision gets the sign-off command on its sources,
-the placement checks on the rebuilt release 1.1 layout and the patch of that
-layout, whose rebuild must match its recorded checksum. The 1.2 GHz grade
+the flow through placement with its checks, the equivalence of its placed
+netlist with the RTL, the floorplan check and the port trace against
+release 1.4's final RTL. The 1.2 GHz grade
 gets the sign-off command on its sources, the flow through placement with
 its checks, the floorplan check and the port trace against release 1.2's
 final RTL. The one-lane derivative gets the sign-off command on its sources,
@@ -200,17 +221,16 @@ own build folder, `build/base/`, `build/final/`, `build/final_1g2/` or
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/`; in the final revision the stages up to `eco` come from release 1.1 (`make release-1-1`) |
-| `make REVISION=final patch` | the release 1.2 patch of the release 1.1 final layout, `build/final/flow/8_patch.*` |
-| `make layout` | the revision's final layout: `eco` (base, grade and derivative) or `patch` (final) |
-| `make port-trace` | every port of the grade's RTL and of release 1.2's final RTL (commit `a7ba598`) at every clock edge of the twelve bench runs, compared |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/` |
+| `make layout` | the revision's final layout, the `eco` stage |
+| `make port-trace` | every port at every clock edge of the twelve bench runs, compared: the grade's RTL against release 1.2's final RTL (commit `a7ba598`), and the final revision's against release 1.4's (commit `917770a`) |
 | `make weight-trace` | every weight and `wt_last` of the derivative and of the final revision, in order, over the twelve bench runs paced so that both get the same stream |
 | `make views` | hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make pictures` | layout pictures, `doc/images/` (base), `doc/images/final/`, `doc/images/final_1g2/` and `doc/images/final_1l/` |
 | `make pin-order`, `make compare-lef` | `doc/pin_order.csv` from the three final layouts in the base outline, and `doc/pin_order_1l.csv` from the derivative's after comparing it with the base revision's order by interface; the check that every abstract in the base outline has the base revision's size and pin set |
 | `make spare-list` | `doc/spares.csv`, every spare cell of the two 1.0 GHz final layouts and whether a change used it, `doc/spares_left.csv`, the counts left, and the grade's and the derivative's lists `doc/spares_1g2.csv` and `doc/spares_1l.csv` |
 | `make equiv-frozen` | the base build against the RTL as frozen |
-| `make signoff` | the four configurations from a clean checkout to GDS with the ECO stage or the patch, the sign-off command (two runs at a time) and the project's own checks, then the comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the four configurations from a clean checkout to GDS with the ECO stage, the sign-off command (two runs at a time) and the project's own checks, then the comparisons; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make lanes` | trial synthesis at one and two lanes |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
