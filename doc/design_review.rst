@@ -453,3 +453,58 @@ were found, and each was fixed in the plan.
      - sign-off ``power`` of the final revision and the per-macro table of
        enable counts and clock power, in release 1.5 sign-off of
        ``utrera_cbd_final`` (run record *Release 1.5 power recovery*)
+
+Macro clock gates across the family
+-----------------------------------
+
+The plan's section on carrying the macro clock gates into the 1.2 GHz grade
+and the one-lane derivative was reviewed by one reviewer, with the
+requirements, the plan, the locked limits and the RTL, Makefile and records
+of release 1.5, looking for faults in ordinary operation, at limits and
+mode changes, and against the budgets. The gates' enables in the grade
+(each a register or a short cone from registers, about 640 ps of budget at
+0.833 ns, none from a port), scan shift, reset, stalls, the pin references
+of the frozen layouts, the clock pin figures, the base estimate, the enable
+counts, the spare counts, utilization and the SLVT rule were traced and
+held. Two faults were found, and each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan gated the base revision too. The gated base netlist fails
+       the proof against the RTL of the freeze, which CI runs on the laid-out
+       base netlist: its macro clock pins are gated, and the 528 capture
+       flops hold on 3,901 of the run's 6,973 cycles. Proving a netlist
+       built with the define at 0 instead would tie the shipped base
+       revision to its freeze only by a port trace.
+     - serious
+     - The base revision is not gated. It stays the frozen fallback,
+       byte-identical to release 1.4, with its power recorded. Gating it is
+       a change after the freeze, for the day that it is chosen to ship
+       (plan, *Macro clock gates across the family*).
+     - the base revision's netlist and final DEF checksums against release
+       1.4, and its proof against the RTL of the freeze in CI and in
+       release 1.6 sign-off of ``utrera_cbd`` (run record *Release 1.6*)
+   * - F2
+     - The derivative's target of 61.0 mW was sized for a range of run
+       lengths, but its workload run is 9,973 cycles (release 1.4 sign-off),
+       where the estimate is about 57.1 mW and the final revision's margin
+       gives 59.6 mW. A layout with one half's gather gates stuck open
+       (about 60.3 mW) would have passed. The grade's 103.2 mW was the final
+       revision's target scaled by the clock, not taken from its own run of
+       7,058 cycles (about 98.0 mW estimated, 102.3 mW with the margin).
+     - serious
+     - The targets come from each configuration's own run and enable
+       counts, with the final revision's margin of 4.4%: at most 102.3 mW
+       for the grade and at most 59.6 mW for the derivative.
+     - sign-off ``power`` of ``utrera_cbd_final_1g2`` and
+       ``utrera_cbd_final_1l`` and each record's per-macro table of enable
+       counts and clock power, in release 1.6 sign-off (run record
+       *Release 1.6 macro clock gates*)

@@ -48,13 +48,16 @@ where a paragraph or a row is marked for the one-lane derivative. Its
 outline and pins are its own.
 
 Release 1.5 gives the final revision a clock gate on each of its twelve
-SRAM macros to save power. The gates sit under the top-level parameter
-``MACRO_GATES``, which only the final revision sets, through the define
-``CBD_MACRO_GATES``. The final revision of release 1.5 keeps the ports,
-pins, register map, ID 0x43424403 and cycle behavior of release 1.4's, and
-the gates cannot be seen at the ports. Inside, the only difference is that
-a macro's read data now holds after a cycle in which the macro was idle,
-where it used to be undefined. No port behavior depends on it.
+SRAM macros to save power, and release 1.6 gives the 1.2 GHz grade and the
+one-lane derivative the same gates. The gates sit under the top-level
+parameter ``MACRO_GATES``, which these three configurations set through the
+define ``CBD_MACRO_GATES``. The base revision has no gates. Each gated
+configuration keeps the ports, pins, register map, ID and cycle behavior of
+its release 1.4 version (ID 0x43424403 for the final revision and the
+grade, 0x43424413 for the derivative), and the gates cannot be seen at the
+ports. Inside, the only difference is that a macro's read data now holds
+after a cycle in which the macro was idle, where it used to be undefined.
+No port behavior depends on it.
 
 Ports
 -----

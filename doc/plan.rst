@@ -1310,3 +1310,123 @@ with those of release 1.4's final RTL at every rising edge of ``clk`` and
 ``ring_clk`` in all twelve bench runs, as it compares the grade with
 release 1.2. On the development tree, before layout, it found every port the
 same in 12 of 12 runs over 183,524 edges.
+
+Macro clock gates across the family
+-----------------------------------
+
+Release 1.5 gates each macro's clock in the final revision, which takes it
+from 105.1 to 81.8 mW at TT on the workload run. The 1.2 GHz grade and the
+one-lane derivative are built from the same RTL but still clock every macro
+at every edge. Release 1.6 carries the gates into both and lays each out
+anew in its own frozen outline, pins and pin order. Function, ports,
+register map, ID and cycle behavior stay those of release 1.4, and the
+final revision of release 1.5 is not touched.
+
+The base revision stays ungated. It is the fallback if the compressed-weight
+format is refused, and it is defined by its proof against the RTL of the
+freeze. A gated base netlist cannot pass that proof, because its macro clock
+pins and the 528 capture flops would hold on cycles where the frozen RTL
+clocks them. Its 103.6 mW therefore stays as recorded. Gating it is a change
+after the freeze, to be made on the day that the base revision is chosen to
+ship.
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance report of each release 1.4 layout, read by
+``scripts/power_report.py``, splits the power at TT over the workload run
+as follows. The grade's run is 7,058 cycles (5,886 ns) and the derivative's
+9,973 cycles.
+
+=================  ===============  ===============
+Part (mW)          1.2 GHz grade    Derivative
+=================  ===============  ===============
+macro estimates    67.20            40.00
+macro clock pins   38.71            21.53
+macro switching    0.18             0.08
+macro leakage      1.55             1.03
+clock network      3.87             2.25
+registers          8.02             4.72
+combinational      6.41             3.72
+cell leakage       0.06             0.02
+total              126.0            73.4
+=================  ===============  ===============
+
+Each macro clock pin costs 2.69 pJ a cycle in both, so a gate saves that in
+every cycle in which its macro is not enabled.
+
+Enables and estimate
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's activity of the same runs gives the enabled cycles of each macro.
+The library pages are enabled for the fill of 256 rows each and for the
+copies, three of page 0 and two of each other page. A gather macro is
+enabled for the copy writes into its half and for the reads of the pairs
+issued from it. The derivative has one lane, so four gather macros, which
+each take every read of their half.
+
+=================================  ===========================  ===========================
+Figure                             1.2 GHz grade                Derivative
+=================================  ===========================  ===========================
+library enables, pages 0 to 3      1,026, 768, 769, 768         1,028, 770, 770, 770
+library enables of all cycles      3,331 of 28,232              3,338 of 39,892
+gather enables per macro           2,560 (half 0), 2,816        3,840 (half 0), 4,608
+                                   (half 1)                     (half 1)
+gather enables of all cycles       21,504 of 56,464             16,896 of 39,892
+macro clock pins, gated            about 11.4 mW                about 5.5 mW
+saving of the capture gate         about 0.7 mW                 about 0.3 mW
+estimate                           about 98.0 mW                about 57.1 mW
+target                             at most 102.3 mW             at most 59.6 mW
+=================================  ===========================  ===========================
+
+The plan's library count is 3,328 in each run: 1,024 fill writes and nine
+copies of 256 rows. Sign-off counts a few more, and the run record of
+release 1.6 traces each to its cycle and cause.
+
+Each target keeps the final revision's margin of target over estimate
+(86.0 mW against 82.4 mW, 4.4%), applied to the configuration's own run and
+enable counts. With one half's gather gates stuck open a layout would draw
+about 8 mW more in the grade and 3 mW more in the derivative, and fail
+either target. The saving rests on the views' clock pin energy, which is an
+estimate like the rest of the macro views, so these figures are estimates
+too.
+
+RTL and layout
+~~~~~~~~~~~~~~
+
+The RTL is release 1.5's. Each macro has a gate in its wrapper, enabled with
+its chip enable, with ``scan_en`` as test enable, and the gather capture
+register has its gate. The define ``CBD_MACRO_GATES`` is now set to 1 in
+the grade's and the derivative's design descriptions as well. Built with the
+define at 0, the two netlists equal release 1.4's byte for byte, which shows
+that the change sits only behind the parameter (``make ungated-netlist``).
+The base revision's netlist is not touched.
+
+At 0.833 ns each gate's enable has the cycle less the gate's early clock,
+that is the macros' 50 ps lead and the gate's own delay. Each enable is
+therefore a register or a short cone from registers, as in the final
+revision, and none comes from a port. The grade's clock gates are kept to
+the cells without the DC suffix, whose setup at SS is 45 to 65 ps against
+75 to 117 ps. The tree builder places the page library's fill gate about
+150 ps ahead of the registers, and that gate's enable comes from
+``fill_valid`` with its 500 ps budget.
+
+Each layout is built by the final revision's flow: its own floorplan, grid,
+scan chains and spares, the macros' 50 ps lead held at the macro clock pin,
+and SLVT at most 35% with none on registers, clock gates or clock buffers.
+Sign-off's frozen table holds the outline, pins and pin order. The grade is
+held against the base revision's layout, as before. The derivative is held
+against its own floorplan built from the ungated netlist, which is release
+1.4's floorplan, since its outline is frozen in the flow and its pins follow
+from the outline and the port list.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench of release 1.4 is held unchanged and must pass on both. The
+placed netlists are proved equal to their own RTL. ``make port-trace``
+compares every port at every rising edge of ``clk`` and ``ring_clk`` in the
+twelve bench runs: the grade against release 1.2's final RTL, as before,
+and the derivative against release 1.4's derivative RTL. For the derivative
+this is stronger than the weight comparison with the two-lane revision,
+which covers only the paced runs and only the weights.
