@@ -61,6 +61,16 @@ ifneq ($(.SHELLSTATUS),0)
 $(error the macros of $(DESIGN_JSON) cannot be read)
 endif
 
+# Ungated build
+# UNGATED=1 builds the revision with CBD_MACRO_GATES at 0 in a folder of its
+# own. The grade's and the derivative's netlists built so must equal those of
+# release 1.4, and the derivative's ungated floorplan holds the outline, pins
+# and pin order that its gated layout keeps.
+ifeq ($(UNGATED),1)
+override BUILD := build/$(REVISION)_ungated
+DEFINES := $(filter-out CBD_MACRO_GATES=%,$(DEFINES)) CBD_MACRO_GATES=0
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/flow
 LOGS := $(FLOW_BUILD)/logs
@@ -79,7 +89,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(FLOW_SDC) constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_shift.sdc)
 FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
 
-.PHONY: all synth lanes floorplan place cts grt route final eco patch layout views pictures placed-checks ci-flow \
+.PHONY: all synth lanes floorplan place cts grt route final eco layout views pictures placed-checks ci-flow \
 	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks \
 	base-layout base-floorplan revision-signoff signoff pin-order spare-list compare-lef clean FORCE
 
@@ -261,17 +271,16 @@ bench:
 
 # Checks on every landing
 # Every check on every revision takes over 20 minutes on 8 threads, so the
-# final revision gets the checks of the sources, its placement with the
-# equivalence and floorplan checks, and the port trace against release 1.4.
-# The grade gets the checks of the sources, its placement and floorplan
-# checks, and the port trace against release 1.2.
-# The derivative gets the checks of the sources, its placement with the
-# early sign-off, equivalence and floorplan checks, and the weight comparison
-# with the two-lane final revision.
+# final revision and the grade get the checks of the sources, their placement
+# with the equivalence and floorplan checks, and the port trace against
+# release 1.4 and release 1.2. The derivative gets the checks of the sources,
+# its placement with the early sign-off, equivalence and floorplan checks, the
+# port trace against release 1.4 and the weight comparison with the two-lane
+# final revision.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
 	$(addprefix final:,bench ci-flow equiv floorplan-check port-trace) \
-	$(addprefix final_1g2:,bench ci-flow floorplan-check port-trace) \
-	$(addprefix final_1l:,bench ci-flow equiv early floorplan-check weight-trace)
+	$(addprefix final_1g2:,bench ci-flow equiv floorplan-check port-trace) \
+	$(addprefix final_1l:,bench ci-flow equiv early floorplan-check port-trace weight-trace)
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -314,9 +323,16 @@ endif
 # sign-off command, then the project's own checks.
 # Make runs a line that holds $(MAKE) even under -n, so the sign-off command
 # has a line of its own and 'make -n signoff' starts no sign-off run.
+ifeq ($(REVISION),final_1l)
+ifeq ($(BASE_READY),)
+revision-signoff: ungated-floorplan
+endif
+endif
+
 revision-signoff: synth layout views pictures
 	@rm -f $(SIGNOFF_OUT).failed
-	$(if $(filter final final_1g2,$(REVISION)),$(MAKE) port-trace || touch $(SIGNOFF_OUT).failed)
+	$(if $(filter final_1g2 final_1l,$(REVISION)),$(MAKE) ungated-netlist || touch $(SIGNOFF_OUT).failed)
+	$(if $(filter final final_1g2 final_1l,$(REVISION)),$(MAKE) port-trace || touch $(SIGNOFF_OUT).failed)
 	$(if $(filter final_1l,$(REVISION)),$(MAKE) weight-trace || touch $(SIGNOFF_OUT).failed)
 	$(MAKE) floorplan-check || touch $(SIGNOFF_OUT).failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_OUT).failed
@@ -336,6 +352,7 @@ signoff:
 		$(MAKE) REVISION=$$revision synth layout views pictures || status=1; \
 	done; \
 	$(MAKE) REVISION=base floorplan || status=1; \
+	$(MAKE) ungated-floorplan || status=1; \
 	running=0; \
 	for revision in $(SIGNOFF_ORDER); do \
 		if [[ $$running -ge 2 ]]; then \
@@ -389,13 +406,16 @@ clean:
 
 # Port traces of a released RTL and this RTL, compared at every rising edge of
 # clk and ring_clk in every bench run: the 1.2 GHz grade must keep release
-# 1.2's cycle behavior, and the final revision with its macro clock gates
-# release 1.4's
+# 1.2's cycle behavior, and the final revision and the derivative with their
+# macro clock gates release 1.4's
 RELEASE_1_2_COMMIT ?= a7ba598
 RELEASE_1_4_COMMIT ?= 917770a
 TRACE_COMMIT_final := $(RELEASE_1_4_COMMIT)
 TRACE_COMMIT_final_1g2 := $(RELEASE_1_2_COMMIT)
+TRACE_COMMIT_final_1l := $(RELEASE_1_4_COMMIT)
 TRACE_COMMIT := $(TRACE_COMMIT_$(REVISION))
+TRACE_DEFINES_final_1l := CBD_OUTLIERS=1 CBD_LANES=1
+TRACE_DEFINES := $(or $(TRACE_DEFINES_$(REVISION)),CBD_OUTLIERS=1)
 PORT_TRACE_DIR := $(BUILD)/port_trace
 .PHONY: port-trace
 ifneq ($(TRACE_COMMIT),)
@@ -408,12 +428,41 @@ port-trace:
 	mkdir -p $(PORT_TRACE_DIR)/ref_rtl
 	git archive '$(TRACE_COMMIT)' rtl | tar -x -C $(PORT_TRACE_DIR)/ref_rtl --strip-components=1
 	DESIGN_JSON=$(DESIGN_JSON) TRACE_SIDE=$(REVISION) \
-		bash scripts/port_trace.sh $(PORT_TRACE_DIR)/ref_rtl CBD_OUTLIERS=1 rtl '$(DEFINES)' $(PORT_TRACE_DIR)
+		bash scripts/port_trace.sh $(PORT_TRACE_DIR)/ref_rtl '$(TRACE_DEFINES)' rtl '$(DEFINES)' $(PORT_TRACE_DIR)
 else
 port-trace:
 	$(MAKE) REVISION=final_1g2 port-trace
 	$(MAKE) REVISION=final port-trace
+	$(MAKE) REVISION=final_1l port-trace
 endif
+
+# Netlists without the macro clock gates
+# Built with CBD_MACRO_GATES at 0, the grade's and the derivative's netlists
+# must equal release 1.4's byte for byte, which shows that the gates sit only
+# behind the parameter.
+RELEASE_1_4_NETLIST_final_1g2 := f78b7d923a01e66df28db961b614958c
+RELEASE_1_4_NETLIST_final_1l := 95f4432407a8dc48b4b071b3e76d5804
+.PHONY: ungated-netlist ungated-floorplan
+ifneq ($(RELEASE_1_4_NETLIST_$(REVISION)),)
+ungated-netlist:
+	$(MAKE) REVISION=$(REVISION) UNGATED=1 synth
+	@sum=$$(md5sum < build/$(REVISION)_ungated/synth/$(DESIGN).v | cut -d' ' -f1); \
+	if [[ $$sum == $(RELEASE_1_4_NETLIST_$(REVISION)) ]]; then \
+		echo "ungated-netlist: PASS, $(REVISION) without gates is release 1.4's netlist ($$sum)"; \
+	else \
+		echo "ungated-netlist: FAIL, $(REVISION) without gates has md5 $$sum, release 1.4's is $(RELEASE_1_4_NETLIST_$(REVISION))"; \
+		exit 1; \
+	fi
+else
+ungated-netlist:
+	$(MAKE) REVISION=final_1g2 ungated-netlist
+	$(MAKE) REVISION=final_1l ungated-netlist
+endif
+
+# The derivative's outline, pins and pin order are held against its floorplan
+# built without the gates, which is release 1.4's.
+ungated-floorplan:
+	$(MAKE) REVISION=final_1l UNGATED=1 floorplan
 
 # Weights of the one-lane derivative and of the two-lane final revision, both
 # from this RTL, in paced bench runs that give both the same stream: every

@@ -23,7 +23,8 @@
   "inc": [],
   "defines": {
     "CBD_OUTLIERS": 1,
-    "CBD_SPEED_1G2": 1
+    "CBD_SPEED_1G2": 1,
+    "CBD_MACRO_GATES": 1
   },
   "clocks": [
     {

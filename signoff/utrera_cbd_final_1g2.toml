@@ -8,11 +8,17 @@ synth = "build/final_1g2/synth/utrera_cbd.v"
 def = "build/final_1g2/flow/7_eco.def"
 gds = "build/final_1g2/flow/7_eco.gds"
 
-# The grade is laid out anew in the outline and pin set of the 1.0 GHz layouts
+# The grade is laid out anew, with its macro clock gates, in the outline and
+# pin set of the 1.0 GHz layouts
 [frozen]
 start = "build/base/flow/7_eco.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the tile integrates against one outline, pin shapes and pin order for every revision and grade"
+
+# power at TT over the workload run, after the macro clock gates
+[[goal]]
+figure = "power_mw"
+max = 102.3
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -109,7 +115,7 @@ needs = ["build/final_1g2/flow/7_eco.def", "build/final_1g2/views/utrera_cbd.spe
 [[fault]]
 name = "weight_last_one_cycle_late"
 build = "python3 tests/faults/delay_port.py rtl/utrera_cbd.sv wt_last"
-command = "bash scripts/port_trace.sh build/final_1g2/port_trace/ref_rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_SPEED_1G2=1' build/final_1g2/faults/port_trace"
+command = "DESIGN_JSON=designs/utrera_cbd_final_1g2.json TRACE_SIDE=final_1g2 bash scripts/port_trace.sh build/final_1g2/port_trace/ref_rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_SPEED_1G2=1 CBD_MACRO_GATES=1' build/final_1g2/faults/port_trace"
 says = "port_trace: FAIL"
 needs = ["build/final_1g2/port_trace/ref_rtl/utrera_cbd.sv"]
 

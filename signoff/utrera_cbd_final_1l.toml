@@ -8,6 +8,18 @@ synth = "build/final_1l/synth/utrera_cbd.v"
 def = "build/final_1l/flow/7_eco.def"
 gds = "build/final_1l/flow/7_eco.gds"
 
+# The derivative is laid out anew, with its macro clock gates, in release 1.4's
+# outline and pins, which its floorplan built without the gates still gives
+[frozen]
+start = "build/final_1l_ungated/flow/1_floorplan.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the tile integrates the derivative against the outline, pin shapes and pin order frozen at its RTL freeze"
+
+# power at TT over the workload run, after the macro clock gates
+[[goal]]
+figure = "power_mw"
+max = 59.6
+
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -122,3 +134,11 @@ build = "python3 tests/faults/flip_port_bit.py rtl/utrera_cbd.sv wt_data 48 'LAN
 command = "DESIGN_JSON=designs/utrera_cbd_final_1l.json THREADS=4 bash scripts/port_trace.sh --weights rtl CBD_OUTLIERS=1 rtl 'CBD_OUTLIERS=1 CBD_LANES=1' build/final_1l/faults/weight_trace"
 says = "weight_trace: FAIL"
 needs = ["rtl/utrera_cbd.sv"]
+
+# The derivative's cycle behavior against release 1.4's derivative RTL
+[[fault]]
+name = "weight_last_one_cycle_late"
+build = "python3 tests/faults/delay_port.py rtl/utrera_cbd.sv wt_last"
+command = "DESIGN_JSON=designs/utrera_cbd_final_1l.json TRACE_SIDE=final_1l bash scripts/port_trace.sh build/final_1l/port_trace/ref_rtl 'CBD_OUTLIERS=1 CBD_LANES=1' rtl 'CBD_OUTLIERS=1 CBD_LANES=1 CBD_MACRO_GATES=1' build/final_1l/faults/port_trace"
+says = "port_trace: FAIL"
+needs = ["build/final_1l/port_trace/ref_rtl/utrera_cbd.sv"]
