@@ -75,6 +75,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 if {$revision in {final final_1g2 final_1l}} {
   set_dont_use {*DFF*_SL SDF*_SL ICG*_SL}
 }
+# The grade's clock gates keep to the cells without the DC suffix. Their
+# setup at SS is 45 to 65 ps, where the DC cells' is 75 to 117 ps, and the
+# page library's fill gate, which the tree builder places about 150 ps ahead
+# of the registers, takes its enable from fill_valid with a 500 ps budget in
+# the 833 ps cycle.
+if {$revision eq "final_1g2"} {
+  set_dont_use {ICG*DC_ASAP7*}
+}
 
 # Routing layers
 # Signals stay on M2 to M7. M8 and M9 carry the supplies.
@@ -188,6 +196,7 @@ proc path_classes {} {
     "page fill" [list -from [get_ports {fill_data[*] fill_addr[*] fill_valid}]] \
     "gather address and write" [list -to $gather_inputs] \
     "gather read" [list -from $gather] \
+    "macro gate enable" [list -to [get_pins -quiet *.g_clock_gate.u_gate.u_icg/ENA]] \
     "copy" [list -from $library] \
     "lane scale" [list -to [get_cells -quiet {*u_datapath.*_scaled* *capture_scale*}]] \
     "lane add" [list -to [get_cells -quiet *u_datapath.*_added*]] \
@@ -198,12 +207,17 @@ proc path_classes {} {
     "whole block" {}
 }
 
-proc report_class_slack {file} {
+# Setup at SS by default, hold with "min FF"
+proc report_class_slack {file {delay max} {scene SS}} {
   set report [open $file w]
   puts $report [format "%-26s %10s %9s  %s" class "slack_ps" failing "worst endpoint"]
   foreach {name selection} [path_classes] {
-    set worst [find_timing_paths {*}$selection -path_delay max -scene SS -group_path_count 1 -sort_by_slack]
-    set failing [find_timing_paths {*}$selection -path_delay max -scene SS -group_path_count 100000 \
+    if {[llength $selection] > 0 && [lindex $selection end] eq ""} {
+      puts $report [format "%-26s %10s %9d  %s" $name "none" 0 "no such pin"]
+      continue
+    }
+    set worst [find_timing_paths {*}$selection -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack]
+    set failing [find_timing_paths {*}$selection -path_delay $delay -scene $scene -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0]
     if {[llength $worst] == 0} {
       puts $report [format "%-26s %10s %9d  %s" $name "none" 0 "no path"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: power_report.py SIGNOFF_RUN_DIR ROUTED_DEF OUT_DIR"""
+"""Usage: power_report.py SIGNOFF_RUN_DIR ROUTED_DEF OUT_DIR [CLOCK_PERIOD_NS]"""
 import csv
 import heapq
 import json
@@ -7,7 +7,6 @@ import os
 import re
 import sys
 
-CLOCK_PERIOD_NS = 1.0
 TOLERANCE_MW = 0.1
 SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ASYNC", "ICG")
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
@@ -143,14 +142,15 @@ def table(out_dir, file_name, title, header, rows, limit=None):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         fail("usage: power_report.py SIGNOFF_RUN_DIR ROUTED_DEF OUT_DIR")
-    run_dir, def_path, out_dir = sys.argv[1:]
+    run_dir, def_path, out_dir = sys.argv[1:4]
+    period_ns = float(sys.argv[4]) if len(sys.argv) == 5 else 1.0
     with open_input(os.path.join(run_dir, "report.json")) as report_file:
         report = json.load(report_file)
     total_mw = figure(report, "power_mw")
     workload_ns = figure(report, "workload_ns")
-    workload_cycles = workload_ns / CLOCK_PERIOD_NS
+    workload_cycles = workload_ns / period_ns
     rows = read_instances(os.path.join(run_dir, "power", "instances.tsv"))
     activity = read_activity(os.path.join(run_dir, "activity", "activity.tcl"))
     drivers, inputs = read_clock_nets(def_path)
@@ -214,7 +214,7 @@ def main():
 
     os.makedirs(out_dir, exist_ok=True)
     print(f"Power of {report.get('name', run_dir)}: {total_mw:.3f} mW over a workload of {workload_ns:.0f} ns"
-          f" ({workload_cycles:.0f} cycles at {CLOCK_PERIOD_NS} ns)")
+          f" ({workload_cycles:.0f} cycles at {period_ns} ns)")
 
     # breakdown
     summary = [[part, f"{value:.3f}", f"{100 * value / total_mw:.1f}"] for part, value in parts.items()]
