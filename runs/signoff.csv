@@ -36,34 +36,34 @@ utrera_cbd_final,wire_length_um,492008
 utrera_cbd_final_1g2,bench_cycles,7058
 utrera_cbd_final_1g2,bench_latency_cycles,11
 utrera_cbd_final_1g2,bench_weights_per_kcycle,16000
-utrera_cbd_final_1g2,cell_area_um2,6218.22
+utrera_cbd_final_1g2,cell_area_um2,6209.24
 utrera_cbd_final_1g2,core_area_um2,53263.4
 utrera_cbd_final_1g2,die_area_um2,55786.6
 utrera_cbd_final_1g2,die_aspect,3.95273
-utrera_cbd_final_1g2,excepted_endpoints,3780
+utrera_cbd_final_1g2,excepted_endpoints,3776
 utrera_cbd_final_1g2,exceptions,9
-utrera_cbd_final_1g2,hold_slack_ns,0.001837
+utrera_cbd_final_1g2,hold_slack_ns,0.002431
 utrera_cbd_final_1g2,max_delays_ns,16.833
 utrera_cbd_final_1g2,period_ns,0.833
-utrera_cbd_final_1g2,power_mw,126
-utrera_cbd_final_1g2,setup_slack_ns,0.02161
-utrera_cbd_final_1g2,synth_cells,31660
-utrera_cbd_final_1g2,timed_endpoints,37628
-utrera_cbd_final_1g2,wire_length_um,495858
+utrera_cbd_final_1g2,power_mw,97.8521
+utrera_cbd_final_1g2,setup_slack_ns,0.011399
+utrera_cbd_final_1g2,synth_cells,31787
+utrera_cbd_final_1g2,timed_endpoints,37652
+utrera_cbd_final_1g2,wire_length_um,498207
 utrera_cbd_final_1l,bench_cycles,9973
 utrera_cbd_final_1l,bench_latency_cycles,12
 utrera_cbd_final_1l,bench_weights_per_kcycle,8000
-utrera_cbd_final_1l,cell_area_um2,3711.44
+utrera_cbd_final_1l,cell_area_um2,3843.77
 utrera_cbd_final_1l,core_area_um2,39275
 utrera_cbd_final_1l,die_area_um2,41430.5
 utrera_cbd_final_1l,die_aspect,3.85417
 utrera_cbd_final_1l,excepted_endpoints,3736
 utrera_cbd_final_1l,exceptions,9
-utrera_cbd_final_1l,hold_slack_ns,0.003789
+utrera_cbd_final_1l,hold_slack_ns,0.006095
 utrera_cbd_final_1l,max_delays_ns,16
 utrera_cbd_final_1l,period_ns,1
-utrera_cbd_final_1l,power_mw,73.3535
-utrera_cbd_final_1l,setup_slack_ns,0.034782
-utrera_cbd_final_1l,synth_cells,18808
-utrera_cbd_final_1l,timed_endpoints,24042
-utrera_cbd_final_1l,wire_length_um,361719
+utrera_cbd_final_1l,power_mw,57.598
+utrera_cbd_final_1l,setup_slack_ns,0.038371
+utrera_cbd_final_1l,synth_cells,18787
+utrera_cbd_final_1l,timed_endpoints,24060
+utrera_cbd_final_1l,wire_length_um,362505
