@@ -298,7 +298,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 
-# The project's own checks of the final layout, after sign-off has extracted it
+# The project's own checks of the final layout, after sign-off has extracted it,
+# and the report of hold repair cells on macro inputs
 final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 	status=0; \
 	CHECK_DEF=$(FLOW_BUILD)/$(LAYOUT).def CHECK_BASE_DEF=$(FLOW_BUILD)/1_floorplan.def $(CHECK_FROZEN) \
@@ -306,6 +307,8 @@ final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 	bash tools/xprop.sh $(FLOW_BUILD)/$(LAYOUT).v $(BUILD)/xprop_final || status=1; \
 	bash tools/scan_shift.sh $(FLOW_BUILD)/$(LAYOUT).v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
 	SKEW_SDC=$(FLOW_SDC) bash scripts/clock_skew.sh $(FLOW_BUILD)/$(LAYOUT).def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	MACRO_HOLD_ODB=$(FLOW_BUILD)/$(LAYOUT).odb MACRO_HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef MACRO_HOLD_SDC=$(FLOW_SDC) \
+		MACRO_HOLD_REPORT=$(FLOW_BUILD)/macro_hold_cells.rpt $(PNR) scripts/macro_hold_cells.tcl || status=1; \
 	exit $$status
 
 # The final revisions are judged against the base revision's final layout, so
