@@ -491,7 +491,7 @@ held. Two faults were found, and each was fixed in the plan.
        (plan, *Macro clock gates across the family*).
      - the base revision's netlist and final DEF checksums against release
        1.4, and its proof against the RTL of the freeze in CI and in
-       release 1.6 sign-off of ``utrera_cbd`` (run record *Release 1.6*)
+       release 1.6 sign-off of ``utrera_cbd`` (run record *Release 1.6 sign-off*)
    * - F2
      - The derivative's target of 61.0 mW was sized for a range of run
        lengths, but its workload run is 9,973 cycles (release 1.4 sign-off),

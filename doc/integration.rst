@@ -125,11 +125,11 @@ Figure                                 Final, 1.0 GHz          Final, 1.2 GHz gr
 Port budgets, func (code, fill,        450, 500, 350, 500 ps   the same
 weights, other)
 Ring ports, every port in shift        4 ns                    4 ns
-``clk`` insertion at SS / FF           360.7 / 221.0 ps        359.5 / 224.4 ps
-``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         121.6 / 73.8 ps
-Power at TT, workload                  81.8 mW                 126.0 mW
-Static drop VDD / VSS                  0.55% / 0.37%           0.72% / 0.68%
-Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.28% / 2.32%
+``clk`` insertion at SS / FF           360.7 / 221.0 ps        351.5 / 216.1 ps
+``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         89.2 / 53.7 ps
+Power at TT, workload                  81.8 mW                 97.9 mW
+Static drop VDD / VSS                  0.55% / 0.37%           0.56% / 0.54%
+Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.44% / 2.46%
 =====================================  ======================  ======================
 
 The budgets stay in picoseconds because they are the tile's own paths. At
@@ -141,7 +141,7 @@ the grade's figures where it may use either. Its hand-off views are built
 like the other revisions' (``make REVISION=final_1g2 views``), and its spare
 cells are listed in ``doc/spares_1g2.csv`` (SLVT at x2 and x4, see the plan,
 *Spares of the grade*). The grade's figures come from its sign-off in release
-1.3 (run record *Release 1.3 grade*).
+1.6, with its macro clock gates (run record *Release 1.6 macro clock gates*).
 
 One-lane derivative
 -------------------
@@ -168,11 +168,11 @@ Throughput, workload run               16,000 per 1,000        8,000 per 1,000 c
 Latency, code beat to its weights      11 cycles (limit 12)    12 cycles (limit 12)
 ID register                            0x43424403              0x43424413
 Signal pins, west / east               398 / 316               398 / 188
-``clk`` insertion at SS / FF           360.7 / 221.0 ps        306.6 / 188.0 ps
-``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         86.1 / 52.6 ps
-Power at TT, workload                  81.8 mW                 73.4 mW
-Static drop VDD / VSS                  0.55% / 0.37%           0.42% / 0.40%
-Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.58% / 2.60%
+``clk`` insertion at SS / FF           360.7 / 221.0 ps        318.6 / 194.7 ps
+``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         85.6 / 52.4 ps
+Power at TT, workload                  81.8 mW                 57.6 mW
+Static drop VDD / VSS                  0.55% / 0.37%           0.47% / 0.38%
+Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.53% / 2.62%
 =====================================  ======================  ======================
 
 The pins keep the final revision's edges and order by interface: ring in,
@@ -188,7 +188,8 @@ arrival as for the other revisions. The drop was computed with 6 mW a
 library macro and 4 mW a gather macro, 40 mW of macros. The spare cells are
 listed in ``doc/spares_1l.csv``, and the hand-off views are built with
 ``make REVISION=final_1l views``. The figures come from the derivative's
-sign-off in release 1.4 (run record *Release 1.4: one-lane derivative*).
+sign-off in release 1.6, with its macro clock gates (run record *Release 1.6
+macro clock gates*).
 
 Power recovery in release 1.5
 -----------------------------
@@ -218,6 +219,32 @@ which do not follow the gating, so it moves only with the new placement.
 The release 1.4 column is that release's sign-off of the final revision.
 The final revision's columns in the tables above and the clock table below
 give release 1.5's figures.
+
+Macro clock gates in release 1.6
+--------------------------------
+
+Release 1.6 gives the 1.2 GHz grade and the one-lane derivative the same
+macro clock gates and lays each out anew. Each keeps its outline, LEF
+footprint, pins, pin order, register map, ID and cycle behavior of release
+1.4, so the tile needs no change for either. The base revision is not gated
+and keeps its release 1.4 layout and 103.6 mW, since it is defined by its
+proof against the RTL of the freeze. The figures that move, from sign-off at
+TT on each configuration's workload run and from the mean register arrival
+(run record *Release 1.6 macro clock gates*):
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 Grade, 1.4       Grade, 1.6       Derivative, 1.4  Derivative, 1.6
+=====================================  ===============  ===============  ===============  ===============
+Power at TT, workload                  126.0 mW         97.9 mW          73.4 mW          57.6 mW
+``clk`` insertion at SS / FF           359.5 / 224.4    351.5 / 216.1    306.6 / 188.0    318.6 / 194.7
+                                       ps               ps               ps               ps
+``ring_clk`` insertion at SS / FF      121.6 / 73.8 ps  89.2 / 53.7 ps   86.1 / 52.6 ps   85.6 / 52.4 ps
+Static drop VDD / VSS                  0.72% / 0.68%    0.56% / 0.54%    0.42% / 0.40%    0.47% / 0.38%
+=====================================  ===============  ===============  ===============  ===============
+
+As in the final revision, the saving rests on the macro views' clock pin
+energy, an estimate, and the drop is computed with the fixed macro estimates,
+so it moves only with the new placement.
 
 Clocks
 ------

@@ -7,9 +7,10 @@ route and on extracted wires after it. Overflow counts global route edges
 beyond their physical capacity, and DRC counts the router's faults left
 after detailed routing. Area is cell and macro area without fill. All runs
 used two-lane netlists of the RTL as it stood, 27,646 to 28,680 cells
-before scan for the base revision and 30,529 for the final revision (30,340
-with the macro gates of release 1.5), except the derivative's runs, with its
-one-lane netlist of 18,816 cells.
+before scan for the base revision, 30,529 for the final revision (30,340
+with the macro gates of release 1.5) and 31,660 for the grade (31,787 with
+the gates of release 1.6), except the derivative's runs, with its one-lane
+netlist of 18,816 cells (18,787 with the gates).
 
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 Run                                    Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area
@@ -69,6 +70,16 @@ Final, macro and capture gates         place        +26.6      0                
 Final, macro and capture gates         grt          +21.5      0          +5.2
 Final, macro and capture gates         eco          +30.4      0          +4.4      0         0
 Release 1.5, final revision            sign-off     +36.7      0          +3.9      0         0          28,365
+Grade, macro gates, DC gates           eco          -14.4      -14        +4.2      0         0
+Grade, macro gates, no DC gates        place        -15.0      -26
+Grade, macro gates, no DC gates        grt          +6.8       0          +5.2
+Grade, macro gates, no DC gates        eco          +6.6       0          +4.4      0         0
+Grade, macro gates, working sign-off   sign-off     +11.4      0          +2.4      0         0          28,617
+Derivative, macro gates                place        +41.9      0
+Derivative, macro gates                grt          +28.2      0          +5.3
+Derivative, macro gates                eco          +31.5      0          +5.4      0         0
+Derivative, macro gates, working       sign-off     +38.4      0          +6.1      0         0          20,634
+sign-off
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -76,7 +87,9 @@ no overflow figure. The hold and DRC figures of the third spare-only layout
 were not read before it was replaced, and the new placement has no area
 figure, because only the sign-off command gives this table's area and that
 layout was not signed off. The mid-strip root trials ran only the clock tree
-stage on the final revision's placement. The first sign-off of the final
+stage on the final revision's placement. The grade's placement row with
+-15.0 ps is the reset path from ``rst_n`` to ``fill_ready`` under its
+maximum delay, which the clock tree stage closed. The first sign-off of the final
 revision's new layout with the macro gates alone (82.37 mW) failed on a port
 without a buffer and on the recorded power, and its folder was overwritten
 by the next run before its timing was read.
@@ -112,3 +125,6 @@ Records, by title:
   after, its macro enables, the logic read, the new layout, its clock tree
   and the mid-strip root trials
 * *Release 1.5 sign-off*, the four configurations
+* *Release 1.6 macro clock gates*, the grade's and the derivative's
+  breakdown before and after, their macro enables, the library re-reads,
+  the new layouts, their clock trees and the hold cells on macro inputs
