@@ -168,7 +168,7 @@ The DC cells' setup at SS is 75 to 117 ps, against 40 to 66 ps for the
 others. In release 1.4 the same gate was an ``ICGx5_ASAP7_75t_L``, and the
 page fill class had +42.8 ps at sign-off. The grade's
 clock gates are now kept to the cells without the DC suffix (commit
-``f172069``), and the fill gate came out an ``ICGx5`` with +28.7 ps at
+``f172069``), and the fill gate came out an ``ICGx4_ASAP7_75t_L`` with +28.7 ps at
 sign-off. The final revision and the base revision rebuilt to the same DEF
 after the change, and the derivative, which met with its DC gates, was left
 as it was.

@@ -13,7 +13,9 @@ final revision also comes in a 1.2 GHz speed grade with the same ports, pins
 and cycle behavior, and as a one-lane derivative of 8 weights per cycle, with
 four gather SRAMs, a 128-bit weight port and an outline of its own. Since
 release 1.5 the final revision gates each SRAM's clock with its chip enable,
-which takes its power on the workload run from 105.1 to 81.8 mW.
+which takes its power on the workload run from 105.1 to 81.8 mW, and since
+release 1.6 the grade (126.0 to 97.9 mW) and the derivative (73.4 to
+57.6 mW) do too.
 
 ![Final layout of the final revision: the macro row along the north edge, logic in the band and at the east end](doc/images/final/final.png)
 
@@ -46,27 +48,29 @@ layouts are the same.
 
 | Target | Limit | Base revision | Final revision | Final, 1.2 GHz grade | One-lane derivative | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz (grade 1.2 GHz), 30 ps uncertainty | +29.3 ps | +36.7 ps | +21.6 ps | +34.8 ps | sign-off `slack` |
-| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.9 ps | +1.8 ps | +3.8 ps | sign-off `slack` |
-| Shift mode, setup at SS | 100 MHz | +381.1 ps | +571.6 ps | +437.3 ps | +511.4 ps | sign-off `slack` |
+| Core clock, setup at SS | 1.0 GHz (grade 1.2 GHz), 30 ps uncertainty | +29.3 ps | +36.7 ps | +11.4 ps | +38.4 ps | sign-off `slack` |
+| Hold at FF | 0 ps or more, 10 ps uncertainty | +4.3 ps | +3.9 ps | +2.4 ps | +6.1 ps | sign-off `slack` |
+| Shift mode, setup at SS | 100 MHz | +381.1 ps | +571.6 ps | +388.7 ps | +625.7 ps | sign-off `slack` |
 | Port budgets (code 450, fill 500, weights 350, ring 4,000 ps) | in the constraints | met | met | met, same ps | met | sign-off `sdc`, `constrained` |
-| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off, 41.65 ps at 1.2 GHz) | 15.6 ps | 12.4 ps | 7.9 ps | 8.5 ps | `make final-checks`, sign-off `clocks` |
-| Lane stage skew, capture against launch at SS | none (plan: gated branches at equal depth) | 4.1 ps at most | 6.5 ps at most | 5.6 ps at most | 2.1 ps at most | `make final-checks` |
+| Port registers from the mean clock arrival at SS | 30 ps (plan), 50 ps (sign-off, 41.65 ps at 1.2 GHz) | 15.6 ps | 12.4 ps | 8.5 ps | 13.3 ps | `make final-checks`, sign-off `clocks` |
+| Lane stage skew, capture against launch at SS | none (plan: gated branches at equal depth) | 4.1 ps at most | 6.5 ps at most | 5.2 ps at most | 3.3 ps at most | `make final-checks` |
 | Throughput | 16,000 weights per 1,000 cycles (derivative 8,000) | 16,000 | 16,000, outliers in every block | 16,000 | 8,000, outliers in every block | bench `workload` |
 | Latency, code beat to weights | 12 cycles | 10 | 11 | 11 | 12 | bench `workload` |
 | Same ports at every edge as release 1.4's final RTL | final only | | 183,524 edges, 12 runs | | | `make port-trace` |
 | Same ports at every edge as release 1.2's final RTL | grade only | | | 183,524 edges, 12 runs | | `make port-trace` |
+| Same ports at every edge as release 1.4's derivative RTL | derivative only | | | | 202,728 edges, 12 runs | `make port-trace` |
 | Same weights in the same order as the final revision | derivative only | | | | 902,784 weights, 12 paced runs | `make weight-trace` |
 | Outline | about 4:1 (3.6 to 4.4), 55,780 to 55,795 um2 (derivative 41,424 to 41,437 um2) | 3.95, 55,787 um2 | same die, pins and pin order | same die, pins and pin order | its own, 399.6 x 103.68 um, 3.85, 41,430.5 um2 | sign-off `goals`, `frozen`, floorplan check |
-| Utilization in the outline | 51% sets it (base and derivative), the others must fit | 51.40% | 52.27% | 52.66% | 51.40% | floorplan check, placement |
+| Utilization in the outline | 51% sets it (base and derivative), the others must fit | 51.40% | 52.27% | 52.68% | 51.40% | floorplan check, placement |
 | Spare cells | about 2% of the cells (plan) | 551 in 29 clusters | 589 in 31 clusters | 736 in 32 clusters, SLVT | 432 in 27 clusters | floorplan check |
 | Layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off `routing`, floorplan check |
-| SLVT share | 35% of cells at most | 4.5% | 4.3%, none on registers or clocks | 11.9%, none on registers or clocks | 6.0%, none on registers or clocks | floorplan check, final layout |
-| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.55% VDD, 0.37% VSS | 0.72% VDD, 0.68% VSS | 0.42% VDD, 0.40% VSS | sign-off `ir` |
-| Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,340 | 31,660 | 18,808 | sign-off `size`, `frozen` |
+| SLVT share | 35% of cells at most | 4.5% | 4.3%, none on registers or clocks | 14.0%, none on registers or clocks | 6.0%, none on registers or clocks | floorplan check, final layout |
+| Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.55% VDD, 0.37% VSS | 0.56% VDD, 0.54% VSS | 0.47% VDD, 0.38% VSS | sign-off `ir` |
+| Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,340 | 31,787 | 18,787 | sign-off `size`, `frozen` |
 | Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.3% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | 30, 19 | 30, 19 | sign-off `mutants` |
-| Power at TT | 86.0 mW (final revision) | 103.6 mW | 81.8 mW | 126.0 mW | 73.4 mW | sign-off `power` |
+| Power at TT | 86.0 mW (final revision), 102.3 mW (grade), 59.6 mW (derivative) | 103.6 mW | 81.8 mW | 97.9 mW | 57.6 mW | sign-off `power` |
+| Hold cells on macro inputs | none (plan) | 0 | 4 on 2 pins | 1 | 1 | `make final-checks` |
 
 The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
 27,815 cells with two lanes and 16,587 with one, so two lanes were kept and
@@ -115,6 +119,18 @@ the new placement drops release 1.2's patched code stream path, and hold at
 FF from 3.7 to 3.9 ps. The saving rests on the macro views' clock pin energy
 of 1.345 pJ an edge, an estimate like the rest of their figures.
 
+What the gates in the grade and the derivative cost and saved (run record
+*Release 1.6 macro clock gates*): the macros' clock pins fell from 38.7 to
+11.4 mW in the grade and from 21.5 to 5.5 mW in the derivative, so the
+grade draws 97.9 mW against its target of 102.3 mW and the derivative
+57.6 mW against 59.6 mW. The grade's clock gates had to be kept off the DC
+cells, whose setup failed the fill gate's enable from `fill_valid` by 14 ps,
+and its setup slack at SS went from +21.6 to +11.4 ps on the lanes' scale
+and add stages. The derivative's tree builder made a deeper clock tree (597
+buffers against 278, 0.41 mW more) with twice the hold buffers, whose cause
+was not traced. The base revision stays ungated at 103.6 mW, since it is
+defined by its proof against the RTL of the freeze.
+
 What the 1.2 GHz grade costs against the final revision (run record
 *Release 1.3 grade*): 1,323 cells after synthesis and 1,111 placed cells,
 0.5 points of utilization, 6.4 points of SLVT share, 20.9 mW (mostly the
@@ -127,12 +143,19 @@ Open items and weaknesses:
 
 * Hold slack at FF is thin in all four (4.3, 3.9, 1.8 and 3.8 ps), in the
   grade on an input port straight into the fill holding register.
-* Two hold buffers sit on macro inputs of the final revision (the write
-  enables of two gather macros), where the plan expected none; the macro
-  clock pins lead the registers by 39.5 to 58.4 ps at SS.
-* The workload run enables the library macros on 3,331 cycles, three more
-  than the fill writes and copy reads that the plan counts. Those three were
-  not traced.
+* Hold repair cells sit on macro inputs where the plan expected none: four
+  on the write enables of two gather macros in the final revision, which
+  need them (-6.9 and -13.2 ps without), and one each in the grade and the
+  derivative, which would pass without theirs. The macro's 50 ps hold from
+  its typical-only view does not shrink at FF, while the lead does, and the
+  derates on the branches take most of what is left.
+* The workload run enables the library macros on 3,331 cycles (3,338 in the
+  derivative), a few more than the plan counts: a lookahead copy whose first
+  write must wait for the previous group re-reads row 1 once or twice. The
+  bench and port traces pass with it, and it costs about 1 to 3 uW.
+* The derivative's new clock tree is two levels deeper than release 1.4's,
+  with 597 buffers and 1,782 hold buffers against 278 and 885, for
+  0.41 mW more clock power. Its cause was not traced.
 * The final revision's input FIFO entries and outlier path still take every
   clock edge (about 0.28 and 0.35 mW), for the reasons in the run record.
 * The power saving rests on the macro views' clock pin energy, an estimate.
@@ -205,13 +228,12 @@ placed DEF, the floorplan and scan check, the four-state reset check and the
 scan shift. The final revision gets the sign-off command on its sources,
 the flow through placement with its checks, the equivalence of its placed
 netlist with the RTL, the floorplan check and the port trace against
-release 1.4's final RTL. The 1.2 GHz grade
-gets the sign-off command on its sources, the flow through placement with
-its checks, the floorplan check and the port trace against release 1.2's
-final RTL. The one-lane derivative gets the sign-off command on its sources,
-the flow through placement with its checks, the sign-off command's early
-checks, the equivalence of its placed netlist with the RTL, the floorplan
-check and the weight comparison with the final revision. `.ci/run` installs
+release 1.4's final RTL. The 1.2 GHz grade gets the same, with the port
+trace against release 1.2's final RTL. The one-lane derivative gets the
+sign-off command on its sources, the flow through placement with its
+checks, the sign-off command's early checks, the equivalence of its placed
+netlist with the RTL, the floorplan check, the port trace against release
+1.4's derivative RTL and the weight comparison with the final revision. `.ci/run` installs
 what is missing and runs `make ci`.
 
 `REVISION=base` (the default), `REVISION=final`, `REVISION=final_1g2` or
@@ -223,7 +245,8 @@ own build folder, `build/base/`, `build/final/`, `build/final_1g2/` or
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | one stage each, each saving its database under `build/REVISION/flow/` |
 | `make layout` | the revision's final layout, the `eco` stage |
-| `make port-trace` | every port at every clock edge of the twelve bench runs, compared: the grade's RTL against release 1.2's final RTL (commit `a7ba598`), and the final revision's against release 1.4's (commit `917770a`) |
+| `make port-trace` | every port at every clock edge of the twelve bench runs, compared: the grade's RTL against release 1.2's final RTL (commit `a7ba598`), and the final revision's and the derivative's against release 1.4's (commit `917770a`) |
+| `make ungated-netlist` | the grade's and the derivative's netlists built with `CBD_MACRO_GATES=0`, which must equal release 1.4's |
 | `make weight-trace` | every weight and `wt_last` of the derivative and of the final revision, in order, over the twelve bench runs paced so that both get the same stream |
 | `make views` | hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make pictures` | layout pictures, `doc/images/` (base), `doc/images/final/`, `doc/images/final_1g2/` and `doc/images/final_1l/` |
