@@ -1176,7 +1176,9 @@ gather, 8   55,784        21,504 (9,216 copy writes, 12,288 reads for  about 13.
 ==========  ============  ===========================================  ============
 
 Sign-off's activity of the run gives the same gather count and 3,331 library
-enables, three more than this count, which were not traced to their cycles.
+enables, three more than this count. They are re-reads of row 1 by copies
+whose first gather write must wait for the previous group, which the run
+record *Release 1.6 macro clock gates* traces.
 
 With both sets of gates the block should draw about 82 mW. The target of
 86.0 mW leaves room for the estimate and cannot be met by either set alone:
@@ -1238,7 +1240,7 @@ it took the macro gates from ``ICGx4`` to ``ICGx8DC``, with edges of about
 33 ps at SS at the macro pins. The run record gives each macro pin's lead
 at SS and FF beside release 1.4's (39.5 to 58.4 ps at SS against 28.6 to
 51.0 ps), and the hold cells on macro inputs, which were expected to stay at
-none and are two, on the write enables of two gather macros.
+none and are four, two on each write enable of two gather macros.
 
 Parameter
 ~~~~~~~~~

@@ -1,6 +1,79 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 of Utrera-CBD is commit ``ac5a273``, made on 24 December
+2026. It gives the 1.2 GHz grade and the one-lane derivative the final
+revision's macro clock gates: a clock gate on each SRAM macro and on the
+gather buffer's capture register, and a new layout of each in its own
+frozen outline, pins and pin order. Their ports, register map, ID and cycle
+behavior are release 1.4's. The grade's power at TT on its workload run
+falls from 126.0 to 97.9 mW against a target of 102.3 mW, and the
+derivative's from 73.4 to 57.6 mW against 59.6 mW. The base revision stays
+ungated, since it is defined by its proof against the RTL of the freeze, and
+its netlist and layout, like the final revision's, are release 1.5's. The
+gates are recorded in the run record *Release 1.6 macro clock gates*, and
+the sign-off runs in *Release 1.6 sign-off*.
+
+How it was signed off:
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+   ``ac5a273``, beside the locked limits, built the four configurations to
+   GDS and gave ``SIGNOFF PASS`` for each at the release bars in that one
+   pass, with the project's own checks, the ungated netlist checks, the three
+   port traces, the weight comparison, the pin orders, the spare lists and
+   the abstract comparisons passing.
+2. ``signoff run --release`` then ran on each configuration with the same
+   build, each with its own output folder.
+
+What changed from 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+Part                        Change
+==========================  ===========================================================
+RTL                         none; ``CBD_MACRO_GATES`` is now set for the grade and the
+                            derivative too, whose netlists built with it at 0 are
+                            release 1.4's byte for byte
+Layout, grade               laid out anew in the base revision's frozen outline, pins
+                            and pin order; its clock gates are kept off the DC cells,
+                            whose setup failed the fill gate's enable; spares placed
+                            again (736 cells, none used)
+Layout, derivative          laid out anew in release 1.4's frozen outline, pins and pin
+                            order, held against its floorplan built without the gates;
+                            spares placed again (432 cells, none used)
+Checks                      the derivative's port trace against release 1.4's
+                            derivative RTL, in CI and in sign-off with a fault that
+                            delays ``wt_last``; the grade's equivalence in CI;
+                            ``make ungated-netlist``; a timing class for the macro gate
+                            enables and hold by class at FF; the report of hold cells
+                            on macro inputs in the final checks
+Limits                      the grade's sign-off has a power goal of 102.3 mW, and the
+                            derivative's a goal of 59.6 mW and a frozen table
+Specification               the plan's section on the gates across the family, the
+                            interface's note that their ports do not change, the
+                            review's findings F1 and F2, the new figures in the
+                            integration notes
+Hand-off                    the grade's and the derivative's views, pictures and spare
+                            lists
+==========================  ===========================================================
+
+The grade gives +11.4 ps of setup at SS, in a lane's add stage, +2.4 ps of
+hold at FF and +388.7 ps of shift setup. It has 31,787 cells after
+synthesis, 14.0% SLVT with none on registers, clock gates or clock buffers,
+97.9 mW at TT and a static drop of 0.56% (VDD) and 0.54% (VSS). The
+derivative gives +38.4 ps of setup, +6.1 ps of hold and +625.7 ps of shift
+setup, with 18,787 cells, 6.0% SLVT, 57.6 mW and 0.47% and 0.38% of drop.
+Their macro clock pins lead the registers by 37.2 to 52.5 ps (grade) and
+45.6 to 51.5 ps (derivative) at SS, and one hold buffer sits on a macro input
+in each, which the pin would not need on the extracted wires. The power
+figures rest on the macro views' clock pin energy and the specification's
+macro estimates, so they are estimates. In the release run the grade's draw
+left the same equivalent comparison mutant as the final revision's, whose
+proof did not finish, so both drew 29 of 30.
+
 Release 1.5
 -----------
 

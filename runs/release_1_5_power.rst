@@ -245,7 +245,10 @@ against 28.6 to 51.0 ps before, so the gate's clock input sits earlier by
 the gate's delay, as the plan asks. The edges at the macro pins are about
 33 ps at SS, far inside the views' 227 ps. Two hold buffers sit on macro
 inputs, each on the ``we_in`` of a gather macro of half 1 (``hold7082`` and
-``hold7909`` in the ECO netlist), where the plan expected none.
+``hold7909`` in the ECO netlist), where the plan expected none. Release 1.6
+traced them back to the registers and found a second buffer in front of
+each (``hold7081`` and ``hold7908``), so four cells sit on the two pins (run
+record *Release 1.6 macro clock gates*).
 
 Root at mid-strip
 ~~~~~~~~~~~~~~~~~

@@ -26,25 +26,27 @@ edge.
 
 ## Status
 
-Release 1.5 is commit `10a3679` (see *Utrera-CBD release notes*). It
-lays the final revision out anew with a clock gate on each SRAM macro and on
-the gather buffer's capture register, in the base revision's outline, pins
-and pin order, and with the ports, register map, ID and cycle behavior of
-release 1.4: every port equals release 1.4's final RTL at every edge of the
-twelve bench runs. Its power at TT on the workload run is 81.8 mW against
-the target of 86.0 mW (run record *Release 1.5 power recovery*). The base
-revision, the 1.2 GHz grade and the one-lane derivative are those of
-release 1.4, with netlists and layouts byte-identical. All four are signed
-off: on a clean checkout of `10a3679` beside the locked limits, one
+Release 1.6 is commit `ac5a273` (see *Utrera-CBD release notes*). It gives
+the 1.2 GHz grade and the one-lane derivative the final revision's clock
+gate on each SRAM macro and on the gather buffer's capture register, and
+lays each out anew in its own frozen outline, pins and pin order, with the
+ports, register map, ID and cycle behavior of release 1.4: every port
+equals release 1.4's RTL of the same configuration (release 1.2's for the
+grade) at every edge of the twelve bench runs. At TT on its workload run
+the grade draws 97.9 mW against its target of 102.3 mW and the derivative
+57.6 mW against 59.6 mW (run record *Release 1.6 macro clock gates*). The
+base revision stays ungated and the final revision is release 1.5's, both
+with netlists and layouts byte-identical. All four are signed off: on a
+clean checkout of `ac5a273` beside the locked limits, one
 `make signoff SIGNOFF_FLAGS=--release` built the four layouts to GDS and
 gave `SIGNOFF PASS` for each in one pass, with the project's own checks
 passing, and `signoff run --release` then ran on each configuration (run
-record *Release 1.5 sign-off*). Nothing is on the pending list.
+record *Release 1.6 sign-off*). Nothing is on the pending list.
 
-Figures below come from the release 1.5 run; setup at SS and hold at FF
-with 5% OCV, power and drop at TT on the workload run. The base revision,
-the grade and the derivative repeat release 1.4's, since their netlists and
-layouts are the same.
+Figures below come from the release 1.6 run; setup at SS and hold at FF
+with 5% OCV, power and drop at TT on the workload run. The base and final
+revisions repeat release 1.5's, since their netlists and layouts are the
+same.
 
 | Target | Limit | Base revision | Final revision | Final, 1.2 GHz grade | One-lane derivative | Source |
 |---|---|---|---|---|---|---|
@@ -68,7 +70,7 @@ layouts are the same.
 | Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.55% VDD, 0.37% VSS | 0.56% VDD, 0.54% VSS | 0.47% VDD, 0.38% VSS | sign-off `ir` |
 | Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,340 | 31,787 | 18,787 | sign-off `size`, `frozen` |
 | Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.3% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | 30, 19 | 30, 19 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | 29, 19 | 30, 19 | sign-off `mutants` |
 | Power at TT | 86.0 mW (final revision), 102.3 mW (grade), 59.6 mW (derivative) | 103.6 mW | 81.8 mW | 97.9 mW | 57.6 mW | sign-off `power` |
 | Hold cells on macro inputs | none (plan) | 0 | 4 on 2 pins | 1 | 1 | `make final-checks` |
 
@@ -141,8 +143,10 @@ throughput do not change.
 
 Open items and weaknesses:
 
-* Hold slack at FF is thin in all four (4.3, 3.9, 1.8 and 3.8 ps), in the
+* Hold slack at FF is thin in all four (4.3, 3.9, 2.4 and 6.1 ps), in the
   grade on an input port straight into the fill holding register.
+* The grade's setup slack at SS fell from +21.6 to +11.4 ps with its new
+  layout, on the lanes' scale and add stages.
 * Hold repair cells sit on macro inputs where the plan expected none: four
   on the write enables of two gather macros in the final revision, which
   need them (-6.9 and -13.2 ps without), and one each in the grade and the
@@ -185,7 +189,8 @@ Open items and weaknesses:
   cannot change the result, which the release 1.2 and 1.4 runs proved
   equivalent but whose proof does not finish in every run; in the release
   1.3 run it survived in the final revision and the grade (29 of 30
-  caught), and in the release 1.5 run in the final revision. Mutant 107 of the page sequencer, which the corrected stale copy
+  caught), in the release 1.5 run in the final revision, and in the
+  release 1.6 run in the final revision and the grade. Mutant 107 of the page sequencer, which the corrected stale copy
   measure no longer caught, is caught by the fill run's count of copies
   from the ports in every configuration. Neither
   draw places a mutant in the reserved-bit screen, which was seen to fail
@@ -258,9 +263,11 @@ own build folder, `build/base/`, `build/final/`, `build/final_1g2/` or
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder. Each stage runs on `THREADS` threads (8 by default).
-A full `make signoff` of the four configurations took 74 minutes on 8
-threads in the release 1.4 run, with two sign-off runs at a time and the CI
-command and a third sign-off run on the machine for part of it.
+A full `make signoff` of the four configurations took 77 minutes on 8
+threads in the release 1.6 run, with two sign-off runs at a time and the CI
+command and a third sign-off run on the machine for part of it. The CI
+command took 1,536 s on 4 threads beside it, above the 20 minutes it aims
+at.
 
 Tools needed: the sign-off command `signoff`, and the synthesis,
 place-and-route, simulation and equivalence tools listed with their versions
