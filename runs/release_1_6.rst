@@ -78,11 +78,19 @@ Separate release runs
 
 ``signoff run --release`` then ran on each configuration in the same clone,
 each with its own ``--out`` folder under the revision's build folder. The
-grade's run (``-j 5``) started once its part of the make signoff had ended,
-while the final revision and the derivative were still in sign-off, and the
-other three (``-j 4`` each) together after make signoff had ended::
+grade's first run (``-j 5``) started once its part of the make signoff had
+ended, while the final revision and the derivative were still in sign-off.
+The other three (``-j 4`` each) started together once make signoff had
+ended, and with four sign-off runs side by side the machine's
+out-of-memory killer ended one of the grade's processes after its
+``mutants`` item had passed, so that run stopped without a verdict. The
+grade's run was started again alone (``-j 8``) once the other three had
+ended::
 
-RELEASE_LINES
+    SIGNOFF PASS utrera_cbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS utrera_cbd_final: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS utrera_cbd_final_1l: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS utrera_cbd_final_1g2: 31 passed; not applicable: antenna, rebuilt, levels
 
 Figures
 -------
@@ -113,7 +121,9 @@ give. In the final revision's and the grade's draws mutant 19 survived too:
 it inverts bit 4 of ``exponent_difference`` in ``exponent_difference >
 8'd31`` of a lane datapath, a comparison that depends only on bits 7 to 5,
 so the mutant cannot change the result. The grade's working sign-off proved
-it equivalent (30 of 30), while this run's proof did not finish.
+it equivalent (30 of 30), while this run's proof did not finish. In the
+separate release runs of the grade and the final revision the proof
+finished, and only control mutant 96 survived (30 of 30, 19 of 20).
 
 Not checked
 -----------
