@@ -4,7 +4,9 @@
 SYNTH = SYNTH_DIR=$(1) SYNTH_SDC=$(FLOW_SDC) SYNTH_LANES=$(2) SYNTH_DEFINES="$(3)" \
 	gatesyn tools/synth.tcl
 
-# Place and route, one stage script a process
+# Place and route, one stage script a process, with the layout tool's own
+# options and commands in a hook file
+export FLOW_HOOKS := tools/layout_hooks.tcl
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
 # Checks of the placed design
