@@ -61,6 +61,15 @@ ifneq ($(.SHELLSTATUS),0)
 $(error the macros of $(DESIGN_JSON) cannot be read)
 endif
 
+# Clock tree: designed, the distribution of doc/plan.rst, or builder, the
+# tree builder's own tree, as the design description says
+CLOCK_TREE := $(shell python3 -c 'import json, sys; \
+	print((json.load(open(sys.argv[1])).get("flow") or {}).get("clock_tree", "builder"))' $(DESIGN_JSON))
+ifneq ($(.SHELLSTATUS),0)
+$(error the clock tree setting of $(DESIGN_JSON) cannot be read)
+endif
+export FLOW_CLOCK_TREE := $(CLOCK_TREE)
+
 # Ungated build
 # UNGATED=1 builds the revision with CBD_MACRO_GATES at 0 in a folder of its
 # own. The grade's and the derivative's netlists built so must equal those of
@@ -87,10 +96,10 @@ include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(FLOW_SDC) constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_shift.sdc)
-FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk
+FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk tools/layout_hooks.tcl
 
 .PHONY: all synth lanes floorplan place cts grt route final eco layout views pictures placed-checks ci-flow \
-	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks \
+	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks clock-report-cts \
 	base-layout base-floorplan revision-signoff signoff pin-order spare-list compare-lef clean FORCE
 
 all: final
@@ -102,7 +111,7 @@ all: final
 define stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo "threads $(THREADS)"; echo "defines $(DEFINES)"; } > $$@.new
+	@{ md5sum $(2); echo "threads $(THREADS)"; echo "defines $(DEFINES)"; echo "clock tree $(CLOCK_TREE)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -146,7 +155,8 @@ $(FLOW_BUILD)/2_place.odb: $(STAMPS)/place.md5
 place: $(FLOW_BUILD)/2_place.odb
 
 # Clock tree
-$(eval $(call stamp,cts,$(FLOW_BUILD)/2_place.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/cts.tcl))
+$(eval $(call stamp,cts,$(FLOW_BUILD)/2_place.odb $(FLOW_SETUP) $(CONSTRAINTS) flow/cts.tcl \
+	flow/clock_plan.tcl flow/clock_distribution.tcl))
 $(FLOW_BUILD)/3_cts.odb: $(STAMPS)/cts.md5
 	$(call run_stage,cts)
 cts: $(FLOW_BUILD)/3_cts.odb
@@ -273,12 +283,13 @@ bench:
 # Every check on every revision takes over 20 minutes on 8 threads, so the
 # final revision and the grade get the checks of the sources, their placement
 # with the equivalence and floorplan checks, and the port trace against
-# release 1.4 and release 1.2. The derivative gets the checks of the sources,
+# release 1.4 and release 1.2, and the final revision its clock tree stage with
+# the clock report. The derivative gets the checks of the sources,
 # its placement with the early sign-off, equivalence and floorplan checks, the
 # port trace against release 1.4 and the weight comparison with the two-lane
 # final revision.
 CI_STEPS := $(addprefix base:,bench ci-flow equiv equiv-frozen early floorplan-check xprop scan-shift) \
-	$(addprefix final:,bench ci-flow equiv floorplan-check port-trace) \
+	$(addprefix final:,bench ci-flow equiv floorplan-check port-trace clock-report-cts) \
 	$(addprefix final_1g2:,bench ci-flow equiv floorplan-check port-trace) \
 	$(addprefix final_1l:,bench ci-flow equiv early floorplan-check port-trace weight-trace)
 ci:
@@ -306,10 +317,20 @@ final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 		CHECK_REPORT=$(FLOW_BUILD)/check_final.rpt openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	bash tools/xprop.sh $(FLOW_BUILD)/$(LAYOUT).v $(BUILD)/xprop_final || status=1; \
 	bash tools/scan_shift.sh $(FLOW_BUILD)/$(LAYOUT).v $(FLOW_BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
-	SKEW_SDC=$(FLOW_SDC) bash scripts/clock_skew.sh $(FLOW_BUILD)/$(LAYOUT).def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
+	SKEW_SDC=$(FLOW_SDC) $(CLOCK_REPORT_ENV) SKEW_POWER_RUN=$(SIGNOFF_OUT) \
+		bash scripts/clock_skew.sh $(FLOW_BUILD)/$(LAYOUT).def $(SIGNOFF_OUT)/parasitics $(FLOW_BUILD)/clock_skew.rpt || status=1; \
 	MACRO_HOLD_ODB=$(FLOW_BUILD)/$(LAYOUT).odb MACRO_HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef MACRO_HOLD_SDC=$(FLOW_SDC) \
 		MACRO_HOLD_REPORT=$(FLOW_BUILD)/macro_hold_cells.rpt $(PNR) scripts/macro_hold_cells.tcl || status=1; \
 	exit $$status
+
+# Clock report
+# A designed distribution is held to its targets and to release 1.6's layout
+# of the same revision; a builder's tree keeps release 1.6's checks. At the
+# clock tree stage the report reads the placement's wire estimates.
+CLOCK_REPORT_ENV := SKEW_TREE=$(CLOCK_TREE) SKEW_REVISION=$(REVISION) $(if $(filter final_1g2,$(REVISION)),SKEW_PERIOD_NS=0.834)
+clock-report-cts: $(FLOW_BUILD)/3_cts.odb
+	SKEW_SDC=$(FLOW_SDC) $(CLOCK_REPORT_ENV) bash scripts/clock_skew.sh $(FLOW_BUILD)/3_cts.def estimate \
+		$(FLOW_BUILD)/clock_skew_cts.rpt
 
 # The final revisions are judged against the base revision's final layout, so
 # their sign-off needs that layout first.

@@ -80,7 +80,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/utrera_cbd_func.sdc"
-    ]
+    ],
+    "clock_tree": "builder"
   },
   "goal": {
     "figure": null,

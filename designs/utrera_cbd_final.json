@@ -84,7 +84,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/utrera_cbd_func.sdc"
-    ]
+    ],
+    "clock_tree": "builder"
   },
   "goal": {
     "figure": null,

@@ -85,7 +85,8 @@
     "config": "Makefile",
     "sdc": [
       "constraints/utrera_cbd_1g2_func.sdc"
-    ]
+    ],
+    "clock_tree": "builder"
   },
   "goal": {
     "figure": null,

@@ -10,6 +10,13 @@ source flow/setup.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/4_grt_congestion.rpt
 
+# Branches of a designed distribution, balanced again on routed estimates
+if {[flow_env FLOW_CLOCK_TREE builder] eq "designed"} {
+  source flow/clock_plan.tcl
+  source flow/clock_distribution.tcl
+  rebalance_branches -global_routing
+}
+
 # Timing repair
 estimate_parasitics -global_routing
 repair_design_all_nets -slew_margin 10 -cap_margin 10

@@ -17,6 +17,19 @@ file mkdir $build $build/logs $build/reports
 
 set_thread_count [flow_env THREADS 8]
 
+# Options and commands of the layout tool's own
+# The hook file named by FLOW_HOOKS replaces these procedures. Without it the
+# clock tree is built with OpenROAD's options alone and the distribution
+# keeps the router's own choice of layers.
+proc clock_tree_options {args} {
+  return {}
+}
+proc route_clock_distribution {nets} {
+}
+if {[flow_env FLOW_HOOKS ""] ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -163,13 +176,15 @@ proc report_clock_arrivals {} {
     set arrivals [register_arrivals $clock]
     set mean_arrival [mean [dict values $arrivals]]
     set worst 0.0
+    set worst_pin none
     foreach pin [port_registers [get_ports $inputs] [get_ports $outputs]] {
-      if {[dict exists $arrivals $pin]} {
-        set worst [expr {max($worst, abs([dict get $arrivals $pin] - $mean_arrival))}]
+      if {[dict exists $arrivals $pin] && abs([dict get $arrivals $pin] - $mean_arrival) > $worst} {
+        set worst [expr {abs([dict get $arrivals $pin] - $mean_arrival)}]
+        set worst_pin $pin
       }
     }
-    puts [format "%s: %d registers, mean arrival %.1f ps, port registers within %.1f ps of it" \
-      $clock [dict size $arrivals] $mean_arrival $worst]
+    puts [format "%s: %d registers, mean arrival %.1f ps, port registers within %.1f ps of it (%s)" \
+      $clock [dict size $arrivals] $mean_arrival $worst $worst_pin]
     if {$clock eq "clk"} {
       foreach pin [get_pins -of_objects [macro_cells] -filter "name == clk"] {
         puts [format "%s clocked %.1f ps before the register mean" [get_full_name $pin] \

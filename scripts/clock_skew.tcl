@@ -3,8 +3,20 @@
 set corner $::env(SKEW_CORNER)
 set def $::env(SKEW_DEF)
 set spef $::env(SKEW_SPEF)
+set tree [expr {[info exists ::env(SKEW_TREE)] ? $::env(SKEW_TREE) : "builder"}]
 set limit_ps 30.0
 set failed 0
+
+# Targets of a designed distribution
+set tap_spread_ps 5.0
+set macro_lead_ps 50.0
+set macro_lead_band_ps 10.0
+set macro_lead_least_ps 30.0
+
+proc verdict {pass} {
+    if {!$pass} { incr ::failed }
+    expr {$pass ? "PASS" : "FAIL"}
+}
 
 proc mid_arrival {pin} {
     expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
@@ -12,9 +24,44 @@ proc mid_arrival {pin} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
+# Registers below a tap, with their levels counted in buffers and gates from
+# the tap's output
+proc tap_leaves {iterm {level 1}} {
+    set leaves {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set output ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set output $pin }
+        }
+        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && $output ne ""} {
+            lappend leaves {*}[tap_leaves $output [expr {$level + 1}]]
+        } else {
+            lappend leaves [list [$inst getName]/[[$load getMTerm] getName] $level]
+        }
+    }
+    return $leaves
+}
+
+proc clock_buffers {net} {
+    set count 0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+        if {![string match ICG* [[$inst getMaster] getName]]} { incr count }
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr count [clock_buffers [$pin getNet]] }
+        }
+    }
+    return $count
+}
+
 if {[catch {
     foreach path [list $def $spef] {
-        if {![file readable $path]} { error "cannot read $path" }
+        if {$path ne "estimate" && ![file readable $path]} { error "cannot read $path" }
     }
 
     # Technology, cells and macros
@@ -41,7 +88,14 @@ if {[catch {
     read_def $def
     set ::clock_tree_built 1
     read_sdc [expr {[info exists ::env(SKEW_SDC)] ? $::env(SKEW_SDC) : "constraints/utrera_cbd_func.sdc"}]
-    read_spef $spef
+    if {$spef eq "estimate"} {
+        # Clock tree stage: wires estimated from the placement as the flow does
+        source $platform/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    } else {
+        read_spef $spef
+    }
     sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found \d+ unannotated drivers} $annotation]} { error "no annotation report" }
     set unannotated 0
@@ -111,6 +165,63 @@ if {[catch {
             foreach name $macro_names lead $leads slew $macro_slews {
                 puts [format "%s %s: macro %s %.1f ps ahead, edge %.1f ps" $corner $clock $name $lead $slew]
             }
+        }
+
+        # Designed distribution
+        # The taps are the band buffers clock_tap_N. A branch is a tap with its
+        # tree, or a register gate fed from a gate feeder with its pads and
+        # tree. The checks hold the tap arrivals together, the same count of
+        # levels below every branch, gates counted like buffers, and the macro
+        # leads on the register mean. The shell script compares the insertion
+        # and the clock buffers with release 1.6.
+        if {$clock eq "clk"} {
+            set block [ord::get_db_block]
+            set taps [lsort -dictionary [lmap inst [$block getInsts] {
+                expr {[regexp {^clock_tap_\d+$} [$inst getName]] ? [$inst getName] : [continue]}
+            }]]
+            if {$tree eq "designed" && ![llength $taps]} { error "no tap of a designed distribution" }
+            if {[llength $taps]} {
+                set tap_times [lmap name $taps { mid_arrival [get_pins $name/A] }]
+                set spread [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]
+                puts [format "%s  %s %s: %d taps, arrivals %.1f to %.1f ps, spread %.1f ps, limit %.0f ps" \
+                    [verdict [expr {$spread <= $tap_spread_ps}]] $corner $clock [llength $taps] \
+                    [tcl::mathfunc::min {*}$tap_times] [tcl::mathfunc::max {*}$tap_times] $spread $tap_spread_ps]
+                set heads $taps
+                foreach inst [$block getInsts] {
+                    if {![string match clock_gate_feeder_* [$inst getName]]} continue
+                    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                        if {![$load isOutputSignal]} { lappend heads [[$load getInst] getName] }
+                    }
+                }
+                set depths {}
+                foreach name $heads {
+                    set head [$block findInst $name]
+                    set output ""
+                    foreach pin [$head getITerms] {
+                        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set output $pin }
+                    }
+                    set leaves [tap_leaves $output]
+                    set levels [lsort -integer -unique [lmap leaf $leaves {lindex $leaf 1}]]
+                    set times [lmap leaf $leaves { mid_arrival [get_pins [lindex $leaf 0]] }]
+                    lappend depths [lindex $levels end]
+                    set input [expr {[string match ICG* [get_property [get_cells $name] ref_name]] ? "CLK" : "A"}]
+                    puts [format "%s %s: branch %s at %.1f ps, %d registers, mean %.1f ps, levels %s" $corner $clock \
+                        $name [mid_arrival [get_pins $name/$input]] [llength $leaves] [mean $times] [join $levels ,]]
+                }
+                if {$corner eq "SS"} {
+                    set same [expr {[llength [lsort -unique $depths]] == 1}]
+                    puts [format "%s  %s %s: deepest register level below each of %d branches %s" [verdict $same] \
+                        $corner $clock [llength $depths] [join [lsort -unique $depths] ,]]
+                    set least [tcl::mathfunc::min {*}$leads]
+                    set lead_mean [mean $leads]
+                    set about [expr {abs($lead_mean - $macro_lead_ps) <= $macro_lead_band_ps && $least >= $macro_lead_least_ps}]
+                    puts [format "%s  %s %s: macro leads %.1f to %.1f ps, mean %.1f ps, aim %.0f ps, least %.0f ps" \
+                        [verdict $about] $corner $clock $least [tcl::mathfunc::max {*}$leads] $lead_mean \
+                        $macro_lead_ps $macro_lead_least_ps]
+                }
+            }
+            set buffers [clock_buffers [[$block findBTerm clk] getNet]]
+            puts [format "%s %s: %d clock buffers and inverters" $corner $clock $buffers]
         }
 
         # Lane stages
