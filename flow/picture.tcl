@@ -43,6 +43,13 @@ proc draw_picture {} {
     close $file
     select -type Inst -name patch_* -highlight 2
   }
+  # A designed clock distribution's cells and the wires between them
+  if {[info exists ::env(PICTURE_CLOCK)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    select -type Net -name clock_*_out -highlight 1
+    select -type Inst -name clock_* -highlight 2
+  }
   save_image -width 1200 $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
