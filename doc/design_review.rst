@@ -508,3 +508,88 @@ held. Two faults were found, and each was fixed in the plan.
        ``utrera_cbd_final_1l`` and each record's per-macro table of enable
        counts and clock power, in release 1.6 sign-off (run record
        *Release 1.6 macro clock gates*)
+
+Designed clock distribution
+---------------------------
+
+The plan's section on a designed clock distribution was reviewed by one
+reviewer, with the requirements, the plan, the earlier findings and the
+flow, clock scripts, records and README of release 1.6, looking for faults
+in ordinary operation, at limits and mode changes, and against the budgets.
+Port registers within 30 ps of the mean, a double-width trunk on M6 in the
+band, the range of the builder's latency option, the macro pin edges, the
+derivative's counts by query, ``ring_clk``, shift mode through the gates,
+the scan crossings and the tap spread of 5 ps were traced and held. Five
+faults were found, and each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - T1
+     - A macro clock pin sits at the macro's north end, 85 to 100 um up its
+       channel from the band, and its ``ICGx4`` takes about 82 ps at SS. A
+       gate fed from a band tap two or three levels above the registers
+       puts the macro pin 10 to 40 ps after the registers instead of 50 ps
+       ahead, the release 1.5 case with 2,168 macro inputs needing hold
+       cells.
+     - serious
+     - Each macro gets its own branch, fed early from the distribution and
+       matched among the macros, ending at its gate beside the pin (at the
+       pin in the base revision).
+     - the clock report's macro pin leads at SS: 40.6 to 65.2 ps in the
+       final revision's second attempt, 50.0 to 69.2 ps in the others (run
+       record *Release 1.7 clock distribution*)
+   * - T2
+     - Building each tap's net on its own repeats release 1.5's mid-strip
+       trial: separately built nets are not balanced against each other
+       (332 ps apart, port registers 133 ps from the mean, 3,561 hold
+       misses), each build replaces the trees that it names, and most sinks
+       sit behind gates.
+     - serious
+     - The script says how every branch is balanced (one build, then pads
+       matched in levels and trimmed in delay), the hand-placed cells are
+       dont_touch before the build, ``ring_clk`` is built with the rest, and
+       the build is shown first on the final revision's placement.
+     - the trial on the final revision's placement in the run record
+       *Release 1.7 clock distribution*: tap spread, register means of
+       every branch and port registers at the clock tree stage and on
+       extracted wires
+   * - T3
+     - The insertion target of 85% was derived from 30 ps a level, but the
+       records show 36 to 45 ps a level, and a distribution point at the
+       sinks' centroid near x = 300 um makes every path about 585 um long.
+     - serious
+     - The distribution point sits at the midpoint of the taps' span, and
+       the insertion target is below release 1.6's.
+     - the clock report's insertion at SS against release 1.6: missed by 6
+       to 42 ps in every attempt, so every configuration keeps the tree
+       builder's tree (run record *Release 1.7 clock distribution*)
+   * - T4
+     - The clock report's targets would fail a configuration that the ship
+       rule sends back to the builder's tree, and ``make final-checks`` runs
+       inside sign-off, so the fallback could not sign off. Hold at FF "no
+       worse" compares figures set by where the hold repair stopped.
+     - serious
+     - The ship rule decides the tree. A designed tree is held to the
+       targets, a builder's tree keeps release 1.6's clock checks, and hold
+       is compared by class before the repair and as hold cells after it.
+     - the clock report on each configuration's shipped tree in release 1.7
+       sign-off, and its failure on the final revision's first designed
+       attempt (run record *Release 1.7 clock distribution*)
+   * - T5
+     - Laying out every configuration again breaks the checks that held the
+       base and final revisions to release 1.5's DEFs, which covered F1.
+     - serious
+     - F1 rests on the base netlist and its proof against the RTL of the
+       freeze. The base revision is laid out again from that netlist, its
+       floorplan stage equal to release 1.6's, and gets its own full
+       sign-off.
+     - the base netlist (``3c4e8b94``) and its proof against the freeze in
+       CI, the floorplan and final DEF checksums of all four, and release
+       1.7 sign-off of ``utrera_cbd`` (run record *Release 1.7 sign-off*)

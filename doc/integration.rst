@@ -246,6 +246,20 @@ As in the final revision, the saving rests on the macro views' clock pin
 energy, an estimate, and the drop is computed with the fixed macro estimates,
 so it moves only with the new placement.
 
+Clock distribution in release 1.7
+---------------------------------
+
+Release 1.7 adds a designed clock distribution to the flow, a trunk from
+the ``clk`` pin to a balanced tree of eight taps in the band. It missed its
+insertion target in every configuration (run record *Release 1.7 clock
+distribution*), so every configuration keeps the tree builder's tree and its
+release 1.6 layout, byte for byte. The insertion that the tile balances
+against is therefore unchanged, as in the table below: at SS 335.6, 360.7,
+351.5 and 318.6 ps and at FF 210.5, 221.0, 216.1 and 194.7 ps for the base
+revision, the final revision, the grade and the derivative. Had a designed
+tree shipped, its insertion would have been 340 to 393 ps at SS on the
+router's extracted wires.
+
 Clocks
 ------
 

@@ -257,8 +257,9 @@ tree builder with the macros' lead given as latency held them 35 to 49 ps
 ahead at SS. Its root sits about 79 um from the west edge rather than at
 mid-strip, yet the port registers stay within 16 ps of the mean arrival at
 SS (skew 24 ps, insertion 403 ps), so the case that the trunk was meant to
-solve does not arise at this size. The trunk is kept in mind for a larger
-revision.
+solve does not arise at this size. The designed distribution of release 1.7
+is described in `Designed clock distribution`_, with the reason why every
+configuration still ships the tree builder's tree.
 
 Spare cells
 -----------
@@ -1432,3 +1433,164 @@ twelve bench runs: the grade against release 1.2's final RTL, as before,
 and the derivative against release 1.4's derivative RTL. For the derivative
 this is stronger than the weight comparison with the two-lane revision,
 which covers only the paced runs and only the weights.
+
+Designed clock distribution
+---------------------------
+
+Every layout up to release 1.6 clocks its registers through the tree
+builder's own tree: a root buffer about 67 um from the west pin, a buffered
+run to mid-strip and a balanced tree below it, 8 to 12 levels deep at 318 to
+361 ps of insertion at SS. Release 1.7 adds the structure that the floorplan
+section asks for, built by ``flow/cts.tcl`` with ``flow/clock_plan.tcl`` and
+``flow/clock_distribution.tcl``, which find the clock pin, the outline, the
+macros, the gates and the sinks by query in every configuration. The key
+``clock_tree`` of a design description's ``flow`` entry chooses
+``designed`` or ``builder``, and the clock report of ``make final-checks``
+holds a designed tree to the targets below.
+
+Sinks along x
+~~~~~~~~~~~~~
+
+Every load of ``clk`` is a register, a register gate or a macro gate (a
+macro clock pin in the ungated base revision). The sink map bins the
+registers where they sit, gated ones included, with the gates and macro
+pins, in 20 um bins. In the final revision the registers crowd the east
+half: the lanes and the output buffer hold 4,800 of 7,759 registers east of
+x = 240 um, and the library row holds almost none outside the ring node and
+the copy register (x = 140 to 180 um).
+
+============  =========  ======  ==========  ===
+x (um)        registers  gates   macro pins  tap
+============  =========  ======  ==========  ===
+0 to 40       264        0       0           0
+40 to 120     14         1       2           1
+120 to 200    538        1       2           2
+200 to 240    577        2       2           3
+240 to 300    2,013      1       2           4
+300 to 340    1,164      17      2           5
+340 to 400    1,513      0       2           6
+400 to 460    1,676      0       0           7
+============  =========  ======  ==========  ===
+
+A register gate's clock is wanted where its registers sit, so it belongs
+to the tap of its registers' centre. The ten output buffer gates sit at
+x = 316 um but clock registers centred at x = 390 um.
+
+Taps and their regions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The taps are one per 60 um or less of the span that holds registers and
+gates, rounded up to a power of two so that the distribution is a balanced
+binary tree: eight in every configuration, 56 um apart in the two-lane
+outline and 45 um in the derivative's. Each boundary between two taps'
+regions moves to the nearest boundary of the data flow within half a tap
+pitch: the first macro's west edge, the meeting of two facing macro pairs,
+and the east edge of the macro row. In the final revision all seven
+boundaries fall on the data flow (x = 32.2, 114.7, 197.2, 246.6, 296.1,
+345.5 and 394.9 um), so the input region, each library pair, each gather
+pair and the lanes and output each have a tap. The grade keeps a midpoint
+at 63.9 um, since its input region holds registers up to x = 60 um, and the
+derivative keeps three.
+
+Trunk and distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+A ``BUFx24`` root beside the ``clk`` pin drives the trunk down to the
+middle of the band and east to the distribution point, the midpoint of the
+taps' span (x = 227 um in the two-lane outline). Below 300 um the trunk has
+no repeater, since a repeater costs more than the wire that it shortens.
+From the distribution point a binary tree of ``BUFx24`` and ``BUFx16f``
+cells reaches the taps, each level's cells at the centre of the taps that
+they serve, so that every tap sees the same cells and the same wire. The
+trunk and the distribution have double width and spacing and run on M6 and
+M5. Each tap is a buffer in the band, ``BUFx8`` to ``BUFx16f`` by the count
+of its registers.
+
+Register gates and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register gate's tree is a gate and two buffers below it, slower than a
+tap's tree, and a macro must lead the registers by its gate's delay and the
+50 ps lead. Both therefore leave the distribution early, through feeders
+beside the first level of the distribution, fed by the distribution point:
+a gate feeder and a macro feeder for each half. Every cell of a level then
+drives the same loads. Each macro gets its own ``BUFx8`` in the band under
+its gate, driving the gate beside the macro's clock pin at the north end of
+its channel, and pad buffers after it until its pin leads the register mean
+by about 50 ps.
+
+Local trees and their balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One run of the tree builder builds the trees below every tap and every
+register gate, and ``ring_clk``'s tree in the input region, with leaf
+clusters of at most 64 registers within 100 um. The hand-placed cells are
+dont_touch. Each tree comes out balanced in itself, but no tree against
+another, so each branch (a tap with its tree, or a gate with its tree) is
+then balanced by pads. Every branch first gets as many pads as its deepest
+register lacks of the deepest branch, behind a tap or in front of a gate,
+so that all registers sit the same count of levels below the tap level,
+gates counted like buffers. The pads start fast, the branch whose registers
+are clocked last sets the target, and the sizes of each branch's pads, gate
+and first tree buffers, and its pads' places along the band, are trimmed one
+change at a time until its register mean meets the target. The global route
+stage measures each branch again on routed estimates and trims its sizes
+towards the median.
+
+Scan chains
+~~~~~~~~~~~
+
+The seven core chains are stitched by location from west to east. Every
+step of a chain from a register of one branch to a register of another is a
+crossing, reported with its hold slack at FF before the hold repair
+(``3_cts_scan_crossings.rpt``). Because the gated registers of the lanes
+and output buffer lie among the free ones, a chain of the final revision
+changes branch 110 to 711 times, not once per tap boundary.
+
+Targets and the ship rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ======================================================
+Figure of a designed tree                   Target, against the same configuration's release 1.6
+==========================================  ======================================================
+register leaf levels                        the same deepest level below every branch
+tap arrival spread                          at most 5 ps at SS and at FF
+port registers from the mean at SS          within 30 ps
+macro pin leads at SS                       mean within 10 ps of 50 ps, none under 30 ps
+insertion at SS, register mean              below release 1.6's
+clock buffers and inverters                 fewer than release 1.6's
+clock network power at TT                   below release 1.6's
+hold at FF                                  by class before the repair, and hold cells after it
+sign-off                                    SIGNOFF PASS with every goal, setup at SS within 5 ps of
+                                            release 1.6's or better
+==========================================  ======================================================
+
+The release 1.6 figures stand in ``scripts/clock_release_1_6.csv``:
+insertion 335.6, 360.7, 351.5 and 318.6 ps, clock buffers 579, 586, 594
+and 580, clock network power 3.22, 3.14, 3.72 and 2.66 mW for the base
+revision, the final revision, the grade and the derivative. A designed
+tree ships where it passes sign-off and every target. A layout that misses
+one is an attempt, and a configuration whose designed tree misses after
+three different attempts keeps the tree builder's tree, which keeps
+release 1.6's clock checks.
+
+Outcome in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distribution was tried three times on the final revision and twice on
+each other configuration, and every attempt missed the insertion target
+(run record *Release 1.7 clock distribution*). The distribution alone takes
+about 245 ps at SS to reach the taps on extracted wires, about 35 ps more
+than the placement's wire estimate that the balance works on, and the local
+trees add about 120 ps, where the builder's tree reaches the registers in
+318 to 361 ps. The designed trees use about half the clock buffers, and
+the final revision's first attempt, the one signed off, beat release 1.6
+with 283 clock buffers against 586, 2.39 against 3.14 mW of clock network
+power and +53.5 against +36.7 ps of setup at SS. They also missed the tap
+spread at SS in three configurations and the port registers in the final
+revision, where the input FIFO sits up a gather channel. Every configuration therefore
+keeps the tree builder's tree in release 1.7, through ``"clock_tree":
+"builder"`` in its design description, and its layout equals release
+1.6's. Closing the insertion needs a distribution that reaches the taps in
+fewer, faster stages, and a balance done on extracted wires after detailed
+routing; both stay open.
