@@ -1,6 +1,195 @@
 Utrera-CBD release notes
 ========================
 
+Release 1.7
+-----------
+
+Release 1.7 of Utrera-CBD is commit ``ed638c1``, made on 25 December 2026.
+It adds a designed clock distribution to the flow and a clock report that
+holds it to its targets, and shortens the README. The designed distribution
+missed its insertion target in every attempt, so every configuration keeps
+the tree builder's tree through ``"clock_tree": "builder"`` in its design
+description, and the four layouts, netlists and views are release 1.6's,
+byte for byte.
+
+What changed from 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+* Flow: ``flow/clock_plan.tcl`` writes each configuration's sink map and
+  derives eight taps and their regions from it, and
+  ``flow/clock_distribution.tcl`` builds the root, trunk, binary
+  distribution, taps, gate and macro feeders and macro branches, has the
+  tree builder build the local trees, and balances every branch by
+  level-matched pads, again on the global route (plan, *Designed clock
+  distribution*). The design description's ``flow`` entry chooses the tree.
+* The layout tool's own clock tree options and the distribution's routing
+  layers moved into a hook file in ``tools/``.
+* The clock report of ``make final-checks`` adds the targets of a designed
+  tree (tap spread, equal levels, macro leads, and insertion, clock buffers
+  and clock network power against release 1.6's layout of the same
+  configuration). It failed on the final revision's first designed
+  attempt. Each clock tree stage reports hold at FF by class before its hold
+  repair.
+* CI runs the final revision's clock tree stage and the clock report.
+* The README is short. The costs of earlier changes and the open items
+  moved here.
+
+Release run
+~~~~~~~~~~~
+
+To be recorded.
+
+What each change cost
+~~~~~~~~~~~~~~~~~~~~~
+
+The planned 48,000 and 52,000 cells were estimates. Trial synthesis counted
+27,815 cells with two lanes and 16,587 with one, so two lanes were kept and
+the size is stated as found (run record *Trial synthesis at one and two
+lanes*). The figures that involve the SRAMs rest on their typical-only views
+with a 10% derate, so power, drop and the macro paths are estimates. The
+static drop is the block's own, fed at its M9 straps, and the tile's grid
+adds its own on top (see *Utrera-CBD integration notes*).
+
+What the drop cost, in release 1.0 before the spares (run record *Final
+revision: what the drop cost*): 2,784 cells (10%) and 771 registers, 0.87
+points of utilization in the same outline, 7.5% more wire (M6 over the macro
+row +5%), 10 more global-route edges over their adjusted capacity and none
+over the physical one, the same number of router iterations to a clean
+route, 1.5 mW and 0.10 points of VSS drop. Setup slack did not drop (the
+worst path is a lane's scale or add stage in both), and hold at FF moved
+from 3.6 to 3.2 ps. The code stream's second code beat now measures 11
+cycles instead of 10, inside the limit of 12.
+
+What the spares cost (run record *Spare cells: what they cost*): 0.11 and
+0.15 points of utilization in the final layouts, 0.06% and 0.8% more wire,
+and in the base revision twice as many global-route edges over their
+adjusted capacity (100 against 50, none over the physical capacity). Setup
+slack at SS went from +30.3 to +29.3 ps (base) and from +59.5 to +25.2 ps
+(final), where the capture clock of a lane's add stage now arrives 53 ps
+before its launch clock. Hold at FF, power and drop moved by under 1 ps,
+0.05 mW and 0.21 points.
+
+What release 1.2's change cost in the final revision (run record *Release
+1.2 patch*): four SLVT cells placed where fill was and six spares, 28 nets
+routed again with 428 um more wire, and 3.3 ps of setup slack at SS, where
+the patched path from the code stream to ``code_ready_q`` became the worst.
+Hold, power and drop did not move. The three attempts with spares alone
+missed that path by 234 to 302 ps.
+
+What the power recovery cost and saved (run record *Release 1.5 power
+recovery*): the macros' clock pins fell from 32.3 to 9.6 mW, since each
+gated macro now takes an edge only in the cycles in which it is enabled
+(21,504 of 55,784 gather cycles and 3,331 of 27,892 library cycles on the
+workload run), and the capture register's gate and the new layout took
+another 0.6 mW from the logic, 105.1 to 81.8 mW in all. The cost is 13
+clock gates (3 more cells after synthesis than release 1.4's netlist of the
+same revision), 2 hold buffers on macro write enables, and a clock tree
+7.8 ps later at SS. Setup slack went from +21.9 to +36.7 ps, mainly because
+the new placement drops release 1.2's patched code stream path, and hold at
+FF from 3.7 to 3.9 ps. The saving rests on the macro views' clock pin energy
+of 1.345 pJ an edge, an estimate like the rest of their figures.
+
+What the gates in the grade and the derivative cost and saved (run record
+*Release 1.6 macro clock gates*): the macros' clock pins fell from 38.7 to
+11.4 mW in the grade and from 21.5 to 5.5 mW in the derivative, so the
+grade draws 97.9 mW against its target of 102.3 mW and the derivative
+57.6 mW against 59.6 mW. The grade's clock gates had to be kept off the DC
+cells, whose setup failed the fill gate's enable from ``fill_valid`` by 14 ps,
+and its setup slack at SS went from +21.6 to +11.4 ps on the lanes' scale
+and add stages. The derivative's tree builder made a deeper clock tree (597
+buffers against 278, 0.41 mW more) with twice the hold buffers, whose cause
+was not traced. The base revision stays ungated at 103.6 mW, since it is
+defined by its proof against the RTL of the freeze.
+
+What the 1.2 GHz grade costs against the final revision (run record
+*Release 1.3 grade*): 1,323 cells after synthesis and 1,111 placed cells,
+0.5 points of utilization, 6.4 points of SLVT share, 20.9 mW (mostly the
+macros, whose power grows with the clock), 0.2 points of drop and 2,147 um
+of wire. Setup slack at SS is about the same (+21.6 against +21.9 ps) and
+hold at FF is 1.9 ps thinner. The grade adds no stage, so latency and
+throughput do not change.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold slack at FF is thin in all four (4.3, 3.9, 2.4 and 6.1 ps), in the
+  grade on an input port straight into the fill holding register.
+* The grade's setup slack at SS fell from +21.6 to +11.4 ps with its new
+  layout, on the lanes' scale and add stages.
+* Hold repair cells sit on macro inputs where the plan expected none: four
+  on the write enables of two gather macros in the final revision, which
+  need them (-6.9 and -13.2 ps without), and one each in the grade and the
+  derivative, which would pass without theirs. The macro's 50 ps hold from
+  its typical-only view does not shrink at FF, while the lead does, and the
+  derates on the branches take most of what is left.
+* The workload run enables the library macros on 3,331 cycles (3,338 in the
+  derivative), a few more than the plan counts: a lookahead copy whose first
+  write must wait for the previous group re-reads row 1 once or twice. The
+  bench and port traces pass with it, and it costs about 1 to 3 uW.
+* The derivative's new clock tree is two levels deeper than release 1.4's,
+  with 597 buffers and 1,782 hold buffers against 278 and 885, for
+  0.41 mW more clock power. Its cause was not traced.
+* The final revision's input FIFO entries and outlier path still take every
+  clock edge (about 0.28 and 0.35 mW), for the reasons in the run record.
+* The power saving rests on the macro views' clock pin energy, an estimate.
+* The derivative's weight comparison with the final revision runs the twelve
+  bench runs paced (``+paced``), which gives both lane counts the same stream.
+  The unpaced runs that sign-off uses follow the clock, so their streams
+  differ between lane counts and only two of them gave equal weights
+  (testbench notes, *Paced runs and weight order*).
+* The derivative's closure was not hard: its first layout met timing. The
+  fixes were for congestion over the library row and for SLVT registers and
+  clock gates, which the floorplan check held only for the grade until it
+  was extended. The final layout has 400 global-route edges over their
+  adjusted capacity (none over the physical one). Its spares have not been
+  used by a fix.
+* The final revision's closure in release 1.5 was not hard either: its new
+  layout met timing at every stage, and its spares, placed anew, have not
+  been used by a fix.
+* The grade's closure was not hard: release 1.2's RTL placed by the present
+  flow already passed sign-off's timing at 0.833 ns (+17.4 ps), but only with
+  168 SLVT registers and the code stream's logic at mid-strip. The grade's
+  RTL and input region move the margin to placement instead. Its spares
+  have not been used by a fix, so their fitness for the accept path rests on
+  the release 1.2 patch's figures.
+* Surviving mutants have their reasons in the testbench notes (*Testbench*,
+  in ``tb/``): one control mutant in the page sequencer in both revisions,
+  and in the final revision's draw one inverted bit of a comparison that
+  cannot change the result, which the release 1.2 and 1.4 runs proved
+  equivalent but whose proof does not finish in every run; in the release
+  1.3 run it survived in the final revision and the grade (29 of 30
+  caught), in the release 1.5 run in the final revision, and in the
+  release 1.6 run in the final revision and the grade. Mutant 107 of the page sequencer, which the corrected stale copy
+  measure no longer caught, is caught by the fill run's count of copies
+  from the ports in every configuration. Neither
+  draw places a mutant in the reserved-bit screen, which was seen to fail
+  only on three scratch changes. The grade's draw places none in its early
+  sticky and zero logic either, which the bench's arithmetic run and the
+  port trace cover.
+* Untested cases are listed in the testbench notes: ``code_tready`` is not
+  compared while results wait in the output buffer after a stall or after a
+  reset, a pair held back for no reason would pass as a copy wait, and the
+  fall of STATUS busy at the end of a copy is not seen at the ports.
+* The sign-off command allows twelve testbench runs, so the reserved-bit
+  cases and the base revision's outlier beats run inside the ``malformed``
+  run rather than as runs of their own.
+* The sign-off DRC deck samples 113 of the die's 564 windows in a run (88 of
+  the derivative's 440).
+  With further seeds it checked 259 windows of the base layout (release
+  1.1's seeds), all clean.
+* The clock tree is still the tree builder's balanced tree in every
+  configuration. The designed distribution of release 1.7 missed its
+  insertion target in every attempt, by 6 to 42 ps on the router's
+  extraction, and three configurations also missed its tap spread at SS
+  (run record *Release 1.7 clock distribution*). A distribution with fewer
+  and faster stages to the taps and a balance on extracted wires after
+  detailed routing are open. Its attempts after the first were measured on
+  the router's extraction at SS, not by sign-off, and FF was not measured.
+* The scan chains, stitched by location, change clock branch 110 to
+  711 times each under a designed tree, where the plan asks for one step per
+  tap boundary.
+* SRAM timing and power rest on typical-only views, so they are estimates.
+
 Release 1.6
 -----------
 

@@ -80,6 +80,15 @@ Derivative, macro gates                grt          +28.2      0          +5.3
 Derivative, macro gates                eco          +31.5      0          +5.4      0         0
 Derivative, macro gates, working       sign-off     +38.4      0          +6.1      0         0          20,634
 sign-off
+Final, designed clock, attempt 1       sign-off     +53.5      0          +2.4
+Base, designed clock, attempt 2        route        +50.8      0          +4.1
+Final, designed clock, attempt 2       route        +9.8       0          +4.1
+Grade, designed clock, attempt 2       route        +24.8      0          +4.1
+Derivative, designed clock, attempt 2  route        +34.9      0          +4.2
+Base, designed clock, attempt 3        route        +5.3       0          +4.1
+Final, designed clock, attempt 3       route        +4.3       0          +4.0
+Grade, designed clock, attempt 3       route        +27.0      0          +4.1
+Derivative, designed clock, attempt 3  route        +6.1       0          +4.1
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -92,7 +101,10 @@ stage on the final revision's placement. The grade's placement row with
 maximum delay, which the clock tree stage closed. The first sign-off of the final
 revision's new layout with the macro gates alone (82.37 mW) failed on a port
 without a buffer and on the recorded power, and its folder was overwritten
-by the next run before its timing was read.
+by the next run before its timing was read. The designed clock attempts'
+route rows are the router's own figures on its extraction; only the first
+attempt was signed off (``slack`` and ``power`` alone), and its overflow,
+DRC and area were not read.
 
 Records, by title:
 
@@ -128,3 +140,6 @@ Records, by title:
 * *Release 1.6 macro clock gates*, the grade's and the derivative's
   breakdown before and after, their macro enables, the library re-reads,
   the new layouts, their clock trees and the hold cells on macro inputs
+* *Release 1.7 clock distribution*, the sink map and tap plan, the trial on
+  the final revision and the three attempts at a designed clock
+  distribution, with both trees' figures
