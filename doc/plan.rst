@@ -1455,9 +1455,9 @@ Every load of ``clk`` is a register, a register gate or a macro gate (a
 macro clock pin in the ungated base revision). The sink map bins the
 registers where they sit, gated ones included, with the gates and macro
 pins, in 20 um bins. In the final revision the registers crowd the east
-half: the lanes and the output buffer hold 4,800 of 7,759 registers east of
-x = 240 um, and the library row holds almost none outside the ring node and
-the copy register (x = 140 to 180 um).
+end: 6,366 of the 7,759 registers sit east of x = 240 um, and the library
+row holds almost none outside the ring node and the copy register
+(x = 140 to 180 um).
 
 ============  =========  ======  ==========  ===
 x (um)        registers  gates   macro pins  tap
@@ -1488,9 +1488,9 @@ pitch: the first macro's west edge, the meeting of two facing macro pairs,
 and the east edge of the macro row. In the final revision all seven
 boundaries fall on the data flow (x = 32.2, 114.7, 197.2, 246.6, 296.1,
 345.5 and 394.9 um), so the input region, each library pair, each gather
-pair and the lanes and output each have a tap. The grade keeps a midpoint
-at 63.9 um, since its input region holds registers up to x = 60 um, and the
-derivative keeps three.
+pair and the lanes and output each have a tap. The grade's first boundary
+stays at the midpoint, 63.9 um, since the first macro's edge lies more than
+half a pitch from it, and the derivative keeps three midpoints.
 
 Trunk and distribution
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1529,8 +1529,8 @@ dont_touch. Each tree comes out balanced in itself, but no tree against
 another, so each branch (a tap with its tree, or a gate with its tree) is
 then balanced by pads. Every branch first gets as many pads as its deepest
 register lacks of the deepest branch, behind a tap or in front of a gate,
-so that all registers sit the same count of levels below the tap level,
-gates counted like buffers. The pads start fast, the branch whose registers
+so that every branch's deepest register sits the same count of levels
+below the tap level, gates counted like buffers. The pads start fast, the branch whose registers
 are clocked last sets the target, and the sizes of each branch's pads, gate
 and first tree buffers, and its pads' places along the band, are trimmed one
 change at a time until its register mean meets the target. The global route
