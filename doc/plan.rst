@@ -1577,9 +1577,9 @@ release 1.6's clock checks.
 Outcome in release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The distribution was tried three times on the final revision and twice on
-each other configuration, and every attempt missed the insertion target
-(run record *Release 1.7 clock distribution*). The distribution alone takes
+The distribution was tried three times on each configuration, and every
+attempt missed the insertion target (run record *Release 1.7 clock
+distribution*). The distribution alone takes
 about 245 ps at SS to reach the taps on extracted wires, about 35 ps more
 than the placement's wire estimate that the balance works on, and the local
 trees add about 120 ps, where the builder's tree reaches the registers in

@@ -179,7 +179,7 @@ Open items and weaknesses
   1.1's seeds), all clean.
 * The clock tree is still the tree builder's balanced tree in every
   configuration. The designed distribution of release 1.7 missed its
-  insertion target in every attempt, by 6 to 42 ps on the router's
+  insertion target in every attempt, by 6 to 62 ps on the router's
   extraction, and three configurations also missed its tap spread at SS
   (run record *Release 1.7 clock distribution*). A distribution with fewer
   and faster stages to the taps and a balance on extracted wires after

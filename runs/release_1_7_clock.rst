@@ -4,8 +4,8 @@ Release 1.7 clock distribution
 Release 1.7 builds the designed clock distribution of the plan (section
 *Designed clock distribution*) by ``flow/cts.tcl`` with ``"clock_tree":
 "designed"``, and measures it with the clock report of ``make
-final-checks``. It was tried three times on the final revision and twice on
-each other configuration. Every attempt missed the insertion target, so
+final-checks``. It was tried three times on each configuration. Every
+attempt missed the insertion target, so
 every configuration keeps the tree builder's tree, and its layout is release
 1.6's, byte for byte. This record gives the sink map and tap plan, the
 attempts, both trees' figures and the causes.
@@ -22,8 +22,10 @@ read sign-off's SPEF at SS and FF. The other attempts were measured on the
 router's own extraction after detailed routing, written as SPEF at SS and
 read by the clock report: those figures are SS only, FF was not measured,
 and they are the router's extraction, not sign-off's, which on the first
-attempt differed by 1.2 ps of insertion (377.0 against 378.2 ps). Attempt 3
-was measured only by the router's mean register arrival.
+attempt differed by 1.2 ps of insertion (377.0 against 378.2 ps). Attempts
+3 and 4 were measured only by the router's own report of the mean register
+arrival, port registers and worst slack. The final revision had attempts 1
+to 3, the others attempts 2 to 4.
 
 Sink map and tap plan
 ---------------------
@@ -126,7 +128,28 @@ The third attempt takes a level out of the distribution: taps at up to
 itself. Insertion after routing came out worse, 397.9, 417.0, 410.7 and
 359.0 ps (base, final, grade, derivative), and the worst setup after
 routing fell to +5.3, +4.3, +27.0 and +6.1 ps. Each of the four taps' trees
-spans twice the length, and the cause was not traced further. The flow keeps the second attempt's
+spans twice the length, and the cause was not traced further.
+
+Attempt 4: split distribution drivers
+-------------------------------------
+
+On the routed wires the distribution point's net, 224 um long with six
+loads, takes 71 ps. The fourth attempt, on the base revision, the grade and
+the derivative, drives each half of the first two levels from a cell of its
+own beside the parent, so that each net spans half the length, and pads a
+macro branch once its lead passes 55 ps instead of 60 ps. The halved nets
+saved little, since the parents' nets now carry twice the input load:
+
+==============================  ===========  ===========  ===========
+Figure after routing            base         grade        derivative
+==============================  ===========  ===========  ===========
+insertion (mean arrival)        362.2 ps     395.5 ps     338.2 ps
+release 1.6 at sign-off         335.6 ps     351.5 ps     318.6 ps
+port registers from the mean    40.7 ps      27.4 ps      18.3 ps
+worst setup                     +15.6 ps     +28.6 ps     +17.0 ps
+==============================  ===========  ===========  ===========
+
+The split was tried in a scratch copy of the flow and is not committed. The flow keeps the second attempt's
 structure.
 
 Hold before the hold repair

@@ -89,6 +89,9 @@ Base, designed clock, attempt 3        route        +5.3       0          +4.1
 Final, designed clock, attempt 3       route        +4.3       0          +4.0
 Grade, designed clock, attempt 3       route        +27.0      0          +4.1
 Derivative, designed clock, attempt 3  route        +6.1       0          +4.1
+Base, designed clock, attempt 4        route        +15.6      0          +4.1
+Grade, designed clock, attempt 4       route        +28.6      0          +4.1
+Derivative, designed clock, attempt 4  route        +17.0      0          +4.0
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -141,5 +144,5 @@ Records, by title:
   breakdown before and after, their macro enables, the library re-reads,
   the new layouts, their clock trees and the hold cells on macro inputs
 * *Release 1.7 clock distribution*, the sink map and tap plan, the trial on
-  the final revision and the three attempts at a designed clock
-  distribution, with both trees' figures
+  the final revision and the attempts at a designed clock distribution,
+  three on each configuration, with both trees' figures
