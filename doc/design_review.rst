@@ -567,8 +567,9 @@ faults were found, and each was fixed in the plan.
      - serious
      - The distribution point sits at the midpoint of the taps' span, and
        the insertion target is below release 1.6's.
-     - the clock report's insertion at SS against release 1.6: missed by 6
-       to 62 ps in every attempt, so every configuration keeps the tree
+     - the insertion at SS against release 1.6, by the clock report and the
+       router's own report: missed by 6 to 62 ps in every attempt, so every
+       configuration keeps the tree
        builder's tree (run record *Release 1.7 clock distribution*)
    * - T4
      - The clock report's targets would fail a configuration that the ship
