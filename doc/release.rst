@@ -37,7 +37,17 @@ What changed from 1.6
 Release run
 ~~~~~~~~~~~
 
-To be recorded.
+On a clean clone of ``ed638c1`` beside the locked limits, one ``make signoff
+SIGNOFF_FLAGS=--release`` with ``THREADS=8`` built the four configurations
+to GDS and gave ``SIGNOFF PASS`` for ``utrera_cbd``, ``utrera_cbd_final``,
+``utrera_cbd_final_1g2`` and ``utrera_cbd_final_1l`` in one pass, with the
+ungated netlists, the port traces, the weight comparison, the pin orders,
+spare lists and abstracts and the project's own checks passing, in 94
+minutes. Every final DEF equals release 1.6's. ``signoff run --release``
+then ran on each configuration with its own ``--out``, two at a time (run
+record *Release 1.7 sign-off*). The CI command passed its 26 steps in
+1,876 s on 4 threads beside the release run, above the 20 minutes it aims
+at.
 
 What each change cost
 ~~~~~~~~~~~~~~~~~~~~~

@@ -58,7 +58,7 @@ typical-only views with a 10% derate, so they are estimates.
 | Static IR drop, per rail | 3% | 0.57% VDD, 0.45% VSS | 0.55% VDD, 0.37% VSS | 0.56% VDD, 0.54% VSS | 0.47% VDD, 0.38% VSS | sign-off `ir` |
 | Cells after synthesis | 48,000 / 52,000 planned (derivative: 37,000 at most) | 27,745 | 30,340 | 31,787 | 18,787 | sign-off `size`, `frozen` |
 | Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.4%, 99.0% | 99.4%, 99.0% | 99.4%, 99.3% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 29, 19 | 29, 19 | 30, 19 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off `mutants` |
 | Power at TT | 86.0 mW (final revision), 102.3 mW (grade), 59.6 mW (derivative) | 103.6 mW | 81.8 mW | 97.9 mW | 57.6 mW | sign-off `power` |
 | Hold cells on macro inputs | none (plan) | 0 | 4 on 2 pins | 1 | 1 | `make final-checks` |
 | Clock tree, insertion at SS | designed distribution below release 1.6's (plan) | 335.6 ps, builder's tree | 360.7 ps, builder's tree | 351.5 ps, builder's tree | 318.6 ps, builder's tree | `make final-checks` |
