@@ -146,3 +146,5 @@ Records, by title:
 * *Release 1.7 clock distribution*, the sink map and tap plan, the trial on
   the final revision and the attempts at a designed clock distribution,
   three on each configuration, with both trees' figures
+* *Release 1.7 sign-off*, the four configurations with the tree builder's
+  trees, equal to release 1.6's layouts
