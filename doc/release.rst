@@ -44,8 +44,9 @@ to GDS and gave ``SIGNOFF PASS`` for ``utrera_cbd``, ``utrera_cbd_final``,
 ungated netlists, the port traces, the weight comparison, the pin orders,
 spare lists and abstracts and the project's own checks passing, in 94
 minutes. Every final DEF equals release 1.6's. ``signoff run --release``
-then ran on each configuration with its own ``--out``, two at a time (run
-record *Release 1.7 sign-off*). The CI command passed its 26 steps in
+then ran on each configuration with its own ``--out``, two at a time, and
+each gave ``SIGNOFF PASS``; in those draws the final revision and the grade
+left the equivalent mutant 19 unproved (run record *Release 1.7 sign-off*). The CI command passed its 26 steps in
 1,876 s on 4 threads beside the release run, above the 20 minutes it aims
 at.
 

@@ -76,7 +76,23 @@ mean at SS) and the report of hold cells on macro inputs.
 Separate release runs
 ---------------------
 
-To be recorded.
+``signoff run --release`` then ran on each configuration in the same clone,
+each with its own ``--out`` folder under the revision's build folder, two at
+a time: the base revision (06:13 to 06:43) beside the end of the
+``make signoff`` run, then the grade (06:20 to 06:53), the final revision
+(06:45 to 07:18) and the derivative (06:57 to 07:21). Each gave
+``SIGNOFF PASS`` with ``"release": true``::
+
+    SIGNOFF PASS utrera_cbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS utrera_cbd_final_1g2: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS utrera_cbd_final: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS utrera_cbd_final_1l: 31 passed; not applicable: antenna, rebuilt, levels
+
+Slack and power came out as in the ``make signoff`` run. The mutant draws
+of the final revision and the grade left the equivalent comparison mutant
+19 unproved (29 of 30 caught, 19 of 20 control mutants), as in two of
+release 1.6's draws, and the base revision's and the derivative's caught
+30 of 30; the testbench notes explain mutant 19.
 
 What was not run
 ----------------
