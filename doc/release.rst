@@ -47,7 +47,8 @@ minutes. Every final DEF equals release 1.6's. ``signoff run --release``
 then ran on each configuration with its own ``--out``, two at a time, and
 each gave ``SIGNOFF PASS``; in those draws the final revision and the grade
 left the equivalent mutant 19 unproved (run record *Release 1.7 sign-off*). The CI command passed its 26 steps in
-1,876 s on 4 threads beside the release run, above the 20 minutes it aims
+1,876 s on 4 threads beside the release run, and in 1,431 s on 8 threads
+alone on a clean clone of ``7a746f8``, both above the 20 minutes it aims
 at.
 
 What each change cost
