@@ -40,12 +40,18 @@ module cbd_unpacker #(
   output logic [1:0]            start_page,
   output logic [1:0]            start_next_page,
   output logic                  start_next_valid,
+  output logic                  stream_open,
   input  logic                  group_half,
   input  logic [1:0]            group_page,
   input  logic                  group_ready,
+  input  logic                  group_wait,
+  input  logic [1:0]            group_slot,
   input  logic                  complete,
   input  logic                  complete_half,
   input  logic [1:0]            complete_page,
+  input  logic [1:0]            complete_slot,
+  input  logic                  held_repeat,
+  input  logic [1:0]            repeat_slot,
   output logic                  held_valid,
   output logic                  held_half,
   output logic [1:0]            held_page,
@@ -159,6 +165,8 @@ module cbd_unpacker #(
   logic [1:0]             held_page_q;
   logic                   held_last_q;
   logic                   held_ready_q;
+  logic                   held_wait_q;
+  logic [1:0]             held_slot_q;
 
   logic format_error_q;
   logic miss_stall_q;
@@ -179,6 +187,7 @@ module cbd_unpacker #(
   assign start_page = fifo_data[26:25];
   assign start_next_page = fifo_data[28:27];
   assign start_next_valid = fifo_data[29];
+  assign stream_open = pop_state_q.open;
 
   // Issue choice
   logic from_held;
@@ -190,7 +199,9 @@ module cbd_unpacker #(
   logic bypass;
 
   assign from_held = held_count_q != '0;
-  assign held_ready_now = held_ready_q || (complete && complete_half == held_half_q && complete_page == held_page_q);
+  assign held_ready_now = held_ready_q
+                       || (complete && held_wait_q && complete_slot == held_slot_q
+                           && complete_half == held_half_q && complete_page == held_page_q);
   assign candidate_valid = from_held || head_code;
   assign candidate_ready = from_held ? held_ready_now : group_ready;
   assign fire = candidate_valid && candidate_ready && credit_available;
@@ -264,18 +275,26 @@ module cbd_unpacker #(
     if (!rst_n) begin
       held_count_q <= '0;
       held_ready_q <= 1'b0;
+      held_wait_q <= 1'b0;
+      held_slot_q <= '0;
       held_half_q <= 1'b0;
       held_page_q <= '0;
       held_last_q <= 1'b0;
     end else if (take_code) begin
       held_count_q <= held_count_next;
       held_ready_q <= group_ready;
+      held_wait_q <= group_wait;
+      held_slot_q <= group_slot;
       held_half_q <= group_half;
       held_page_q <= group_page;
       held_last_q <= pop_state_q.next_beat == BEAT_B && fifo_last;
     end else begin
       held_count_q <= held_count_next;
       held_ready_q <= held_ready_now;
+      if (held_repeat) begin
+        held_wait_q <= 1'b1;
+        held_slot_q <= repeat_slot;
+      end
     end
   end
 

@@ -145,9 +145,15 @@ module utrera_cbd #(
   logic                group_half;
   logic [1:0]          group_page;
   logic                group_ready;
+  logic                group_wait;
+  logic [1:0]          group_slot;
+  logic                stream_open;
   logic                complete;
   logic                complete_half;
   logic [1:0]          complete_page;
+  logic [1:0]          complete_slot;
+  logic                held_repeat;
+  logic [1:0]          repeat_slot;
   logic                held_valid;
   logic                held_half;
   logic [1:0]          held_page;
@@ -188,12 +194,18 @@ module utrera_cbd #(
     .start_page        (start_page),
     .start_next_page   (start_next_page),
     .start_next_valid  (start_next_valid),
+    .stream_open       (stream_open),
     .group_half        (group_half),
     .group_page        (group_page),
     .group_ready       (group_ready),
+    .group_wait        (group_wait),
+    .group_slot        (group_slot),
     .complete          (complete),
     .complete_half     (complete_half),
     .complete_page     (complete_page),
+    .complete_slot     (complete_slot),
+    .held_repeat       (held_repeat),
+    .repeat_slot       (repeat_slot),
     .held_valid        (held_valid),
     .held_half         (held_half),
     .held_page         (held_page),
@@ -234,6 +246,7 @@ module utrera_cbd #(
     .start_page       (start_page),
     .start_next_page  (start_next_page),
     .start_next_valid (start_next_valid),
+    .stream_open      (stream_open),
     .issue_valid      (issue_valid),
     .issue_half       (issue_half),
     .held_valid       (held_valid),
@@ -243,9 +256,14 @@ module utrera_cbd #(
     .group_half       (group_half),
     .group_page       (group_page),
     .group_ready      (group_ready),
+    .group_wait       (group_wait),
+    .group_slot       (group_slot),
     .complete         (complete),
     .complete_half    (complete_half),
     .complete_page    (complete_page),
+    .complete_slot    (complete_slot),
+    .held_repeat      (held_repeat),
+    .repeat_slot      (repeat_slot),
     .fill_pending     (fill_pending),
     .fill_page        (fill_page),
     .fill_write       (fill_write),
