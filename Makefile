@@ -226,6 +226,11 @@ ci-flow: placed-checks
 equiv: $(FLOW_BUILD)/2_place.odb $(FLOW_NETLIST)
 	$(call EQUIV,$(BUILD)/equiv,rtl,$(DEFINES))
 
+# RTL changes after the freeze
+# Each is kept as a patch of rtl/, applied in order to every copy of a frozen
+# or released RTL that a check compares with this one.
+RTL_PATCHES := eco/page_sequencing.patch
+
 # Equivalence of the base revision with the RTL as frozen
 # The RTL of the freeze commit is taken from git into the build folder, so the
 # check fails when that commit is missing from the history.
@@ -240,6 +245,7 @@ frozen-rtl:
 	rm -rf $(FROZEN_DIR)
 	mkdir -p $(FROZEN_DIR)
 	git archive '$(FROZEN_COMMIT)' rtl | tar -x -C $(FROZEN_DIR)
+	for patch in $(RTL_PATCHES); do patch -d $(FROZEN_DIR) -p1 --forward --no-backup-if-mismatch < $$patch; done
 	ls $(FROZEN_DIR)/rtl/*.sv
 equiv-frozen: frozen-rtl $(FLOW_BUILD)/2_place.odb $(FLOW_NETLIST)
 	$(call EQUIV,$(BUILD)/equiv_frozen,$(FROZEN_DIR)/rtl,)
@@ -451,6 +457,7 @@ port-trace:
 	rm -rf $(PORT_TRACE_DIR)/ref_rtl
 	mkdir -p $(PORT_TRACE_DIR)/ref_rtl
 	git archive '$(TRACE_COMMIT)' rtl | tar -x -C $(PORT_TRACE_DIR)/ref_rtl --strip-components=1
+	for patch in $(RTL_PATCHES); do patch -d $(PORT_TRACE_DIR)/ref_rtl -p2 --forward --no-backup-if-mismatch < $$patch; done
 	DESIGN_JSON=$(DESIGN_JSON) TRACE_SIDE=$(REVISION) \
 		bash scripts/port_trace.sh $(PORT_TRACE_DIR)/ref_rtl '$(TRACE_DEFINES)' rtl '$(DEFINES)' $(PORT_TRACE_DIR)
 else
@@ -462,19 +469,31 @@ endif
 
 # Netlists without the macro clock gates
 # Built with CBD_MACRO_GATES at 0, the grade's and the derivative's netlists
-# must equal release 1.4's byte for byte, which shows that the gates sit only
-# behind the parameter.
-RELEASE_1_4_NETLIST_final_1g2 := f78b7d923a01e66df28db961b614958c
-RELEASE_1_4_NETLIST_final_1l := 95f4432407a8dc48b4b071b3e76d5804
+# must equal byte for byte the netlist of release 1.4's RTL with the later RTL
+# patches applied, which shows that the gates sit only behind the parameter.
+# Without the patches, release 1.4's RTL gave f78b7d92 (grade) and 95f44324
+# (derivative), and so did this RTL before them.
+UNGATED_REF_DIR := build/$(REVISION)_ungated_ref
 .PHONY: ungated-netlist ungated-floorplan
-ifneq ($(RELEASE_1_4_NETLIST_$(REVISION)),)
+ifneq ($(filter final_1g2 final_1l,$(REVISION)),)
 ungated-netlist:
 	$(MAKE) REVISION=$(REVISION) UNGATED=1 synth
+	@if ! git rev-parse -q --verify '$(RELEASE_1_4_COMMIT)^{commit}' >/dev/null; then \
+		echo "ungated-netlist: FAIL, commit $(RELEASE_1_4_COMMIT) of release 1.4 is not in the history of this clone" >&2; \
+		exit 1; \
+	fi
+	rm -rf $(UNGATED_REF_DIR)
+	mkdir -p $(UNGATED_REF_DIR)/synth
+	git archive '$(RELEASE_1_4_COMMIT)' rtl | tar -x -C $(UNGATED_REF_DIR)
+	for patch in $(RTL_PATCHES); do patch -d $(UNGATED_REF_DIR) -p1 --forward --no-backup-if-mismatch < $$patch; done
+	cd $(UNGATED_REF_DIR) && ln -s $(CURDIR)/tools tools && ln -s $(CURDIR)/constraints constraints
+	cd $(UNGATED_REF_DIR) && $(call SYNTH,synth,,$(filter-out CBD_MACRO_GATES=%,$(DEFINES)) CBD_MACRO_GATES=0) > synth/synth.log 2>&1
 	@sum=$$(md5sum < build/$(REVISION)_ungated/synth/$(DESIGN).v | cut -d' ' -f1); \
-	if [[ $$sum == $(RELEASE_1_4_NETLIST_$(REVISION)) ]]; then \
-		echo "ungated-netlist: PASS, $(REVISION) without gates is release 1.4's netlist ($$sum)"; \
+	ref=$$(md5sum < $(UNGATED_REF_DIR)/synth/$(DESIGN).v | cut -d' ' -f1); \
+	if [[ $$sum == $$ref ]]; then \
+		echo "ungated-netlist: PASS, $(REVISION) without gates is the netlist of release 1.4's RTL with the RTL patches ($$sum)"; \
 	else \
-		echo "ungated-netlist: FAIL, $(REVISION) without gates has md5 $$sum, release 1.4's is $(RELEASE_1_4_NETLIST_$(REVISION))"; \
+		echo "ungated-netlist: FAIL, $(REVISION) without gates has md5 $$sum, release 1.4's RTL with the RTL patches $$ref"; \
 		exit 1; \
 	fi
 else
