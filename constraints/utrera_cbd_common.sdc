@@ -102,6 +102,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # code_tready, fill_ready and wt_valid low. One core period of the mode from the pin, output
 # budget included, makes them drop before the next edge at which the neighbour could count
 # a beat.
+# In func mode that path runs through the clear-to-output arc of the synchronizer's second
+# flop, which the timer skips unless such arcs are enabled. The bound would then end at the
+# clear pin and never reach the outputs.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n does the same for ring_out_valid, which leaves at the east edge with the

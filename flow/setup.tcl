@@ -219,6 +219,8 @@ proc path_classes {} {
     "lane round" [list -to [get_cells -quiet *u_datapath.weight*]] \
     "wt_ready enable" [list -from [get_ports wt_ready]] \
     "output" [list -to [get_ports {wt_data[*] wt_valid wt_last}]] \
+    "core reset" [list -from [get_ports rst_n] -to [get_ports {code_tready fill_ready wt_valid}]] \
+    "ring reset" [list -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]] \
     "whole block" {}
 }
 

@@ -57,6 +57,16 @@ if {$corner eq "SS"} {
 # Timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# Constraints as read, for the integrating level
+# write_sdc leaves out the setting that times the reset pins through the
+# synchronizers' clear arcs to the outputs, so it is added again.
+proc write_mode_sdc {file} {
+    write_sdc $file
+    set constraints [open $file a]
+    puts $constraints "set ::sta_preset_clear_arcs_enabled 1"
+    close $constraints
+}
+
 # Layout views and both modes' constraints, written once from the slow session
 # Taps, end caps and fillers have no signal pins and stay out of the netlist.
 if {$corner eq "SS"} {
@@ -69,7 +79,7 @@ if {$corner eq "SS"} {
     }
     write_abstract_lef $views/$design.lef
     write_verilog -remove_cells $physical $views/$design.v
-    write_sdc $views/${design}_func.sdc
+    write_mode_sdc $views/${design}_func.sdc
     file copy -force $build/$layout.gds $views/$design.gds
 
     # Shift mode constraints
@@ -78,5 +88,5 @@ if {$corner eq "SS"} {
     set_mode shift
     read_sdc $constraints/${design}_shift.sdc
     set_propagated_clock [all_clocks]
-    write_sdc $views/${design}_shift.sdc
+    write_mode_sdc $views/${design}_shift.sdc
 }
