@@ -102,8 +102,9 @@ capturing registers are balanced to the block's mean arrival gets the budgets
 in the table. For example, a code beat launched by the tile must
 reach ``code_tdata`` within 450 ps at SS with OCV, counted from that edge.
 
-Without stalls a code beat reaches the weight port within 12 cycles in both
-revisions. On the workload run the base revision measured 10 and the final
+Without stalls (no copy wait, and ``wt_ready`` high from two edges before
+the beat is accepted) a code beat reaches the weight port within 12 cycles in
+both revisions. On the workload run the base revision measured 10 and the final
 revision 11, since its second code beat of a block is taken one edge
 earlier to leave room for the outlier beat.
 
@@ -318,15 +319,16 @@ at the first header of a layer. If ``rst_n`` falls in the middle of a layer,
 the DMA rewinds to the start of that layer (or goes on with the next one)
 and does not resume inside a group. The first group after the reset copies
 its page. Library rows are kept, but a fill beat that was accepted and not
-yet written is lost, so a page whose fill was in progress must be loaded
+yet written may be lost, so a page whose fill was in progress must be loaded
 again. The core reset also clears the format error and the counters and
 sets CONTROL back to 0x00000001, which enables decoding. The ring keeps
-working through a core reset. Reads return the values from before it, and a
-write waits and reaches the core once the reset is over.
+working through a core reset. Until the first snapshot after the release,
+reads return the values from before it, and a write waits and reaches the
+core once the reset is over.
 
 A ring reset alone leaves the core decoding with its current control
-values. A read in the first cycles after it may return 0 until the next
-snapshot arrives from the core.
+values. Registers other than ID may read 0 for up to 16 ``ring_clk`` cycles
+after it.
 
 Register ring
 -------------

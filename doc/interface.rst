@@ -304,13 +304,19 @@ Page sequencing
 
 Decoding reads a page from one of two gather halves, each with a tag (page
 and valid bit). The pages are copied into the halves by the block itself,
-256 rows in 256 cycles, and the user sees copies only as stalls and through
-the status register. The rules are:
+one row per cycle, and the user sees copies only as stalls and through the
+status register.
+
+A half holds the page of the last copy queued into it, from the edge at
+which that copy is queued, unless that copy is stale. With no copy queued it
+holds the page of its tag while the tag is valid. A group that finds its
+page in a queued copy waits for that copy's last row. The rules are:
 
 1. At the first header of a group with page ``p``: if a half holds ``p``,
    the group reads that half. Otherwise ``p`` is copied into the half that
    the previous group did not read, and the group's first vector waits for
-   the copy's last row. This also happens for the first group after reset.
+   the copy's last row. After a core reset the first group's page is copied
+   into half 0.
 2. At the same header, if the next page ``n`` is given, differs from ``p``
    and is not held by either half, ``n`` is copied into the half that the
    group does not read, as soon as the last group that read that half has
@@ -321,22 +327,43 @@ the status register. The rules are:
 4. A group shorter than 64 blocks can stall the next group until the copy's
    last row, but the weights are the same.
 
+At most four copies are queued or in progress at once (as counted for STATUS
+busy). A lookahead copy that finds no room is not made, and a group's own
+copy waits until there is room. For example, five one-block groups of a held
+page that each name another page give four copies, not five.
+
+A copy's first row reaches the copy register two edges after the copy is
+queued, or at the edge after the last row of the copy ahead of it, and its
+rows follow one per cycle unless its first write waits for the last reader
+of its half. A group that waits for a copy issues its first pair at the
+earliest at the edge at which that copy's last row reaches the copy
+register. A group reads its half until its last pair has issued, and its
+last code beat is known only at the beat with ``code_tlast`` or at the next
+group's first header.
+
 Fills
 -----
 
 A fill beat is taken into a holding register when ``fill_ready`` is high,
 and ``fill_ready`` stays low until the row has been written. The row is
 written in the first cycle in which no page copy is due to read its page,
-so a fill never delays a copy. Writing a row of page ``p``:
+so a fill never delays a copy. The row is written at the second edge after
+the transfer at the earliest, and ``fill_ready`` is high again right after
+the edge that writes it, so the port takes at most one fill every three
+cycles. A fill of a row of page ``p``:
 
-* clears the valid bit of any half tagged ``p``, so the next group that uses
-  ``p`` copies it again and sees the new row;
+* clears the valid bit of any half tagged ``p`` at the edge after its
+  transfer, so a group whose first header leaves the input FIFO at that edge
+  still reads the old rows, and the next group that uses ``p`` copies it
+  again and sees the new row;
 * marks every copy of ``p`` that is queued or in progress as stale, so that
   copy ends with its half invalid. The copy counts as stale from the edge that
   transfers the fill beat, not from the row write, and a copy of ``p`` queued
   while that fill waits is stale from the start. A group whose first header
   comes in that time finds no half holding the page, so it has the page copied
-  again, and once the row is written it copies the page once more;
+  again, and once the row is written it copies the page once more. The repeat
+  is queued at the edge after the later of the stale copy's end and the row
+  write. A copy queued at the edge that writes the row is not stale;
 * leaves a group that is already decoding from a half tagged ``p`` reading
   that half to its end.
 
@@ -346,7 +373,8 @@ fill of page 3 is taken 7 cycles after that header and makes the copy stale.
 The 2-block group of page 3 that follows queues a second copy into half 0,
 which the waiting fill makes stale as well. The fill row is written after the
 second copy's last read, so ``fill_ready`` is high again 514 cycles
-(2 x 256 + 2) after the first header, and a third copy then gives the group
+(2 x 256 + 2) after the first header leaves the input FIFO, and a third copy
+then gives the group
 its page. COPIES rises by 3, and MISS_STALLS by the wait of the group's first
 vector pair.
 
@@ -413,8 +441,9 @@ code beat, one-lane derivative  the FIFO holds at most three beats and at most o
 
 The latency of a code beat is the number of ``clk`` edges from the edge that
 transfers it to the edge after which its last weights are on ``wt_data``
-with ``wt_valid`` high. A code beat that meets no stall (no copy wait and
-``wt_ready`` high since it was accepted) has a latency of at most 12 cycles.
+with ``wt_valid`` high. A code beat that meets no stall (no copy wait, and
+``wt_ready`` high from two edges before it is accepted) has a latency of at
+most 12 cycles.
 After ``wt_ready`` has been low, the latency returns within 16 cycles of
 ``wt_ready`` going high for good.
 
@@ -457,11 +486,13 @@ forwarded unchanged. A cycle with ``ring_in_valid`` low gives a cycle with
 Address  Register     Access  Reset        Contents
 =======  ===========  ======  ===========  ==================================================
 0x00     ID           RO      see below    identification
-0x01     CONTROL      RW      0x00000001   bit 0 decode enable, bit 1 error clear (reads 0)
+0x01     CONTROL      RW      0x00000001   bit 0 decode enable, bit 1 error clear (reads 0),
+                                           bits 31:2 read 0 and ignore writes
 0x02     STATUS       RO      0x00002000   see below
 0x03     OUT_BEATS    RO      0            weight beats transferred
 0x04     OUT_STALLS   RO      0            cycles with ``wt_valid`` high and ``wt_ready`` low
-0x05     MISS_STALLS  RO      0            cycles in which decoding waited for a page copy
+0x05     MISS_STALLS  RO      0            cycles in which a code beat ready to issue waited
+                                           for its page copy, whether or not a credit was free
 0x06     COPIES       RO      0            page copies finished, stale ones included
 other    none         RO      0            reads 0, writes are ignored
 =======  ===========  ======  ===========  ==================================================
@@ -470,7 +501,9 @@ ID reads 0x43424401 in the base revision, 0x43424403 in the final
 revision and 0x43424413 in the one-lane derivative. STATUS holds the sticky format error in bit 0, half 0's valid bit in bit 4
 and page in bits [6:5], half 1's valid bit in bit 8 and page in bits [10:9],
 busy in bit 12 and the core's
-decode enable in bit 13. Busy is 1 while a page copy is in progress or
+decode enable in bit 13. A half's valid bit reads 0 from the first row write
+of a copy into it to that copy's last row, and its page field shows the
+previous page until then. Busy is 1 while a page copy is in progress or
 while the credit of an issued vector pair is out, which is from the pair's
 issue to the cycle after its weight beat is transferred. A page copy is in
 progress from the edge at which it is queued (its group's first header
@@ -498,8 +531,9 @@ Each domain has its own active-low reset, asserted asynchronously and
 released on its own clock after two edges. A transfer offered at either of
 the first two edges after the reset input rises is not taken (a flit is
 dropped), and the ports accept transfers again within 8 cycles of their
-clock after the release. Both clocks must run during a
-reset. Each reset must stay low for at least 50 ns, which is 50 ``clk``
+clock after the reset input rises. Both clocks must run during a
+reset. ``ring_clk`` may stop outside a reset. The core keeps decoding, and
+the ring works again once the clock runs. Each reset must stay low for at least 50 ns, which is 50 ``clk``
 cycles and 5 ``ring_clk`` cycles, so that it also clears the handshakes
 with the other domain.
 
@@ -508,17 +542,19 @@ low from the moment it falls, nothing is accepted at the code and fill
 ports, and no weight is offered. A core reset clears the stream position,
 the format error, the counters and both halves' tags, and returns CONTROL to
 its reset value. Library rows are kept, but a fill beat accepted and not yet
-written is lost. After a core reset the stream must restart at the first
+written may be lost. After a core reset the stream must restart at the first
 header of a layer, and the first group copies its page. The ring keeps
-working: no snapshot is taken while ``rst_n`` is low, so a read returns the
-values from before the reset, and a write waits and is passed to the core
-after its reset. Whether a write that was crossing when
+working. Until the first snapshot after the release, at most 8 ``ring_clk``
+cycles later, a read returns the values from before the reset, and a write
+that reached the node during the reset takes effect within 8 ``ring_clk``
+cycles of the release. Whether a write that was crossing when
 the reset came takes effect is free.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low from the moment it
 falls and every incoming flit is dropped. A ring reset clears a waiting
-write and the ring's copy of the snapshot, so a read in the first cycles
-after it may return 0 until a new snapshot arrives. The core keeps decoding
+write and the ring's copy of the snapshot. Registers other than ID may read
+0 for up to 16 ``ring_clk`` cycles after the ring reset ends, or after a
+core reset that overlaps it ends, and ID always reads its value. The core keeps decoding
 with its current control values.
 
 Test mode

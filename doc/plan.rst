@@ -98,13 +98,18 @@ Page sequencing
 ---------------
 
 Each gather half has a tag. At the first header of a group the sequencer
-checks the group's own page against both tags, and on a miss copies the
-page into the half that the previous group did not read and holds issue
-until the copy's last write. At the same header it checks the next page,
-and if neither half holds it, it copies that page into the idle half while
-the group runs. The idle half is always the one the current group does not
-read, and its first write follows the last read of the group that last used
-it.
+checks the group's own page against the page that each half holds, which is
+that of the last copy queued into it, or its tag when none is queued. On a
+miss it copies the page into the half that the previous group did not read
+and holds issue until that copy's last write. The group keeps the copy's
+slot in the four-entry copy queue, so an earlier copy of the same page into
+the same half does not release it. At the same header it checks the next
+page, and if neither half holds it, it copies that page into the idle half
+while the group runs. The idle half is always the one the current group does
+not read, and its first write follows the last read of the group that last
+used it. The newest group counts as a reader until the stream closes with
+``code_tlast`` or the next group's header arrives, so copies queued behind
+the last layer finish without another header.
 
 A copy reads one library row per cycle, registers it after the 4:1 row
 select, and writes it into the four macros of the idle half (codebook 0's
