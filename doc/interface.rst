@@ -360,8 +360,9 @@ cycles. A fill of a row of page ``p``:
   copy ends with its half invalid. The copy counts as stale from the edge that
   transfers the fill beat, not from the row write, and a copy of ``p`` queued
   while that fill waits is stale from the start. A group whose first header
-  comes in that time finds no half holding the page, so it has the page copied
-  again, and once the row is written it copies the page once more. The repeat
+  leaves the input FIFO after that edge and before the row write finds no
+  half holding the page, so it has the page copied again, and once the row is
+  written it copies the page once more. The repeat
   is queued at the edge after the later of the stale copy's end and the row
   write. A copy queued at the edge that writes the row is not stale;
 * leaves a group that is already decoding from a half tagged ``p`` reading

@@ -398,7 +398,8 @@ revision)*). Its default comes from the macro ``CBD_OUTLIERS``, because the
 testbench and sign-off read the RTL without overriding parameters, so each
 revision's design description defines the macro. With ``OUTLIERS`` at 0
 every added register and gate is left out by generate conditions, and the
-base revision's netlist is proved equal to the base RTL as frozen.
+base revision's netlist is proved equal to the base RTL as frozen, with the
+RTL patches after the freeze applied (see `RTL changes after the freeze`_).
 
 A block with outliers is a header, an outlier beat and two code beats. The
 unpacker already pops one beat per cycle into a one-beat code register, so
@@ -500,6 +501,21 @@ base scan-inserted netlist, and the floorplan check measured 51.4% on the
 placed database of that run. From here on an RTL change needs a reason from
 a report, a review or a failing test, and the final revision must fit the
 same outline and pin set.
+
+RTL changes after the freeze
+----------------------------
+
+Release 1.8 repairs the page sequencing in every configuration, for three
+cases in which the design broke the rules of *Utrera-CBD interface*, "Page
+sequencing" and "Fills" (a copy that waited for a header that never came,
+a group that started on an earlier copy of its page, and a header one edge
+after a fill that took a stale copy as holding its page). The change is in
+``cbd_page_sequencer.sv``, ``cbd_unpacker.sv`` and ``utrera_cbd.sv`` and is
+also kept as ``eco/page_sequencing.patch``. Make applies it to every copy of
+a frozen or released RTL that a check compares with this one: the base
+revision's proof against the freeze, the port traces against release 1.2
+and release 1.4, and the ungated netlists against release 1.4. Each of those
+checks therefore still shows that nothing else has changed.
 
 Reserved header bits
 --------------------
@@ -1257,9 +1273,11 @@ undefined, and only the final revision's design description sets it to 1.
 The testbench, coverage, mutants and both equivalence checks of sign-off
 thus read the gated RTL, as they read the grade's and the derivative's own.
 With ``MACRO_GATES`` at 0 each wrapper takes the clock straight to its
-macro, and the base revision, the grade and the derivative keep their
-release 1.4 netlists byte for byte. The md5 of each synthesized netlist is
-compared with release 1.4's:
+macro, and the base revision, the grade and the derivative keep the netlists
+of release 1.4's RTL byte for byte. ``make ungated-netlist`` synthesizes
+release 1.4's RTL with the RTL patches after the freeze and compares its md5
+with that of the grade's and the derivative's netlists built without gates.
+Before the page sequencing repair the netlists were release 1.4's own:
 
 ==============  ============
 Netlist         md5
