@@ -730,6 +730,8 @@ package cbd_model_pkg;
     // fill holding register
     bit fill_held;
     bit [1:0] fill_page;
+    int fills;
+    int owed_fill;
 
     function new();
       reset();
@@ -752,13 +754,16 @@ package cbd_model_pkg;
       fill_edge = -1;
       fill_held = 1'b0;
       fill_page = 2'd0;
+      fills = 0;
+      owed_fill = -1;
     endfunction
 
-    // whether a half holds a page once the copies queued for it are done
+    // Whether a half holds a page once the copies queued for it are done. A held fill makes the queued copies of
+    // its page stale from the edge that transfers it, one edge before fill_meets marks them.
     function bit holds(bit half, bit [1:0] page);
       for (int index = queue.size() - 1; index >= 0; index--)
         if (queue[index].half == half)
-          return !queue[index].stale && queue[index].page == page;
+          return !queue[index].stale && !(fill_held && fill_page == queue[index].page) && queue[index].page == page;
       return tag_valid[half] && tag_page[half] == page;
     endfunction
 
@@ -822,6 +827,7 @@ package cbd_model_pkg;
       if (repeat_owed) begin
         add(page, half, 1'b0);
         awaited = queue[$].serial;
+        owed_fill = fills;
       end
       group_waiting = awaited >= 0;
     endfunction
@@ -829,6 +835,7 @@ package cbd_model_pkg;
     function void fill_taken(bit [1:0] page);
       fill_held = 1'b1;
       fill_page = page;
+      fills++;
     endfunction
 
     function void fill_written();
@@ -845,8 +852,9 @@ package cbd_model_pkg;
         if (tag_page[half] == page)
           tag_valid[half] = 1'b0;
 
-      // one fill of the page a group waits for is settled when the group issues, a second one is not
-      if (group_waiting && group_page == page) begin
+      // One fill of the page a group waits for is settled when the group issues, a second one is not. A header at
+      // the edge right after the transfer already owes its repeat to this fill.
+      if (group_waiting && group_page == page && !(repeat_owed && owed_fill == fills)) begin
         if (repeat_owed || fill_edge >= 0)
           known = 1'b0;
         fill_edge = taken;
