@@ -192,6 +192,7 @@ module utrera_cbd_tb;
   int last_fill_index;
   longint fill_held_until;
   longint group_start_cycle;
+  longint group_left_edge;
 
   // weight port
   ready_mode_e ready_mode;
@@ -771,6 +772,7 @@ module utrera_cbd_tb;
     end
     if (head_other) begin
       if (flow_fifo[0].group_start) begin
+        group_left_edge = clock_edge;
         if (!flow_sure)
           copy_model.known = 1'b0;
         copy_model.group_start(flow_fifo[0].page, flow_fifo[0].next_page, flow_fifo[0].next_valid);
@@ -1994,13 +1996,75 @@ module utrera_cbd_tb;
     end
   endtask
 
+  // pages 1 and 2 in the two halves, with page 2 read last
+  task automatic hold_pages_one_two(bit tags_known);
+    push_group(1, 0, 1'b0, 3, 1'b1);
+    check_idle_registers(tags_known, tags_known, 1'b0);
+    push_group(2, 0, 1'b0, 3, 1'b1);
+    check_idle_registers(tags_known, tags_known, 1'b0);
+  endtask
+
+  // With pages 1 and 2 held, page 0 misses into the half of page 1 and pages 3, 1 and 3 follow it there. The page 3
+  // group finds page 1 in the last copy queued into that half, so it misses and has its own copy made last.
+  function automatic void push_queued_copy_layer();
+    push_group(0, 2, 1'b1, 2, 1'b0);
+    push_group(2, 3, 1'b1, 2, 1'b0);
+    push_group(2, 1, 1'b1, 2, 1'b0);
+    push_group(3, 0, 1'b0, 2, 1'b1);
+  endfunction
+
+  // the first group header taken after the one at a given cycle
+  task automatic wait_next_header(longint previous, output longint header);
+    longint start;
+    start = cycle;
+    while (group_start_cycle == previous) begin
+      @(negedge clk);
+      if (cycle - start > paced_limit(5000))
+        fail("bench error: no group header taken");
+    end
+    header = group_start_cycle;
+  endtask
+
+  // the cycle at which the first weights of the oldest waiting group of a page are shown
+  task automatic wait_first_weights(int page, output longint shown);
+    longint start;
+    start = cycle;
+    while (expected.size() == 0 || expected[0].group.page != 2'(page) || expected_beat == 0) begin
+      @(negedge clk);
+      if (cycle - start > paced_limit(5000))
+        fail($sformatf("no weights of the page %0d group within %0d cycles", page, cycle - start));
+    end
+    shown = present_cycle;
+  endtask
+
+  // The page 3 group must wait for the last row of its own copy, the fourth into its half after the layer's first
+  // header, and not start on the earlier copy of page 3. A trailing block of page 2 releases any copy left queued.
+  task automatic own_copy_behind_queue();
+    longint header_cycle;
+    longint weights_cycle;
+    hold_pages_one_two(1'b1);
+    scenario_begin();
+    header_cycle = group_start_cycle;
+    push_queued_copy_layer();
+    push_group(2, 0, 1'b0, 1, 1'b1);
+    wait_next_header(header_cycle, header_cycle);
+    wait_first_weights(3, weights_cycle);
+    scenario_end("own copy behind a queued copy of another page", 1'b0);
+    $display("  own copy behind a queued copy: page 3 group's first weights %0d cycles after the layer's first header",
+             weights_cycle - header_cycle);
+    if (weights_cycle - header_cycle < 4 * PAGE_ROWS)
+      fail($sformatf("own copy behind a queued copy: page 3 group's first weights %0d cycles after the layer's first header, before four copies could end",
+                     weights_cycle - header_cycle));
+  endtask
+
   task automatic test_groups();
     longint misses;
     int order[7] = '{0, 1, 3, 0, 2, 2, 1};
     int chosen[4];
     int first;
     announce({"cold start of a layer, short groups that miss, pages A,B,B,C with long and short groups, ",
-              "groups not looked ahead, wrong lookahead, next page equal to own page; COPIES and half tags (R6, R15)"});
+              "groups not looked ahead, wrong lookahead, next page equal to own page, a group that misses behind a queued ",
+              "copy of another page; COPIES and half tags (R6, R15)"});
     start_run();
     fill_pages(4'b1111);
 
@@ -2072,6 +2136,7 @@ module utrera_cbd_tb;
     // run has it at both lane counts, since both must get the same stream.
     if (LANES == 1 || paced)
       copy_queue_misses();
+    own_copy_behind_queue();
     finish_run();
   endtask
 
@@ -2216,6 +2281,132 @@ module utrera_cbd_tb;
                      misses_after - misses_before, first_wait));
   endtask
 
+  // From a core reset, the layer of queued copies ends with two copies behind its last group and no header after
+  // it. They must run to their end, so that busy falls and a fill of their page is written at rest.
+  task automatic copies_without_header();
+    bit [31:0] value;
+    bit [31:0] status;
+    longint fill_cycle;
+    longint copies_before;
+    longint rise_cycle;
+    longint previous_cycle;
+    int previous;
+    wait_drained(5000);
+    wait_fills(1000);
+    core_reset_pulse(RESET_MIN_NS + 10.0);
+    wait_cycles(20);
+    fill_pages(4'b1111);
+    hold_pages_one_two(1'b0);
+    ring_read(ADDRESS_COPIES, value);
+    copies_before = longint'(value);
+    push_queued_copy_layer();
+    wait_drained(5000);
+    wait_cycles(2000);
+
+    ring_read_settled(ADDRESS_STATUS, status);
+    if (status[12] !== 1'b0)
+      fail($sformatf("copies without a header: STATUS reads %h 2000 cycles after the last weights, busy 0 expected",
+                     status));
+
+    previous = pages.accepted;
+    previous_cycle = cycle;
+    push_fill(1, 7, random_row());
+    while (pages.accepted == previous) begin
+      @(negedge clk);
+      if (cycle - previous_cycle > 100)
+        fail("copies without a header: a fill at rest was not taken");
+    end
+    fill_cycle = cycle;
+    rise_cycle = -1;
+    while (rise_cycle < 0 && cycle - fill_cycle < 2000) begin
+      @(negedge clk);
+      if (fill_ready === 1'b1)
+        rise_cycle = cycle;
+    end
+    if (rise_cycle < 0 || rise_cycle - fill_cycle > 4)
+      fail($sformatf("copies without a header: fill_ready %s after a fill at rest, high again within 4 cycles expected",
+                     rise_cycle < 0 ? $sformatf("still low %0d cycles", cycle - fill_cycle)
+                                    : $sformatf("high %0d cycles", rise_cycle - fill_cycle)));
+    push_fill(1, 8, random_row());
+    push_fill(2, 9, random_row());
+    wait_fills(100);
+
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    ring_read(ADDRESS_COPIES, value);
+    check_copies(value, "after the copies without a header");
+    $display("  copies without a header: STATUS %h at rest, fill_ready high %0d cycles after a fill at rest, %0d copies",
+             status, rise_cycle - fill_cycle, longint'(value) - copies_before);
+    if (!copy_model.known)
+      fail("bench error: the ports do not decide the copies without a header");
+  endtask
+
+  // A fill of the looked-ahead page transferred at the edge before the next group's header leaves the input FIFO.
+  // The looked-ahead copy is stale from the fill's edge, so the group misses, its own copy is stale from the start,
+  // and a third copy after the row write gives it its page.
+  task automatic stale_at_next_edge();
+    bit [31:0] value;
+    longint copies_before;
+    longint header_cycle;
+    longint fill_cycle;
+    longint rise_cycle;
+    longint weights_cycle;
+    int previous;
+    wait_drained(5000);
+    wait_fills(1000);
+    hold_pages_one_two(1'b0);
+    ring_read(ADDRESS_COPIES, value);
+    copies_before = longint'(value);
+    check_copies(value, "before the fill at the header's edge");
+
+    header_cycle = group_start_cycle;
+    push_group(2, 3, 1'b1, 1, 1'b0);
+    wait_next_header(header_cycle, header_cycle);
+    wait_drained(2000);
+
+    // header and fill offered together, so both are taken at one edge and the header leaves the empty FIFO at the
+    // next
+    focus_page = 3;
+    focus_rows = '{5};
+    focus_percent = 40;
+    version_floor = pages.accepted + 1;
+    previous = pages.accepted;
+    push_fill(3, 5, random_row());
+    push_group(3, 0, 1'b0, 1, 1'b1);
+    while (pages.accepted == previous) begin
+      @(negedge clk);
+      if (cycle - header_cycle > 200)
+        fail("bench error: the fill at the header's edge was not taken");
+    end
+    fill_cycle = cycle;
+    rise_cycle = -1;
+    while (rise_cycle < 0) begin
+      @(negedge clk);
+      if (fill_ready === 1'b1)
+        rise_cycle = cycle;
+      if (cycle - header_cycle > 2000)
+        fail("fill_ready stayed low after the fill at the header's edge");
+    end
+    wait_first_weights(3, weights_cycle);
+    wait_drained(3000);
+    focus_page = -1;
+    check_idle_registers(1'b0, 1'b0, 1'b0);
+    ring_read(ADDRESS_COPIES, value);
+    $display("  fill at the header's edge: fill taken %0d cycles after the first header and %0d edge before the next header left the FIFO, fill_ready high %0d and first weights %0d cycles after the first header, %0d copies",
+             fill_cycle - header_cycle, group_left_edge - fill_cycle, rise_cycle - header_cycle,
+             weights_cycle - header_cycle, longint'(value) - copies_before);
+    if (group_left_edge != fill_cycle + 1)
+      fail($sformatf("bench error: the header left the FIFO %0d edges after the fill", group_left_edge - fill_cycle));
+    if (longint'(value) - copies_before != 3)
+      fail($sformatf("fill at the header's edge: COPIES rose by %0d, 3 expected", longint'(value) - copies_before));
+    if (rise_cycle - header_cycle != 2 * PAGE_ROWS + 2)
+      fail($sformatf("fill at the header's edge: fill_ready high %0d cycles after the first header, %0d expected",
+                     rise_cycle - header_cycle, 2 * PAGE_ROWS + 2));
+    if (weights_cycle - header_cycle < 3 * PAGE_ROWS)
+      fail($sformatf("fill at the header's edge: first weights %0d cycles after the first header, before a third copy could end",
+                     weights_cycle - header_cycle));
+    check_copies(value, "after the fill at the header's edge");
+  endtask
+
   task automatic test_fill();
     int index;
     longint base;
@@ -2227,7 +2418,8 @@ module utrera_cbd_tb;
     int offsets[6] = '{-3, -2, -1, 0, 2, 5};
     announce({"fills of other pages during decode, a fill into a resident page then a group using it, a fill into a page ",
               "while it is copied with fill_ready low until the copy's end, fills into the copy source around the copy ",
-              "start in 64-block groups, fills of other pages during four lookahead copies in a row (R6, R7, R13)"});
+              "start in 64-block groups, fills of other pages during four lookahead copies in a row, copies queued behind a ",
+              "closed layer with a fill at rest after them, a fill one edge before the header of its page (R6, R7, R13)"});
     start_run();
     fill_pages(4'b1111);
 
@@ -2354,6 +2546,8 @@ module utrera_cbd_tb;
     if (after != misses)
       fail($sformatf("MISS_STALLS rose from %0d to %0d with fills of other pages during the copies", misses, after));
     stale_lookahead_copy();
+    copies_without_header();
+    stale_at_next_edge();
     finish_run();
   endtask
 
@@ -3510,6 +3704,7 @@ module utrera_cbd_tb;
     last_fill_index = -1;
     fill_held_until = 0;
     group_start_cycle = 0;
+    group_left_edge = -1;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     ready_high_cycles = 1;
