@@ -78,6 +78,11 @@ foreach port [all_inputs -no_clocks] {
   puts "Port [get_full_name $port]: buffer added after repair"
 }
 
+# The repairs of later stages may take such a buffer out as well, as the
+# grade's clock tree stage did to ring_rst_n once the reset paths were timed
+# through the synchronizers, so every port net is held from here on.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 detailed_placement
 improve_placement
 check_placement
