@@ -100,7 +100,7 @@ FLOW_SETUP := flow/setup.tcl $(wildcard flow/settings*.tcl) tools/tools.mk tools
 
 .PHONY: all synth lanes floorplan place cts grt route final eco layout views pictures placed-checks ci-flow \
 	equiv equiv-frozen frozen-rtl early floorplan-check xprop scan-shift bench ci final-checks clock-report-cts \
-	base-layout base-floorplan revision-signoff signoff pin-order spare-list compare-lef clean FORCE
+	base-layout base-floorplan revision-signoff signoff pin-order spare-list compare-lef class-slack clean FORCE
 
 all: final
 
@@ -322,6 +322,14 @@ final-checks: $(FLOW_BUILD)/$(LAYOUT).odb
 	MACRO_HOLD_ODB=$(FLOW_BUILD)/$(LAYOUT).odb MACRO_HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef MACRO_HOLD_SDC=$(FLOW_SDC) \
 		MACRO_HOLD_REPORT=$(FLOW_BUILD)/macro_hold_cells.rpt $(PNR) scripts/macro_hold_cells.tcl || status=1; \
 	exit $$status
+
+# Worst slack by class of path on a saved stage, in a session of the layout
+# tool with the stages' hooks. CLASS_SPEF and CLASS_HOLD=1 pass through to
+# scripts/class_slack.tcl.
+CLASS_STAGE ?= $(LAYOUT)
+CLASS_REPORT ?= $(FLOW_BUILD)/reports/$(CLASS_STAGE)_classes_rerun.rpt
+class-slack: $(FLOW_BUILD)/$(CLASS_STAGE).odb
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_REPORT=$(CLASS_REPORT) $(PNR) scripts/class_slack.tcl
 
 # Clock report
 # A designed distribution is held to its targets and to release 1.6's layout

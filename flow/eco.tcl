@@ -3,15 +3,12 @@
 set stage_input 6_final
 set clock_tree_built 1
 source flow/setup.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # Repair on extracted wires
-# The fillers leave first so that repairs find room. Each round repairs,
-# routes the changed nets again and extracts anew, and a round that makes
-# timing worse is undone.
+# The fillers leave first so that repairs find room.
 remove_fillers
-repair_routed_timing -hold_margin 4 -hold_args -hold_missed_only \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+repair_extracted_timing 4 {-bottom_routing_layer M2 -top_routing_layer M7}
 
 set fillers {}
 foreach flavour {L R SL} {
@@ -27,7 +24,7 @@ write_def $build/7_eco.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/7_eco.v
 
 # Reports
-extract_parasitics -for_timing
+extract_timing_parasitics
 report_clock_arrivals
 report_design_area
 report_wns

@@ -22,7 +22,7 @@ write_def $build/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 
 # Extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 report_clock_arrivals
 report_design_area
 report_cell_usage

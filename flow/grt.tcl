@@ -21,7 +21,7 @@ if {[flow_env FLOW_CLOCK_TREE builder] eq "designed"} {
 estimate_parasitics -global_routing
 repair_design_all_nets -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 5 {*}[hold_repair_options]
 
 # Cells moved or added by the repair are placed and their nets routed again.
 global_route -start_incremental
@@ -40,7 +40,7 @@ report_class_slack $build/reports/4_grt_classes.rpt
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -sort_by_slack > $build/reports/4_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack > $build/reports/4_grt_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $build/reports/4_grt_failing.tsv
+write_failing_paths $build/reports/4_grt_failing.tsv 200
 
 write_guides $build/4_grt.guide
 write_db $build/4_grt.odb

@@ -92,7 +92,7 @@ report_worst_slack -max
 report_class_slack $build/reports/2_place_classes.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   > $build/reports/2_place_setup.rpt
-report_failing_paths -format tsv -max_count 200 -file $build/reports/2_place_failing.tsv
+write_failing_paths $build/reports/2_place_failing.tsv 200
 
 write_db $build/2_place.odb
 write_def $build/2_place.def

@@ -6,20 +6,17 @@ source flow/setup.tcl
 read_guides $build/4_grt.guide
 
 # Detailed route
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $build/reports/5_route_drc.rpt
 
 # Timing repair on extracted wires
-# Each round repairs, routes the changed nets again and extracts anew, and a
-# round that makes timing worse is undone.
-repair_routed_timing -hold_margin 4 -hold_args -hold_missed_only \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+repair_extracted_timing 4 {-bottom_routing_layer M2 -top_routing_layer M7}
 
 # Reports
-extract_parasitics -for_timing
+extract_timing_parasitics
 report_clock_arrivals
 report_design_area
 report_wns

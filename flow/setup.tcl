@@ -15,20 +15,253 @@ set netlist [flow_env FLOW_NETLIST build/synth/$design.v]
 set sdc [flow_env FLOW_SDC constraints/${design}_func.sdc]
 file mkdir $build $build/logs $build/reports
 
-set_thread_count [flow_env THREADS 8]
-
 # Options and commands of the layout tool's own
-# The hook file named by FLOW_HOOKS replaces these procedures. Without it the
-# clock tree is built with OpenROAD's options alone and the distribution
-# keeps the router's own choice of layers.
+# The hook file named by FLOW_HOOKS replaces the procedures below. Without it
+# the flow keeps to OpenROAD's commands: the clock tree is built with
+# OpenROAD's options alone, the distribution keeps the router's own choice of
+# layers, and extraction, hold repair, the repair after routing and the list
+# of failing paths take the forms written here.
 proc clock_tree_options {args} {
   return {}
 }
 proc route_clock_distribution {nets} {
 }
+
+# Extraction rules
+# OpenROAD takes the rules with each extraction, so they are only kept here.
+proc use_extraction_rules {file} {
+  set ::extraction_rules $file
+}
+
+# Extracted wires for the timer
+# The SPEF goes to the timer and is then deleted.
+proc extract_timing_parasitics {{rules ""}} {
+  if {$rules eq ""} {
+    set rules $::extraction_rules
+  }
+  extract_parasitics -ext_model_file $rules
+  set spef [file join $::build extracted_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+# Hold repair options beyond the margin
+proc hold_repair_options {} {
+  return {}
+}
+
+# Repair on extracted wires after routing
+# One round: setup and hold repair on the extracted wires, then the detailed
+# placer legalizes the new and resized cells. Only the nets whose cells were
+# added, resized or moved lose their wires, and the router routes them again.
+proc net_connections {} {
+  set connections {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+proc repair_extracted_timing {hold_margin route_options} {
+  extract_timing_parasitics
+  set before [net_connections]
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+  detailed_placement
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_connections] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "Repair after routing: $changed nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$route_options
+}
+
+# Failing setup paths, the worst of each register, port or bus, as TSV
+# Times are in ps and lengths in um. The columns that rest on the layout
+# tool's own wire model (best_wire, best_per_mm and the two stage counts) are
+# left empty.
+proc path_owner {name} {
+  if {[regexp {^(.*)/[^/]+$} $name -> instance]} {
+    set name [regsub {\$_.*$} $instance {}]
+  }
+  regsub {\[[0-9]+\]$} $name {}
+}
+
+proc write_failing_paths {file count} {
+  package require json
+  set columns {register end start_register start check launch_clock capture_clock scene slack total_slack
+    allowed skew uncertainty setup launch logic buffer wire other best_wire ends gates buffers distance
+    length detour per_mm best_per_mm stages stages_with_logic}
+
+  # Failing ends by owner, the worst first
+  # A later search frees the path ends, so only their pins are kept.
+  set owners {}
+  foreach scene {SS FF} {
+    foreach end [find_timing_paths -path_delay max -scene $scene -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+      set pin [$end pin]
+      set owner [path_owner [get_full_name $pin]]
+      set slack [expr {[$end slack] * 1e12}]
+      set worst [dict create slack $slack pin $pin scene $scene check [$end check_role]]
+      if {![dict exists $owners $owner]} {
+        dict set owners $owner [dict merge $worst {ends 0 total 0.0}]
+      } elseif {$slack < [dict get $owners $owner slack]} {
+        dict set owners $owner [dict merge [dict get $owners $owner] $worst]
+      }
+      dict set owners $owner ends [expr {[dict get $owners $owner ends] + 1}]
+      dict set owners $owner total [expr {[dict get $owners $owner total] + $slack}]
+    }
+  }
+  set ranked [lrange [lsort -real -index 1 [lmap {owner record} $owners {list $owner [dict get $record slack]}]] \
+    0 [expr {$count - 1}]]
+
+  # Exact times from the timer, and the points of each path from its JSON
+  # report, for the worst end of each owner listed
+  set json [file join $::build failing_[pid].json]
+  set times {}
+  set paths {}
+  foreach scene {SS FF} {
+    set pins [lmap pair $ranked {
+      set record [dict get $owners [lindex $pair 0]]
+      expr {[dict get $record scene] eq $scene ? [dict get $record pin] : [continue]}
+    }]
+    if {![llength $pins]} continue
+    set options [list -to $pins -path_delay max -scene $scene -group_path_count [llength $pins] -endpoint_path_count 1]
+    foreach end [find_timing_paths {*}$options -sort_by_slack] {
+      set name [get_full_name [$end pin]]
+      if {![dict exists $times $name]} {
+        dict set times $name [list [$end data_required_time] [$end margin]]
+      }
+    }
+    report_checks {*}$options -format json > $json
+    set channel [open $json]
+    set checks [dict get [json::json2dict [read $channel]] checks]
+    close $channel
+    foreach pair [lsort -real -index 1 [lmap check $checks {list $check [dict get $check slack]}]] {
+      set check [lindex $pair 0]
+      if {![dict exists $paths [dict get $check endpoint]]} {
+        dict set paths [dict get $check endpoint] $check
+      }
+    }
+  }
+  file delete $json
+
+  set report [open $file w]
+  puts $report [join $columns \t]
+  foreach pair $ranked {
+    set owner [lindex $pair 0]
+    set record [dict get $owners $owner]
+    set scene [dict get $record scene]
+    set name [get_full_name [dict get $record pin]]
+    lassign [dict get $times $name] required margin
+    set check [dict get $paths $name]
+    set points [dict get $check source_path]
+
+    # Clock latencies at the launching and capturing pins
+    set start [dict get $check startpoint]
+    set launch_clock ""
+    set launched 0.0
+    set captured 0.0
+    if {[dict exists $check source_clock_path]} {
+      set launch_clock [dict get $check source_clock]
+      set start [dict get [lindex [dict get $check source_clock_path] end] pin]
+      set launched [dict get [lindex [dict get $check source_clock_path] end] arrival]
+    }
+    if {[dict exists $check target_clock_path]} {
+      set captured [dict get [lindex [dict get $check target_clock_path] end] arrival]
+    }
+    if {[dict exists $check path_delay]} {
+      set allowed [dict get $check path_delay]
+    } else {
+      set allowed [expr {[get_property [get_clocks [dict get $check target_clock]] period] * 1e-12}]
+    }
+    set crpr [dict get $check crpr]
+    set uncertainty [expr {$allowed + $captured + $crpr - $margin - $required}]
+    set skew [expr {$captured + $crpr - $launched}]
+
+    # Cells and wires along the data path
+    set first [lindex $points 0]
+    set last [lindex $points end]
+    set delays [dict create logic 0.0 buffer 0.0 wire 0.0]
+    set gates {}
+    set buffers {}
+    set length 0.0
+    set previous $first
+    foreach point [lrange $points 1 end] {
+      set delay [expr {[dict get $point arrival] - [dict get $previous arrival]}]
+      set instance [dict get $point instance]
+      if {$instance ne "" && $instance eq [dict get $previous instance]} {
+        if {[regexp {^(BUF|INV|HB)} [dict get $point cell]]} {
+          dict set delays buffer [expr {[dict get $delays buffer] + $delay}]
+          lappend buffers $instance
+        } else {
+          dict set delays logic [expr {[dict get $delays logic] + $delay}]
+          lappend gates $instance
+        }
+      } else {
+        dict set delays wire [expr {[dict get $delays wire] + $delay}]
+        set length [expr {$length + abs([dict get $point x] - [dict get $previous x])
+                          + abs([dict get $point y] - [dict get $previous y])}]
+      }
+      set previous $point
+    }
+    set launch [expr {[dict get $first arrival] - $launched}]
+    set other [expr {[dict get $check data_arrival_time] - [dict get $last arrival]}]
+    set distance [expr {(abs([dict get $last x] - [dict get $first x]) + abs([dict get $last y] - [dict get $first y])) * 1e6}]
+    set length [expr {$length * 1e6}]
+    set repeated [expr {([dict get $delays buffer] + [dict get $delays wire]) * 1e12}]
+
+    set row [list $owner [dict get $check endpoint] [path_owner $start] $start [dict get $record check] \
+      $launch_clock [dict get $check target_clock] $scene]
+    foreach value [list [dict get $record slack] [dict get $record total] [expr {$allowed * 1e12}] \
+                     [expr {$skew * 1e12}] [expr {$uncertainty * 1e12}] [expr {$margin * 1e12}] \
+                     [expr {$launch * 1e12}] [expr {[dict get $delays logic] * 1e12}] \
+                     [expr {[dict get $delays buffer] * 1e12}] [expr {[dict get $delays wire] * 1e12}] \
+                     [expr {$other * 1e12}]] {
+      lappend row [format %.1f $value]
+    }
+    set detour ""
+    set per_mm ""
+    if {$distance > 0} {
+      set detour [format %.3f [expr {$length / $distance}]]
+    }
+    if {$length > 0} {
+      set per_mm [format %.1f [expr {$repeated / $length * 1000}]]
+    }
+    lappend row "" [dict get $record ends] [llength [lsort -unique $gates]] [llength [lsort -unique $buffers]] \
+      [format %.2f $distance] [format %.2f $length] $detour $per_mm "" "" ""
+    puts $report [join $row \t]
+  }
+  close $report
+}
+
 if {[flow_env FLOW_HOOKS ""] ne ""} {
   source $::env(FLOW_HOOKS)
 }
+
+# The views sessions read a corner and a layout of their own, so they take
+# only the procedures above.
+if {[info exists setup_procedures_only]} {
+  return
+}
+
+set_thread_count [flow_env THREADS 8]
 
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,8 +1,7 @@
 # Hand-off views of the final layout, one timing corner a session
 
-set design utrera_cbd
-set platform $::env(FLOW_HOME)/platforms/asap7
-set build $::env(FLOW_BUILD)
+set setup_procedures_only 1
+source flow/setup.tcl
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
@@ -51,7 +50,7 @@ if {$corner eq "SS"} {
     write_spef $views/$design.spef
     read_spef $views/$design.spef
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_timing_parasitics $platform/rcx_patterns.rules
 }
 
 # Timing model

@@ -1,5 +1,5 @@
-# Worst slack by class of path on a saved stage: CLASS_STAGE (2_place to 7_eco), CLASS_REPORT, optional CLASS_SPEF,
-# and CLASS_HOLD=1 for hold at FF, with CLASS_SPEF then naming the FF parasitics
+# Worst slack by class of path on a saved stage, run by make class-slack: CLASS_STAGE (2_place to 7_eco),
+# CLASS_REPORT, optional CLASS_SPEF, and CLASS_HOLD=1 for hold at FF, with CLASS_SPEF then naming the FF parasitics
 
 set stage_input $::env(CLASS_STAGE)
 if {$stage_input ne "2_place"} {
@@ -20,8 +20,8 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
       estimate_parasitics -global_routing
     }
     default {
-      set_extraction_rules_file $platform/rcx_patterns.rules
-      extract_parasitics -for_timing
+      use_extraction_rules $platform/rcx_patterns.rules
+      extract_timing_parasitics
     }
   }
 }
