@@ -67,13 +67,16 @@ repair_timing -setup -skip_last_gasp
 # Ports that repair left bare
 # Setup repair may take out the buffer of a port that drives the reset
 # synchronizer, and sign-off asks for a buffer or inverter wherever a port
-# meets logic, so such a port gets its buffer back.
+# meets logic, so such a port gets its buffer back. OpenROAD's timer gives
+# no net for a port, so the database names it.
 foreach port [all_inputs -no_clocks] {
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set net [get_nets [[$bterm getNet] getName]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads] == 1 &&
       [regexp {^(BUF|INV)} [get_property [get_cells -of_objects $loads] ref_name]]} continue
   if {[llength $loads] == 0} continue
-  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_L \
+  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name port_[get_full_name $port] -net_name port_[get_full_name $port]
   puts "Port [get_full_name $port]: buffer added after repair"
 }
