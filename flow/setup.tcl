@@ -464,16 +464,18 @@ proc report_class_slack {file {delay max} {scene SS}} {
       puts $report [format "%-26s %10s %9d  %s" $name "none" 0 "no such pin"]
       continue
     }
+    # The next search frees these path ends, so the worst is read first.
     set worst [find_timing_paths {*}$selection -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack]
-    set failing [find_timing_paths {*}$selection -path_delay $delay -scene $scene -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0]
     if {[llength $worst] == 0} {
       puts $report [format "%-26s %10s %9d  %s" $name "none" 0 "no path"]
       continue
     }
     set path [lindex $worst 0]
-    puts $report [format "%-26s %10.1f %9d  %s" $name [sta::time_sta_ui [$path slack]] [llength $failing] \
-      [get_full_name [$path pin]]]
+    set slack [sta::time_sta_ui [$path slack]]
+    set endpoint [get_full_name [$path pin]]
+    set failing [find_timing_paths {*}$selection -path_delay $delay -scene $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]
+    puts $report [format "%-26s %10.1f %9d  %s" $name $slack [llength $failing] $endpoint]
   }
   close $report
 }
