@@ -146,7 +146,7 @@ proc write_failing_paths {file count} {
     foreach end [find_timing_paths {*}$options -sort_by_slack] {
       set name [get_full_name [$end pin]]
       if {![dict exists $times $name]} {
-        dict set times $name [list [$end data_required_time] [$end margin]]
+        dict set times $name [list [$end data_required_time] [$end margin] [$end target_clk_delay] [$end clk_skew]]
       }
     }
     report_checks {*}$options -format json > $json
@@ -169,22 +169,22 @@ proc write_failing_paths {file count} {
     set record [dict get $owners $owner]
     set scene [dict get $record scene]
     set name [get_full_name [dict get $record pin]]
-    lassign [dict get $times $name] required margin
+    lassign [dict get $times $name] required margin captured clock_skew
     set check [dict get $paths $name]
     set points [dict get $check source_path]
 
     # Clock latencies at the launching and capturing pins
+    # The JSON report gives propagated clock arrivals even for ideal clocks,
+    # so the latencies come from the path end. Its clock skew is the launch
+    # latency less the capture latency and pessimism removal, plus the
+    # uncertainty.
     set start [dict get $check startpoint]
     set launch_clock ""
-    set launched 0.0
-    set captured 0.0
-    if {[dict exists $check source_clock_path]} {
+    if {[dict exists $check source_clock]} {
       set launch_clock [dict get $check source_clock]
-      set start [dict get [lindex [dict get $check source_clock_path] end] pin]
-      set launched [dict get [lindex [dict get $check source_clock_path] end] arrival]
     }
-    if {[dict exists $check target_clock_path]} {
-      set captured [dict get [lindex [dict get $check target_clock_path] end] arrival]
+    if {[dict exists $check source_clock_path]} {
+      set start [dict get [lindex [dict get $check source_clock_path] end] pin]
     }
     if {[dict exists $check path_delay]} {
       set allowed [dict get $check path_delay]
@@ -192,7 +192,8 @@ proc write_failing_paths {file count} {
       set allowed [expr {[get_property [get_clocks [dict get $check target_clock]] period] * 1e-12}]
     }
     set crpr [dict get $check crpr]
-    set uncertainty [expr {$allowed + $captured + $crpr - $margin - $required}]
+    set launched [expr {$clock_skew + $required - $allowed + $margin}]
+    set uncertainty [expr {$crpr - ($required - $allowed - $captured + $margin)}]
     set skew [expr {$captured + $crpr - $launched}]
 
     # Cells and wires along the data path
@@ -234,7 +235,7 @@ proc write_failing_paths {file count} {
                      [expr {$launch * 1e12}] [expr {[dict get $delays logic] * 1e12}] \
                      [expr {[dict get $delays buffer] * 1e12}] [expr {[dict get $delays wire] * 1e12}] \
                      [expr {$other * 1e12}]] {
-      lappend row [format %.1f $value]
+      lappend row [format %.1f [expr {round($value * 10) / 10.0}]]
     }
     set detour ""
     set per_mm ""
