@@ -8,7 +8,7 @@ use_extraction_rules $platform/rcx_patterns.rules
 # Repair on extracted wires
 # The fillers leave first so that repairs find room.
 remove_fillers
-repair_extracted_timing 4 {-bottom_routing_layer M2 -top_routing_layer M7}
+repair_extracted_timing 4
 
 set fillers {}
 foreach flavour {L R SL} {

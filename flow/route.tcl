@@ -7,13 +7,10 @@ read_guides $build/4_grt.guide
 
 # Detailed route
 use_extraction_rules $platform/rcx_patterns.rules
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $build/reports/5_route_drc.rpt
+detailed_route -output_drc $build/reports/5_route_drc.rpt
 
 # Timing repair on extracted wires
-repair_extracted_timing 4 {-bottom_routing_layer M2 -top_routing_layer M7}
+repair_extracted_timing 4
 
 # Reports
 extract_timing_parasitics

@@ -70,7 +70,7 @@ proc net_connections {} {
   return $connections
 }
 
-proc repair_extracted_timing {hold_margin route_options} {
+proc repair_extracted_timing {hold_margin} {
   extract_timing_parasitics
   set before [net_connections]
   global_route -start_incremental
@@ -89,7 +89,7 @@ proc repair_extracted_timing {hold_margin route_options} {
   }
   puts "Repair after routing: $changed nets to route again"
   global_route -end_incremental
-  detailed_route {*}$route_options
+  detailed_route
 }
 
 # Failing setup paths, the worst of each register, port or bus, as TSV
