@@ -41,8 +41,8 @@ proc hold_repair_options {} {
 # Repair on extracted wires after routing
 # Each round repairs, routes the changed nets again and extracts anew, and a
 # round that makes timing worse is undone.
-proc repair_extracted_timing {hold_margin route_options} {
-  repair_routed_timing -hold_margin $hold_margin -hold_args [hold_repair_options] -route_args $route_options
+proc repair_extracted_timing {hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -hold_args [hold_repair_options]
 }
 
 # Failing paths by register with the delay split into logic, buffers and wire
