@@ -84,7 +84,12 @@ foreach port [all_inputs -no_clocks] {
 # The repairs of later stages may take such a buffer out as well, as the
 # grade's clock tree stage did to ring_rst_n once the reset paths were timed
 # through the synchronizers, so every port net is held from here on.
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  lappend port_nets [get_nets [[$bterm getNet] getName]]
+}
+set_dont_touch $port_nets
 
 detailed_placement
 improve_placement
