@@ -11,12 +11,13 @@ fraction of a picosecond.
 
 On the current netlist, global route with ``-hold_margin 5`` found 59 ends
 that missed by at most 0.094 ps and added 2,030 buffers and resized 755
-cells to bring every end to 10 ps. The routed repair,
-``repair_routed_timing -hold_margin 2``, found 21 ends that missed and
-added 2,088 buffers, all of which had to be routed again.
+cells to bring every end to 10 ps. The repair after detailed routing, with
+a hold margin of 2 ps, found 21 ends that missed and added 2,088 buffers,
+all of which had to be routed again.
 
 The flow keeps ``-hold_margin 5`` behind the tree, and from global route on
-it passes ``-hold_missed_only``, so that only the ends that miss are padded. The routed
+its hold repair pads only the ends that miss (``hold_repair_options`` in the
+tool notes' hooks). The routed
 margin went up from 2 to 4 ps, because sign-off read hold 1 to 3.5 ps worse
 than the flow on the layouts it timed.
 

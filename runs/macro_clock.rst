@@ -13,11 +13,12 @@ nearby tree offered few arrivals to choose from. Even with four passes that
 moved each tap to a better source, the leads spread widely.
 
 In the second, the macro clock pins were given a latency of -50 ps before
-``clock_tree_synthesis -latency_as_skew``, which builds that latency as
-real skew, and the latency was removed afterwards.
+the tree was built with the tree builder's option that builds such a
+latency as real skew (``clock_tree_options`` in the tool notes' hooks), and
+the latency was removed afterwards.
 
 ==========================  =================  ==================
-Figure                      Separate taps      ``-latency_as_skew``
+Figure                      Separate taps      Latency as skew     
 ==========================  =================  ==================
 Macro lead, least           13.8 ps            40.7 ps
 Macro lead, most            97.8 ps            52.6 ps
