@@ -18,7 +18,7 @@ latency as real skew (``clock_tree_options`` in the tool notes' hooks), and
 the latency was removed afterwards.
 
 ==========================  =================  ==================
-Figure                      Separate taps      Latency as skew     
+Figure                      Separate taps      Latency as skew
 ==========================  =================  ==================
 Macro lead, least           13.8 ps            40.7 ps
 Macro lead, most            97.8 ps            52.6 ps
