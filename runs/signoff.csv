@@ -2,20 +2,20 @@ name,figure,value
 utrera_cbd,bench_cycles,6973
 utrera_cbd,bench_latency_cycles,10
 utrera_cbd,bench_weights_per_kcycle,16000
-utrera_cbd,cell_area_um2,5455.47
+utrera_cbd,cell_area_um2,5494.79
 utrera_cbd,core_area_um2,53263.4
 utrera_cbd,die_area_um2,55786.6
 utrera_cbd,die_aspect,3.95273
-utrera_cbd,excepted_endpoints,3764
+utrera_cbd,excepted_endpoints,3800
 utrera_cbd,exceptions,9
-utrera_cbd,hold_slack_ns,0.004277
+utrera_cbd,hold_slack_ns,0.002003
 utrera_cbd,max_delays_ns,16
 utrera_cbd,period_ns,1
-utrera_cbd,power_mw,103.627
-utrera_cbd,setup_slack_ns,0.02927
-utrera_cbd,synth_cells,27745
-utrera_cbd,timed_endpoints,33518
-utrera_cbd,wire_length_um,455440
+utrera_cbd,power_mw,103.521
+utrera_cbd,setup_slack_ns,0.039416
+utrera_cbd,synth_cells,27161
+utrera_cbd,timed_endpoints,33544
+utrera_cbd,wire_length_um,463377
 utrera_cbd_final,bench_cycles,6973
 utrera_cbd_final,bench_latency_cycles,11
 utrera_cbd_final,bench_weights_per_kcycle,16000
@@ -36,20 +36,20 @@ utrera_cbd_final,wire_length_um,492008
 utrera_cbd_final_1g2,bench_cycles,7058
 utrera_cbd_final_1g2,bench_latency_cycles,11
 utrera_cbd_final_1g2,bench_weights_per_kcycle,16000
-utrera_cbd_final_1g2,cell_area_um2,6209.24
+utrera_cbd_final_1g2,cell_area_um2,6440.9
 utrera_cbd_final_1g2,core_area_um2,53263.4
 utrera_cbd_final_1g2,die_area_um2,55786.6
 utrera_cbd_final_1g2,die_aspect,3.95273
-utrera_cbd_final_1g2,excepted_endpoints,3776
+utrera_cbd_final_1g2,excepted_endpoints,3812
 utrera_cbd_final_1g2,exceptions,9
-utrera_cbd_final_1g2,hold_slack_ns,0.002431
+utrera_cbd_final_1g2,hold_slack_ns,0.003811
 utrera_cbd_final_1g2,max_delays_ns,16.833
 utrera_cbd_final_1g2,period_ns,0.833
-utrera_cbd_final_1g2,power_mw,97.8521
-utrera_cbd_final_1g2,setup_slack_ns,0.011399
-utrera_cbd_final_1g2,synth_cells,31787
-utrera_cbd_final_1g2,timed_endpoints,37652
-utrera_cbd_final_1g2,wire_length_um,498207
+utrera_cbd_final_1g2,power_mw,98.9654
+utrera_cbd_final_1g2,setup_slack_ns,0.020595
+utrera_cbd_final_1g2,synth_cells,31601
+utrera_cbd_final_1g2,timed_endpoints,37678
+utrera_cbd_final_1g2,wire_length_um,504839
 utrera_cbd_final_1l,bench_cycles,9973
 utrera_cbd_final_1l,bench_latency_cycles,12
 utrera_cbd_final_1l,bench_weights_per_kcycle,8000
