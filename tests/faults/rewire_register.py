@@ -40,7 +40,7 @@ def main():
         match, pins = drivers[current]
         if pin in pins:
             break
-        if not re.match(r"(BUF|INV|HB)", match.group(1)):
+        if not re.match(r"(CK)?(BUF|INV)|HB", match.group(1)):
             sys.exit(f"rewire_register: {match.group(2)} ({match.group(1)}) drives {port} and has no pin {pin}")
         current = aliases.get(pins["A"], pins["A"])
     else:

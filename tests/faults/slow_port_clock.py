@@ -38,7 +38,7 @@ def plant(path, port):
     end = text.index("\n*END", start)
     for _ in range(32):
         instance, pin, master = driver(text, start, end)
-        if not re.match(r"(BUF|INV|HB)", master):
+        if not re.match(r"(CK)?(BUF|INV)|HB", master):
             break
         start, end = net_of(text, f"{instance}:A")
     else:
