@@ -16,9 +16,11 @@ foreach inst [$block getInsts] {
 
 write_verilog -remove_cells $physical $env(FLOW_BUILD)/2_place.v
 
-# The reference has no scan outputs, so the copy for the check loses them too
+# The reference has no scan outputs, so the copy for the check loses them too.
+# Placement holds every port net, so the hold is taken off first.
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
         $bterm disconnect
         odb::dbBTerm_destroy $bterm
     }
