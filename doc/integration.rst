@@ -97,7 +97,7 @@ only to the tile's own test logic.
 
 Note that the budgets count from the clock as it arrives at the mean of the
 block's registers, not from the ``clk`` pin. The port registers lie within
-15.7 ps of that mean at SS and 10.8 ps at FF. A tile whose launching and
+16.2 ps of that mean at SS and 12.3 ps at FF in every configuration. A tile whose launching and
 capturing registers are balanced to the block's mean arrival gets the budgets
 in the table. For example, a code beat launched by the tile must
 reach ``code_tdata`` within 450 ps at SS with OCV, counted from that edge.
@@ -126,11 +126,11 @@ Figure                                 Final, 1.0 GHz          Final, 1.2 GHz gr
 Port budgets, func (code, fill,        450, 500, 350, 500 ps   the same
 weights, other)
 Ring ports, every port in shift        4 ns                    4 ns
-``clk`` insertion at SS / FF           360.7 / 221.0 ps        351.5 / 216.1 ps
-``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         89.2 / 53.7 ps
-Power at TT, workload                  81.8 mW                 97.9 mW
-Static drop VDD / VSS                  0.55% / 0.37%           0.56% / 0.54%
-Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.44% / 2.46%
+``clk`` insertion at SS / FF           414.9 / 256.3 ps        388.0 / 243.2 ps
+``ring_clk`` insertion at SS / FF      212.0 / 130.2 ps        97.8 / 58.7 ps
+Power at TT, workload                  82.7 mW                 99.0 mW
+Static drop VDD / VSS                  0.41% / 0.53%           0.52% / 0.57%
+Left of 3% for the tile, VDD / VSS     2.59% / 2.47%           2.48% / 2.43%
 =====================================  ======================  ======================
 
 The budgets stay in picoseconds because they are the tile's own paths. At
@@ -169,11 +169,11 @@ Throughput, workload run               16,000 per 1,000        8,000 per 1,000 c
 Latency, code beat to its weights      11 cycles (limit 12)    12 cycles (limit 12)
 ID register                            0x43424403              0x43424413
 Signal pins, west / east               398 / 316               398 / 188
-``clk`` insertion at SS / FF           360.7 / 221.0 ps        318.6 / 194.7 ps
-``ring_clk`` insertion at SS / FF      126.6 / 78.3 ps         85.6 / 52.4 ps
-Power at TT, workload                  81.8 mW                 57.6 mW
-Static drop VDD / VSS                  0.55% / 0.37%           0.47% / 0.38%
-Left of 3% for the tile, VDD / VSS     2.45% / 2.63%           2.53% / 2.62%
+``clk`` insertion at SS / FF           414.9 / 256.3 ps        328.7 / 200.4 ps
+``ring_clk`` insertion at SS / FF      212.0 / 130.2 ps        100.5 / 59.6 ps
+Power at TT, workload                  82.7 mW                 57.8 mW
+Static drop VDD / VSS                  0.41% / 0.53%           0.42% / 0.36%
+Left of 3% for the tile, VDD / VSS     2.59% / 2.47%           2.58% / 2.64%
 =====================================  ======================  ======================
 
 The pins keep the final revision's edges and order by interface: ring in,
@@ -261,6 +261,39 @@ revision, the final revision, the grade and the derivative. Had a designed
 tree shipped, its insertion would have been 340 to 393 ps at SS on the
 router's extracted wires.
 
+Page sequencing repair in release 1.8
+-------------------------------------
+
+Release 1.8 repairs the page sequencer in every configuration and lays each
+out anew in its frozen outline, LEF footprint, pins and pin order. The
+ports, register map and ID are unchanged. The cycle behavior changes only
+where the design broke *Utrera-CBD interface*, "Page sequencing" and
+"Fills": copies and fills queued behind a layer closed by ``code_tlast`` now
+finish without a further header, a group that misses behind a queued copy
+of another page waits for its own copy, and a header one edge after a fill
+no longer takes the fill's stale copy as holding its page. A tile that loads
+the next layer's pages before it sends that layer's codes no longer stops.
+
+The reset rows of the budget table are now timed through the reset
+synchronizers to the outputs. At SS in func mode ``rst_n`` reaches the
+handshake outputs with 147.8, 166.1, 77.6 and 156.2 ps to spare in the base
+revision, the final revision, the grade and the derivative. The clock
+insertion moved with the new layouts, and the tile balances against the
+figures in the tables of this document (run record *Release 1.8 page
+sequencing repair and sign-off*):
+
+=====================================  =================  =================
+Figure                                 Release 1.7        Release 1.8
+=====================================  =================  =================
+``clk`` insertion at SS, base          335.6 ps           373.3 ps
+``clk`` insertion at SS, final         360.7 ps           414.9 ps
+``clk`` insertion at SS, grade         351.5 ps           388.0 ps
+``clk`` insertion at SS, derivative    318.6 ps           328.7 ps
+``clk`` insertion at FF, base / final  210.5 / 221.0 ps   234.5 / 256.3 ps
+``clk`` insertion at FF, grade /       216.1 / 194.7 ps   243.2 / 200.4 ps
+derivative
+=====================================  =================  =================
+
 Clocks
 ------
 
@@ -268,9 +301,9 @@ Clocks
 Clock         func      shift     Uncertainty  Insertion at SS,     Insertion at FF,
                                                base / final (ps)    base / final (ps)
 ============  ========  ========  ===========  ===================  ===================
-``clk``       1.0 ns    10 ns     30 ps setup  335.6 / 360.7        210.5 / 221.0
+``clk``       1.0 ns    10 ns     30 ps setup  373.3 / 414.9        234.5 / 256.3
                                   10 ps hold
-``ring_clk``  10 ns     10 ns     30 ps setup  214.6 / 126.6        133.3 / 78.3
+``ring_clk``  10 ns     10 ns     30 ps setup  214.7 / 212.0        136.2 / 130.2
                                   10 ps hold
 ============  ========  ========  ===========  ===================  ===================
 
@@ -374,20 +407,20 @@ use M1 to M7, and M8 is taken by the block's own straps over the macro row.
 
 Drops add across levels, so the 3% static drop allowed per rail is split
 between the block and the tile's grid. Sign-off computed the block's own drop
-at TT with the workload's power (103.6 mW in the base revision in the
-release 1.1 run and 81.8 mW in the final one in the release 1.5 run), fed
-ideally at its M9 straps. The rest of the 3% belongs to the tile's grid
+at TT with the workload's power (103.5 mW in the base revision and
+82.7 mW in the final one in the release 1.8 run), fed ideally at its M9
+straps. The rest of the 3% belongs to the tile's grid
 above the straps. The tile should plan for the larger of the two revisions:
 
 ======  =======  ====================  ====================  ====================
 Rail    Limit    Drop, base            Drop, final           Left for the tile
 ======  =======  ====================  ====================  ====================
-VDD     3%       0.57% (4.00 mV)       0.55% (3.85 mV)       2.43%
-VSS     3%       0.45% (3.13 mV)       0.37% (2.57 mV)       2.55%
+VDD     3%       0.48% (3.38 mV)       0.41% (2.90 mV)       2.52%
+VSS     3%       0.68% (4.79 mV)       0.53% (3.72 mV)       2.32%
 ======  =======  ====================  ====================  ====================
 
 For example, a tile grid that drops 2.0% of VSS at the straps leaves the
-worst cell of the base revision at 2.45%. The block's figures are estimates, because
+worst cell of the base revision at 2.68%. The block's figures are estimates, because
 the SRAM power rests on estimates of 6 mW per library macro and 4 mW per
 gather macro and on their typical-only views.
 

@@ -6,11 +6,13 @@ flow's own at SS (setup) and FF (hold), on estimated wires up to global
 route and on extracted wires after it. Overflow counts global route edges
 beyond their physical capacity, and DRC counts the router's faults left
 after detailed routing. Area is cell and macro area without fill. All runs
-used two-lane netlists of the RTL as it stood, 27,646 to 28,680 cells
+used two-lane netlists of the RTL as it stood, 27,161 to 28,680 cells
 before scan for the base revision, 30,529 for the final revision (30,340
-with the macro gates of release 1.5) and 31,660 for the grade (31,787 with
-the gates of release 1.6), except the derivative's runs, with its one-lane
-netlist of 18,816 cells (18,787 with the gates).
+with the macro gates of release 1.5, 30,231 with the page sequencing repair
+of release 1.8) and 31,660 for the grade (31,787 with the gates of release
+1.6, 31,601 with the repair), except the derivative's runs, with its
+one-lane netlist of 18,816 cells (18,787 with the gates, 18,782 with the
+repair).
 
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 Run                                    Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area
@@ -92,6 +94,13 @@ Derivative, designed clock, attempt 3  route        +6.1       0          +4.1
 Base, designed clock, attempt 4        route        +15.6      0          +4.1
 Grade, designed clock, attempt 4       route        +28.6      0          +4.1
 Derivative, designed clock, attempt 4  route        +17.0      0          +4.0
+Release 1.8 repair, grade, port        sign-off     not kept   0          not kept            0          not kept
+buffer lost
+Release 1.8 repair, base, working      sign-off     +39.4      0          +2.0                0          27,903
+Release 1.8 repair, final, working     sign-off     +36.2      0          +4.0                0          28,587
+Release 1.8 repair, grade, working     sign-off     +20.6      0          +3.8                0          28,849
+Release 1.8 repair, derivative,        sign-off     +38.3      0          +0.8                0          20,585
+working
 =====================================  ===========  =========  =========  ========  ========  =========  ========
 
 The release 1.2 patch layouts route only their changed nets, so they have
@@ -107,7 +116,11 @@ without a buffer and on the recorded power, and its folder was overwritten
 by the next run before its timing was read. The designed clock attempts'
 route rows are the router's own figures on its extraction; only the first
 attempt was signed off (``slack`` and ``power`` alone), and its overflow,
-DRC and area were not read.
+DRC and area were not read. The release 1.8 rows are sign-off's figures
+from its own extraction. The grade's first run with the repair lost its
+port buffer on ``ring_rst_n`` and failed ``electrical``, and its figures were
+overwritten by the next run before they were read. Overflow was not read for
+the release 1.8 runs.
 
 Records, by title:
 
@@ -148,3 +161,6 @@ Records, by title:
   three on each configuration, with both trees' figures
 * *Release 1.7 sign-off*, the four configurations with the tree builder's
   trees, equal to release 1.6's layouts
+* *Release 1.8 page sequencing repair and sign-off*, the three faults and
+  their cases, the reset bounds timed through the synchronizers, the port
+  buffer lost in the grade, the working sign-offs and the release run
