@@ -1,55 +1,79 @@
 Utrera-CBD release notes
 ========================
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 of Utrera-CBD is commit ``ed638c1``, made on 25 December 2026.
-It adds a designed clock distribution to the flow and a clock report that
-holds it to its targets, and shortens the README. The designed distribution
-missed its insertion target in every attempt, so every configuration keeps
-the tree builder's tree through ``"clock_tree": "builder"`` in its design
-description, and the four layouts, netlists and views are release 1.6's,
-byte for byte.
+Release 1.8 of Utrera-CBD is commit ``c63d0b2``, made on 25 December 2026. It
+repairs three faults of the page sequencer in every configuration, times the
+reset bounds through to the handshake outputs, keeps the layout tool's own
+commands behind the hook file, and states the interface exactly where it
+left outcomes at the ports open. Each configuration is laid out anew in its
+frozen outline, pins and pin order.
 
-What changed from 1.6
+What changed from 1.7
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Flow: ``flow/clock_plan.tcl`` writes each configuration's sink map and
-  derives eight taps and their regions from it, and
-  ``flow/clock_distribution.tcl`` builds the root, trunk, binary
-  distribution, taps, gate and macro feeders and macro branches, has the
-  tree builder build the local trees, and balances every branch by
-  level-matched pads, again on the global route (plan, *Designed clock
-  distribution*). The design description's ``flow`` entry chooses the tree.
-* The layout tool's own clock tree options and the distribution's routing
-  layers moved into a hook file in ``tools/``.
-* The clock report of ``make final-checks`` adds the targets of a designed
-  tree (tap spread, equal levels, macro leads, and insertion, clock buffers
-  and clock network power against release 1.6's layout of the same
-  configuration). It failed on the final revision's first designed
-  attempt. Each clock tree stage reports hold at FF by class before its hold
-  repair.
-* CI runs the final revision's clock tree stage and the clock report.
-* The README is short. The costs of earlier changes and the open items
-  moved here.
+* RTL, in every configuration (plan, *RTL changes after the freeze*): a
+  group, and its code beat waiting in the code register, becomes ready only
+  when the copy that it waits for completes, named by its slot in the copy
+  queue; the newest group stops counting as a reader of its half once the
+  stream closes with ``code_tlast``, so copies and fills queued behind the
+  last layer finish without another header; and a held fill makes a queued
+  copy of its page count as stale for a header at the next edge, as it
+  already did for the copy's completion. Before the repair a fill after such
+  a layer was never written, ``fill_ready`` stayed low and STATUS read busy
+  at rest until the next layer's first header.
+* Testbench: three cases with the faults' inputs in the groups and fill runs,
+  each seen to fail on the RTL before the repair (testbench notes, *Queued
+  copies and the holding rule*). The model's count of copies takes a held
+  fill into account one edge earlier.
+* The repair is also kept as ``eco/page_sequencing.patch``, which make
+  applies to the RTL of the freeze for the base revision's proof, to release
+  1.2's and 1.4's RTL for the port traces and to release 1.4's RTL for the
+  ungated netlists, which are now compared with a netlist synthesized from
+  it.
+* Constraints: the reset bounds of *Utrera-CBD integration notes*, "Ports and
+  budgets", were not timed to the outputs in func mode, since the only path
+  runs through the clear-to-output arc of the synchronizer's second flop and
+  the timer skips such arcs unless they are enabled. The constraints now
+  enable them, sign-off times the paths in every mode, and the stage reports
+  give them as the classes ``core reset`` and ``ring reset``.
+* Flow: extraction, the hold repair's option, the repair after routing and
+  the failing-path list are procedures with OpenROAD's forms in
+  ``flow/setup.tcl`` and the layout tool's in the hook file, so the flow
+  outside ``tools/`` keeps to OpenROAD's commands. With the hooks every stage
+  gives the same DEF as before. On OpenROAD alone the flow passes the
+  floorplan and placement and stops in OpenROAD's own hold repair at the
+  clock tree stage (tool notes). Every port net is held once placement has
+  buffered it, since with the reset paths timed the grade's clock tree stage
+  took the buffer of ``ring_rst_n`` out.
+* Checks: the fault builds that plant a fault behind ``wt_last`` trace the
+  port back through clock buffers and inverters too, since the final
+  revision's new layout drives it from a clock inverter pair. The
+  equivalence netlist takes the hold off the scan outputs' nets before it
+  cuts them, and CI installs ``patch``.
+* Documents: *Utrera-CBD interface* gives which page a half holds, the copy
+  queue's limit, the first copy after a reset, copy and fill timing, the
+  stall-free latency's condition, CONTROL's unused bits, the halves in
+  STATUS, MISS_STALLS, the reset release, snapshots after each reset, and
+  ``ring_clk`` stopping outside a reset.
 
 Release run
 ~~~~~~~~~~~
 
-On a clean clone of ``ed638c1`` beside the locked limits, one ``make signoff
-SIGNOFF_FLAGS=--release`` with ``THREADS=8`` built the four configurations
+On a clean clone of ``72ca6ff`` beside the locked limits, one ``make signoff
+SIGNOFF_FLAGS=--release`` with ``THREADS=6`` built the four configurations
 to GDS and gave ``SIGNOFF PASS`` for ``utrera_cbd``, ``utrera_cbd_final``,
 ``utrera_cbd_final_1g2`` and ``utrera_cbd_final_1l`` in one pass, with the
 ungated netlists, the port traces, the weight comparison, the pin orders,
-spare lists and abstracts and the project's own checks passing, in 94
-minutes. Every final DEF equals release 1.6's. ``signoff run --release``
-then ran on each configuration with its own ``--out``, two at a time, and
-each gave ``SIGNOFF PASS``; in those draws the final revision and the grade
-left the equivalent mutant 19 unproved (run record *Release 1.7 sign-off*). The CI command passed its 26 steps in
-1,876 s on 4 threads beside the release run, and in 1,431 s on 8 threads
-alone on a clean clone of ``7a746f8``, both above the 20 minutes it aims
-at.
+spare lists and abstracts and the project's own checks passing, in
+118 minutes. Every final DEF equals that of the working sign-off
+whose figures ``runs/signoff.csv`` records. Commit ``c63d0b2`` changes only
+the equivalence netlist script, which ``make signoff`` does not run. The CI
+command passed its 26 steps in 2,308 s on 4 threads on a clean clone of
+``c63d0b2`` beside the release run, above the 20 minutes it aims at (run
+record *Release 1.8 page sequencing repair and sign-off*).
 
 What each change cost
 ~~~~~~~~~~~~~~~~~~~~~
@@ -121,19 +145,47 @@ of wire. Setup slack at SS is about the same (+21.6 against +21.9 ps) and
 hold at FF is 1.9 ps thinner. The grade adds no stage, so latency and
 throughput do not change.
 
+What the page sequencing repair and the timed reset paths cost, against
+release 1.7 (run record *Release 1.8 page sequencing repair and sign-off*):
+six registers (the slot that the newest group and the code register's beat
+wait for, and whether they wait), with synthesis giving 27,161, 30,231,
+31,601 and 18,782 cells against 27,745, 30,340, 31,787 and 18,787 in the base
+revision, the final revision, the grade and the derivative, since it mapped
+the rest differently. The new layouts took +0.7%, +3.7%, +3.7% and -1.3% of
+cell area and +1.7%, +0.5%, +1.3% and -0.4% of wire. Setup slack at SS went
+from +29.3, +36.7, +11.4 and +38.4 ps to +39.4, +36.2, +20.6 and +38.3 ps,
+hold at FF from +4.3, +3.9, +2.4 and +6.1 ps to +2.0, +4.0, +3.8 and
++0.8 ps, and power at TT from 103.6, 81.8, 97.9 and 57.6 mW to 103.5, 82.7,
+99.0 and 57.8 mW. The ``clk`` insertion at SS rose by 37.7, 54.2, 36.5 and
+10.1 ps with the new placements of the tree builder's tree. Latency and
+throughput did not change.
+
 Open items and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Hold slack at FF is thin in all four (4.3, 3.9, 2.4 and 6.1 ps), in the
-  grade on an input port straight into the fill holding register.
-* The grade's setup slack at SS fell from +21.6 to +11.4 ps with its new
-  layout, on the lanes' scale and add stages.
-* Hold repair cells sit on macro inputs where the plan expected none: four
-  on the write enables of two gather macros in the final revision, which
-  need them (-6.9 and -13.2 ps without), and one each in the grade and the
-  derivative, which would pass without theirs. The macro's 50 ps hold from
-  its typical-only view does not shrink at FF, while the lead does, and the
-  derates on the branches take most of what is left.
+* Hold slack at FF is thin in all four (2.0, 4.0, 3.8 and 0.8 ps), thinnest
+  in the derivative.
+* The ``clk`` insertion rose by 10 to 54 ps at SS with the new layouts of
+  release 1.8 (373.3, 414.9, 388.0 and 328.7 ps), so the tile balances its
+  clock against new figures. The cause was not traced.
+* The grade's setup slack at SS, +20.6 ps, is the thinnest of the four.
+* Hold repair cells sit on macro inputs where the plan expected none: one
+  each in the final revision and the grade, which need theirs (-0.9 and
+  -0.3 ps without), and one in the derivative, which would pass without it.
+  The macro's 50 ps hold from its typical-only view does not shrink at FF,
+  while the lead does, and the derates on the branches take most of what is
+  left.
+* A group that ends without ``code_tlast`` counts as a reader of its half
+  until the next group's first header, so copies into that half and fills of
+  their pages wait for that header. The interface states it.
+* A header at a fill's own transfer edge still finds the copy that the fill
+  makes stale, and gets two copies in all, where a header one edge later
+  gets three. The bench and the copy count agree on the RTL before and after
+  the repair, and the interface states the edge.
+* On OpenROAD alone the flow stops at the clock tree stage in OpenROAD's own
+  hold repair (ODB-1200 on a full adder's output). Its forms of the repair
+  after routing, the final stage and the ECO stage never ran on a layout
+  routed by OpenROAD (tool notes).
 * The workload run enables the library macros on 3,331 cycles (3,338 in the
   derivative), a few more than the plan counts: a lookahead copy whose first
   write must wait for the previous group re-reads row 1 once or twice. The
@@ -165,7 +217,8 @@ Open items and weaknesses
   have not been used by a fix, so their fitness for the accept path rests on
   the release 1.2 patch's figures.
 * Surviving mutants have their reasons in the testbench notes (*Testbench*,
-  in ``tb/``): one control mutant in the page sequencer in both revisions,
+  in ``tb/``): one control mutant in the page sequencer in both revisions
+  (96, and 97 after the repair),
   and in the final revision's draw one inverted bit of a comparison that
   cannot change the result, which the release 1.2 and 1.4 runs proved
   equivalent but whose proof does not finish in every run; in the release
@@ -201,6 +254,56 @@ Open items and weaknesses
   711 times each under a designed tree, where the plan asks for one step per
   tap boundary.
 * SRAM timing and power rest on typical-only views, so they are estimates.
+
+Release 1.7
+-----------
+
+Release 1.7 of Utrera-CBD is commit ``ed638c1``, made on 25 December 2026.
+It adds a designed clock distribution to the flow and a clock report that
+holds it to its targets, and shortens the README. The designed distribution
+missed its insertion target in every attempt, so every configuration keeps
+the tree builder's tree through ``"clock_tree": "builder"`` in its design
+description, and the four layouts, netlists and views are release 1.6's,
+byte for byte.
+
+What changed from 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+* Flow: ``flow/clock_plan.tcl`` writes each configuration's sink map and
+  derives eight taps and their regions from it, and
+  ``flow/clock_distribution.tcl`` builds the root, trunk, binary
+  distribution, taps, gate and macro feeders and macro branches, has the
+  tree builder build the local trees, and balances every branch by
+  level-matched pads, again on the global route (plan, *Designed clock
+  distribution*). The design description's ``flow`` entry chooses the tree.
+* The layout tool's own clock tree options and the distribution's routing
+  layers moved into a hook file in ``tools/``.
+* The clock report of ``make final-checks`` adds the targets of a designed
+  tree (tap spread, equal levels, macro leads, and insertion, clock buffers
+  and clock network power against release 1.6's layout of the same
+  configuration). It failed on the final revision's first designed
+  attempt. Each clock tree stage reports hold at FF by class before its hold
+  repair.
+* CI runs the final revision's clock tree stage and the clock report.
+* The README is short. The costs of earlier changes and the open items
+  moved here.
+
+Release run
+~~~~~~~~~~~
+
+On a clean clone of ``ed638c1`` beside the locked limits, one ``make signoff
+SIGNOFF_FLAGS=--release`` with ``THREADS=8`` built the four configurations
+to GDS and gave ``SIGNOFF PASS`` for ``utrera_cbd``, ``utrera_cbd_final``,
+``utrera_cbd_final_1g2`` and ``utrera_cbd_final_1l`` in one pass, with the
+ungated netlists, the port traces, the weight comparison, the pin orders,
+spare lists and abstracts and the project's own checks passing, in 94
+minutes. Every final DEF equals release 1.6's. ``signoff run --release``
+then ran on each configuration with its own ``--out``, two at a time, and
+each gave ``SIGNOFF PASS``; in those draws the final revision and the grade
+left the equivalent mutant 19 unproved (run record *Release 1.7 sign-off*). The CI command passed its 26 steps in
+1,876 s on 4 threads beside the release run, and in 1,431 s on 8 threads
+alone on a clean clone of ``7a746f8``, both above the 20 minutes it aims
+at.
 
 Release 1.6
 -----------
