@@ -328,9 +328,13 @@ page in a queued copy waits for that copy's last row. The rules are:
    last row, but the weights are the same.
 
 At most four copies are queued or in progress at once (as counted for STATUS
-busy). A lookahead copy that finds no room is not made, and a group's own
-copy waits until there is room. For example, five one-block groups of a held
-page that each name another page give four copies, not five.
+busy). A lookahead copy that finds no room is not made. A group's own copy
+that finds no room is queued at the edge after the latest of these: room in
+the queue, the end of any other copy of its page into its half, and the row
+write of a held fill of its page. For example, with page 2 held in half 1
+and page 1 in half 0, five one-block groups of page 2 sent back to back and
+naming pages 3, 0, 1, 3 and 0 give four copies, not five, and half 0 ends
+with page 3.
 
 A copy's first row reaches the copy register two edges after the copy is
 queued, or at the edge after the last row of the copy ahead of it, and its
@@ -362,9 +366,11 @@ cycles. A fill of a row of page ``p``:
   while that fill waits is stale from the start. A group whose first header
   leaves the input FIFO after that edge and before the row write finds no
   half holding the page, so it has the page copied again, and once the row is
-  written it copies the page once more. The repeat
-  is queued at the edge after the later of the stale copy's end and the row
-  write. A copy queued at the edge that writes the row is not stale;
+  written it copies the page once more. A group whose own copy finds no room
+  has it queued only after the row write (see `Page sequencing`_), so that
+  copy is not stale and is not repeated. The repeat is queued at the edge
+  after the later of the stale copy's end and the row write. A copy queued
+  at the edge that writes the row is not stale;
 * leaves a group that is already decoding from a half tagged ``p`` reading
   that half to its end.
 
@@ -508,8 +514,9 @@ previous page until then. Busy is 1 while a page copy is in progress or
 while the credit of an issued vector pair is out, which is from the pair's
 issue to the cycle after its weight beat is transferred. A page copy is in
 progress from the edge at which it is queued (its group's first header
-leaving the input FIFO, or a repeat copy after a stale one) to the edge at
-which its last row reaches the copy register. Beats held in the block before
+leaving the input FIFO, a later edge for a group's own copy that found no
+room, or a repeat copy after a stale one) to the edge at which its last row
+reaches the copy register. Beats held in the block before
 their pairs issue (a header, an outlier beat, or a code beat waiting for a
 page or for room) do not count.
 The counters are 32 bits wide and wrap. In the one-lane derivative
